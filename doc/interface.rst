@@ -1,0 +1,411 @@
+RFC block interface
+===================
+
+The RFC block is clocked by ``core_clk`` at 1.0 GHz, except its register ring node, which runs on
+``ring_clk`` at 200 MHz. Every port below belongs to ``core_clk`` unless the table says otherwise.
+Inputs are sampled on the rising edge and outputs change after it. A transfer on a valid/ready
+port takes place at an edge where both are high. An output payload is held while valid is high and
+ready is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz in func mode, 100 MHz in shift mode. Enters at the southwest corner.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous. Also the reset of the AXI interface.
+   * - ``ring_clk``
+     - in
+     - 1
+     - Register ring clock, 200 MHz, asynchronous to ``core_clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low, asynchronous.
+   * - ``test_mode``
+     - in
+     - 1
+     - 0 in func mode. 1 clocks the ring node from ``core_clk`` and holds both reset synchronizers inactive.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in func mode.
+   * - ``scan_in``
+     - in
+     - 8
+     - Serial input of scan chain i on bit i.
+   * - ``scan_out``
+     - out
+     - 8
+     - Serial output of scan chain i on bit i.
+   * - ``axi_aw*``
+     - out/in
+     - 
+     - Write address: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[39:0]``, ``axi_awlen[7:0]``.
+   * - ``axi_w*``
+     - out/in
+     - 
+     - Write data: ``axi_wvalid``, ``axi_wready``, ``axi_wdata[255:0]``, ``axi_wstrb[31:0]``, ``axi_wlast``.
+   * - ``axi_b*``
+     - in/out
+     - 
+     - Write response: ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``.
+   * - ``axi_ar*``
+     - out/in
+     - 
+     - Read address: ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arlen[7:0]``.
+   * - ``axi_r*``
+     - in/out
+     - 
+     - Read data: ``axi_rvalid``, ``axi_rready``, ``axi_rdata[255:0]``, ``axi_rresp[1:0]``, ``axi_rlast``.
+   * - ``fetch_req_valid``, ``fetch_req_ready``
+     - in/out
+     - 1
+     - Fetch request handshake.
+   * - ``fetch_req_picture``
+     - in
+     - 2
+     - Reference picture, selects ``TILE_BASE`` and ``HDR_BASE``.
+   * - ``fetch_req_tile_x``, ``fetch_req_tile_y``
+     - in
+     - 8, 8
+     - Tile column and row in the picture.
+   * - ``fetch_req_row``
+     - in
+     - 4
+     - Frame row r of the first row returned, 0 to 15.
+   * - ``fetch_req_field``
+     - in
+     - 1
+     - 0 for frame order (rows r and r+1), 1 for field order (rows r and r+2).
+   * - ``fetch_rsp_valid``, ``fetch_rsp_ready``
+     - out/in
+     - 1
+     - Fetch response handshake.
+   * - ``fetch_rsp_data``
+     - out
+     - 320
+     - Bits 159:0 hold row r, bits 319:160 the second row.
+   * - ``recon_valid``, ``recon_ready``
+     - in/out
+     - 1
+     - Reconstruction row pair handshake.
+   * - ``recon_picture``, ``recon_tile_x``, ``recon_tile_y``
+     - in
+     - 2, 8, 8
+     - Tile address, sampled with the first row pair of each tile.
+   * - ``recon_data``
+     - in
+     - 320
+     - Bits 159:0 hold frame row 2k (top field row k), bits 319:160 frame row 2k+1 (bottom field row k).
+   * - ``ring_in``
+     - in
+     - 8
+     - Register ring input, on ``ring_clk``.
+   * - ``ring_out``
+     - out
+     - 8
+     - Register ring output, on ``ring_clk``.
+
+The AXI4 port has no ID, size, burst, lock, cache, protection or QoS signals. Their AXI4 defaults
+apply: ID 0, size 32 bytes, INCR bursts, normal access. Every burst is of full 32-byte beats at a
+32-byte aligned address.
+
+Samples and rows
+----------------
+
+A sample is 10 bits. A row is 16 samples, with sample i in bits 10i+9 to 10i. A tile is 16 by 16
+samples, frame rows 0 to 15. The top field holds frame rows 0, 2, .., 14 (field rows 0 to 7) and
+the bottom field frame rows 1, 3, .., 15. A row pair on the reconstruction port is one top field row
+and the bottom field row below it.
+
+Fetch
+-----
+
+A request names a tile, a frame row r and an order. In frame order the response carries rows r and
+r+1, in field order rows r and r+2, which are field rows of the same parity. When the second row
+would lie outside the tile (r = 15 in frame order, r = 14 or 15 in field order), bits 319:160 are
+zero. Motion compensation fetches the next tile with a request of its own.
+
+Responses return in request order, one per accepted request. ``fetch_rsp_ready`` may fall at any
+time without loss. A request that hits in the tile cache, with no other request ahead of it and no
+fill holding its banks, is presented on ``fetch_rsp_valid`` 5 cycles after the edge that accepted
+it, and so can be taken at the 6th edge. Back-to-back hits give one response a cycle, which is two
+rows a cycle. A request that misses waits for its tile to be read and decompressed. Requests behind
+it are looked up meanwhile, and their misses start fills, but their responses wait in order.
+
+``fetch_req_ready`` is low while the request queue (8 requests) is full, while the drain bit is
+set, and while the core is in reset.
+
+A tile that was never written has header length 0 in memory (memory is taken to be zero at
+start). Its rows read as 512 in every sample.
+
+Reconstruction and compression
+------------------------------
+
+Row pairs arrive in order, eight per tile, pairs 0 to 7. Once ``recon_valid`` is high it stays
+high, with its data and address unchanged, until the pair is accepted. The tile address is taken
+from the first pair, and later pairs' address inputs are ignored. After a core reset the next pair
+is pair 0. ``recon_ready`` is low while a compressor lane or its staging memory is full, and while
+the core is in reset. At the first pair of a tile it is also low while the write table is full
+(eight tiles between first pair and header write response), while the drain bit is set, while a
+fill of the same tile waits to start, and for the two cycles in which the tile cache is told of the
+rewrite.
+
+Each field sub-tile is compressed on its own, so that either field decodes alone.
+
+1. Field row j = 0 is predicted from 512 in every sample, and field row j > 0 from field row j-1,
+   sample by sample.
+2. The residual is (sample - prediction) mod 1024, read as a signed 10-bit number s.
+3. Samples 4g to 4g+3 form group g. Its width w_g is the smallest w in 0 to 10 for which every s of
+   the group lies in -2^(w-1) to 2^(w-1)-1. Width 0 means four zero residuals.
+4. A packed row is w_0 in bits 3:0, w_1 in 7:4, w_2 in 11:8, w_3 in 15:12, then the low w_g bits
+   of each residual, group 0 sample 4g first, at rising bit positions. Its length is
+   16 + 4 (w_0 + w_1 + w_2 + w_3) bits, 16 to 176.
+5. The packed sub-tile is its eight packed rows back to back from bit 0, of length L. If L exceeds
+   1280 the sub-tile is stored raw instead: row j as 160 bits at bit 160j, with length 1280 and the
+   raw flag set. A packed sub-tile of exactly 1280 bits stays packed.
+
+For example, a field row whose samples all equal the row above packs to 16 zero bits. A row of
+samples that differ from the row above by -3 to +3 has width 3 in every group and packs to 64 bits.
+
+Decompression reverses these steps and gives back the input exactly. Bits past L in the last beat
+are zero.
+
+Memory layout
+-------------
+
+Each tile has a slot of 320 bytes (10 beats) at::
+
+   slot = TILE_BASE[picture] * 4096 + (tile_y * 256 + tile_x) * 320
+
+Bit b of a field sub-tile lies in field beat b / 256, bit b mod 256. Field beat k of the top field
+is memory beat 2k of the slot and field beat k of the bottom field is memory beat 2k+1. A field uses
+n = ceil(L / 256) beats, 1 to 5.
+
+Each tile has a 64-bit header entry at::
+
+   header = HDR_BASE[picture] * 4096 + (tile_y * 256 + tile_x) * 8
+
+.. list-table:: Header entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 10:0
+     - Top field length L in bits
+   * - 11
+     - Top field raw flag
+   * - 16:12
+     - Zero
+   * - 27:17
+     - Bottom field length L
+   * - 28
+     - Bottom field raw flag
+   * - 33:29
+     - Zero
+   * - 63:34
+     - Zero
+
+The header entries of tiles 4m to 4m+3 in one tile row share a 32-byte beat, a header group.
+
+AXI transfers
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Transfer
+     - Shape
+   * - Tile write
+     - One burst over slot beats 0 to 2 max(n_top, n_bottom) - 1, all strobes set. A field beat
+       beyond that field's n is written as zero.
+   * - Header write
+     - One beat at the header group's address, strobes on the tile's 8 bytes (``axi_wstrb`` bits
+       8 (tile_x mod 4) to 8 (tile_x mod 4) + 7), the entry in the matching 64 data bits and zero
+       elsewhere. It is issued after every B response of the tile's data.
+   * - Frame fill
+     - One read burst over slot beats 0 to 2 max(n_top, n_bottom) - 1, of only the fields needed.
+       When only one field is needed it is a field fill.
+   * - Field fill
+     - One single-beat read of slot beat 2k + parity for each k below that field's n.
+   * - Header read
+     - One single-beat read of the header group.
+
+Any burst that would cross a 4 KB boundary is split there into two bursts, issued back to back.
+A tile write's data counts as done when the B responses of both bursts have arrived.
+
+Reads are issued in order and AXI returns them in order. ``axi_rready`` may fall while the
+decompressor lanes' buffers are full. Writes are issued in order, each W burst follows its AW
+order, and B responses are counted in order. ``axi_bready`` is high outside reset.
+
+A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. Read data is used as
+returned, so the rows of a tile read with an error are undefined, and the line stays valid until a
+flush or a rewrite of the tile.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two requests to one tile
+     - Both are answered, in order. The second hits, or waits for the first one's fill of the same
+       line. No second fill of a field starts while one is running.
+   * - Fetch of a tile that is being written
+     - A request accepted at or after the edge that accepts the tile's first row pair returns the
+       new contents. A request accepted before that edge returns the old or the new contents, each
+       row whole and of one version.
+   * - Fill against a compressor write of the same tile
+     - A fill that started before the rewrite's first pair runs to its end on the old contents,
+       and the tile's data write waits until that fill has received its last beat. A fill that
+       would start after the first pair waits until the header write's B response.
+   * - Header read against a header write to the same group
+     - A header group read is not issued while a header write to that group is waiting for its B
+       response. If a header write is issued while a read of its group is outstanding, the beat
+       read serves the fill waiting for it but is not kept in the header cache.
+   * - Fill and fetch on one bank
+     - The fetch wins. A decompressor lane that has lost its bank two cycles in a row wins instead,
+       and the fetch waits one cycle and then reads both its rows together.
+   * - Two fills on one bank
+     - The oldest fill wins.
+   * - Ring access during a core reset
+     - The access ends with status 1 (core reset) and has no effect.
+   * - Register write during traffic
+     - Takes effect within a few core cycles of the request reaching the core, before the response
+       leaves the node. Base registers must be changed only while STATUS.idle is 1.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses 0x00 to 0xff. Unlisted addresses read as zero, ignore
+writes and answer with status 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x52464301.
+   * - 0x01
+     - CTRL
+     - RW
+     - Bit 0 drain. Bit 1 flush, reads as 0: writing 1 while drain and STATUS.idle are 1 invalidates
+       every tile cache line and header cache group, otherwise it is ignored.
+   * - 0x02
+     - STATUS
+     - RO, W1C
+     - Bit 0 idle (read only). Bit 1 read_error and bit 2 write_error, cleared by writing 1.
+   * - 0x04 to 0x07
+     - TILE_BASE0 to 3
+     - RW
+     - Bits 27:0 are address bits 39:12 of picture p's tile slots.
+   * - 0x08 to 0x0b
+     - HDR_BASE0 to 3
+     - RW
+     - Bits 27:0 are address bits 39:12 of picture p's header entries.
+   * - 0x10
+     - HIT_COUNT
+     - RO
+     - Requests that found every row they need valid at lookup, modulo 2^32.
+   * - 0x11
+     - MISS_COUNT
+     - RO
+     - All other requests, modulo 2^32.
+   * - 0x12
+     - TILE_COUNT
+     - RO
+     - Tiles whose first row pair was accepted, modulo 2^32.
+
+Every register resets to zero on a core reset, ID aside. STATUS.idle is 1 when the request queue,
+the fill queue, the decompressor lanes, the compressor lanes, the staging memories and the write
+table are empty and no AXI transaction is outstanding. While the drain bit is set no fetch request
+and no new tile is accepted, so idle rises once the work already accepted is done.
+
+Register ring
+-------------
+
+The ring carries one byte per ``ring_clk`` cycle. Byte 0x00 is idle. A packet is six bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Contents
+   * - 0
+     - Bit 7 start (1), bit 6 response, bit 5 write, bits 4:3 node, bits 2:0 status (0 in a request)
+   * - 1
+     - Register address
+   * - 2 to 5
+     - Data bits 7:0, 15:8, 23:16, 31:24. Write data in a write request, read data in a read
+       response, the written data in a write response. Ignored in a read request.
+
+The node passes every byte to ``ring_out`` one ``ring_clk`` cycle later, except a request packet
+whose node field equals the node's number (parameter NODE_ID, 0 here). It replaces those six bytes
+with idle bytes, makes the access, and then sends the response packet, with the response bit set,
+the request's write, node and address fields, and a status. The ring carries one transaction at a
+time, so the ring master sends nothing more until the response has passed. Bytes that reach the
+node while it is busy with a request of its own are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - Done
+   * - 1
+     - Core reset during the access, or core held in reset. The access had no effect. Read data is
+       zero, and a write response carries the write data as sent.
+   * - 2
+     - Unmapped address. Read data is zero and a write is ignored.
+
+The response starts at most 16 ``ring_clk`` cycles after the request's last byte.
+
+Clocks, resets and modes
+------------------------
+
+Each domain has its own active-low reset, with asynchronous assertion. While ``core_rst_n`` is
+low, every valid and ready output of the AXI, fetch and reconstruction ports is low. The core's
+state is reset within 4 ``core_clk`` edges of the fall, and ``core_rst_n`` must stay low for at
+least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
+``core_rst_n`` rises, and its ports show this by raising their ready outputs. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
+while the memory fabric runs, software first sets the drain bit and waits for STATUS.idle.
+
+A core reset alone empties the tile cache and the header cache, clears every register and ends any
+ring access in progress with status 1. While the ring node sees the core in reset it answers every
+request at once with status 1. After a core reset the core serves no ring request for 24
+``core_clk`` cycles, so that the ring node, whose view of the core reset lags by up to four
+``ring_clk`` cycles, never reports status 1 for an access that the core has done.
+
+A ring reset alone sets ``ring_out`` to idle, drops any access in progress without a response and
+leaves the core registers as they are. It takes effect within 4 ``ring_clk`` edges, and a response
+already being sent may be cut short. The node accepts requests again from the 6th ``ring_clk``
+edge after ``ring_rst_n`` rises.
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1, ``core_clk`` at 100 MHz) the eight scan chains
+shift one bit a cycle from ``scan_in[i]`` to ``scan_out[i]``. Each chain inverts, because the scan
+flip-flops have only an inverting output.

@@ -1,0 +1,402 @@
+RFC block specification
+=======================
+
+The RFC block is the reference store of one decode pipe in the broadcast transcoder. It sits between
+motion compensation and two LPDDR5X-8000 x16 channels. On the way to memory it compresses each
+reconstructed 16x16 tile losslessly, field by field. On the way back it keeps 64 decompressed tiles
+in a tile cache and returns two rows a cycle to motion compensation. The block is built flat in
+ASAP7 at 1.0 GHz, about 50,000 cells and 24 SRAM macros. At that clock one 256-bit beat a cycle is
+32 GB/s, the rate of the two channels.
+
+What is seen at the ports, the compressed format, the memory layout, the registers and the ring
+protocol are specified in the RFC block interface document. This document covers how the block is
+built: units, memories, pipelines, ordering, clocks, resets, floorplan and the sizes behind them.
+
+Data flow
+---------
+
+Reconstruction enters on the south edge as row pairs, one top field row and one bottom field row a
+cycle. The two compressor lanes take one row each and pack it. The packed words are gathered per
+lane in a staging memory and leave as 256-bit beats on the AXI write channels on the north edge.
+
+Motion compensation asks for two rows of a tile on the east edge. A hit is read from the tile cache
+and returned on the east edge five cycles later. A miss allocates a cache line and a fill. The fill
+looks up the tile's header in the header cache (reading the header beat from memory on a header
+miss), reads the tile's compressed beats on the AXI read channels, and decompressor lanes rebuild
+the rows into the tile cache banks. The waiting request is then served like a hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module (instance)
+     - Function
+   * - Compressor
+     - rfc_comp_lane (u_stage.g_comp[0..1])
+     - Vertical prediction within the field, residuals in groups of four with a 4-bit width code,
+       raw fallback from an eight-row flop buffer
+   * - Write staging
+     - rfc_stage (u_stage)
+     - Reconstruction handshake, two 64x64 staging memories, beat assembly, AW and W, B counting,
+       the write table and header writes
+   * - Header cache
+     - rfc_hdr_cache (u_axi_rd.u_hdr_cache)
+     - Headers of 512 tiles, direct mapped on groups of four, two 256x34 memories
+   * - Read master
+     - rfc_axi_rd (u_axi_rd)
+     - Fill start, lane allocation, header lookup, AR for header and tile beats, R routing
+   * - Decompressor
+     - rfc_dec_lane (g_dec[0..DEC_LANES-1])
+     - Rebuilds one 16-sample field row a cycle
+   * - Tile cache
+     - rfc_tile_slice (u_sched.g_slice[0..4]), rfc_tags
+     - 64 tiles, four-way, 16 sets, tags in flops, five bit slices of four banks
+   * - Fetch scheduler
+     - rfc_sched (u_sched)
+     - Request queue, lookup, miss handling, bank arbitration, response FIFO
+   * - Register ring
+     - rfc_ring_node (u_ring_node), rfc_regs (u_regs)
+     - 8-bit ring node on ring_clk, registers on core_clk, handshake crossing
+   * - Infrastructure
+     - rfc_reset_sync, rfc_sync, rfc_clock_gate, rfc_clock_mux, SRAM wrappers
+     - Cells that need a wrapper
+
+DEC_LANES is the size parameter, 2 to 4. It is set from the first synthesis to come nearest 50,000
+cells (see the run records).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Group
+     - Macro
+     - Count
+     - Organization
+   * - Write staging
+     - fakeregfile_64x64
+     - 2
+     - One per compressor lane, 64 words of 64 bits, used as a circular buffer
+   * - Header cache
+     - fakeram7_256x34
+     - 2
+     - 512 header words, memory i holds tiles with tile_x[0] = i
+   * - Tile cache
+     - fakeram7_256x32
+     - 20
+     - Four banks of 160 bits, each split into five 32-bit slices
+
+A tile cache line is one tile, both fields. Bank (p, q) holds the frame rows with row % 2 = p and
+(row / 2) % 2 = q, at word {slot, row[3:2]}, where the slot is {set, way}. A frame-order request
+(rows r and r+1) and a field-order request (rows r and r+2) therefore always read two different
+banks, and each bank holds four rows of each of 64 tiles, 256 words. Slice k holds bits 32k+31 to
+32k of all four banks and the same bits of the crossbar, so the crossbar is five independent 32-bit
+pieces placed at their macros.
+
+The set is {tile_y[1:0], tile_x[1:0]}, so a 4x4 block of neighbouring tiles spreads over all sets,
+and the tag is {picture, tile_y[7:2], tile_x[7:2]}, 14 bits. Each line has, per field, a state
+invalid, filling or valid, and a stale flag. The tags are flops (64 lines of 19 bits), so that the
+four-way compare and the way select finish in one cycle.
+
+The header cache holds 128 groups of four header entries, direct mapped, with the group tags in
+flops. A header beat read from memory is written in two cycles, entries 0 and 1 into the two
+memories and then entries 2 and 3.
+
+Pipelines
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Path
+     - Stages
+     - Figure
+   * - Hit
+     - accept into the request queue (edge t), tag compare and way select (t+1), bank address
+       register (t+2), SRAM read (t+3), slice register (t+4), crossbar into the response register
+       (t+5)
+     - valid 5 cycles after acceptance, 6 allowed
+   * - Fetch stream
+     - one lookup and one bank issue a cycle
+     - 2 rows a cycle while requests hit and no lane holds their banks
+   * - Fill
+     - fill start, header lookup (header beat read on a header miss), AR, R beats to the lanes,
+       one row per lane per cycle into the banks
+     - one row per lane per cycle while R keeps up
+   * - Compressor
+     - residual, width, pack, append into 64-bit words
+     - one row pair a cycle while rows pack to 64 bits or less
+   * - Write
+     - two 64-bit words a cycle out of staging
+     - one 256-bit beat every two cycles
+
+The response FIFO has six entries. A bank read is issued only when an entry is free, and the entry
+is held from bank issue to pop. With the response register taken at edge t+5 and a pop at t+6 at the
+earliest, an entry is held five cycles, and a sixth entry lets a stream continue at one response a
+cycle (a review found that four entries give only 1.6 rows a cycle). fetch_rsp_ready may therefore
+fall at any time without loss.
+
+The request queue holds eight requests. Lookup runs ahead of issue, so a miss behind the queue head
+starts its fill while an earlier miss is still being filled. Responses leave in request order.
+
+Fills and banks
+---------------
+
+A frame fill takes two decompressor lanes, one per field, and a field fill takes one. Each lane
+writes one row a cycle into bank (parity, fieldrow % 2), alternating between the two banks of its
+parity. Only two banks hold the rows of one parity, so at most two lanes of one parity run at a
+time. A review found that four lanes on one parity would each get half a row a cycle.
+
+Each bank does one read or one write a cycle. A fetch read wins its bank, and a lane that loses
+holds its row and retries. A lane that has lost two cycles in a row wins, and the fetch waits one
+cycle and then reads both its rows together, so a fetch stream can't starve a fill and a fill can't
+hold a fetch for more than a cycle at a time. Between lanes the oldest fill wins.
+
+Ordering
+--------
+
+The block must never return a row that mixes two versions of a tile, and must never decode new
+data with an old header. The rules below were checked on two Murphi models before the scheduler's
+RTL was written (see Protocol models).
+
+1. Lookup is in request order. A request matches a line with its tag that is not stale. A needed
+   field that is valid is used, one that is filling is waited for, and one that is invalid gets a
+   fill on that line. The request is bound to the line and later served from it.
+2. With no match, a victim is chosen in the set among lines with no field filling and no queued
+   request bound to them, invalid or stale lines first. With no such line the request waits at the
+   tag stage, and the requests behind it wait too.
+3. When the compressor accepts the first row pair of tile T, the line of T is marked stale, whether
+   it is valid or still filling. Requests bound to it are still served from it, and it becomes a
+   victim candidate once no field is filling and no request is bound to it. A later request for T
+   misses and gets a new line. Invalidating a valid line at once would let a new request refill it
+   while earlier requests bound to it still wait to read the old rows.
+4. T stays in the write table from its first row pair until the B response of its header write. A
+   fill of T starts only while T is not in the write table. This keeps a fetch soon after a rewrite
+   from reading new data with the header still in the cache. The first row pair of T is accepted
+   only after the scheduler grants it, in a cycle with no fill of T waiting to start, and the grant
+   marks T's line stale in the same decision. Without the grant, a frame request bound to a line
+   with one field valid could wait for a fill of the other field that the gate then holds until the
+   new data is written, and return old rows of one field with new rows of the other. The grant
+   costs about two cycles at the start of each tile.
+5. The data write of T is not issued while a fill of T that has already started still has beats to
+   receive. AXI does not order a read against a later write, so without this a running fill could
+   receive old and new beats mixed.
+6. The header of T is written after every data B response of T, and the header cache is updated
+   when the header write is issued, if its group is present.
+7. No header beat is read while a header write to its group is waiting for its B response. A header
+   write issued while a read of its group is outstanding lets that beat serve the fill waiting for
+   it, but the beat is not installed.
+8. The drain bit stops new fetch requests at the port and new tiles at a tile boundary. Idle is
+   reported only when the request queue, fills, lanes, compressor, staging and write table are
+   empty and every AXI response has arrived, so that a core reset after idle loses no header write
+   and orphans no read.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - core_clk
+     - port at the southwest corner
+     - 1.0 ns in func, 10 ns in shift
+     - every flop and SRAM clock pin but the ring node
+   * - ring_clk
+     - port on the west edge
+     - 5.0 ns, asynchronous to core_clk
+     - the ring node, through rfc_clock_mux, which selects core_clk in test mode
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% derates early and late at every
+corner. Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF.
+
+The only crossing between the clocks is the register ring's four-phase handshake: a request from
+the ring node into the core and an acknowledge back, each through a two-flop synchronizer, with the
+address, write data, read data and status held stable while they are sampled. The constraints bound
+the held data with a maximum delay of one core clock period and no hold check.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk enters at the southwest corner, and every macro column lies north and east of it. A
+buffered trunk on M6 and M7 with a double-width rule takes the clock from the corner to a root near
+the centroid of the sinks. Below the root the tree is built with a bounded skew. SRAM clock pins are
+disconnected before the tree is built and hung after it, each behind a buffer of its own, because one
+25 fF SRAM clock pin weighs as much as 54 flop clock pins and would pull its leaf late. They are
+clocked about 15 ps ahead of the flops that launch their inputs, which helps the 50 ps hold
+requirement of the SRAM inputs and the hit path out of the SRAMs. Clock gates stand at one level of
+the tree, and their branches are balanced against the gate's own delay, because the tree builder
+balances gated and free branches only coarsely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Budget
+   * - Insertion delay, every flop and SRAM clock pin, SS
+     - 350 ps at most
+     - port driver 30 ps, trunk 100 ps, tree 170 ps, late derate 15 ps: 315 ps
+   * - Skew across those sinks
+     - 80 ps at most
+     - 50 ps, including the SRAM lead of 15 ps
+   * - Hold buffers
+     - 10% of standard-cell area at most
+     - SRAM lead and placement of short paths, no blanket margin
+   * - SLVT cells
+     - 32% at most
+     - LVT for flops and clock buffers, SLVT only by repair on critical paths
+
+The insertion budget counts the port's BUFx4 driver (26 to 45 ps at SS) and the 5% late derate. The
+clock wire estimate is set to M5, whose resistance per micron is about a third of the platform's
+default estimate.
+
+Resets
+------
+
+Each domain has its own active-low reset, core_rst_n and ring_rst_n. Functional flops use
+synchronous resets, because ASAP7's scan flops have no reset pin. rfc_reset_sync has two flops with
+asynchronous clear, so that assertion is seen at once, and then two plain flops, so that the reset
+reaching the synchronous-reset flops is aligned to the clock on assertion as well as on release. A
+reset that fell at an arbitrary time could otherwise reach some flops of a request just before an
+edge and others just after. Its port enable output falls at once and gates every valid and ready
+output of the core's ports, so that no port accepts a transfer while the logic behind it is in
+reset. test_mode holds both outputs inactive, and the reset synchronizers stay off the scan chains.
+
+core_rst_n is also the reset of the AXI interface, as AXI resets both ends of an interface together.
+To reset the core while the memory fabric runs, software sets the drain bit and waits for idle.
+
+A core reset alone ends a ring access with status 1. The ring node keeps an error flag, set by
+core_rst_n through a reset synchronizer of its own in the ring domain and cleared when an access
+starts. The core acts on a request only after it has seen the request low since its reset, so that
+a write held across a short core reset is not done twice.
+
+Modes and scan
+--------------
+
+The modes are func and shift. Shift runs core_clk at 100 MHz with scan_en = 1 and test_mode = 1.
+There are eight chains, balanced to within one flop, stitched by placement after the first global
+placement. Clock gates take scan_en on their test input. No chain ends on a synchronizer's first
+stage.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Prefix
+     - Budget
+   * - North
+     - AXI4 manager, 256-bit data, 40-bit address
+     - axi\_
+     - 500 ps in and out, core_clk
+   * - East
+     - fetch request and 320-bit response
+     - fetch_req\_, fetch_rsp\_
+     - 350 ps, core_clk
+   * - South
+     - 320-bit reconstruction input
+     - recon\_
+     - 400 ps, core_clk
+   * - West
+     - 8-bit register ring
+     - ring_in, ring_out
+     - 2 ns, ring_clk
+   * - West
+     - ring clock, resets, scan and test mode
+     - ring_clk, ring_rst_n, core_rst_n, scan\_, test_mode
+     - resets bounded by a maximum delay, scan 5 ns in shift
+   * - Southwest corner
+     - clock
+     - core_clk
+     -
+
+Port delays count from the mean clock arrival at the registers. Every port has a BUFx4 driver and a
+4 fF load. The write channels' pins lie in the west half of the north edge, above the staging
+memories, and the read channels' pins in the east half, above the decompressor band.
+
+Floorplan
+---------
+
+The die is a rectangle of about 3:2 with the long side north. The plan's estimate is 16,800 um2 of
+cells and macros at 54% utilization, a die of about 216 x 144 um. The macros alone are 8,240 um2:
+twenty 256x32 memories of 8.36 x 42 um, two 256x34 of 8.93 x 42 um and two register files of
+8.36 x 28 um. The floorplan document derives the outline from the synthesized netlist and gives the
+placement of every macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Region
+     - Place
+     - Reason
+   * - Tile cache array
+     - east of center, five slices side by side, each two macro columns of two macros
+     - both fill and fetch paths end here
+   * - Slice channel
+     - between the two columns of a slice, left column mirrored (pins east), right column R0
+       (pins west)
+     - bank registers and the crossbar slice sit at the macro pins
+   * - Decompressor lanes
+     - band north of the array, under the AXI read pins
+     - R beats enter from the north, rows go down into the slices
+   * - Fetch scheduler, tags, response FIFO
+     - strip between the array and the east edge
+     - requests and responses are on the east edge
+   * - Compressor lanes
+     - southwest, above the reconstruction pins
+     - rows enter from the south
+   * - Write staging
+     - northwest, register file pins facing the compressor
+     - beats leave on the AXI write pins in the west half of the north edge
+   * - Header cache
+     - north, between staging and the decompressor band
+     - written by the compressor, read by the fill control
+   * - Ring node and registers
+     - west edge
+     - ring pins are on the west edge
+
+Macros are placed on the manufacturing grid, flush in their columns, with 2 um halos and soft
+blockages at the channel mouths. Signals route on M1 to M7. M8 and M9 carry only power, as a mesh
+fed from M9 block pins, with M1 and M2 rails and M5 and M6 straps that also cross every macro.
+Static IR drop must stay within 3% per rail, counting 3 mW for each SRAM (72 mW for the 24).
+
+Cell budget
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+   * - Decompressor, 4 lanes
+     - 20,000
+   * - Compressor, 2 lanes with raw buffers
+     - 10,000
+   * - Tile cache slices, crossbar, response FIFO
+     - 5,500
+   * - Fetch scheduler, tags, request queue
+     - 5,000
+   * - Read master, header cache control
+     - 3,000
+   * - Write staging and write master
+     - 2,500
+   * - Register ring, registers, crossing
+     - 2,500
+   * - Clock, reset and test
+     - 500
+   * - Total
+     - 49,000
+
+The measured counts are in the run records.
