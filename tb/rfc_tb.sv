@@ -1,0 +1,1722 @@
+// Self-checking testbench of the RFC block
+`timescale 1ns/1ps
+
+module rfc_tb;
+  import rfc_pkg::*;
+  import rfc_model_pkg::*;
+
+  localparam logic [REG_DATA_BITS-1:0] ID_VALUE = 32'h5246_4301;
+  localparam int REG_ID = 8'h00;
+  localparam int REG_CTRL = 8'h01;
+  localparam int REG_STATUS = 8'h02;
+  localparam int REG_TILE_BASE = 8'h04;
+  localparam int REG_HDR_BASE = 8'h08;
+  localparam int REG_HIT_COUNT = 8'h10;
+  localparam int REG_MISS_COUNT = 8'h11;
+  localparam int REG_TILE_COUNT = 8'h12;
+  localparam int MAX_MESSAGES = 40;
+
+  // clocks
+  real period_ns = 1.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // ring_clk is offset so that its edges never meet those of core_clk
+  initial begin
+    #1.37;
+    forever #2.5 ring_clk = ~ring_clk;
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // resets
+  // Variables that a test sets and another process reads are marked public. Verilator 5.046 drops
+  // a store that a later store follows across a loop with waits, and the mark keeps it.
+  logic core_rst_n /* verilator public_flat_rw */ = 1'b0;
+  logic ring_rst_n /* verilator public_flat_rw */ = 1'b0;
+  bit memory_follows_core /* verilator public_flat_rw */ = 1'b1;
+  logic memory_rst_n;
+  assign memory_rst_n = memory_follows_core ? core_rst_n : 1'b1;
+
+  // block ports
+  logic [7:0] scan_out;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [ADDR_BITS-1:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [DATA_BITS-1:0] axi_wdata;
+  logic [STRB_BITS-1:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [ADDR_BITS-1:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [DATA_BITS-1:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic fetch_req_valid = 1'b0;
+  logic fetch_req_ready;
+  logic [PICTURE_BITS-1:0] fetch_req_picture = '0;
+  logic [TILE_COORD_BITS-1:0] fetch_req_tile_x = '0;
+  logic [TILE_COORD_BITS-1:0] fetch_req_tile_y = '0;
+  logic [3:0] fetch_req_row = '0;
+  logic fetch_req_field = 1'b0;
+  logic fetch_rsp_valid;
+  logic fetch_rsp_ready = 1'b1;
+  logic [PAIR_BITS-1:0] fetch_rsp_data;
+  logic recon_valid = 1'b0;
+  logic recon_ready;
+  logic [PICTURE_BITS-1:0] recon_picture = '0;
+  logic [TILE_COORD_BITS-1:0] recon_tile_x = '0;
+  logic [TILE_COORD_BITS-1:0] recon_tile_y = '0;
+  logic [PAIR_BITS-1:0] recon_data = '0;
+  logic [RING_BITS-1:0] ring_in;
+  logic [RING_BITS-1:0] ring_out;
+
+  rfc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .fetch_req_valid(fetch_req_valid),
+    .fetch_req_ready(fetch_req_ready),
+    .fetch_req_picture(fetch_req_picture),
+    .fetch_req_tile_x(fetch_req_tile_x),
+    .fetch_req_tile_y(fetch_req_tile_y),
+    .fetch_req_row(fetch_req_row),
+    .fetch_req_field(fetch_req_field),
+    .fetch_rsp_valid(fetch_rsp_valid),
+    .fetch_rsp_ready(fetch_rsp_ready),
+    .fetch_rsp_data(fetch_rsp_data),
+    .recon_valid(recon_valid),
+    .recon_ready(recon_ready),
+    .recon_picture(recon_picture),
+    .recon_tile_x(recon_tile_x),
+    .recon_tile_y(recon_tile_y),
+    .recon_data(recon_data),
+    .ring_in(ring_in),
+    .ring_out(ring_out)
+  );
+
+  rfc_axi_mem u_memory (
+    .clk(core_clk),
+    .rst_n(memory_rst_n),
+    .cycle(cycle),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bresp(axi_bresp),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast)
+  );
+
+  // register ring master
+  logic command_valid /* verilator public_flat_rw */ = 1'b0;
+  logic command_write /* verilator public_flat_rw */ = 1'b0;
+  logic command_response /* verilator public_flat_rw */ = 1'b0;
+  logic [1:0] command_node /* verilator public_flat_rw */ = 2'd0;
+  logic [REG_ADDR_BITS-1:0] command_address /* verilator public_flat_rw */ = '0;
+  logic [REG_DATA_BITS-1:0] command_data /* verilator public_flat_rw */ = '0;
+  logic command_done;
+  logic [2:0] command_status;
+  logic [REG_DATA_BITS-1:0] command_read_data;
+
+  rfc_ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .command_valid(command_valid),
+    .command_write(command_write),
+    .command_response(command_response),
+    .command_node(command_node),
+    .command_address(command_address),
+    .command_data(command_data),
+    .command_done(command_done),
+    .command_status(command_status),
+    .command_read_data(command_read_data)
+  );
+
+  // failures
+  string test_name /* verilator public_flat_rw */ = "workload";
+  int error_count /* verilator public_flat_rw */ = 0;
+
+  function automatic void fail(string what);
+    error_count++;
+    if (error_count <= MAX_MESSAGES)
+      $display("CHECK FAIL %0t ns cycle %0d %s: %s", $realtime, cycle, test_name, what);
+  endfunction
+
+  function automatic void note(string what);
+    $display("NOTE %0t ns cycle %0d %s: %s", $realtime, cycle, test_name, what);
+  endfunction
+
+  // tile identity
+  function automatic int tile_key(int picture, int tile_y, int tile_x);
+    return (picture << 16) | (tile_y << 8) | tile_x;
+  endfunction
+
+  function automatic string tile_name(int key);
+    return $sformatf("p%0d y%0d x%0d", key >> 16, (key >> 8) & 255, key & 255);
+  endfunction
+
+  // address map
+  // Picture 0 has both bases at zero, which is their reset value, so that it can be used straight
+  // after a core reset. Tests keep tile_y at 8 or more so that its slots never meet its headers.
+  logic [BASE_BITS-1:0] tile_base [PICTURES];
+  logic [BASE_BITS-1:0] hdr_base [PICTURES];
+  bit bases_programmed /* verilator public_flat_rw */ = 1'b0;
+
+  function automatic void choose_bases();
+    for (int p = 0; p < PICTURES; p++) begin
+      tile_base[p] = BASE_BITS'(p * 'h1800);
+      hdr_base[p] = (p == 0) ? '0 : BASE_BITS'('h6000 + p * 'h80);
+    end
+  endfunction
+
+  function automatic address_t slot_of(int key);
+    return slot_address(tile_base[key >> 16], (key >> 8) & 255, key & 255);
+  endfunction
+
+  function automatic address_t group_of(int key);
+    return header_group_address(hdr_base[key >> 16], (key >> 8) & 255, key & 255);
+  endfunction
+
+  // tile versions, for what a fetch may return
+  int version_count [int];
+  longint version_cycle [longint];
+  row_t version_rows [longint];
+  bit version_unknown [longint];
+
+  function automatic longint version_index(int key, int version);
+    return longint'(key) * 1024 + version;
+  endfunction
+
+  function automatic void ensure_versions(int key);
+    if (!version_count.exists(key)) begin
+      version_count[key] = 1;
+      version_cycle[version_index(key, 0)] = -1;
+      version_unknown[version_index(key, 0)] = 1'b0;
+      for (int r = 0; r < TILE_ROWS; r++)
+        version_rows[version_index(key, 0) * TILE_ROWS + r] = flat_row(PREDICT_FIRST);
+    end
+  endfunction
+
+  function automatic void add_version(int key, row_t rows [TILE_ROWS], longint at_cycle);
+    int version;
+    ensure_versions(key);
+    version = version_count[key];
+    version_count[key] = version + 1;
+    version_cycle[version_index(key, version)] = at_cycle;
+    version_unknown[version_index(key, version)] = 1'b0;
+    for (int r = 0; r < TILE_ROWS; r++)
+      version_rows[version_index(key, version) * TILE_ROWS + r] = rows[r];
+  endfunction
+
+  function automatic void mark_latest_unknown(int key);
+    ensure_versions(key);
+    version_unknown[version_index(key, version_count[key] - 1)] = 1'b1;
+  endfunction
+
+  // fetch requests
+  class fetch_request;
+    int key;
+    int row;
+    bit field;
+    longint accept_cycle;
+    longint response_cycle;
+    bit hit_expected;
+  endclass
+
+  fetch_request request_queue [$];
+  fetch_request outstanding [$];
+  fetch_request driving;
+  fetch_request finished [$];
+  bit keep_finished /* verilator public_flat_rw */ = 1'b0;
+  int request_gap_percent /* verilator public_flat_rw */ = 0;
+  int response_stall_percent /* verilator public_flat_rw */ = 0;
+  int requests_accepted /* verilator public_flat_rw */ = 0;
+  int responses_checked /* verilator public_flat_rw */ = 0;
+  longint last_progress_cycle /* verilator public_flat_rw */ = 0;
+
+  function automatic void fetch(int key, int row, bit field);
+    fetch_request request;
+    request = new;
+    request.key = key;
+    request.row = row;
+    request.field = field;
+    request.accept_cycle = -1;
+    request_queue.push_back(request);
+  endfunction
+
+  // fetch request driver
+  always @(posedge core_clk) begin
+    if (fetch_req_valid && fetch_req_ready) begin
+      driving.accept_cycle = cycle;
+      outstanding.push_back(driving);
+      requests_accepted++;
+      driving = null;
+    end
+    if (driving == null && request_queue.size() > 0 && !random_chance(request_gap_percent))
+      driving = request_queue.pop_front();
+    fetch_req_valid <= driving != null;
+    if (driving != null) begin
+      fetch_req_picture <= PICTURE_BITS'(driving.key >> 16);
+      fetch_req_tile_y <= TILE_COORD_BITS'(driving.key >> 8);
+      fetch_req_tile_x <= TILE_COORD_BITS'(driving.key);
+      fetch_req_row <= 4'(driving.row);
+      fetch_req_field <= driving.field;
+    end else begin
+      fetch_req_picture <= PICTURE_BITS'(random32());
+      fetch_req_tile_y <= TILE_COORD_BITS'(random32());
+      fetch_req_tile_x <= TILE_COORD_BITS'(random32());
+      fetch_req_row <= 4'(random32());
+      fetch_req_field <= 1'(random32());
+    end
+  end
+
+  // response check against every version the request may see
+  function automatic void check_response(fetch_request request, logic [PAIR_BITS-1:0] data);
+    int current;
+    int count;
+    int row_index;
+    bit matched;
+    bit unknown;
+    row_t got;
+    ensure_versions(request.key);
+    count = version_count[request.key];
+    current = 0;
+    for (int v = 0; v < count; v++)
+      if (version_cycle[version_index(request.key, v)] <= request.accept_cycle)
+        current = v;
+    for (int half = 0; half < 2; half++) begin
+      row_index = (half == 0) ? request.row : second_row_of(request.row, request.field);
+      got = data[ROW_BITS*half +: ROW_BITS];
+      if (row_index >= TILE_ROWS) begin
+        if (got != '0)
+          fail($sformatf("%s row %0d %s order: second row past the tile, expected 0, got %h",
+                         tile_name(request.key), request.row, request.field ? "field" : "frame", got));
+        continue;
+      end
+      matched = 1'b0;
+      unknown = 1'b0;
+      for (int v = current; v < count; v++) begin
+        if (version_unknown[version_index(request.key, v)])
+          unknown = 1'b1;
+        else if (version_rows[version_index(request.key, v) * TILE_ROWS + row_index] == got)
+          matched = 1'b1;
+      end
+      if (!matched && !unknown)
+        fail($sformatf("%s request accepted at cycle %0d, row %0d %s order: frame row %0d expected %h (version %0d of %0d), got %h",
+                       tile_name(request.key), request.accept_cycle, request.row,
+                       request.field ? "field" : "frame", row_index,
+                       version_rows[version_index(request.key, count - 1) * TILE_ROWS + row_index],
+                       current, count - 1, got));
+    end
+  endfunction
+
+  // response monitor
+  logic response_waiting = 1'b0;
+  logic [PAIR_BITS-1:0] response_held = '0;
+
+  always @(posedge core_clk) begin
+    fetch_request request;
+    if (core_rst_n && response_waiting && (!fetch_rsp_valid || fetch_rsp_data != response_held))
+      fail("fetch response dropped or changed while fetch_rsp_ready was low");
+    if (core_rst_n && fetch_rsp_valid && fetch_rsp_ready) begin
+      if (outstanding.size() == 0) begin
+        fail("fetch response with no request outstanding");
+      end else begin
+        request = outstanding.pop_front();
+        request.response_cycle = cycle;
+        check_response(request, fetch_rsp_data);
+        responses_checked++;
+        last_progress_cycle = cycle;
+        if (keep_finished)
+          finished.push_back(request);
+      end
+    end
+    response_waiting <= core_rst_n && fetch_rsp_valid && !fetch_rsp_ready;
+    response_held <= fetch_rsp_data;
+    fetch_rsp_ready <= !random_chance(response_stall_percent);
+  end
+
+  // tile writes on the reconstruction port
+  class tile_write;
+    int key;
+    tile_image image;
+    longint first_cycle;
+  endclass
+
+  // what a tile write must leave in memory
+  class write_expect;
+    tile_write tile;
+    address_t slot;
+    address_t burst_address [2];
+    int burst_beats [2];
+    int bursts;
+    int bursts_seen;
+    address_t group;
+    beat_t header_data;
+    logic [STRB_BITS-1:0] header_strobes;
+    longint data_address_cycle;
+    longint data_response_cycle;
+    longint header_address_cycle;
+    longint header_response_cycle;
+    bit error;
+  endclass
+
+  tile_write recon_queue [$];
+  tile_write recon_current;
+  int recon_pair /* verilator public_flat_rw */ = 0;
+  int recon_gap_percent /* verilator public_flat_rw */ = 0;
+  int tiles_accepted /* verilator public_flat_rw */ = 0;
+  write_expect writes_pending [$];
+  write_expect writes_done [$];
+  longint drain_cycle /* verilator public_flat_rw */ = -1;
+
+  function automatic void write_tile(int key, pattern_t pattern);
+    tile_write tile;
+    row_t rows [TILE_ROWS];
+    make_tile(pattern, rows);
+    tile = new;
+    tile.key = key;
+    tile.image = new(rows);
+    tile.first_cycle = -1;
+    recon_queue.push_back(tile);
+  endfunction
+
+  function automatic write_expect expect_of(tile_write tile);
+    write_expect item;
+    int x;
+    item = new;
+    item.tile = tile;
+    item.slot = slot_of(tile.key);
+    item.bursts = split_burst(item.slot, tile.image.burst_beats, item.burst_address[0], item.burst_beats[0],
+                              item.burst_address[1], item.burst_beats[1]);
+    item.bursts_seen = 0;
+    item.group = group_of(tile.key);
+    x = tile.key & 3;
+    item.header_data = '0;
+    item.header_data[64*x +: 64] = tile.image.entry;
+    item.header_strobes = '0;
+    item.header_strobes[8*x +: 8] = 8'hff;
+    item.data_address_cycle = -1;
+    item.header_address_cycle = -1;
+    item.error = 1'b0;
+    return item;
+  endfunction
+
+  // reconstruction driver
+  always @(posedge core_clk) begin
+    if (recon_valid && recon_ready) begin
+      if (recon_pair == 0) begin
+        recon_current.first_cycle = cycle;
+        add_version(recon_current.key, recon_current.image.rows, cycle);
+        writes_pending.push_back(expect_of(recon_current));
+        tiles_accepted++;
+        if (drain_cycle >= 0)
+          fail($sformatf("first row pair of %s accepted while draining", tile_name(recon_current.key)));
+      end
+      recon_pair++;
+      last_progress_cycle = cycle;
+      if (recon_pair == SUBTILE_ROWS) begin
+        recon_current = null;
+        recon_pair = 0;
+      end
+    end
+    if (!(recon_valid && !recon_ready && recon_current != null)) begin
+      if (recon_current == null && recon_queue.size() > 0)
+        recon_current = recon_queue.pop_front();
+      recon_valid <= recon_current != null && !random_chance(recon_gap_percent);
+      if (recon_current != null) begin
+        // Address inputs count only with the first pair, so later pairs carry noise there.
+        recon_picture <= (recon_pair == 0) ? PICTURE_BITS'(recon_current.key >> 16) : PICTURE_BITS'(random32());
+        recon_tile_y <= (recon_pair == 0) ? TILE_COORD_BITS'(recon_current.key >> 8) : TILE_COORD_BITS'(random32());
+        recon_tile_x <= (recon_pair == 0) ? TILE_COORD_BITS'(recon_current.key) : TILE_COORD_BITS'(random32());
+        recon_data <= {recon_current.image.rows[2*recon_pair + 1], recon_current.image.rows[2*recon_pair]};
+      end
+    end
+  end
+
+  // memory writes against the model's image
+  write_expect second_burst_owner;
+
+  function automatic void check_write(axi_burst event_burst);
+    write_expect item;
+    int offset;
+    int found;
+    found = -1;
+    if (second_burst_owner != null) begin
+      item = second_burst_owner;
+      second_burst_owner = null;
+      if (event_burst.address != item.burst_address[1])
+        fail($sformatf("%s: expected the second burst at %h right after the first, got a write at %h",
+                       tile_name(item.tile.key), item.burst_address[1], event_burst.address));
+    end
+    foreach (writes_pending[i]) begin
+      item = writes_pending[i];
+      if (item.bursts_seen < item.bursts && event_burst.address == item.burst_address[item.bursts_seen]) begin
+        found = i;
+        break;
+      end
+      if (item.bursts_seen == item.bursts && item.header_address_cycle < 0 && event_burst.address == item.group) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("write at %h of %0d beats matches no tile write", event_burst.address, event_burst.beats));
+      return;
+    end
+    item = writes_pending[found];
+    if (event_burst.error && !item.error)
+      mark_latest_unknown(item.tile.key);
+    item.error |= event_burst.error;
+
+    // data burst
+    if (item.bursts_seen < item.bursts && event_burst.address == item.burst_address[item.bursts_seen]) begin
+      if (event_burst.beats != item.burst_beats[item.bursts_seen])
+        fail($sformatf("%s data burst at %h: expected %0d beats, got %0d", tile_name(item.tile.key),
+                       event_burst.address, item.burst_beats[item.bursts_seen], event_burst.beats));
+      offset = int'((event_burst.address - item.slot) / BEAT_BYTES);
+      for (int b = 0; b < event_burst.data.size() && offset + b < SLOT_BEATS; b++) begin
+        if (event_burst.strobes[b] != '1)
+          fail($sformatf("%s slot beat %0d: expected every strobe, got %h", tile_name(item.tile.key),
+                         offset + b, event_burst.strobes[b]));
+        if (event_burst.data[b] != item.tile.image.beats[offset + b])
+          fail($sformatf("%s slot beat %0d (lengths %0d %0d, raw %0d %0d): expected %h, got %h",
+                         tile_name(item.tile.key), offset + b, item.tile.image.length[0], item.tile.image.length[1],
+                         item.tile.image.raw[0], item.tile.image.raw[1], item.tile.image.beats[offset + b],
+                         event_burst.data[b]));
+      end
+      if (item.bursts_seen == 0)
+        item.data_address_cycle = event_burst.address_cycle;
+      item.bursts_seen++;
+      item.data_response_cycle = event_burst.due_cycle;
+      if (item.bursts_seen < item.bursts)
+        second_burst_owner = item;
+      return;
+    end
+
+    // header beat
+    if (event_burst.beats != 1)
+      fail($sformatf("%s header write of %0d beats", tile_name(item.tile.key), event_burst.beats));
+    if (event_burst.strobes[0] != item.header_strobes)
+      fail($sformatf("%s header strobes: expected %h, got %h", tile_name(item.tile.key), item.header_strobes,
+                     event_burst.strobes[0]));
+    if (event_burst.data[0] != item.header_data)
+      fail($sformatf("%s header beat: expected %h, got %h", tile_name(item.tile.key), item.header_data,
+                     event_burst.data[0]));
+    if (event_burst.address_cycle <= item.data_response_cycle)
+      fail($sformatf("%s header AW at cycle %0d before the data B at cycle %0d", tile_name(item.tile.key),
+                     event_burst.address_cycle, item.data_response_cycle));
+    item.header_address_cycle = event_burst.address_cycle;
+    item.header_response_cycle = event_burst.due_cycle;
+    writes_done.push_back(item);
+    writes_pending.delete(found);
+  endfunction
+
+  function automatic void drain_write_log();
+    while (u_memory.write_log.size() > 0)
+      check_write(u_memory.write_log.pop_front());
+  endfunction
+
+  always @(posedge core_clk)
+    drain_write_log();
+
+  // outputs held idle in reset, and the first edges after it
+  int edges_after_release = 99;
+  bit expect_fetch_at_release /* verilator public_flat_rw */ = 1'b0;
+  bit expect_recon_at_release /* verilator public_flat_rw */ = 1'b0;
+  bit fetch_taken_after_release = 1'b0;
+  bit recon_taken_after_release = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      edges_after_release <= 0;
+      fetch_taken_after_release <= 1'b0;
+      recon_taken_after_release <= 1'b0;
+      if (fetch_req_ready || fetch_rsp_valid || recon_ready || axi_awvalid || axi_wvalid || axi_arvalid
+          || axi_bready || axi_rready)
+        fail($sformatf("valid or ready output high in core reset: fetch_req_ready %b fetch_rsp_valid %b recon_ready %b aw %b w %b ar %b bready %b rready %b",
+                       fetch_req_ready, fetch_rsp_valid, recon_ready, axi_awvalid, axi_wvalid, axi_arvalid,
+                       axi_bready, axi_rready));
+    end else if (edges_after_release < 16) begin
+      edges_after_release <= edges_after_release + 1;
+      if (edges_after_release < 4 && (fetch_req_ready || recon_ready || axi_awvalid || axi_wvalid || axi_arvalid))
+        fail($sformatf("transfer possible at edge %0d after core reset release", edges_after_release + 1));
+      if (expect_fetch_at_release && !fetch_taken_after_release && fetch_req_valid && fetch_req_ready) begin
+        fetch_taken_after_release <= 1'b1;
+        if (edges_after_release != 4 && edges_after_release != 5)
+          fail($sformatf("fetch request presented from the first edge after core reset release taken at edge %0d, expected the 5th or 6th",
+                         edges_after_release + 1));
+      end
+      if (expect_recon_at_release && !recon_taken_after_release && recon_valid && recon_ready) begin
+        recon_taken_after_release <= 1'b1;
+        if (edges_after_release < 6 || edges_after_release > 7)
+          fail($sformatf("row pair presented from the first edge after core reset release taken at edge %0d, expected the 7th or 8th",
+                         edges_after_release + 1));
+      end
+      if (edges_after_release == 15) begin
+        if (expect_fetch_at_release && !fetch_taken_after_release)
+          fail("fetch request presented from the first edge after core reset release not taken by the 16th edge");
+        if (expect_recon_at_release && !recon_taken_after_release)
+          fail("row pair presented from the first edge after core reset release not taken by the 16th edge");
+        expect_fetch_at_release = 1'b0;
+        expect_recon_at_release = 1'b0;
+      end
+    end
+  end
+
+  // drain holds the request port
+  always @(posedge core_clk)
+    if (drain_cycle >= 0 && cycle > drain_cycle && core_rst_n && fetch_req_ready)
+      fail("fetch_req_ready high while the drain bit is set");
+
+  // watchdog
+  longint watchdog_cycles /* verilator public_flat_rw */ = 200000;
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if ((outstanding.size() > 0 || recon_current != null) && core_rst_n && cycle - last_progress_cycle > 10000) begin
+      fail($sformatf("watchdog: no response or row pair taken for 10000 cycles, %0d requests outstanding",
+                     outstanding.size()));
+      finish_run();
+    end
+  end
+
+  // traffic over a pool of tiles
+  int pool [$];
+  bit traffic_on /* verilator public_flat_rw */ = 1'b0;
+  int traffic_fetch_percent /* verilator public_flat_rw */ = 30;
+  int traffic_write_percent /* verilator public_flat_rw */ = 5;
+  int traffic_queue_limit /* verilator public_flat_rw */ = 6;
+
+  function automatic int pool_pick();
+    int key;
+    for (int tries = 0; tries < 8; tries++) begin
+      key = pool[random_range(0, pool.size() - 1)];
+      if (bases_programmed || (key >> 16) == 0)
+        return key;
+    end
+    return -1;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int key;
+    if (traffic_on && pool.size() > 0 && core_rst_n) begin
+      if (request_queue.size() < traffic_queue_limit && random_chance(traffic_fetch_percent)) begin
+        key = pool_pick();
+        if (key >= 0)
+          fetch(key, random_range(0, 15), 1'(random32()));
+      end
+      if (recon_queue.size() == 0 && random_chance(traffic_write_percent)) begin
+        key = pool_pick();
+        if (key >= 0)
+          write_tile(key, pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+      end
+    end
+  end
+
+  function automatic void pool_sets(int picture, int tile_y, int first_x, int count, int sets);
+    // count tiles spread over a few sets, so that victims are chosen often
+    for (int i = 0; i < count; i++)
+      pool.push_back(tile_key(picture, tile_y + 4 * ((i / sets) % 2), first_x + (i % sets) + 4 * (i / sets)));
+  endfunction
+
+  // ordering checks over the whole run
+  function automatic void check_order_rules();
+    foreach (writes_done[i]) begin
+      write_expect item;
+      item = writes_done[i];
+      foreach (u_memory.read_log[j]) begin
+        axi_burst read;
+        read = u_memory.read_log[j];
+        if (read.address >= item.slot && read.address < item.slot + SLOT_BYTES
+            && read.address_cycle >= item.data_address_cycle && read.address_cycle <= item.header_response_cycle)
+          fail($sformatf("%s slot read at %h in cycle %0d while its write was in flight (data AW %0d, header B %0d)",
+                         tile_name(item.tile.key), read.address, read.address_cycle, item.data_address_cycle,
+                         item.header_response_cycle));
+        if (read.address == item.group && read.address_cycle > item.header_address_cycle
+            && read.address_cycle <= item.header_response_cycle)
+          fail($sformatf("header group %h read in cycle %0d while a header write to it waited for B (AW %0d, B %0d)",
+                         item.group, read.address_cycle, item.header_address_cycle, item.header_response_cycle));
+      end
+    end
+  endfunction
+
+  task automatic finish_run();
+    drain_write_log();
+    check_order_rules();
+    error_count += u_memory.error_count + u_ring.error_count;
+    $display("SUMMARY %s: %0d requests answered, %0d tiles written, %0d memory reads, %0d memory writes, %0d cycles",
+             test_name, responses_checked, writes_done.size(), u_memory.read_log.size(), writes_done.size(), cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Test procedures live in a class so that each is compiled once rather than copied into its callers.
+  class bench;
+    // ring access
+    static task ring_access(bit write, int address, logic [REG_DATA_BITS-1:0] data, output logic [2:0] status,
+                               output logic [REG_DATA_BITS-1:0] read_data, input int node = 0,
+                               input bit response = 1'b0);
+      command_write = write;
+      command_response = response;
+      command_node = 2'(node);
+      command_address = REG_ADDR_BITS'(address);
+      command_data = data;
+      command_valid = 1'b1;
+      wait (command_done);
+      status = command_status;
+      read_data = command_read_data;
+      command_valid = 1'b0;
+      wait (!command_done);
+    endtask
+
+    static task ring_write(int address, logic [REG_DATA_BITS-1:0] data, int expected_status = 0);
+      logic [2:0] status;
+      logic [REG_DATA_BITS-1:0] read_data;
+      ring_access(1'b1, address, data, status, read_data);
+      if (status != 3'(expected_status))
+        fail($sformatf("ring write of %h to %h: expected status %0d, got %0d", data, address, expected_status, status));
+    endtask
+
+    static task ring_read(int address, output logic [REG_DATA_BITS-1:0] data, input int expected_status = 0);
+      logic [2:0] status;
+      ring_access(1'b0, address, '0, status, data);
+      if (status != 3'(expected_status))
+        fail($sformatf("ring read of %h: expected status %0d, got %0d", address, expected_status, status));
+    endtask
+
+    static task ring_expect(int address, logic [REG_DATA_BITS-1:0] expected, input int expected_status = 0);
+      logic [REG_DATA_BITS-1:0] data;
+      ring_read(address, data, expected_status);
+      if (data != expected)
+        fail($sformatf("register %h: expected %h, got %h", address, expected, data));
+    endtask
+
+    static task program_bases();
+      choose_bases();
+      for (int p = 0; p < PICTURES; p++) begin
+        ring_write(REG_TILE_BASE + p, 32'(tile_base[p]));
+        ring_write(REG_HDR_BASE + p, 32'(hdr_base[p]));
+      end
+      bases_programmed = 1'b1;
+    endtask
+
+    // waits
+    static task wait_cycles(int count);
+      repeat (count) @(posedge core_clk);
+    endtask
+
+    static function int writes_open();
+      int count;
+      count = 0;
+      foreach (writes_pending[i])
+        if (!(writes_pending[i].error && writes_pending[i].bursts_seen == writes_pending[i].bursts))
+          count++;
+      return count;
+    endfunction
+
+    static function bit quiet();
+      return request_queue.size() == 0 && driving == null && outstanding.size() == 0 && recon_queue.size() == 0
+          && recon_current == null && writes_open() == 0 && !u_memory.busy();
+    endfunction
+
+    static task wait_quiet(int limit = 20000);
+      longint start;
+      start = cycle;
+      while (!quiet()) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("not quiet after %0d cycles: %0d queued, %0d outstanding, %0d tiles queued, %0d writes pending, memory busy %0d",
+                         limit, request_queue.size() + (driving != null), outstanding.size(),
+                         recon_queue.size() + (recon_current != null), writes_pending.size(), u_memory.busy()));
+          finish_run();
+        end
+      end
+      wait_cycles(4);
+    endtask
+
+    // core reset, with accesses presented from the first edge after release
+    static task core_reset(int low_cycles, bit with_memory, bit access_after);
+      int key;
+      memory_follows_core = with_memory;
+      #(period_ns * 0.3);
+      if (!with_memory && u_memory.busy())
+        fail("core reset with the memory left running while a transaction is in flight");
+      core_rst_n = 1'b0;
+
+      // work that the reset cuts
+      drain_write_log();
+      foreach (writes_pending[i])
+        mark_latest_unknown(writes_pending[i].tile.key);
+      writes_pending.delete();
+      second_burst_owner = null;
+      if (recon_pair > 0) begin
+        mark_latest_unknown(recon_current.key);
+        recon_current = null;
+        recon_pair = 0;
+      end
+      outstanding.delete();
+      driving = null;
+      if (recon_current != null)
+        recon_queue.push_front(recon_current);
+      recon_current = null;
+      for (int i = request_queue.size() - 1; i >= 0; i--)
+        if ((request_queue[i].key >> 16) != 0)
+          request_queue.delete(i);
+      for (int i = recon_queue.size() - 1; i >= 0; i--)
+        if ((recon_queue[i].key >> 16) != 0)
+          recon_queue.delete(i);
+      requests_accepted = 0;
+      tiles_accepted = 0;
+      drain_cycle = -1;
+      for (int p = 1; p < PICTURES; p++) begin
+        tile_base[p] = '0;
+        hdr_base[p] = '0;
+      end
+      bases_programmed = 1'b0;
+
+      repeat (low_cycles) @(posedge core_clk);
+      if (!with_memory && u_memory.busy())
+        fail("memory saw a transaction while the core was in reset");
+      if (access_after) begin
+        if (recon_queue.size() == 0)
+          write_tile(tile_key(0, 200 + random_range(0, 3), random_range(0, 255)), PATTERN_SMOOTH);
+        if (request_queue.size() == 0)
+          fetch(tile_key(0, 201, random_range(0, 255)), random_range(0, 15), 1'(random32()));
+        expect_recon_at_release = 1'b1;
+        expect_fetch_at_release = 1'b1;
+      end
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      last_progress_cycle = cycle;
+    endtask
+
+    static task random_memory(int busy_percent);
+      u_memory.ready_percent = 100 - random_range(0, busy_percent);
+      u_memory.read_gap_percent = random_range(0, busy_percent / 2);
+      u_memory.read_latency_min = random_range(1, 10);
+      u_memory.read_latency_max = u_memory.read_latency_min + random_range(0, 40);
+      u_memory.write_latency_min = random_range(1, 10);
+      u_memory.write_latency_max = u_memory.write_latency_min + random_range(0, 40);
+    endtask
+
+    static task quick_memory();
+      u_memory.ready_percent = 100;
+      u_memory.read_gap_percent = 0;
+      u_memory.read_latency_min = 1;
+      u_memory.read_latency_max = 1;
+      u_memory.write_latency_min = 1;
+      u_memory.write_latency_max = 1;
+      u_memory.snapshot_percent = 0;
+    endtask
+
+    // steps shared by the tests
+    static function tile_write queue_tile(int key, pattern_t pattern);
+      write_tile(key, pattern);
+      return recon_queue[$];
+    endfunction
+
+    static task wait_first_pair(tile_write tile);
+      longint start;
+      start = cycle;
+      while (tile.first_cycle < 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("first row pair of %s not taken", tile_name(tile.key)));
+          finish_run();
+        end
+      end
+    endtask
+
+    // contents placed in memory by the bench, for the decoder alone
+    static function void preload_tile(int key, row_t rows [TILE_ROWS]);
+      tile_image image;
+      address_t slot;
+      beat_t entry_beat;
+      logic [STRB_BITS-1:0] strobes;
+      ensure_versions(key);
+      if (version_count[key] > 1)
+        fail($sformatf("preload of %s, which was written before", tile_name(key)));
+      image = new(rows);
+      for (int r = 0; r < TILE_ROWS; r++)
+        version_rows[version_index(key, 0) * TILE_ROWS + r] = rows[r];
+      slot = slot_of(key);
+      for (int b = 0; b < SLOT_BEATS; b++)
+        u_memory.poke(slot + ADDR_BITS'(b * BEAT_BYTES), image.beats[b], '1);
+      entry_beat = '0;
+      entry_beat[64*(key & 3) +: 64] = image.entry;
+      strobes = '0;
+      strobes[8*(key & 3) +: 8] = 8'hff;
+      u_memory.poke(group_of(key), entry_beat, strobes);
+    endfunction
+
+    static function axi_burst first_slot_read(int key, longint after_cycle);
+      address_t slot;
+      slot = slot_of(key);
+      foreach (u_memory.read_log[i])
+        if (u_memory.read_log[i].address >= slot && u_memory.read_log[i].address < slot + SLOT_BYTES
+            && u_memory.read_log[i].address_cycle >= after_cycle)
+          return u_memory.read_log[i];
+      return null;
+    endfunction
+
+    static function int fill_cycles(fetch_request request);
+      axi_burst read;
+      read = first_slot_read(request.key, request.accept_cycle);
+      if (read == null) begin
+        fail($sformatf("no slot read for the fill of %s", tile_name(request.key)));
+        return 0;
+      end
+      return int'(request.response_cycle - read.first_cycle);
+    endfunction
+
+    // sixteen tiles, one in every set
+    static function void one_per_set(output int keys [16]);
+      for (int i = 0; i < 16; i++)
+        keys[i] = tile_key(i % 4, 8 + i / 4, 4 * random_range(0, 60) + i % 4);
+    endfunction
+
+    static task make_resident(int keys [16]);
+      foreach (keys[i])
+        write_tile(keys[i], pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+      wait_quiet();
+      foreach (keys[i])
+        fetch(keys[i], random_range(0, 15), 1'b0);
+      wait_quiet();
+    endtask
+
+    static task run_traffic(int cycles, int busy_percent);
+      int step;
+      step = cycles / 4;
+      traffic_on = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        random_memory(busy_percent);
+        wait_cycles(step);
+      end
+      traffic_on = 1'b0;
+      note($sformatf("traffic over %0d tiles: %0d requests and %0d tiles so far", pool.size(), requests_accepted,
+                     tiles_accepted));
+      wait_quiet();
+    endtask
+
+    // the model against its own decoder and the lengths that the patterns are built for
+    static function void check_model();
+      row_t rows [TILE_ROWS];
+      row_t field_rows [SUBTILE_ROWS];
+      tile_image image;
+      for (int k = 0; k < 2 * PATTERN_COUNT; k++) begin
+        make_tile(pattern_t'(k % PATTERN_COUNT), rows);
+        image = new(rows);
+        for (int parity = 0; parity < 2; parity++) begin
+          decode_field(image.field_bits[parity], image.length[parity], image.raw[parity], field_rows);
+          for (int j = 0; j < SUBTILE_ROWS; j++)
+            if (field_rows[j] != rows[2*j + parity])
+              fail($sformatf("model decodes pattern %0d field %0d row %0d wrongly", k % PATTERN_COUNT, parity, j));
+          case (pattern_t'(k % PATTERN_COUNT))
+            PATTERN_WIDEST_ROW:
+              if (image.length[parity] != PACKED_ROW_MAX + 7 * ROW_HEADER_BITS || image.raw[parity])
+                fail($sformatf("widest-row pattern packs to %0d bits", image.length[parity]));
+            PATTERN_EXACT_LIMIT:
+              if (image.length[parity] != SUBTILE_RAW_BITS || image.raw[parity])
+                fail($sformatf("exact-limit pattern packs to %0d bits, raw %0d", image.length[parity], image.raw[parity]));
+            PATTERN_JUST_RAW:
+              if (!image.raw[parity])
+                fail("just-raw pattern stays packed");
+            default: ;
+          endcase
+        end
+      end
+    endfunction
+
+    // stream of hits for the throughput figure
+    static task test_workload();
+      int resident [16];
+      logic [REG_DATA_BITS-1:0] hits_before;
+      logic [REG_DATA_BITS-1:0] hits_after;
+      longint first_response;
+      longint last_response;
+      int latency;
+      int stream;
+      real rows_per_cycle;
+      stream = 256;
+      watchdog_cycles = 80000;
+      program_bases();
+
+      // fills and compression ahead of the stream
+      random_memory(30);
+      one_per_set(resident);
+      make_resident(resident);
+
+      quick_memory();
+      request_gap_percent = 0;
+      response_stall_percent = 0;
+      ring_read(REG_HIT_COUNT, hits_before);
+      keep_finished = 1'b1;
+      finished.delete();
+      for (int i = 0; i < stream; i++)
+        fetch(resident[random_range(0, 15)], random_range(0, 15), 1'(random32()));
+      wait_quiet();
+      keep_finished = 1'b0;
+      ring_read(REG_HIT_COUNT, hits_after);
+      if (hits_after - hits_before != stream)
+        fail($sformatf("HIT_COUNT rose by %0d over a stream of %0d hits", hits_after - hits_before, stream));
+      if (finished.size() != stream) begin
+        fail($sformatf("%0d of %0d stream responses seen", finished.size(), stream));
+      end else begin
+        first_response = finished[0].response_cycle;
+        last_response = finished[stream - 1].response_cycle;
+        latency = int'(finished[0].response_cycle - finished[0].accept_cycle);
+        rows_per_cycle = 2.0 * stream / real'(last_response - first_response + 1);
+        note($sformatf("hit latency %0d cycles from the accepting edge to the taking edge, %0d responses in %0d cycles",
+                       latency, stream, last_response - first_response + 1));
+        if (latency > 6)
+          fail($sformatf("hit answered %0d cycles after acceptance, limit 6", latency));
+        $display("FIGURE fetch_rows_per_cycle %0.2f", rows_per_cycle);
+      end
+
+      // misses and compression after the stream
+      foreach (resident[i])
+        pool.push_back(resident[i]);
+      pool_sets(1, 20, 8, 24, 4);
+      traffic_fetch_percent = 50;
+      traffic_write_percent = 8;
+      run_traffic(3000, 20);
+    endtask
+
+    // misses, victims, page splits, formats and fill rate
+    static task test_miss();
+      int keys [$];
+      int key;
+      row_t rows [TILE_ROWS];
+      int page_x [6] = '{12, 25, 38, 51, 76, 11};
+      pattern_t patterns [5] = '{PATTERN_RANDOM, PATTERN_WIDEST_ROW, PATTERN_EXACT_LIMIT, PATTERN_JUST_RAW, PATTERN_SMOOTH};
+      watchdog_cycles = 80000;
+      program_bases();
+      random_memory(40);
+
+      // never written, and the last rows of a tile
+      key = tile_key(1, 40, 7);
+      fetch(key, 0, 1'b0);
+      fetch(key, 15, 1'b0);
+      fetch(key, 14, 1'b1);
+      fetch(key, 15, 1'b1);
+      fetch(key, 13, 1'b1);
+      wait_quiet();
+
+      // slots across a 4 KB boundary, written and read as frame and as field fills
+      foreach (page_x[i]) begin
+        write_tile(tile_key(i % 4, 9 + i, page_x[i]), PATTERN_NOISY);
+        write_tile(tile_key(i % 4, 30 + i, page_x[i]), PATTERN_RANDOM);
+      end
+      wait_quiet();
+      foreach (page_x[i]) begin
+        fetch(tile_key(i % 4, 9 + i, page_x[i]), random_range(0, 15), 1'b0);
+        fetch(tile_key(i % 4, 30 + i, page_x[i]), 2 * random_range(0, 7), 1'b1);
+        fetch(tile_key(i % 4, 30 + i, page_x[i]), 2 * random_range(0, 7) + 1, 1'b1);
+      end
+      wait_quiet();
+
+      // formats from the model alone, then the same rows through the compressor
+      foreach (patterns[i]) begin
+        make_tile(patterns[i], rows);
+        key = tile_key(2, 50, 100 + 4 * i);
+        preload_tile(key, rows);
+        fetch(key, random_range(0, 15), 1'b0);
+        fetch(key, 14, 1'b1);
+        fetch(key, 3, 1'b1);
+        keys.push_back(key);
+        key = tile_key(2, 51, 100 + 4 * i);
+        recon_queue.push_back(new_write(key, rows));
+      end
+      wait_quiet();
+      foreach (keys[i])
+        fetch(tile_key(2, 51, 100 + 4 * i), random_range(0, 15), 1'(random32()));
+      wait_quiet();
+
+      // six tiles in one set, hits under misses, two requests to one tile
+      keys.delete();
+      for (int i = 0; i < 6; i++) begin
+        keys.push_back(tile_key(3, 64 + 4 * (i % 2), 5 + 4 * i));
+        write_tile(keys[i], pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+      end
+      wait_quiet();
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 6; i++) begin
+          key = keys[random_range(0, 5)];
+          fetch(key, random_range(0, 15), 1'(random32()));
+          if (random_chance(30))
+            fetch(key, random_range(0, 15), 1'(random32()));
+        end
+        wait_cycles(random_range(0, 60));
+      end
+      wait_quiet();
+
+      fill_rate();
+
+      // misses against a slow and busy memory
+      pool_sets(0, 12, 40, 20, 3);
+      traffic_fetch_percent = 40;
+      traffic_write_percent = 6;
+      run_traffic(3000, 60);
+    endtask
+
+    static function tile_write new_write(int key, row_t rows [TILE_ROWS]);
+      tile_write tile;
+      tile = new;
+      tile.key = key;
+      tile.image = new(rows);
+      tile.first_cycle = -1;
+      return tile;
+    endfunction
+
+    // same-parity field fills, each at one row per lane per cycle
+    static task fill_rate();
+      int keys [8];
+      int single;
+      int each [4];
+      int bound;
+      for (int i = 0; i < 8; i++) begin
+        keys[i] = tile_key(3, 60, 40 + i);
+        write_tile(keys[i], PATTERN_SMOOTH);
+      end
+      quick_memory();
+      wait_quiet();
+
+      // bottom fields first, so that headers and lines are in place
+      foreach (keys[i])
+        fetch(keys[i], 1, 1'b1);
+      wait_quiet();
+
+      keep_finished = 1'b1;
+      finished.delete();
+      fetch(keys[0], 0, 1'b1);
+      wait_quiet();
+      single = fill_cycles(finished[0]);
+
+      finished.delete();
+      for (int i = 1; i <= 4; i++)
+        fetch(keys[i], 0, 1'b1);
+      wait_quiet();
+      keep_finished = 1'b0;
+      for (int i = 0; i < 4; i++)
+        each[i] = fill_cycles(finished[i]);
+
+      // A lane that shares its bank with another same-parity lane writes every other cycle, which
+      // costs 8 cycles over the eight rows of a field. Half of that is the bound.
+      bound = single + 4;
+      note($sformatf("field fill, first slot beat to response: one fill %0d cycles, four same-parity fills %0d %0d %0d %0d, bound %0d",
+                     single, each[0], each[1], each[2], each[3], bound));
+      foreach (each[i])
+        if (each[i] > bound)
+          fail($sformatf("same-parity field fill %0d took %0d cycles, bound %0d", i, each[i], bound));
+    endtask
+
+    // rewrites against fetches
+    static task test_rewrite();
+      tile_write tile;
+      int neighbour;
+      int key;
+      watchdog_cycles = 120000;
+      program_bases();
+
+      // a tile rewritten while its header group is read for a neighbour
+      for (int i = 0; i < 12; i++) begin
+        key = tile_key(i % 4, 100 + i, 4 * (20 + i));
+        neighbour = key + 1;
+        quick_memory();
+        write_tile(key, PATTERN_SMOOTH);
+        write_tile(neighbour, PATTERN_NOISY);
+        wait_quiet();
+        u_memory.read_latency_min = 20;
+        u_memory.read_latency_max = 50;
+        u_memory.write_latency_min = 1;
+        u_memory.write_latency_max = 4;
+        u_memory.snapshot_percent = 50;
+        fetch(neighbour, random_range(0, 15), 1'(random32()));
+        wait_cycles(3 * i);
+        tile = queue_tile(key, pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+        if (i % 3 == 0)
+          fetch(key, random_range(0, 15), 1'(random32()));
+        wait_first_pair(tile);
+        wait_cycles(random_range(0, 20));
+        fetch(key, random_range(0, 15), 1'(random32()));
+        fetch(neighbour, random_range(0, 15), 1'(random32()));
+        wait_cycles(random_range(20, 80));
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+        fetch(key, random_range(0, 15), 1'(random32()));
+        fetch(neighbour, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+      end
+
+      // a fetch soon after a rewrite of a resident tile
+      for (int k = 0; k < 16; k++) begin
+        key = tile_key(k % 4, 120, 8 + k);
+        quick_memory();
+        write_tile(key, PATTERN_SMOOTH);
+        wait_quiet();
+        fetch(key, random_range(0, 15), 1'b0);
+        wait_quiet();
+        random_memory(30);
+        u_memory.snapshot_percent = 50;
+        if (k % 4 == 3)
+          fetch(key, random_range(0, 15), 1'(random32()));
+        tile = queue_tile(key, pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+        wait_first_pair(tile);
+        wait_cycles(k);
+        fetch(key, random_range(0, 15), 1'(random32()));
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+      end
+
+      // a fill running when the rewrite starts
+      for (int k = 0; k < 16; k++) begin
+        key = tile_key(k % 4, 140 + k % 2, 40 + k);
+        quick_memory();
+        write_tile(key, PATTERN_NOISY);
+        wait_quiet();
+        u_memory.read_latency_min = 10;
+        u_memory.read_latency_max = 30;
+        u_memory.ready_percent = 80;
+        u_memory.snapshot_percent = 50;
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_cycles(2 * k);
+        tile = queue_tile(key, pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+        wait_first_pair(tile);
+        wait_cycles(k % 3);
+        fetch(key, random_range(0, 15), 1'b0);
+        fetch(key, random_range(0, 15), 1'b1);
+        wait_quiet();
+      end
+
+      // rewrites in random traffic
+      pool_sets(2, 160, 0, 12, 2);
+      traffic_fetch_percent = 50;
+      traffic_write_percent = 20;
+      u_memory.snapshot_percent = 40;
+      run_traffic(3000, 30);
+    endtask
+
+    // fetch_rsp_ready falling at random during a hit stream
+    static task test_backpressure();
+      int resident [16];
+      int others [$];
+      watchdog_cycles = 60000;
+      program_bases();
+      one_per_set(resident);
+      make_resident(resident);
+      for (int i = 0; i < 8; i++) begin
+        others.push_back(tile_key(1, 80, 3 + 4 * i));
+        write_tile(others[i], PATTERN_SMOOTH);
+      end
+      wait_quiet();
+
+      for (int phase = 0; phase < 3; phase++) begin
+        response_stall_percent = 20 + 20 * phase;
+        request_gap_percent = 5 * phase;
+        random_memory(20);
+        for (int i = 0; i < 300; i++) begin
+          if (random_chance(8))
+            fetch(others[random_range(0, 7)], random_range(0, 15), 1'(random32()));
+          else
+            fetch(resident[random_range(0, 15)], random_range(0, 15), 1'(random32()));
+        end
+        wait_quiet();
+      end
+
+      // ready held low until the request port fills up
+      response_stall_percent = 100;
+      for (int i = 0; i < 40; i++)
+        fetch(resident[random_range(0, 15)], random_range(0, 15), 1'(random32()));
+      wait_cycles(200);
+      note($sformatf("%0d requests taken while fetch_rsp_ready was low", outstanding.size()));
+      if (outstanding.size() >= 40)
+        fail("request port never stopped taking requests while responses were held");
+      response_stall_percent = 0;
+      wait_quiet();
+      if (responses_checked != requests_accepted)
+        fail($sformatf("%0d responses for %0d requests", responses_checked, requests_accepted));
+    endtask
+
+    static task check_counts();
+      logic [REG_DATA_BITS-1:0] hits;
+      logic [REG_DATA_BITS-1:0] misses;
+      ring_expect(REG_TILE_COUNT, tiles_accepted);
+      ring_read(REG_HIT_COUNT, hits);
+      ring_read(REG_MISS_COUNT, misses);
+      if (hits + misses != requests_accepted)
+        fail($sformatf("HIT_COUNT %0d plus MISS_COUNT %0d against %0d requests", hits, misses, requests_accepted));
+    endtask
+
+    // core reset in traffic, memory reset with it
+    static task test_core_reset();
+      longint start;
+      watchdog_cycles = 80000;
+      program_bases();
+      pool_sets(0, 24, 16, 16, 4);
+      pool_sets(1, 28, 16, 16, 4);
+      traffic_fetch_percent = 50;
+      traffic_write_percent = 15;
+      for (int i = 0; i < 4; i++) begin
+        request_gap_percent = 0;
+        recon_gap_percent = 0;
+        random_memory(30);
+        traffic_on = 1'b1;
+        wait_cycles(random_range(150, 600));
+        if (i == 1) begin
+          // in the middle of a long read burst
+          start = cycle;
+          while (!(u_memory.read_current != null && u_memory.read_current.beats >= 4 && u_memory.read_beats_in_burst >= 2)
+                 && cycle - start < 3000)
+            @(posedge core_clk);
+          note($sformatf("core reset with read burst at %s", u_memory.read_current == null ? "none"
+                         : $sformatf("%h beat %0d", u_memory.read_current.address, u_memory.read_beats_in_burst)));
+        end
+        traffic_on = 1'b0;
+        core_reset(random_range(4, 8), 1'b1, 1'b1);
+        wait_cycles(12);
+        ring_expect(REG_TILE_BASE + 1, '0);
+        ring_expect(REG_HDR_BASE + 2, '0);
+        ring_expect(REG_CTRL, '0);
+        wait_quiet();
+        check_counts();
+        program_bases();
+      end
+      run_traffic(1500, 30);
+      check_counts();
+    endtask
+
+    // drain, then core reset with the memory left running
+    static task test_drain_reset();
+      logic [REG_DATA_BITS-1:0] status;
+      int polls;
+      watchdog_cycles = 80000;
+      program_bases();
+      pool_sets(0, 32, 64, 16, 4);
+      pool_sets(3, 36, 64, 16, 4);
+      traffic_fetch_percent = 50;
+      traffic_write_percent = 15;
+      for (int i = 0; i < 3; i++) begin
+        request_gap_percent = 0;
+        recon_gap_percent = 0;
+        random_memory(40);
+        traffic_on = 1'b1;
+        wait_cycles(random_range(200, 700));
+        ring_write(REG_CTRL, 32'h1);
+        drain_cycle = cycle;
+        polls = 0;
+        status = '0;
+        while (status[0] == 1'b0 && polls < 40) begin
+          ring_read(REG_STATUS, status);
+          polls++;
+        end
+        traffic_on = 1'b0;
+        if (status[0] == 1'b0)
+          fail("STATUS.idle never rose after drain");
+        if (outstanding.size() != 0 || writes_pending.size() != 0 || recon_pair != 0)
+          fail($sformatf("idle with %0d requests unanswered, %0d tile writes unfinished, row pair %0d",
+                         outstanding.size(), writes_pending.size(), recon_pair));
+        if (u_memory.busy())
+          fail("idle while the memory still has a transaction in flight");
+        ring_expect(REG_CTRL, 32'h1);
+        core_reset(random_range(4, 8), 1'b0, 1'b1);
+        wait_cycles(12);
+        ring_expect(REG_CTRL, '0);
+        wait_quiet();
+        check_counts();
+        program_bases();
+        memory_follows_core = 1'b1;
+      end
+      run_traffic(1500, 30);
+    endtask
+
+    // ring reset alone, during ring accesses and core traffic
+    static task test_ring_reset();
+      logic [2:0] status;
+      logic [REG_DATA_BITS-1:0] data;
+      bit busy;
+      watchdog_cycles = 120000;
+      program_bases();
+      pool_sets(2, 44, 0, 12, 4);
+      traffic_fetch_percent = 30;
+      traffic_write_percent = 5;
+      random_memory(20);
+      traffic_on = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        busy = 1'b1;
+        fork
+          begin
+            logic [2:0] forked_status;
+            logic [REG_DATA_BITS-1:0] forked_data;
+            if (i % 2 == 0)
+              ring_access(1'b1, REG_TILE_BASE + 2, 32'(tile_base[2]), forked_status, forked_data);
+            else
+              ring_access(1'b0, REG_ID, '0, forked_status, forked_data);
+            busy = 1'b0;
+          end
+        join_none
+        repeat (1 + 2 * i + random_range(0, 1)) @(posedge ring_clk);
+        #1.1;
+        ring_rst_n = 1'b0;
+        repeat (random_range(4, 7)) @(posedge ring_clk);
+        #1.3;
+        ring_rst_n = 1'b1;
+        while (busy)
+          @(posedge ring_clk);
+        // first byte taken at the 6th edge after release
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        #0.5;
+        ring_access(1'b0, REG_ID, '0, status, data);
+        if (status != 3'd0 || data != ID_VALUE)
+          fail($sformatf("first access after ring reset: expected status 0 and %h, got %0d and %h", ID_VALUE, status, data));
+        wait_cycles(random_range(10, 80));
+      end
+      traffic_on = 1'b0;
+      wait_quiet();
+      for (int p = 0; p < PICTURES; p++) begin
+        ring_expect(REG_TILE_BASE + p, 32'(tile_base[p]));
+        ring_expect(REG_HDR_BASE + p, 32'(hdr_base[p]));
+      end
+      check_counts();
+    endtask
+
+    // core reset at each phase of a ring read and write
+    static task test_ring_core_reset();
+      logic [2:0] status;
+      logic [REG_DATA_BITS-1:0] data;
+      logic [REG_DATA_BITS-1:0] value;
+      realtime fall_time;
+      realtime issue_time;
+      bit late;
+      bit must_fail;
+      bit busy;
+      int ended [2];
+      int strict;
+      ended = '{0, 0};
+      strict = 0;
+      watchdog_cycles = 100000;
+      program_bases();
+
+      // core held in reset for the whole access
+      core_rst_n = 1'b0;
+      ring_access(1'b0, REG_ID, '0, status, data);
+      if (status != 3'd1 || data != '0)
+        fail($sformatf("read in core reset: expected status 1 and data 0, got %0d and %h", status, data));
+      ring_access(1'b1, REG_TILE_BASE + 1, 32'h0123_4567, status, data);
+      if (status != 3'd1)
+        fail($sformatf("write in core reset: expected status 1, got %0d", status));
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      wait_cycles(8);
+      ring_expect(REG_TILE_BASE + 1, '0);
+
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int step = 0; step < 26; step++) begin
+          value = 32'(random32() & 32'h0fff_ffff) | 32'h1;
+          if (kind == 0)
+            ring_write(REG_TILE_BASE + 1, value);
+          wait_cycles(random_range(0, 7));
+          busy = 1'b1;
+          issue_time = $realtime;
+          fork
+            begin
+              if (kind == 0)
+                ring_access(1'b0, REG_TILE_BASE + 1, '0, status, data);
+              else
+                ring_access(1'b1, REG_TILE_BASE + 1, value, status, data);
+              busy = 1'b0;
+            end
+          join_none
+          wait_cycles(5 * step + random_range(0, 4));
+          #(period_ns * 0.3);
+          fall_time = $realtime;
+          core_rst_n = 1'b0;
+          wait_cycles(random_range(4, 7));
+          #(period_ns * 0.3);
+          core_rst_n = 1'b1;
+          while (busy)
+            @(posedge core_clk);
+          wait_cycles(8);
+
+          // A reset after the node took the request and three ring cycles or more before it answered
+          // must end the access, since the node's flag is set through a synchronizer.
+          late = fall_time > u_ring.request_end_time + 5.0;
+          must_fail = late && u_ring.response_start_time > 0 && fall_time < u_ring.response_start_time - 15.0;
+          strict += must_fail;
+          if (status <= 3'd1)
+            ended[status]++;
+          if (status > 3'd1)
+            fail($sformatf("ring %s with core reset: status %0d", kind == 0 ? "read" : "write", status));
+          if (must_fail && status != 3'd1)
+            fail($sformatf("ring %s: core reset %0.1f ns after the request, %0.1f ns before the response, status %0d",
+                           kind == 0 ? "read" : "write", fall_time - u_ring.request_end_time,
+                           u_ring.response_start_time - fall_time, status));
+          if (kind == 0 && status == 3'd0 && late && data != value)
+            fail($sformatf("ring read done before the core reset returned %h, expected %h", data, value));
+          if (kind == 0 && status == 3'd0 && !late && data != value && data != '0)
+            fail($sformatf("ring read around a core reset returned %h, expected %h or 0", data, value));
+          ring_read(REG_TILE_BASE + 1, data);
+          if (kind == 1 && !(status == 3'd0 && !late) && data != '0)
+            fail($sformatf("ring write ending with status %0d around a core reset left %h, expected the reset value 0",
+                           status, data));
+          if (kind == 1 && status == 3'd0 && !late && data != '0 && data != value)
+            fail($sformatf("ring write around a core reset left %h, expected 0 or %h", data, value));
+        end
+      end
+      note($sformatf("%0d ring accesses around a core reset ended with status 1 and %0d with status 0, %0d of them in the window that requires status 1",
+                     ended[1], ended[0], strict));
+      program_bases();
+      ring_expect(REG_TILE_BASE + 3, 32'(tile_base[3]));
+    endtask
+
+    // every register
+    static task test_registers();
+      logic [2:0] status;
+      logic [REG_DATA_BITS-1:0] data;
+      logic [REG_DATA_BITS-1:0] value;
+      int hits;
+      int misses;
+      int key;
+      logic [REG_DATA_BITS-1:0] written_base;
+      int unmapped [8] = '{8'h03, 8'h0c, 8'h0f, 8'h13, 8'h14, 8'h40, 8'h80, 8'hff};
+      watchdog_cycles = 100000;
+
+      // reset values
+      ring_expect(REG_ID, ID_VALUE);
+      ring_expect(REG_CTRL, '0);
+      ring_expect(REG_STATUS, 32'h1);
+      for (int p = 0; p < PICTURES; p++) begin
+        ring_expect(REG_TILE_BASE + p, '0);
+        ring_expect(REG_HDR_BASE + p, '0);
+      end
+      ring_expect(REG_HIT_COUNT, '0);
+      ring_expect(REG_MISS_COUNT, '0);
+      ring_expect(REG_TILE_COUNT, '0);
+
+      // read and write patterns
+      for (int p = 0; p < PICTURES; p++) begin
+        value = random32();
+        if (p == 0)
+          written_base = value;
+        ring_write(REG_TILE_BASE + p, value);
+        ring_expect(REG_TILE_BASE + p, value & 32'h0fff_ffff);
+        value = random32();
+        ring_write(REG_HDR_BASE + p, value);
+        ring_expect(REG_HDR_BASE + p, value & 32'h0fff_ffff);
+      end
+      ring_write(REG_ID, 32'h0);
+      ring_expect(REG_ID, ID_VALUE);
+      ring_write(REG_HIT_COUNT, 32'hffff_ffff);
+      ring_expect(REG_HIT_COUNT, '0);
+      ring_write(REG_CTRL, 32'hffff_fffc);
+      ring_expect(REG_CTRL, '0);
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        ring_read(unmapped[i], data, 2);
+        if (data != '0)
+          fail($sformatf("unmapped %h read %h", unmapped[i], data));
+        ring_write(unmapped[i], 32'hffff_ffff, 2);
+        ring_read(unmapped[i], data, 2);
+      end
+
+      // packets for other nodes, and responses, pass through
+      for (int node = 0; node < 4; node++) begin
+        ring_access(1'b0, 8'h02, 32'hdead_beef, status, data, node, node == 0);
+        ring_access(1'b1, 8'h04, 32'h1234_5678, status, data, node, 1'b1);
+      end
+      ring_expect(REG_TILE_BASE, written_base & 32'h0fff_ffff);
+
+      program_bases();
+      quick_memory();
+
+      // counters on a known sequence
+      key = tile_key(1, 70, 9);
+      write_tile(key, PATTERN_NOISY);
+      write_tile(key + 4, PATTERN_SMOOTH);
+      wait_quiet();
+      fetch(key, 0, 1'b1);
+      wait_quiet();
+      fetch(key, 4, 1'b1);
+      wait_quiet();
+      fetch(key, 5, 1'b0);
+      wait_quiet();
+      fetch(key, 7, 1'b1);
+      wait_quiet();
+      fetch(key, 8, 1'b0);
+      wait_quiet();
+      hits = 3;
+      misses = 2;
+      ring_expect(REG_HIT_COUNT, hits);
+      ring_expect(REG_MISS_COUNT, misses);
+      ring_expect(REG_TILE_COUNT, tiles_accepted);
+
+      // flush only while drained and idle
+      ring_write(REG_CTRL, 32'h2);
+      ring_expect(REG_CTRL, '0);
+      fetch(key, 1, 1'b0);
+      wait_quiet();
+      hits++;
+      ring_write(REG_CTRL, 32'h1);
+      ring_expect(REG_STATUS, 32'h1);
+      ring_write(REG_CTRL, 32'h3);
+      ring_expect(REG_CTRL, 32'h1);
+      ring_write(REG_CTRL, 32'h0);
+      // the second request finds the line still filling, so it counts as a miss
+      fetch(key, 1, 1'b0);
+      fetch(key, 2, 1'b0);
+      wait_quiet();
+      misses += 2;
+      ring_expect(REG_HIT_COUNT, hits);
+      ring_expect(REG_MISS_COUNT, misses);
+
+      // read error, cleared by writing 1
+      key = tile_key(2, 72, 33);
+      write_tile(key, PATTERN_SMOOTH);
+      wait_quiet();
+      mark_latest_unknown(key);
+      u_memory.read_error_address = slot_of(key);
+      u_memory.read_error_count = 1;
+      fetch(key, 0, 1'b0);
+      wait_quiet();
+      ring_expect(REG_STATUS, 32'h3);
+      ring_write(REG_STATUS, 32'h0);
+      ring_expect(REG_STATUS, 32'h3);
+      ring_write(REG_STATUS, 32'h2);
+      ring_expect(REG_STATUS, 32'h1);
+
+      // write error
+      key = tile_key(2, 73, 34);
+      u_memory.write_error_address = slot_of(key);
+      u_memory.write_error_count = 1;
+      write_tile(key, PATTERN_SMOOTH);
+      wait_quiet();
+      ring_expect(REG_STATUS, 32'h5);
+      ring_write(REG_STATUS, 32'h4);
+      ring_expect(REG_STATUS, 32'h1);
+      ring_expect(REG_TILE_COUNT, tiles_accepted);
+    endtask
+
+    // random traffic
+    static task test_random();
+      watchdog_cycles = 80000;
+      program_bases();
+      for (int p = 0; p < PICTURES; p++)
+        pool_sets(p, 8 + 16 * p, 4 * random_range(0, 50), 10, 3);
+      response_stall_percent = random_range(0, 30);
+      request_gap_percent = random_range(0, 30);
+      recon_gap_percent = random_range(0, 30);
+      u_memory.snapshot_percent = 30;
+      traffic_fetch_percent = random_range(30, 80);
+      traffic_write_percent = random_range(5, 20);
+      run_traffic(6000, 50);
+      check_counts();
+    endtask
+  endclass
+
+  // run selection
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    choose_bases();
+    if (!packer_self_check())
+      fail("model packer disagrees with its worked example");
+    bench::check_model();
+
+    // both domains start in reset, long enough for the ring's synchronous resets to act
+    bench::wait_cycles(40);
+    ring_rst_n = 1'b1;
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    bench::wait_cycles(80);
+
+    case (test_name)
+      "workload": bench::test_workload();
+      "miss": bench::test_miss();
+      "rewrite": bench::test_rewrite();
+      "backpressure": bench::test_backpressure();
+      "core_reset": bench::test_core_reset();
+      "drain_reset": bench::test_drain_reset();
+      "ring_reset": bench::test_ring_reset();
+      "ring_core_reset": bench::test_ring_core_reset();
+      "registers": bench::test_registers();
+      "random": bench::test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
