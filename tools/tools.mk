@@ -1,0 +1,20 @@
+# Tool commands for synthesis, layout and equivalence
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# synthesis: NETLIST REPORT_DIR DEC_LANES SOURCES..
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# layout: SCRIPT, with BUILD_DIR and SDC_FILE in the environment
+LAYOUT = laypnr -exit
+
+# equivalence of the placed netlist with the RTL: BUILD_DIR DEC_LANES SOURCES..
+EQUIVALENCE = tools/equiv.sh
+
+# the tools that the checks on every landing need
+.PHONY: tools-check
+tools-check:
+	@for tool in signoff gatesyn laypnr eqcheck verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
