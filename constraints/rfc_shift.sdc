@@ -1,0 +1,53 @@
+# RFC scan shift mode (times in ps, loads in fF)
+
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test inputs
+# Shift holds scan enable and test mode high, which also selects core_clk for
+# the ring node and holds both reset synchronizers inactive.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM models have a single view, so they get twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x32 */fakeram7_256x34 */fakeregfile_64x64}]
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# west, scan chains
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_in*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
+
+# functional ports
+# The tester holds the functional inputs and ignores the outputs while the
+# chains shift, so these ports have no budget in this mode. They get core_clk
+# without a delay, so that the registers behind them stay timed, and we bound
+# their paths like asynchronous ports with no hold check.
+set functional_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* ring_in*}]
+set functional_outputs [get_ports -filter "direction == output" {axi_* fetch_* recon_* ring_out*}]
+set_input_delay {*}$core_outside 0 $functional_inputs
+set_output_delay {*}$core_outside 0 $functional_outputs
+set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
+set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -from $functional_inputs
+set_false_path -hold -to $functional_outputs
+
+# asynchronous resets
+# Both resets assert asynchronously and are released through rfc_reset_sync,
+# so we only bound their wire to the synchronizers and take no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

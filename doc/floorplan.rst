@@ -1,0 +1,140 @@
+Floorplan
+=========
+
+The RFC block is a rectangle of 3:2 with its long side north. Its outline
+follows from the synthesized netlist at 54% utilization, and the macros are
+arranged along the data flow: the tile cache array east of center with the
+decompressor band above it, the write staging and header cache along the
+north edge, the compressor in the southwest, and the fetch scheduler between
+the array and the east edge. The numbers below are those of the first
+synthesis of the full RTL with DEC_LANES = 2. The floorplan script derives
+them again from each netlist, so they move a little until the RTL is frozen.
+
+Outline
+-------
+
+The core holds the standard cells of the synthesized netlist and the 24
+macros at 54% utilization. Cell areas are the footprints of the LEF views.
+
+========================= ============ =================================
+Item                      Area (um2)   Note
+========================= ============ =================================
+Standard cells            9,227        57,248 cells, before scan
+Tile cache macros         7,022        20 x fakeram7_256x32, 8.36 x 42.0
+Header cache macros       750          2 x fakeram7_256x34, 8.93 x 42.0
+Staging regfiles          468          2 x fakeregfile_64x64, 8.36 x 28.0
+Core at 54%               32,353       220.27 x 146.88 um
+========================= ============ =================================
+
+The core width is sqrt(1.5 x 32,353) = 220.3 um, rounded to the 0.054 um
+site, and the height is two thirds of it, rounded to the 0.27 um row. A margin
+of eight rows (2.16 um) on each side gives a die of 224.59 x 151.20 um. The
+plan's estimate was 216 x 144 um; the netlist has more registers than the
+cell budget assumed.
+
+Scan replacement adds 0.073 um2 to each of the 17,359 flops, about 1,270 um2,
+so the placed standard-cell area is near 10,500 um2 before repair. Halos and
+channel mouths leave about 19,800 um2 of rows, and global placement runs at a
+target density of 0.60.
+
+Tile cache array
+----------------
+
+Each of the five slices has two columns of two bank macros. Banks with
+p = 0 (b = 0, 1) form the left column, mirrored (MY) so that their pins face
+east. Banks with p = 1 (b = 2, 3) form the right column in R0, pins west.
+Bank q = 1 sits above q = 0, and the two macros of a column abut. The bank
+registers and the crossbar slice of bits 32k+31:32k sit in the channel
+between the columns.
+
+The channel width comes from the slice logic. A slice holds about 300
+registers (bank address, write data, read data for four banks) and its
+share of the crossbar, about 200 um2 of cells after scan. A channel of
+6.0 um between the 2 um halos gives 504 um2 beside the 84 um columns, so the
+slice logic fills it to about 40% and leaves room for buffers and hold
+repair at the macro pins.
+
+============================ ================================================
+Size                         Derivation
+============================ ================================================
+Column height                2 x 42.0 = 84.0 um
+Slice width                  2 x 8.36 + 2 x 2.0 (halos) + 6.0 = 26.72 um
+Gap between slices           2.0 um, where the backs of two columns meet
+Array width                  5 x 26.72 + 4 x 2.0 = 141.60 um
+Array position               x 60.83 to 202.43, y 8.16 to 92.16 um
+East strip                   20.0 um for the scheduler, tags and response FIFO
+South strip                  6.0 um below the array
+Decompressor band            y 94.2 um to the north edge, x 90.7 to 202.4 um
+============================ ================================================
+
+The east strip holds the request queue, tags and the six-entry response FIFO
+(about 3,700 registers, 1,600 um2 with logic). At 20 um by 147 um it fills to
+about 55%. The array sits 6 um above the core's south edge, so the channel
+mouths at the bottom stay open for the fill and fetch wiring.
+
+Soft blockages of 2 um cover both mouths of every slice channel and the
+south mouth of the staging and header channels, so that placement keeps
+these entries free for the wires into the channels.
+
+North edge macros
+-----------------
+
+The staging regfiles form a pair like a slice in the northwest corner: lane 0
+mirrored with its pins east, lane 1 in R0 with its pins west, and a 6 um
+channel between them. The channel opens south onto the compressor lanes, which
+write the regfiles, and the AXI write channel pins lie directly above. The
+pair is 26.72 um wide and 28 um tall.
+
+The header cache is a second pair (SRAM 0 mirrored, SRAM 1 in R0) against
+the north edge at the west end of the array, x 60.8 to 88.7 um and y 105.0 to
+147.0 um. It lies between the staging and the decompressor band, next to the
+read master's header path, and 13 um above the array's top halo.
+
+All macro origins lie on a multiple of 0.048 um, the pitch of M4 and M5, so
+that the macro pins meet their routing tracks in both orientations.
+
+Pins
+----
+
+========================== ================ ==================================
+Ports                      Edge             Span
+========================== ================ ==================================
+axi_aw*, axi_w*, axi_b*    north            west half, over the staging
+axi_ar*, axi_r*            north            east half up to the array's east end
+fetch_*                    east             whole edge
+recon_*                    south            3 um to the middle
+ring_*, core_rst_n, scan_* west             whole edge
+core_clk                   south            first 2 um from the southwest corner
+========================== ================ ==================================
+
+Signal pins are on M4 (east and west) and M5 (north and south), at least
+0.144 um apart. They are placed again after the first global placement, so
+that each lies near its logic within its span.
+
+Power grid
+----------
+
+======= ================================= ==================================
+Layer   Shapes                            Pitch
+======= ================================= ==================================
+M1, M2  rails on the rows                 0.54 um (VDD and VSS pairs)
+M5      0.12 um straps, north             5.4 um, also across every macro
+M6      0.288 um straps, east             5.4 um, also across every macro
+M8      0.48 um straps, east              10.8 um
+M9      0.48 um straps, north, block pins 10.8 um
+======= ================================= ==================================
+
+The macros' M4 rails connect to the M5 straps that cross them. M6 and M8
+both run east, so the M8 and M9 mesh comes down through stacked vias where M9
+crosses M6. Signals route on M2 to M7, and M8 and M9 carry only power.
+
+Placement
+---------
+
+Flops become SDFH scan flops after the floorplan, with SE on scan_en, except
+those of the three reset synchronizers. After the first global placement the
+scan flops are cut into eight bands by height with equal counts (2,169 or
+2,170 each), and each chain runs east through the lower half of its band and
+back west through the upper half, so it starts and ends near the scan pins on
+the west edge. A chain that would end on the first stage of a synchronizer
+swaps its last two flops.

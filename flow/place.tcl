@@ -1,0 +1,53 @@
+# Placement
+
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source $flow_dir/load.tcl
+source $flow_dir/checks.tcl
+set_thread_count 8
+
+read_db $build/2_floorplan.odb
+set ::rfc_test_free 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+# The clock will run on M5, whose resistance is a third of the platform's
+# average clock wire.
+set_wire_rc -clock -layer M5
+# Flops stay LVT, as synthesis left them, unless repair needs SLVT.
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+
+# first global placement, then pins at their logic
+set density 0.60
+global_placement -skip_io -density $density
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+global_placement -timing_driven -routability_driven -density $density
+write_db $build/3_1_global.odb
+write_def $build/3_1_global.def
+
+# scan chains by location
+source $flow_dir/scan_stitch.tcl
+require_constrained $reports/3_unconstrained.txt
+write_db $build/3_2_scan.odb
+write_def $build/3_2_scan.def
+
+# placement with the chains, then repair
+global_placement -incremental -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+require_legal_macros
+require_supplies
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/3_place_wns.txt
+report_tns -digits 3 >> $reports/3_place_wns.txt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/3_place_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/3_place_paths.txt
+report_design_area > $reports/3_place_area.txt
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

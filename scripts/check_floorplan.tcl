@@ -1,0 +1,344 @@
+# Holds a placed layout and the flow's settings to the floorplan and scan plan
+# usage: openroad -exit -no_init scripts/check_floorplan.tcl, with BUILD_DIR set
+
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set failures {}
+
+proc fail {text} {
+  lappend ::failures $text
+  puts "FAIL $text"
+}
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/3_place.def
+set db [ord::get_db]
+set block [ord::get_db_block]
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# utilization and outline from the synthesized netlist
+set synth_area 0.0
+set channel [open $build/synth.v]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(\w+)\s+\S+\s*\($} $line match cell]} {
+    set master [$db findMaster $cell]
+    if {$master ne "NULL"} {
+      set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+}
+close $channel
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$synth_area / $core_area}]
+puts [format "utilization %.3f of the core (%.1f um2 of %.1f um2)" $utilization $synth_area $core_area]
+if {abs($utilization - 0.54) > 0.005} {
+  fail [format "utilization %.3f, not 0.54" $utilization]
+}
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.5) > 0.05} {
+  fail [format "die aspect %.3f, not 3:2 with the long side north" $aspect]
+}
+
+# macros: count, orientation, grid, halo and keep-out
+set expected {
+  fakeram7_256x32 {(?:^|\.)g_slice\[\d+\]\.u_slice\.g_bank\[([01])\]\.u_sram\.u_macro$} MY
+  fakeram7_256x32 {(?:^|\.)g_slice\[\d+\]\.u_slice\.g_bank\[([23])\]\.u_sram\.u_macro$} R0
+  fakeram7_256x34 {(?:^|\.)u_hdr_cache\.g_sram\[(0)\]\.u_sram\.u_macro$} MY
+  fakeram7_256x34 {(?:^|\.)u_hdr_cache\.g_sram\[(1)\]\.u_sram\.u_macro$} R0
+  fakeregfile_64x64 {(?:^|\.)u_stage\.g_lane\[(0)\]\.u_regfile\.u_macro$} MY
+  fakeregfile_64x64 {(?:^|\.)u_stage\.g_lane\[(1)\]\.u_regfile\.u_macro$} R0
+}
+set halo [ord::microns_to_dbu 2.0]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [plain [$inst getName]]
+  set master [[$inst getMaster] getName]
+  set orientation ""
+  foreach {kind pattern wanted} $expected {
+    if {$kind eq $master && [regexp $pattern $name]} {
+      set orientation $wanted
+    }
+  }
+  if {$orientation eq ""} {
+    fail "macro $name ($master) is not in the floorplan"
+    continue
+  }
+  if {[$inst getOrient] ne $orientation} {
+    fail "macro $name is [$inst getOrient], not $orientation"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % 48 || $y % 48} {
+    fail "macro $name at [um $x] [um $y] is off the 0.048 um pin grid"
+  }
+  set box [$inst getHalo]
+  if {$box eq "NULL" || [$box xMin] < $halo || [$box yMin] < $halo || [$box xMax] < $halo || [$box yMax] < $halo} {
+    fail "macro $name has no 2 um halo"
+  }
+}
+if {[llength $macros] != 24} {
+  fail "[llength $macros] macros, not 24"
+}
+set keep_outs {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend keep_outs [list [plain [$inst getName]] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc inside_keep_out {x0 y0 x1 y1} {
+  foreach keep_out $::keep_outs {
+    lassign $keep_out name kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set name [inside_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$name ne ""} {
+    fail "row [$row getName] enters the halo of $name"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [inside_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$name ne ""} {
+    fail "cell [plain [$inst getName]] lies in the halo of $name"
+  }
+}
+
+# pins by edge
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set middle [expr {$die_x1 / 2}]
+set edges {
+  {^axi_(aw|w|b)} north west
+  {^axi_(ar|r)} north east
+  {^fetch_} east any
+  {^recon_} south any
+  {^(ring_|scan_|test_mode$|core_rst_n$)} west any
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {[$box xMin] == 0 ? "west" : [$box xMax] == $die_x1 ? "east" : [$box yMin] == 0 ? "south" : [$box yMax] == $die_y1 ? "north" : "inside"}]
+  if {[regexp {^M(\d)$} $layer match level] && $level > 7} {
+    fail "port $name is on $layer"
+  }
+  if {$name eq "core_clk"} {
+    if {$side ni {south west} || $x + $y > [ord::microns_to_dbu 5.0]} {
+      fail "core_clk is not at the southwest corner"
+    }
+    continue
+  }
+  set placed 0
+  foreach {pattern edge half} $edges {
+    if {![regexp $pattern $name]} continue
+    set placed 1
+    if {$side ne $edge} {
+      fail "port $name is on the $side edge, not $edge"
+    } elseif {$half eq "west" && $x > $middle || $half eq "east" && $x < $middle} {
+      fail "port $name is not in the $half half of the $edge edge"
+    }
+    break
+  }
+  if {!$placed} {
+    fail "port $name has no edge in the floorplan"
+  }
+}
+
+# eight scan chains, balanced to one flop, none ending on a synchronizer's first stage
+proc first_sync_stage {inst} {
+  set name [plain [$inst getName]]
+  if {![regexp {^(.*\mu_sync_[^.]*)\.} $name match prefix]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]] &&
+        [string first "$prefix." [plain [[$iterm getInst] getName]]] == 0} {
+      return 0
+    }
+  }
+  return 1
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+# Repair may put buffers and inverter pairs into a chain, so we follow the
+# scan nets through them to the next SI pin or a port.
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[scan_loads [$output getNet]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads [list port [$bterm getName]]
+  }
+  return $loads
+}
+set lengths {}
+set stitched 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set loads [scan_loads $net]
+    set flops [lsearch -all -inline -index 0 $loads flop]
+    if {[llength $flops] > 1} {
+      fail "chain $chain forks after [plain [$net getName]]"
+    }
+    if {![llength $flops]} {
+      if {[lsearch -exact $loads [list port "scan_out\[$chain\]"]] < 0} {
+        fail "chain $chain does not end at scan_out\[$chain\]"
+      }
+      break
+    }
+    set last [lindex $flops 0 1]
+    incr length
+    if {$length > $scan_flops} {
+      fail "chain $chain loops"
+      break
+    }
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$last ne "" && [first_sync_stage $last]} {
+    fail "chain $chain ends on the first stage [plain [$last getName]]"
+  }
+  lappend lengths $length
+  incr stitched $length
+}
+puts "scan chains: $lengths, $stitched of $scan_flops scan flops"
+if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chains differ by more than one flop: $lengths"
+}
+if {$stitched != $scan_flops} {
+  fail "[expr {$scan_flops - $stitched}] scan flops are on no chain"
+}
+
+# routing layers in the flow and power above them
+set settings [read [set channel [open [file dirname [info script]]/../flow/floorplan.tcl]]]
+close $channel
+set limits [read [set channel [open [file dirname [info script]]/../signoff/rfc.limits.toml]]]
+close $channel
+regexp {top_layer\s*=\s*"(\w+)"} $limits match top_layer
+if {![regexp -line {^set_routing_layers -signal M\d-(\w+) -clock M\d-(\w+)$} $settings match signal_top clock_top]} {
+  fail "the floorplan sets no signal and clock routing layers"
+} elseif {$signal_top ne $top_layer || $clock_top ne $top_layer} {
+  fail "signals route up to $signal_top and clocks to $clock_top, not $top_layer"
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 1000} {
+        dict incr layers [[$wire getTechLayer] getName]
+      }
+    }
+  }
+  foreach layer {M1 M2 M5 M6 M8 M9} {
+    if {![dict exists $layers $layer]} {
+      fail "$name has no wires on $layer"
+    }
+  }
+  foreach layer [dict keys $layers] {
+    if {$layer in {M3 M4 M7}} {
+      fail "$name has straps on $layer"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          fail "$name has a block pin on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    fail "signal net [$net getName] has special wiring"
+    break
+  }
+}
+
+# straps across every macro
+# A strap crosses a macro if it lies over it along nine tenths of its extent.
+proc crossing {wire box} {
+  set dx [expr {min([$wire xMax], [$box xMax]) - max([$wire xMin], [$box xMin])}]
+  set dy [expr {min([$wire yMax], [$box yMax]) - max([$wire yMin], [$box yMin])}]
+  if {$dx <= 0 || $dy <= 0} {
+    return 0
+  }
+  expr {$dx >= 0.9 * [$box getDX] || $dy >= 0.9 * [$box getDY]}
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    set crossed 0
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer && [crossing $wire $box]} {
+          set crossed 1
+        }
+      }
+    }
+    if {!$crossed} {
+      fail "no VDD strap on $layer crosses [plain [$inst getName]]"
+    }
+  }
+}
+
+if {[llength $failures]} {
+  error "floorplan check: [llength $failures] failures"
+}
+puts "floorplan check: pass"
