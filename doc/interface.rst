@@ -392,7 +392,9 @@ Each domain has its own active-low reset, with asynchronous assertion. While ``c
 low, every valid and ready output of the AXI, fetch and reconstruction ports is low. The core's
 state is reset within 4 ``core_clk`` edges of the fall, and ``core_rst_n`` must stay low for at
 least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
-``core_rst_n`` rises, and its ports show this by raising their ready outputs. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
+``core_rst_n`` rises, and its ports show this by raising their ready outputs. A first row pair
+waiting from the release is taken at the 7th or 8th edge, after the two cycles of its rewrite
+grant. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
 while the memory fabric runs, software first sets the drain bit and waits for STATUS.idle.
 
 A core reset alone empties the tile cache and the header cache, clears every register and ends any

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported faults that they could
+show. R1 to R8 come from that review. S1 to S5 come from a second reading of the plan and the
+requirements, and M1 and M2 from the protocol models, which count as a review of the ordering
+rules. Every fix is in the specification, and the last column names the test or run that covers the
+case. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A 320-byte slot straddles a 4 KB page for one tile in sixteen (tile_x 12, 25, 38, 51). A
+       frame fill or tile write of three or more beats there is one INCR burst across 4 KB, which
+       AXI4 forbids.
+     - high
+     - The read and write masters split a burst at a 4 KB boundary into two bursts. The tile's
+       data counts as written once both B responses are in.
+     - ``miss`` (tiles at tile_x 12, 25, 38, 51, written and read as frame and field fills), with
+       a memory model that fails any burst across 4 KB
+   * - R2
+     - Four response FIFO entries, each held five cycles from bank issue to pop, give 1.6 rows a
+       cycle against 2.
+     - high
+     - Six entries, counted from bank issue to pop.
+     - ``workload`` (FIGURE fetch_rows_per_cycle, locked goal 2.0), ``backpressure``
+       (fetch_rsp_ready toggling)
+   * - R3
+     - A core reset alone, with a read burst half taken, leaves the old read's beats to fill the
+       next miss, W beats owed and B responses counted against new writes.
+     - high
+     - core_rst_n is also the AXI interface reset. A drain bit stops new work and reports idle
+       once nothing is in flight, for a reset while the fabric runs.
+     - ``core_reset`` (memory model reset with the port, mid-traffic), ``drain_reset`` (memory
+       model left running, no orphan response allowed)
+   * - R4
+     - A fill of T1 reads header group G while T0 of the same group is written. The read returns
+       T0's old entry and installs it, and a later fill of T0 decodes new data with the old
+       length.
+     - high
+     - A header beat read waits for header writes to its group. A header write during such a read
+       lets the beat serve its fill without being installed.
+     - message model (both halves removed one at a time, each gives a counterexample), ``rewrite``
+   * - R5
+     - A core reset during a ring read makes the ring capture zeros with good status. A write
+       held across a short core reset is done after it and then retried on the error, so it is
+       written twice.
+     - high
+     - The ring node keeps an error flag set by the core reset through its own synchronizer. The
+       core acts on a request only after seeing it low since its reset, and serves nothing for 24
+       cycles after a reset, because the node learns of a short core reset up to four ring cycles
+       late.
+     - ``ring_core_reset`` (core reset at each phase of ring reads and writes)
+   * - R6
+     - Four field misses of one parity put four lanes on two banks, half a row a cycle per lane.
+     - high
+     - At most two lanes of one parity, the second in the opposite row phase. The oldest lane wins
+       between lanes.
+     - pipeline model (partly, see Protocol models), ``miss`` (same-parity field fills against a
+       fill-time bound)
+   * - R7
+     - Gated branches left unbalanced and SRAM clock pins on shared leaf nets push the skew past
+       80 ps.
+     - medium
+     - Clock gates at one level, balanced against the gate delay. Each SRAM clock pin behind its
+       own buffer. SRAM lead of 15 ps.
+     - own skew and per-SRAM table scripts (``make clock-report``) on every layout from the clock
+       tree on
+   * - R8
+     - The insertion budget left out the port driver and the 5% late derate, 363 to 383 ps
+       against 350.
+     - medium
+     - Budget counts both. Clock wire estimate on M5, trunk on M6 and M7.
+     - own insertion script at SS with derate (``make clock-report``)
+   * - S1
+     - A fetch soon after a rewrite misses, the header lookup hits the old header, and the fill
+       decodes new data with the old length.
+     - high
+     - Already handled: no fill of a tile starts while it is in the write table, from its first
+       row pair to its header's B response.
+     - message model, ``rewrite``
+   * - S2
+     - A fill's AR is accepted, then a rewrite of the same tile is written. AXI doesn't order the
+       read against the write, so the fill can see old and new beats mixed.
+     - high
+     - Already handled: the data write waits until every started fill of the tile has received its
+       beats. Requests looked up before the rewrite are served from the old line, later ones miss.
+     - message model, ``rewrite``
+   * - S3
+     - Drain reports idle with a header write not yet issued, or with a queued miss about to issue
+       its AR, and the reset that follows loses the header or orphans a read.
+     - high
+     - Already handled: idle needs the request queue, fills, lanes, compressor, staging and write
+       table empty and every AXI response in.
+     - ``drain_reset``
+   * - S4
+     - An asynchronous reset assertion reaches synchronous-reset flops near a clock edge and
+       resets only part of a request.
+     - high
+     - Fixed: the reset synchronizer ends in two plain flops, so assertion is aligned to the clock
+       too. The reset is then an ordinary timed path.
+     - sign-off crossings check (the raw reset reaches only the synchronizers), timing of the
+       reset paths
+   * - S5
+     - A two-row fetch that starts on the last row of a tile has no defined second row.
+     - medium
+     - Fixed in the specification: the second row is zero, and motion compensation asks for the
+       next tile itself.
+     - ``miss`` (frame row 15, field rows 14 and 15)
+   * - M1
+     - A frame request bound to a line with one field valid waits for a fill of the other field.
+       A rewrite then holds that fill until the new data is written, and the response mixes two
+       versions.
+     - high
+     - The first row pair of a tile waits for a grant from the scheduler, given only with no fill
+       of the tile waiting to start.
+     - message model (switch REWRITE_STALL), scheduler and write side directed cases, ``rewrite``
+   * - M2
+     - A rewrite that invalidates a valid line lets a new request refill it while an earlier
+       request bound to it still waits to read it.
+     - high
+     - A rewrite marks the line stale in every state.
+     - message model (switch STALE_ON_REWRITE), ``rewrite``
