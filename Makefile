@@ -5,8 +5,10 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include tb/bench.mk
+include scripts/netlist.mk
 include tools/sim.mk
 include model/model.mk
+include scripts/scan_flush.mk
 
 .PHONY: ci bench signoff-function early-ci clean
 
@@ -14,7 +16,7 @@ include model/model.mk
 ci: signoff-function place check-floorplan equiv early
 
 signoff-function:
-	signoff run signoff/rfc.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 bench: bench-verilator
 

@@ -17,4 +17,8 @@ foreach layer {M8 M9 V7 V8} {
   lappend options [list Layers/$layer false]
 }
 lappend options {Nets/Power false} {Nets/Ground false}
-save_image -width 1600 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(IMAGE_FILE)
