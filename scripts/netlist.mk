@@ -1,0 +1,19 @@
+# Gate-level netlist of the layout, for simulation
+
+DFT_DIR := build/dft
+DFT_DEF ?= $(BUILD_DIR)/3_place.def
+
+# The kit has simulation models of RVT cells only, so the LVT and SLVT cells
+# of the netlist are mapped onto them.
+MAP_TO_RVT := sed -E 's/(_ASAP7_75t_)(L|SL)\b/\1R/g'
+
+# netlist of DFT_DEF as $@, with settings of the netlist script as argument
+define write_netlist
+mkdir -p $(@D)
+$(1) DEF_FILE=$(DFT_DEF) NETLIST_FILE=$(@D)/layout.v openroad -exit -no_init scripts/write_netlist.tcl \
+  > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+$(MAP_TO_RVT) $(@D)/layout.v > $@
+endef
+
+$(DFT_DIR)/netlist/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl
+	$(call write_netlist)
