@@ -73,7 +73,8 @@
       "+test=ring_core_reset +seed=8",
       "+test=registers +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=corner_cases +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -254,7 +254,8 @@ order, and B responses are counted in order. ``axi_bready`` is high outside rese
 
 A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. Read data is used as
 returned, so the rows of a tile read with an error are undefined, and the line stays valid until a
-flush or a rewrite of the tile.
+flush or a rewrite of the tile. A header beat read with an error serves the fill waiting for it but
+is not kept in the header cache, so the next fill of its group reads it again.
 
 Where requests meet
 -------------------

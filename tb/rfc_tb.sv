@@ -222,9 +222,13 @@ module rfc_tb;
   logic [BASE_BITS-1:0] hdr_base [PICTURES];
   bit bases_programmed /* verilator public_flat_rw */ = 1'b0;
 
+  function automatic logic [BASE_BITS-1:0] planned_tile_base(int picture);
+    return BASE_BITS'(picture * 'h1800);
+  endfunction
+
   function automatic void choose_bases();
     for (int p = 0; p < PICTURES; p++) begin
-      tile_base[p] = BASE_BITS'(p * 'h1800);
+      tile_base[p] = planned_tile_base(p);
       hdr_base[p] = (p == 0) ? '0 : BASE_BITS'('h6000 + p * 'h80);
     end
   endfunction
@@ -242,6 +246,7 @@ module rfc_tb;
   longint version_cycle [longint];
   row_t version_rows [longint];
   bit version_unknown [longint];
+  int version_beats [longint];
 
   function automatic longint version_index(int key, int version);
     return longint'(key) * 1024 + version;
@@ -252,20 +257,22 @@ module rfc_tb;
       version_count[key] = 1;
       version_cycle[version_index(key, 0)] = -1;
       version_unknown[version_index(key, 0)] = 1'b0;
+      version_beats[version_index(key, 0)] = 0;
       for (int r = 0; r < TILE_ROWS; r++)
         version_rows[version_index(key, 0) * TILE_ROWS + r] = flat_row(PREDICT_FIRST);
     end
   endfunction
 
-  function automatic void add_version(int key, row_t rows [TILE_ROWS], longint at_cycle);
+  function automatic void add_version(int key, tile_image image, longint at_cycle);
     int version;
     ensure_versions(key);
     version = version_count[key];
     version_count[key] = version + 1;
     version_cycle[version_index(key, version)] = at_cycle;
     version_unknown[version_index(key, version)] = 1'b0;
+    version_beats[version_index(key, version)] = 8 * image.beats_used[0] + image.beats_used[1];
     for (int r = 0; r < TILE_ROWS; r++)
-      version_rows[version_index(key, version) * TILE_ROWS + r] = rows[r];
+      version_rows[version_index(key, version) * TILE_ROWS + r] = image.rows[r];
   endfunction
 
   function automatic void mark_latest_unknown(int key);
@@ -467,7 +474,7 @@ module rfc_tb;
     if (recon_valid && recon_ready) begin
       if (recon_pair == 0) begin
         recon_current.first_cycle = cycle;
-        add_version(recon_current.key, recon_current.image.rows, cycle);
+        add_version(recon_current.key, recon_current.image, cycle);
         writes_pending.push_back(expect_of(recon_current));
         tiles_accepted++;
         if (drain_cycle >= 0)
@@ -624,6 +631,14 @@ module rfc_tb;
     end
   end
 
+  // one AW address that a test waits for
+  address_t watched_address /* verilator public_flat_rw */ = '1;
+  longint watched_cycle /* verilator public_flat_rw */ = -1;
+
+  always @(posedge core_clk)
+    if (core_rst_n && axi_awvalid && axi_awready && axi_awaddr == watched_address)
+      watched_cycle = cycle;
+
   // drain holds the request port
   always @(posedge core_clk)
     if (drain_cycle >= 0 && cycle > drain_cycle && core_rst_n && fetch_req_ready)
@@ -704,9 +719,70 @@ module rfc_tb;
     end
   endfunction
 
+  // Slot reads must have the shape of a frame or field fill for the header of some version of the
+  // tile. A picture 0 address below tile row 8 is a header, since tests keep tiles out of there.
+  function automatic int slot_owner(address_t address);
+    address_t start;
+    longint index;
+    for (int p = 0; p < PICTURES; p++) begin
+      start = slot_address(planned_tile_base(p), 0, 0);
+      if (address >= start && address < start + ADDR_BITS'(PICTURE_SLOT_BYTES)) begin
+        index = longint'((address - start) / SLOT_BYTES);
+        if (p == 0 && index < 8 * 256)
+          return -1;
+        return tile_key(p, int'(index / 256), int'(index % 256));
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit fill_shape_fits(int beats_code, int first, int count, int page_room);
+    int beats [2];
+    int total;
+    beats[0] = beats_code / 8;
+    beats[1] = beats_code % 8;
+    total = 2 * ((beats[0] > beats[1]) ? beats[0] : beats[1]);
+    if (count == 1 && first < 2 * SUBTILE_BEATS_MAX && first / 2 < beats[first % 2])
+      return 1'b1;
+    if (first == 0 && total > 0 && (count == total || (total > page_room && count == page_room)))
+      return 1'b1;
+    if (first > 0 && first == page_room && total > page_room && first + count == total)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_fill_reads();
+    int key;
+    int first;
+    int page_room;
+    bit fits;
+    bit unknown;
+    address_t slot;
+    foreach (u_memory.read_log[i]) begin
+      axi_burst read;
+      read = u_memory.read_log[i];
+      key = slot_owner(read.address);
+      if (key < 0 || !version_count.exists(key))
+        continue;
+      slot = slot_address(planned_tile_base(key >> 16), (key >> 8) & 255, key & 255);
+      first = int'((read.address - slot) / BEAT_BYTES);
+      page_room = int'((PAGE_BYTES - longint'(slot % PAGE_BYTES)) / BEAT_BYTES);
+      fits = 1'b0;
+      unknown = 1'b0;
+      for (int v = 0; v < version_count[key]; v++) begin
+        unknown |= version_unknown[version_index(key, v)];
+        fits |= fill_shape_fits(version_beats[version_index(key, v)], first, read.beats, page_room);
+      end
+      if (!fits && !unknown)
+        fail($sformatf("%s read at slot beat %0d of %0d beats in cycle %0d fits the header of no version",
+                       tile_name(key), first, read.beats, read.address_cycle));
+    end
+  endfunction
+
   task automatic finish_run();
     drain_write_log();
     check_order_rules();
+    check_fill_reads();
     error_count += u_memory.error_count + u_ring.error_count;
     $display("SUMMARY %s: %0d requests answered, %0d tiles written, %0d memory reads, %0d memory writes, %0d cycles",
              test_name, responses_checked, writes_done.size(), u_memory.read_log.size(), writes_done.size(), cycle);
@@ -904,6 +980,7 @@ module rfc_tb;
       if (version_count[key] > 1)
         fail($sformatf("preload of %s, which was written before", tile_name(key)));
       image = new(rows);
+      version_beats[version_index(key, 0)] = 8 * image.beats_used[0] + image.beats_used[1];
       for (int r = 0; r < TILE_ROWS; r++)
         version_rows[version_index(key, 0) * TILE_ROWS + r] = rows[r];
       slot = slot_of(key);
@@ -1666,6 +1743,299 @@ module rfc_tb;
       ring_expect(REG_TILE_COUNT, tiles_accepted);
     endtask
 
+    // directed cases: cache lines, header cache, write table, idle, bank arbitration, raw fields
+    static task read_counts(output int hits, output int misses);
+      logic [REG_DATA_BITS-1:0] hit_count;
+      logic [REG_DATA_BITS-1:0] miss_count;
+      ring_read(REG_HIT_COUNT, hit_count);
+      ring_read(REG_MISS_COUNT, miss_count);
+      hits = int'(hit_count);
+      misses = int'(miss_count);
+    endtask
+
+    static task check_counts_since(int hits_before, int misses_before, int hits, int misses, string step);
+      int hit_count;
+      int miss_count;
+      read_counts(hit_count, miss_count);
+      if (hit_count - hits_before != hits || miss_count - misses_before != misses)
+        fail($sformatf("%s: expected %0d hits and %0d misses, HIT_COUNT rose by %0d and MISS_COUNT by %0d",
+                       step, hits, misses, hit_count - hits_before, miss_count - misses_before));
+    endtask
+
+    static task expect_idle(bit idle, string step);
+      logic [REG_DATA_BITS-1:0] status;
+      ring_read(REG_STATUS, status);
+      if (status[0] != idle)
+        fail($sformatf("%s: STATUS.idle %0d, expected %0d", step, status[0], idle));
+    endtask
+
+    static task flush_caches();
+      ring_write(REG_CTRL, 32'h1);
+      drain_cycle = cycle;
+      expect_idle(1'b1, "drained before a flush");
+      ring_write(REG_CTRL, 32'h3);
+      drain_cycle = -1;
+      ring_write(REG_CTRL, 32'h0);
+    endtask
+
+    static function void make_split_tile(pattern_t top, pattern_t bottom, output row_t rows [TILE_ROWS]);
+      row_t top_rows [TILE_ROWS];
+      row_t bottom_rows [TILE_ROWS];
+      make_tile(top, top_rows);
+      make_tile(bottom, bottom_rows);
+      for (int r = 0; r < TILE_ROWS; r++)
+        rows[r] = (r % 2 == 0) ? top_rows[r] : bottom_rows[r];
+    endfunction
+
+    // Four tiles in every set stay resident, and a field is valid only after its own fill.
+    static task line_walk();
+      int keys [16][4];
+      int hits_before;
+      int misses_before;
+      for (int s = 0; s < 16; s++)
+        for (int k = 0; k < 4; k++) begin
+          keys[s][k] = tile_key(3, 96 + s / 4, 4 * (8 + k) + s % 4);
+          write_tile(keys[s][k], pattern_t'(random_range(0, PATTERN_COUNT - 1)));
+        end
+      wait_quiet();
+      read_counts(hits_before, misses_before);
+      for (int s = 0; s < 16; s++) begin
+        for (int k = 0; k < 4; k++)
+          fetch(keys[s][k], 2 * random_range(0, 7), 1'b1);
+        wait_quiet();
+        for (int k = 0; k < 4; k++) begin
+          fetch(keys[s][k], 2 * random_range(0, 7) + 1, 1'b1);
+          wait_quiet();
+        end
+        for (int k = 0; k < 4; k++)
+          fetch(keys[s][k], random_range(0, 15), 1'b0);
+        wait_quiet();
+      end
+      check_counts_since(hits_before, misses_before, 64, 128, "line walk over every set");
+    endtask
+
+    // A line that a queued request is bound to is not chosen as a victim. The set holds four
+    // tiles with its round-robin pointer on the second way, and a miss in the set is looked up
+    // while a request for the second way waits behind held responses. Each round puts that request
+    // in another request queue entry.
+    static task bound_line_kept();
+      int set_tiles [6];
+      int other;
+      for (int m = 0; m < 6; m++) begin
+        set_tiles[m] = tile_key(1, 41, 4 * (10 + m) + 2);
+        write_tile(set_tiles[m], PATTERN_RANDOM);
+      end
+      other = tile_key(1, 42, 40);
+      write_tile(other, PATTERN_SMOOTH);
+      wait_quiet();
+      for (int round = 0; round < 8; round++) begin
+        flush_caches();
+        for (int m = 0; m < 5; m++) begin
+          fetch(set_tiles[m], random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+        while ((requests_accepted + 10) % 8 != round) begin
+          fetch(other, random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+
+        // responses held so that the request for the second way stays bound behind the stream
+        response_stall_percent = 100;
+        for (int i = 0; i < 10; i++)
+          fetch(other, random_range(0, 15), 1'(random32()));
+        fetch(set_tiles[1], random_range(0, 15), 1'(random32()));
+        fetch(set_tiles[5], random_range(0, 15), 1'(random32()));
+        wait_cycles(400);
+        if (outstanding.size() != 12)
+          fail($sformatf("bound line case: %0d of 12 requests taken while responses were held", outstanding.size()));
+        response_stall_percent = 0;
+        wait_quiet();
+      end
+    endtask
+
+    // Header groups that share a place in the header cache, and a hit on a cached group. Two
+    // read latencies, so that the header beat arrives on either phase of a two-cycle install.
+    static task header_aliases();
+      int pairs [3][2];
+      int neighbour;
+      for (int latency = 1; latency <= 2; latency++) begin
+        pairs[0][0] = tile_key(1, 52, 9 + 16 * latency);
+        pairs[0][1] = tile_key(1, 52 ^ 16, 9 + 16 * latency);
+        pairs[1][0] = tile_key(2, 57, (13 + 64 * latency) ^ 32);
+        pairs[1][1] = tile_key(0, 57, 13 + 64 * latency);
+        pairs[2][0] = tile_key(3, 30, 70 + 16 * latency);
+        pairs[2][1] = tile_key(3, 30 ^ 8, 70 + 16 * latency);
+        neighbour = pairs[0][0] - 1;
+        foreach (pairs[i]) begin
+          write_tile(pairs[i][0], PATTERN_NOISY);
+          write_tile(pairs[i][1], PATTERN_FLAT);
+        end
+        write_tile(neighbour, PATTERN_FLAT);
+        quick_memory();
+        wait_quiet();
+        flush_caches();
+        u_memory.read_latency_min = latency;
+        u_memory.read_latency_max = latency;
+        foreach (pairs[i]) begin
+          fetch(pairs[i][0], random_range(0, 15), 1'b0);
+          wait_quiet();
+          if (i == 0) begin
+            fetch(neighbour, random_range(0, 15), 1'b0);
+            wait_quiet();
+          end
+          fetch(pairs[i][1], random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+      end
+      quick_memory();
+    endtask
+
+    // STATUS.idle is 0 while a tile write or a fill waits for memory
+    static task idle_while_busy();
+      tile_write tile;
+      quick_memory();
+      u_memory.write_latency_min = 600;
+      u_memory.write_latency_max = 600;
+      tile = queue_tile(tile_key(2, 70, 21), PATTERN_SMOOTH);
+      wait_first_pair(tile);
+      wait_cycles(30);
+      expect_idle(1'b0, "tile write waiting for its B responses");
+      wait_quiet();
+      expect_idle(1'b1, "after the tile write");
+      quick_memory();
+      u_memory.read_latency_min = 600;
+      u_memory.read_latency_max = 600;
+      fetch(tile_key(2, 70, 21), 3, 1'b0);
+      wait_cycles(10);
+      expect_idle(1'b0, "fill waiting for its header beat");
+      wait_quiet();
+      expect_idle(1'b1, "after the fill");
+      quick_memory();
+    endtask
+
+    static task wait_for_watched(int limit);
+      longint start;
+      start = cycle;
+      while (watched_cycle < 0) begin
+        @(posedge core_clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("no AW at %h within %0d cycles", watched_address, limit));
+          finish_run();
+        end
+      end
+    endtask
+
+    // Header writes of tiles four apart in the write table overlap, and a neighbour's header
+    // read must wait for the later one. Five tiles a round move the first entry by five, so eight
+    // rounds start at every entry.
+    static task overlapping_headers();
+      int keys [5];
+      int neighbour;
+      quick_memory();
+      u_memory.write_latency_min = 200;
+      u_memory.write_latency_max = 200;
+      for (int round = 0; round < 8; round++) begin
+        for (int j = 0; j < 5; j++) begin
+          keys[j] = tile_key(1, 90 + 5 * round + j, 4 * (30 + j));
+          write_tile(keys[j], PATTERN_SMOOTH);
+        end
+        neighbour = keys[4] + 1;
+        watched_cycle = -1;
+        watched_address = group_of(keys[4]);
+        wait_for_watched(2000);
+        fetch(neighbour, random_range(0, 15), 1'b0);
+        wait_quiet();
+      end
+      watched_address = '1;
+      quick_memory();
+    endtask
+
+    // A lane that loses its bank twice wins it, so a held field stream must pause for a fill of
+    // the same parity.
+    static task lane_against_stream();
+      int resident;
+      int filled;
+      int stream;
+      longint release_cycle;
+      longint first_response;
+      longint last_response;
+      stream = 12;
+      resident = tile_key(2, 74, 17);
+      filled = tile_key(2, 75, 18);
+      write_tile(resident, PATTERN_SMOOTH);
+      write_tile(filled, PATTERN_NOISY);
+      quick_memory();
+      wait_quiet();
+      fetch(resident, 4, 1'b0);
+      wait_quiet();
+
+      keep_finished = 1'b1;
+      finished.delete();
+      response_stall_percent = 100;
+      for (int i = 0; i < stream; i++)
+        fetch(resident, 2 * random_range(0, 6), 1'b1);
+      fetch(filled, 0, 1'b1);
+      release_cycle = cycle;
+      while (first_slot_read(filled, release_cycle) == null) begin
+        @(posedge core_clk);
+        if (cycle - release_cycle > 2000) begin
+          fail($sformatf("no slot read of %s while responses were held", tile_name(filled)));
+          finish_run();
+        end
+      end
+      release_cycle = cycle;
+      response_stall_percent = 0;
+      wait_quiet();
+      keep_finished = 1'b0;
+      if (finished.size() != stream + 1) begin
+        fail($sformatf("%0d of %0d responses seen in the field stream case", finished.size(), stream + 1));
+        return;
+      end
+      first_response = finished[0].response_cycle;
+      last_response = finished[stream - 1].response_cycle;
+      note($sformatf("field stream against a fill: %0d responses from cycle %0d to %0d, fill answered at %0d, release at %0d",
+                     stream, first_response, last_response, finished[stream].response_cycle, release_cycle));
+      if (last_response - first_response + 1 <= stream)
+        fail($sformatf("field stream of %0d hits ran without a pause while a fill of the same parity wrote its rows",
+                       stream));
+    endtask
+
+    // Raw bottom fields back to back while a slow write channel keeps the staging memory full, so
+    // that the next tile's first row passes the raw field's last words
+    static task raw_then_next();
+      row_t rows [TILE_ROWS];
+      pattern_t tops [4] = '{PATTERN_FLAT, PATTERN_SMOOTH, PATTERN_RANDOM, PATTERN_NOISY};
+      pattern_t bottoms [2] = '{PATTERN_JUST_RAW, PATTERN_RANDOM};
+      int keys [$];
+      quick_memory();
+      u_memory.ready_percent = 8;
+      recon_gap_percent = 0;
+      for (int i = 0; i < 8; i++) begin
+        make_split_tile(tops[i % 4], bottoms[i % 2], rows);
+        keys.push_back(tile_key(0, 80 + i, 60));
+        recon_queue.push_back(new_write(keys[$], rows));
+      end
+      wait_quiet();
+      quick_memory();
+      foreach (keys[i])
+        fetch(keys[i], random_range(0, 15), 1'(random32()));
+      wait_quiet();
+    endtask
+
+    static task test_corner_cases();
+      watchdog_cycles = 150000;
+      program_bases();
+      quick_memory();
+      line_walk();
+      bound_line_kept();
+      header_aliases();
+      idle_while_busy();
+      overlapping_headers();
+      lane_against_stream();
+      raw_then_next();
+      check_counts();
+    endtask
+
     // random traffic
     static task test_random();
       watchdog_cycles = 80000;
@@ -1714,6 +2084,7 @@ module rfc_tb;
       "ring_core_reset": bench::test_ring_core_reset();
       "registers": bench::test_registers();
       "random": bench::test_random();
+      "corner_cases": bench::test_corner_cases();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
