@@ -65,8 +65,12 @@ set_input_delay {*}$core_outside 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -from [get_ports scan_in*]
-set_false_path -hold -to [get_ports scan_out*]
+# Layout keeps their hold checks, which are those of shift mode, so that
+# hold repair covers the first and last flop of each chain.
+if {!$test_free} {
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to [get_ports scan_out*]
+}
 
 # west, test inputs left free
 # Scan enable changes only between shift and capture, so we time it from the

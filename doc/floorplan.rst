@@ -43,7 +43,9 @@ Tile cache array
 Each of the five slices has two columns of two bank macros. Banks with
 p = 0 (b = 0, 1) form the left column, mirrored (MY) so that their pins face
 east. Banks with p = 1 (b = 2, 3) form the right column in R0, pins west.
-Bank q = 1 sits above q = 0, and the two macros of a column abut. The bank
+Bank q = 1 sits 0.96 um above q = 0. The lowest read data pin of the upper
+macro lies 48 nm above its edge, and with the macros abutted the router could
+reach it only within spacing of the lower macro's obstruction. The bank
 registers and the crossbar slice of bits 32k+31:32k sit in the channel
 between the columns.
 
@@ -57,11 +59,11 @@ repair at the macro pins.
 ============================ ================================================
 Size                         Derivation
 ============================ ================================================
-Column height                2 x 42.0 = 84.0 um
+Column height                2 x 42.0 + 0.96 = 84.96 um
 Slice width                  2 x 8.36 + 2 x 2.0 (halos) + 6.0 = 26.72 um
 Gap between slices           2.0 um, where the backs of two columns meet
 Array width                  5 x 26.72 + 4 x 2.0 = 141.60 um
-Array position               x 60.83 to 202.43, y 8.16 to 92.16 um
+Array position               x 60.83 to 202.43, y 8.16 to 93.12 um
 East strip                   20.0 um for the scheduler, tags and response FIFO
 South strip                  6.0 um below the array
 Decompressor band            y 94.2 um to the north edge, x 90.7 to 202.4 um

@@ -9,7 +9,7 @@ proc read_constraints {file} {
     proc ::$query {args} [format {
       set patterns [lindex $args end]
       set options [lrange $args 0 end-1]
-      if {"-quiet" ni $args && [llength $args] && [lindex $options end] ne "-of_objects"} {
+      if {"-quiet" ni $args && [llength $args] && "-of_objects" ni $options} {
         foreach pattern $patterns {
           if {![llength [::loose_%1$s {*}$options $pattern]]} {
             error "constraint query '%1$s $args' finds nothing for $pattern"

@@ -1,4 +1,4 @@
-# Synthesis, floorplan, placement and their checks
+# Synthesis, floorplan, placement, clock tree, routing and their checks
 
 include tools/tools.mk
 
@@ -8,11 +8,15 @@ RTL_FILES ?= rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC ?= constraints/rfc_func.sdc
 LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place equiv early check-floorplan
+.PHONY: synth floorplan place cts route final gds clock-report equiv early check-floorplan
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
 place: $(BUILD_DIR)/3_place.def
+cts: $(BUILD_DIR)/4_cts.def
+route: $(BUILD_DIR)/5_2_route.def
+final: $(BUILD_DIR)/final.def
+gds: $(BUILD_DIR)/final.gds
 
 $(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(BUILD_DIR)
@@ -26,6 +30,50 @@ $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOW_SDC) flow/load.tcl flo
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	cat $(BUILD_DIR)/reports/3_place_wns.txt
+
+$(BUILD_DIR)/4_1_tree.def: $(BUILD_DIR)/3_place.def flow/load_corners.tcl flow/cts.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; false)
+	grep '^sram clock ' $(BUILD_DIR)/cts.log
+
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_1_tree.def flow/cts_repair.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/cts_repair.tcl > $(BUILD_DIR)/cts_repair.log 2>&1 || (tail -20 $(BUILD_DIR)/cts_repair.log; false)
+	cat $(BUILD_DIR)/reports/4_cts_timing.txt
+
+$(BUILD_DIR)/5_1_grt.def: $(BUILD_DIR)/4_cts.def flow/global_route.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; false)
+	grep 'GRT-9011\|GRT-0018' $(BUILD_DIR)/global_route.log
+
+$(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/5_1_grt.def flow/detail_route.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 || (tail -20 $(BUILD_DIR)/detail_route.log; false)
+	grep 'DRT-0199' $(BUILD_DIR)/detail_route.log | tail -1
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/5_2_route.def flow/final.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
+	grep '^final checks' $(BUILD_DIR)/final.log
+
+# The macros ship no layout, so their cells stay empty in the GDS.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake.*' $< $@
+
+# clock tree, cell shares and the SRAM table of the latest layout
+CLOCK_REPORT_DEF ?= $(lastword $(wildcard $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/final.def))
+REPORT_DIR = $(BUILD_DIR)/reports
+clock-report:
+	@test -n "$(CLOCK_REPORT_DEF)" || (echo "no layout with a clock tree in $(BUILD_DIR)"; false)
+	DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/clock_tree.txt openroad -exit -no_init scripts/clock_tree_report.tcl \
+	  > $(REPORT_DIR)/clock_tree.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_tree.log; false)
+	DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/cell_shares.txt openroad -exit -no_init scripts/cell_share_report.tcl \
+	  > $(REPORT_DIR)/cell_shares.log 2>&1 || (tail -20 $(REPORT_DIR)/cell_shares.log; false)
+	for corner in slow fast; do \
+	  CORNER=$$corner DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/sram_table_$$corner.txt openroad -exit -no_init scripts/sram_table.tcl \
+	    > $(REPORT_DIR)/sram_table_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_table_$$corner.log; exit 1; }; \
+	done
+	cat $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/cell_shares.txt $(REPORT_DIR)/sram_table_slow.txt $(REPORT_DIR)/sram_table_fast.txt
 
 equiv: $(BUILD_DIR)/3_place.def
 	$(EQUIVALENCE) $(BUILD_DIR) $(DEC_LANES) $(RTL_FILES)

@@ -6,6 +6,7 @@ set channel 6.0
 set back_gap 2.0
 set east_strip 20.0
 set south_strip 6.0
+set stack_gap 0.96
 
 # Macro origins go on a multiple of the M4 and M5 pitch, so the pins meet
 # their tracks in both orientations.
@@ -47,7 +48,10 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 # tile cache array
 # Slice k is two columns of bank macros around its channel. Banks with p = 0
 # (b = 0, 1) form the left column, mirrored so that its pins face east, and
-# banks with p = 1 the right column in R0. q = 1 sits above q = 0.
+# banks with p = 1 the right column in R0. q = 1 sits above q = 0, 0.96 um
+# apart: the lowest read data pin of the upper macro lies 48 nm above its
+# edge, and with the macros abutted the router could reach it only within
+# spacing of the lower macro's obstruction.
 set tiles [macros_of fakeram7_256x32 {(?:^|\.)g_slice\[(\d+)\]\.u_slice\.g_bank\[(\d+)\]\.u_sram\.u_macro$}]
 if {[llength $tiles] != 20} {
   error "expected 20 tile cache macros, found [llength $tiles]"
@@ -64,11 +68,11 @@ foreach tile $tiles {
   set p [expr {$bank / 2}]
   set q [expr {$bank % 2}]
   set x [expr {$array_x0 + $slice * ($slice_width + $back_gap) + $p * ($ram_width + 2 * $halo + $channel)}]
-  set y [expr {$array_y0 + $q * $ram_height}]
+  set y [expr {$array_y0 + $q * ($ram_height + $stack_gap)}]
   place_fixed $inst $x $y [expr {$p ? "R0" : "MY"}]
 }
 set array_x1 [expr {$array_x0 + $array_width}]
-set array_y1 [expr {$array_y0 + 2 * $ram_height}]
+set array_y1 [expr {$array_y0 + 2 * $ram_height + $stack_gap}]
 
 # channel mouths
 for {set slice 0} {$slice < 5} {incr slice} {

@@ -33,6 +33,8 @@ write_def $build/3_2_scan.def
 
 # placement with the chains, then repair
 global_placement -incremental -timing_driven -routability_driven -density $density
+# Every switching port gets a buffer of its own at its pin.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

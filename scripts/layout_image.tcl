@@ -1,5 +1,6 @@
 # Picture of a layout from its DEF
-# usage: openroad -exit scripts/layout_image.tcl, with DEF_FILE and IMAGE_FILE set
+# usage: openroad -exit scripts/layout_image.tcl, with DEF_FILE and IMAGE_FILE set,
+# and IMAGE_WIDTH in pixels if not 1600
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

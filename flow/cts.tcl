@@ -1,0 +1,325 @@
+# Clock tree
+
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source $flow_dir/load_corners.tcl
+source $flow_dir/checks.tcl
+set_thread_count 8
+
+read_db $build/3_place.odb
+set ::rfc_test_free 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+
+set block [ord::get_db_block]
+set clock_net [$block findNet core_clk]
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+proc dbu {microns} {
+  ord::microns_to_dbu $microns
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clock pins off the tree
+# Each SRAM clock pin weighs as much as about 54 flop clock pins, so the tree
+# is built without them and every pin gets its own buffer afterwards.
+set sram_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "sram clock pins taken off core_clk: [llength $sram_pins]"
+
+# sink centroid
+# Flops on core_clk and behind the clock gates, and the SRAM clock pins.
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+proc add_sink {inst} {
+  lassign [center $inst] x y
+  set ::sum_x [expr {$::sum_x + $x}]
+  set ::sum_y [expr {$::sum_y + $y}]
+  incr ::sinks
+}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load getInst] ne $inst} {
+        add_sink [$load getInst]
+      }
+    }
+  } else {
+    add_sink $inst
+  }
+}
+foreach iterm $sram_pins {
+  add_sink [$iterm getInst]
+}
+set root_x [expr {$sum_x / $sinks}]
+set root_y [expr {$sum_y / $sinks}]
+puts [format "sink centroid %.1f %.1f over %d sinks" $root_x $root_y $sinks]
+
+# trunk
+# One buffer at the pin and one about half way, on the way north from the
+# corner pin and then east to the centroid. The second drives the root net,
+# whose own root buffer the tree builder sets near the centroid. On M6 and
+# M7 at double width a span of 100 um costs a few ps of wire, less than one
+# more buffer would.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
+set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core [$block getCoreArea]
+set trunk_x [expr {max($pin_x, [um [$core xMin]] + 1.0)}]
+set start_y [expr {[um [$core yMin]] + 1.0}]
+set north [expr {$root_y - $start_y}]
+set east [expr {$root_x - $trunk_x}]
+set half [expr {($north + $east) / 2}]
+if {$half <= $north} {
+  set places [list $trunk_x $start_y $trunk_x [expr {$start_y + $half}]]
+} else {
+  set places [list $trunk_x $start_y [expr {$trunk_x + $half - $north}] $root_y]
+}
+set trunk_nets {}
+set trunk_cells {}
+set master [[ord::get_db] findMaster $trunk_buffer]
+set input_net $clock_net
+foreach {x y} $places name {clock_trunk_0 clock_trunk_1} net_name {clock_trunk_0 clock_root} {
+  set inst [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block $net_name]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend trunk_cells $inst
+  lappend trunk_nets $output_net
+  set input_net $output_net
+  puts [format "trunk %s at %.1f %.1f" $name $x $y]
+}
+set root_net $input_net
+
+# everything else of core_clk moves to the root
+set first_input [[lindex $trunk_cells 0] findITerm A]
+foreach iterm [$clock_net getITerms] {
+  if {$iterm eq $first_input} continue
+  $iterm disconnect
+  $iterm connect $root_net
+}
+global_connect
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# trunk wiring
+# M6 and M7 at double width and spacing, which halves the resistance and
+# keeps neighbours off the trunk.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat [list $clock_net] $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [concat [list core_clk] [lmap net $trunk_nets {$net getName}]]
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+
+# gated branches first
+# Each gated net gets its own tree, and the tree of the root is built after
+# them, so that it sees the time behind every gate and drives the gates with
+# the deep branches earlier. The gates all stand at the root tree's leaves.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set mux_net [[[$block findInst u_ring_clock_mux.u_cell] findITerm Y] getNet]
+lappend gated_nets [$mux_net getName]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 50 -max_slew 40
+
+# tree below the root
+clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 50 -max_slew 40
+detailed_placement
+
+# SRAM clock pins back on the tree
+# Each pin gets a buffer of its own, hung from the point of the ungated tree
+# that brings it about 15 ps ahead of the flops that launch its inputs. The
+# lead helps the 50 ps hold of the SRAM inputs and the read path out of them.
+set sram_lead 15.0
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# tap points: load pins on the nets of the tree above the gates
+set taps {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match BUF* $cell]} continue
+    lassign [center $inst] x y
+    lappend taps [list $net [get_pins "[$inst getName]/A"] $x $y]
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "tap points on the ungated tree: [llength $taps]"
+
+# inputs that each SRAM clock pin samples
+proc sampled_inputs {iterm} {
+  set inst [$iterm getInst]
+  set clock_pin [[$iterm getMTerm] getName]
+  set inputs {}
+  foreach other [$inst getITerms] {
+    set name [[$other getMTerm] getName]
+    if {[[$other getMTerm] getIoType] ne "INPUT" || [$other getNet] eq "NULL"} continue
+    if {$name in {clk rclk wclk}} continue
+    if {$clock_pin eq "rclk" && ![string match r* $name]} continue
+    if {$clock_pin eq "wclk" && ![string match w* $name]} continue
+    lappend inputs [get_pins "[$inst getName]/$name"]
+  }
+  return $inputs
+}
+
+proc best_tap {x y target delay} {
+  set best {}
+  set best_score 1e9
+  foreach tap $::taps {
+    lassign $tap net pin tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set arrival [expr {[late_arrival $pin] + $delay + 0.05 * $distance}]
+    set score [expr {abs($arrival - $target) + 0.1 * $distance}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $tap
+    }
+  }
+  return $best
+}
+
+set hung {}
+set index 0
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set launch {}
+  foreach pin [get_fanin -to [sampled_inputs $iterm] -startpoints_only] {
+    if {[get_property $pin is_register_clock] && [get_full_name [get_cells -of_objects $pin]] ne [$inst getName]} {
+      lappend launch [late_arrival $pin]
+    }
+  }
+  if {![llength $launch]} {
+    error "no launching flops for [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set target [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $sram_lead}]
+  set box [$inst getBBox]
+  set pin_box [$iterm getBBox]
+  set y [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {[um [$box xMin]] - 3.0}]
+  } else {
+    set x [expr {[um [$box xMax]] + 3.0}]
+  }
+  lassign [best_tap $x $y $target 20.0] tap_net tap_pin
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend hung [list $iterm $buffer $target $x $y $tap_pin]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Fitting: the delay of each buffer size is measured in place, and every
+# SRAM then takes the tap and size that come nearest its target. A last
+# round trims sizes where the pick still misses by over 3 ps.
+set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+proc sram_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+proc tap_distance {tap x y} {
+  expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}
+}
+proc swap_size {buffer size} {
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $::sizes $size]]
+}
+set own_delay {}
+for {set size 0} {$size < [llength $sizes]} {incr size} {
+  foreach item $hung {
+    swap_size [lindex $item 1] $size
+  }
+  estimate_parasitics -placement
+  foreach item $hung {
+    lassign $item iterm buffer target x y tap_pin
+    set tap [lsearch -inline -index 1 $taps $tap_pin]
+    dict set own_delay $buffer $size [expr {[late_arrival [sram_pin $iterm]] - [late_arrival $tap_pin] - 0.05 * [tap_distance $tap $x $y]}]
+  }
+}
+set next {}
+foreach item $hung {
+  lassign $item iterm buffer target x y
+  set best_score 1e9
+  foreach tap $taps {
+    set distance [tap_distance $tap $x $y]
+    set tap_arrival [late_arrival [lindex $tap 1]]
+    dict for {size delay} [dict get $own_delay $buffer] {
+      set score [expr {abs($tap_arrival + $delay + 0.05 * $distance - $target) + 0.02 * $distance}]
+      if {$score < $best_score} {
+        set best_score $score
+        set pick [list $tap $size]
+      }
+    }
+  }
+  lassign $pick tap size
+  swap_size $buffer $size
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $tap 0]
+  lappend next [list $iterm $buffer $target $x $y [lindex $tap 1]]
+}
+set hung $next
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  foreach item $hung {
+    lassign $item iterm buffer target
+    set error [expr {[late_arrival [sram_pin $iterm]] - $target}]
+    set size [lsearch $sizes [[$buffer getMaster] getName]]
+    if {$error > 3.0 && $size < [llength $sizes] - 1} {
+      swap_size $buffer [incr size]
+    } elseif {$error < -3.0 && $size > 0} {
+      swap_size $buffer [incr size -1]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach item $hung {
+  lassign $item iterm buffer target
+  set pin [sram_pin $iterm]
+  puts [format "sram clock %-58s %-18s target %6.1f arrival %6.1f" [get_full_name $pin] [[$buffer getMaster] getName] $target [late_arrival $pin]]
+}
+set_dont_touch [lmap item $hung {[lindex $item 1] getName}]
+
+write_db $build/4_1_tree.odb
+write_def $build/4_1_tree.def

@@ -1,0 +1,49 @@
+# Timing repair behind the clock tree
+
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source $flow_dir/load_corners.tcl
+source $flow_dir/checks.tcl
+set_thread_count 8
+
+read_db $build/4_1_tree.odb
+
+# Port budgets now count from the mean clock arrival of the built tree, so
+# the constraints are read again with the tree in place.
+set ::rfc_test_free 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+estimate_parasitics -placement
+
+proc report_stage {stage} {
+  set file $::reports/$stage.txt
+  report_worst_slack -max -digits 1 > $file
+  report_worst_slack -min -digits 1 >> $file
+  foreach scene {slow fast} {
+    report_checks -path_delay min -scenes $scene -group_path_count 1 -format end -digits 1 >> $file
+  }
+  report_tns -digits 1 >> $file
+  report_design_area >> $file
+  puts [read [set channel [open $file]]]
+  close $channel
+}
+report_stage 4_tree_timing
+
+# setup at the slow corner, hold at both
+# A hold margin of 5 ps covers the difference between the estimate and the
+# extracted wires. The SRAM inputs bring their own 50 ps hold in their views.
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_cts_timing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/4_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/4_cts_hold_paths.txt
+
+write_db $build/4_cts.odb
+write_def $build/4_cts.def

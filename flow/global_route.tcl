@@ -1,0 +1,42 @@
+# Global route
+
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+source $flow_dir/load_corners.tcl
+source $flow_dir/checks.tcl
+set_thread_count 8
+
+read_db $build/4_cts.odb
+set ::rfc_test_free 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+
+# M8 and M9 carry only power
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# timing on the global routes, repaired where it slipped
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.txt
+report_tns -digits 1 >> $reports/5_1_grt_timing.txt
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 >> $reports/5_1_grt_timing.txt
+report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.txt
+report_tns -digits 1 >> $reports/5_1_grt_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_1_grt_hold_paths.txt
+report_design_area >> $reports/5_1_grt_timing.txt
+puts [read [set channel [open $reports/5_1_grt_timing.txt]]]
+close $channel
+
+write_db $build/5_1_grt.odb
+write_def $build/5_1_grt.def
