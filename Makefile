@@ -10,13 +10,20 @@ include tools/sim.mk
 include model/model.mk
 include scripts/scan_flush.mk
 
-.PHONY: ci bench signoff-function early-ci clean
+.PHONY: ci bench signoff-function signoff clean
 
 # checks that run on every landing
 ci: signoff-function place check-floorplan equiv early
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# the whole sign-off from a clean checkout, and the project's own checks
+signoff: gds
+	$(MAKE) clock-report
+	$(MAKE) scan-flush scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def
+	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def
+	signoff run signoff/rfc.toml --out build/signoff/rfc
 
 bench: bench-verilator
 

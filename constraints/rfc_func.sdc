@@ -75,13 +75,16 @@ if {!$test_free} {
 # west, test inputs left free
 # Scan enable changes only between shift and capture, so we time it from the
 # clock edge to keep its buffer tree within one cycle. Test mode changes only
-# between modes and stays untimed. The ring ports are idle in test mode, so
-# we drop their paths on core_clk.
+# between modes and stays untimed. With test mode free the ring node also
+# runs on core_clk, where the shift mode bounds the ring ports by one core
+# cycle with no hold check, so we give repair that same bound.
 if {$test_free} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-  set_false_path -from [get_ports ring_in*] -to [get_clocks core_clk]
-  set_false_path -from [get_clocks core_clk] -to [get_ports ring_out*]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_in*] -to [get_clocks core_clk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports ring_out*]
+  set_false_path -hold -from [get_ports ring_in*] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_ports ring_out*]
 }
 
 # west, register ring

@@ -35,6 +35,9 @@ write_def $build/3_2_scan.def
 global_placement -incremental -timing_driven -routability_driven -density $density
 # Every switching port gets a buffer of its own at its pin.
 buffer_ports
+
+# The ring reset drives only asynchronous clears, which buffer_ports leaves out.
+insert_buffer -net ring_rst_n -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ring_reset_buffer -net_name ring_reset_buffered
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -8,23 +8,27 @@ scan. Routed rows give sign-off's figures on extracted wires (setup WNS
 functional at SS, hold the worst of all modes and corners) and the
 standard-cell area of the routed layout.
 
-========================== ========= ======= ================= ========== ======== ========= ========================
-Run                        DEC_LANES Cells   Die (um)          WNS (ps)   TNS (ps) Overflow  Record
-========================== ========= ======= ================= ========== ======== ========= ========================
-first synthesis, 4 lanes   4         71,624  not placed        not timed  -        -         `first_placement`_
-first placement            2         58,754  225.40 x 151.74   -83.2      -148.0   0.0991    `first_placement`_
-flops held to LVT          2         58,754  225.40 x 151.74   -17.6      -17.6    not kept  `first_placement`_
-upright staging regfiles   2         58,754  225.40 x 151.74   +17.0      0        not kept  `first_placement`_
-later RTL                  2         57,248  224.59 x 151.20   +33.7      0        0.0995    `first_placement`_
-clock tree, estimate       2         58,151  225.13 x 151.47   +1.1       0        -         `clock_tree`_
-first route                2         58,151  225.13 x 151.47   +9.4       0        0         `first_route`_
-second route               2         58,151  225.13 x 151.47   +25.6      0        0         `first_route`_
-========================== ========= ======= ================= ========== ======== ========= ========================
+Hold is the worst of all modes and corners, where it was timed. DRC counts
+the router's markers after detailed routing. Area is the standard-cell area in
+um2: the synthesized netlist before scan up to placement, the routed layout
+without taps and fill after routing.
 
-The first route's WNS is the worst of all modes. Its hold was -44.3 ps (shift
-mode, scan_in), the second route's +3.8 ps, with -36.8 ps of setup in shift
-mode. Both routes ended with no router marker and a standard-cell area of
-about 12,340 um2 (see the record).
+========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
+Run                        DEC_LANES Cells   Stage reached       WNS (ps)   TNS (ps) Hold (ps) Overflow  DRC   Area     Record
+========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
+first synthesis, 4 lanes   4         71,624  synthesis           not timed  -        -         -         -     -        `first_placement`_
+first placement            2         58,754  detailed placement  -83.2      -148.0   -         0.0991    -     -        `first_placement`_
+flops held to LVT          2         58,754  detailed placement  -17.6      -17.6    -         not kept  -     -        `first_placement`_
+upright staging regfiles   2         58,754  detailed placement  +17.0      0        -         not kept  -     -        `first_placement`_
+later RTL                  2         57,248  detailed placement  +33.7      0        -         0.0995    -     9,227    `first_placement`_
+clock tree, estimate       2         58,151  clock tree          +1.1       0        -         -         -     -        `clock_tree`_
+first route                2         58,151  GDS                 +9.4       0        -44.3     0         0     12,340   `first_route`_
+second route               2         58,151  GDS                 +25.6      0        +3.8      0         0     12,361   `first_route`_
+========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
+
+The first route's WNS is the worst of all modes, and its hold miss was in
+shift mode at scan_in. The second route missed setup in shift mode by
+36.8 ps, on a ring input path that repair had not been given.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
