@@ -17,11 +17,12 @@ add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.48 -pitch 10.8 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default cut arrays between M6 and the layers above break the via
-# spacing rule, so we give them a wider cut pitch.
-add_pdn_connect -grid core -layers {M8 M9}
+# The default cut arrays from M6 upward stand 34 nm apart, below the
+# design rules' via spacing (45 nm on V6 and V7, 57 nm on V8), so these
+# connects get a cut pitch of 0.114 um, which clears all three.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # M6 and M8 both run east, so the mesh comes down where M9 crosses M6.
-add_pdn_connect -grid core -layers {M6 M9}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 # macros: their M4 rails meet the M5 straps that cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
