@@ -92,6 +92,17 @@ set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
 set_input_delay {*}$ring_outside -max 2000 [get_ports ring_in*]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out*]
+# In the layout setting the ring ports also carry shift mode's reference,
+# core_clk without a delay, which the one-cycle bounds above then apply to.
+# The ring budget of 2 ns belongs to ring_clk alone: a ring_clk port delay
+# that meets a register on core_clk, or the reverse, is a pairing of the two
+# settings of the clock mux that no mode has, so it is no path.
+if {$test_free} {
+  set_input_delay {*}$core_outside 0 -add_delay [get_ports ring_in*]
+  set_output_delay {*}$core_outside 0 -add_delay [get_ports ring_out*]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports ring_in*] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks core_clk] -through [get_ports ring_out*] -to [get_clocks ring_clk]
+}
 
 # ring and core handshake
 # Requests and acknowledges cross through two-flop synchronizers, and the data
