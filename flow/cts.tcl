@@ -95,7 +95,7 @@ set trunk_nets {}
 set trunk_cells {}
 set master [[ord::get_db] findMaster $trunk_buffer]
 set input_net $clock_net
-foreach {x y} $places name {clock_trunk_0 clock_trunk_1} net_name {clock_trunk_0 clock_root} {
+foreach {x y} $places name {clock_trunk_0 clock_trunk_1} net_name {clock_trunk_net clock_root} {
   set inst [odb::dbInst_create $block $master $name]
   set output_net [odb::dbNet_create $block $net_name]
   $output_net setSigType CLOCK
