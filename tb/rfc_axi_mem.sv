@@ -51,7 +51,9 @@ module rfc_axi_mem
   int write_error_count /* verilator public_flat_rw */ = 0;
 
   // contents, one entry per beat
-  beat_t memory [longint];
+  // Memory is zero at start. The default is given here because simulators that start variables
+  // at random values (as the netlist runs do) otherwise give unwritten entries a random default.
+  beat_t memory [longint] = '{default: '0};
 
   // what the bench reads back
   axi_burst write_log [$];

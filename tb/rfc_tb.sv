@@ -242,11 +242,12 @@ module rfc_tb;
   endfunction
 
   // tile versions, for what a fetch may return
-  int version_count [int];
-  longint version_cycle [longint];
-  row_t version_rows [longint];
-  bit version_unknown [longint];
-  int version_beats [longint];
+  // Defaults are given so that runs from random initial values start from the same tables.
+  int version_count [int] = '{default: 0};
+  longint version_cycle [longint] = '{default: 0};
+  row_t version_rows [longint] = '{default: '0};
+  bit version_unknown [longint] = '{default: 1'b0};
+  int version_beats [longint] = '{default: 0};
 
   function automatic longint version_index(int key, int version);
     return longint'(key) * 1024 + version;
