@@ -16,7 +16,7 @@ SCAN_MODELS = $(SCAN_SEQUENTIAL_CELLS) $(SCAN_KIT_CELLS) $(BENCH_SRAM_MODELS) $(
 .PHONY: scan-flush scan-flush-selftest
 
 # The self-test swaps the scan inputs of the last flops of two chains.
-$(DFT_DIR)/scan_broken/rfc.v: $(DFT_DEF) $(SCAN_REPORT) scripts/write_netlist.tcl scripts/scan_flush_break.tcl
+$(DFT_DIR)/scan_broken/rfc.v: $(DFT_DEF) $(SCAN_REPORT) scripts/write_netlist.tcl scripts/netlist.mk scripts/scan_flush_break.tcl
 	$(call write_netlist,NETLIST_EDIT=scripts/scan_flush_break.tcl \
 	  SWAP_FLOPS="$$(for chain in $(SCAN_BROKEN_CHAINS); do sed -n "s/^scan chain $$chain: .* last //p" $(SCAN_REPORT); done)")
 
