@@ -33,7 +33,7 @@ XCHECK_RUN = poppy sim -f $(DFT_DIR)/xcheck/$(1).f --top reset_xcheck_tb -nospec
 .PHONY: xcheck xcheck-selftest
 
 # The self-test takes the reset off the flop behind ring_out[0].
-$(DFT_DIR)/reset_broken/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl scripts/reset_break.tcl
+$(DFT_DIR)/reset_broken/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl scripts/netlist.mk scripts/reset_break.tcl
 	$(call write_netlist,NETLIST_EDIT=scripts/reset_break.tcl HOLD_FLOP='$(XCHECK_HOLD_FLOP)')
 
 $(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/%/rfc.v $(XCHECK_MODELS) tb/reset_xcheck.sv tools/sim.mk
