@@ -252,7 +252,10 @@ Reads are issued in order and AXI returns them in order. ``axi_rready`` may fall
 decompressor lanes' buffers are full. Writes are issued in order, each W burst follows its AW
 order, and B responses are counted in order. ``axi_bready`` is high outside reset.
 
-A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. Read data is used as
+A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. The block makes no
+exclusive accesses, so EXOKAY does not occur and bit 1 of ``axi_rresp`` and ``axi_bresp`` alone
+tells an error; bit 0 is not read. Burst lengths are the block's own, so it counts the beats of
+each read burst and does not read ``axi_rlast``. Read data is used as
 returned, so the rows of a tile read with an error are undefined, and the line stays valid until a
 flush or a rewrite of the tile. A header beat read with an error serves the fill waiting for it but
 is not kept in the header cache, so the next fill of its group reads it again.

@@ -33,31 +33,46 @@ reason = "flops become scan flops after the floorplan and are stitched into eigh
 # ring to core, four-phase request and the fields it holds
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_request"]
+from = ["u_ring_node.ring_request"]
 to = ["u_regs.u_sync_request.stage1"]
 reason = "request of the four-phase ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_write", "ring_address", "ring_write_data"]
+from = ["u_ring_node.ring_write", "u_ring_node.ring_address", "u_ring_node.ring_write_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
 gated_by = ["u_regs.u_sync_request.q"]
-reason = "request fields, held while the request is high"
+reason = "request fields, held while the request is high and taken once the synchronized request rises"
 
 # core to ring, acknowledge and the response it holds
 [[crossing]]
 scheme = "synchroniser"
-from = ["ring_acknowledge"]
+from = ["u_regs.ring_acknowledge"]
 to = ["u_ring_node.u_sync_acknowledge.stage1"]
 reason = "acknowledge of the four-phase ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring_read_data", "ring_status"]
+from = ["u_regs.ring_read_data", "u_regs.ring_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
 gated_by = ["u_ring_node.u_sync_acknowledge.q"]
-reason = "response fields, held while the acknowledge is high"
+reason = "response fields, held while the acknowledge is high and taken once the synchronized acknowledge rises"
+
+# scan chain ends
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.ring_request", "u_ring_node.ring_out"]
+to = ["scan_out"]
+reason = "two chains end on ring node flops; scan_out is read only in shift mode, where the ring node runs on core_clk, and the tester ignores it in functional operation"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 reason = "asynchronous assertion, release through the reset synchronizers u_core_reset, u_ring_reset and u_core_reset_ring"
+
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "axi_bresp[0]", "axi_rlast"]
+reason = "the block makes no exclusive accesses, so bit 1 of a response alone tells an error; it counts the beats of its own read bursts instead of reading RLAST (RFC block interface, AXI transfers)"
