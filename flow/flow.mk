@@ -8,7 +8,7 @@ RTL_FILES ?= rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC ?= constraints/rfc_func.sdc
 LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final gds clock-report equiv early check-floorplan
+.PHONY: synth floorplan place cts route final gds clock-report equiv early check-floorplan layout-image
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
@@ -59,6 +59,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
 	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty 'fake.*' $< $@
+
+# picture of the routing layers, as doc/layout.png shows it
+LAYOUT_IMAGE ?= $(BUILD_DIR)/layout.png
+layout-image: $(BUILD_DIR)/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM_DIR)/KLayout/asap7.lyp $< $(BUILD_DIR)/layout_full.png 1000
+	convert $(BUILD_DIR)/layout_full.png -resize 700x -colors 64 $(LAYOUT_IMAGE)
 
 # clock tree, cell shares and the SRAM table of the latest layout
 CLOCK_REPORT_DEF ?= $(lastword $(wildcard $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/final.def))
