@@ -50,6 +50,9 @@ proc remove_dead_logic {net} {
   odb::dbNet_destroy $net
 }
 
+set test_mode [[$block findBTerm test_mode] getNet]
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -88,10 +91,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
+  # The chain's end reaches its port through an AND with test_mode, so that
+  # scan_out stays low in functional operation, as the RTL ties it, and is
+  # never unknown after reset.
+  set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[[lindex $order end] getLocation]
+  $gate setPlacementStatus PLACED
+
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
+  $port connect $gated
   remove_dead_logic $old
   puts "scan chain $chain: [llength $order] flops, last [flop_name [lindex $order end]]"
 }
+
+# the test_mode gates join the supply nets
+global_connect

@@ -194,7 +194,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Repair may put buffers and inverter pairs into a chain, so we follow the
+# Repair may put buffers and inverter pairs into a chain, and each chain
+# reaches its port through the stitching's test_mode gate, so we follow the
 # scan nets through them to the next SI pin or a port.
 proc scan_loads {net} {
   set loads {}
@@ -202,9 +203,10 @@ proc scan_loads {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    set gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$gate || [regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend loads {*}[scan_loads [$output getNet]]

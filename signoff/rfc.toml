@@ -58,13 +58,6 @@ to = ["u_ring_node.response_data", "u_ring_node.response_status"]
 gated_by = ["u_ring_node.u_sync_acknowledge.q"]
 reason = "response fields, held while the acknowledge is high and taken once the synchronized acknowledge rises"
 
-# scan chain ends
-[[crossing]]
-scheme = "static"
-from = ["u_ring_node.ring_request", "u_ring_node.ring_out"]
-to = ["scan_out"]
-reason = "two chains end on ring node flops; scan_out is read only in shift mode, where the ring node runs on core_clk, and the tester ignores it in functional operation"
-
 # resets
 [[crossing]]
 scheme = "reset"

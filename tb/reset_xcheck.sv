@@ -69,16 +69,16 @@ module reset_xcheck_tb;
   end
 
   // control outputs, one bit each
-  // scan_out is left out: in func mode it shows the last data flop of each
-  // chain, which has no reset and carries no control.
-  localparam int OUTPUTS = 17;
+  localparam int OUTPUTS = 25;
   localparam string NAMES [OUTPUTS] = '{
     "axi_awvalid", "axi_wvalid", "axi_wlast", "axi_bready", "axi_arvalid", "axi_rready",
     "fetch_req_ready", "fetch_rsp_valid", "recon_ready",
     "ring_out[0]", "ring_out[1]", "ring_out[2]", "ring_out[3]",
-    "ring_out[4]", "ring_out[5]", "ring_out[6]", "ring_out[7]"};
+    "ring_out[4]", "ring_out[5]", "ring_out[6]", "ring_out[7]",
+    "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]",
+    "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"};
   logic [OUTPUTS-1:0] controls;
-  assign controls = {ring_out, recon_ready, fetch_rsp_valid, fetch_req_ready,
+  assign controls = {scan_out, ring_out, recon_ready, fetch_rsp_valid, fetch_req_ready,
                      axi_rready, axi_arvalid, axi_bready, axi_wlast, axi_wvalid, axi_awvalid};
 
   bit checking = 1'b0;
