@@ -43,7 +43,7 @@ $(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/%/rfc.v $(XCHECK_MODELS) tb/reset_xcheck.sv to
 xcheck: $(DFT_DIR)/xcheck/netlist.f
 	@$(call XCHECK_RUN,netlist); code=$$?; \
 	grep -E '^(pass|FAIL) |passed, |^unknown at|ERROR|Error' $(DFT_DIR)/xcheck/netlist.log; \
-	[ $$code -eq 0 ] && grep -q '^17 passed, 0 failed' $(DFT_DIR)/xcheck/netlist.log
+	[ $$code -eq 0 ] && grep -q '^25 passed, 0 failed' $(DFT_DIR)/xcheck/netlist.log
 
 # passes only if the broken netlist fails on ring_out[0]
 xcheck-selftest: $(DFT_DIR)/xcheck/reset_broken.f
