@@ -22,7 +22,8 @@ Parts
        own random generator.
    * - ``tb/rfc_axi_mem.sv``
      - AXI4 memory with one ID, random latency, random AWREADY, WREADY and ARREADY, gaps in R and B,
-       and an error response on a chosen address. It fails a burst across 4 KB, a misaligned
+       and an error response on a chosen address. While RVALID is low it shows the inverse of the
+       last R beat's data, response and RLAST. It fails a burst across 4 KB, a misaligned
        address, a W burst whose length differs from AWLEN, and a payload or valid that changes
        before its ready. A write lands when its B is given, and a read may take its data when its
        AR is accepted, so a read issued before an earlier write's B may see the old data.
@@ -32,7 +33,7 @@ Parts
        passed on one cycle later, and an idle ring at all other times.
    * - ``tb/rfc_tb.sv``
      - Drivers of the fetch and reconstruction ports, the scoreboard, the memory image check, the
-       ordering checks and the tests.
+       ordering checks, the header error monitor and the tests.
    * - ``tb/bench.mk``
      - ``bench-verilator`` and ``bench-sim`` (the four-state simulator), each running every test and printing a count of
        passes and failures.
@@ -61,7 +62,18 @@ frame fill is one burst from slot beat 0 to 2 max(n_top, n_bottom) - 1, or its t
 beats than the header gives, for example after a wrong length from the header cache, fails here
 even when the rows come back right. Tiles with a version of unknown contents are skipped.
 
-During a core reset no valid or ready output may be high. On the first four edges after release
+A monitor on the AR and R ports follows header reads answered with an error. The errored beat
+may serve one fill, the one that issued the read. That fill's request was accepted before the AR
+and is still open, and its slot reads are the group's first after the beat, in the shape of a
+frame or field fill for the entry that the beat returned. Any other slot read of the group after
+the errored beat must follow a new header read of the group. A flush or a core reset leaves the
+group marked, because the header cache is then empty as well. The monitor marks a group only when
+the errored read was its sole header read since the oldest open request of the group was
+accepted, and says so in a note otherwise.
+
+Both resets fall before the first clock edge, so that their asynchronous assertion acts whatever
+the initial state, and the design's assertions are enabled when the resets are released. During a
+core reset no valid or ready output may be high. On the first four edges after release
 no transfer may be possible. A fetch request presented from the first edge must be taken at the
 5th or 6th edge, and a first row pair at the 7th or 8th.
 
@@ -137,8 +149,14 @@ Runs
        header AW, once from every write table entry. Twelve field-order hits held behind
        ``fetch_rsp_ready`` and released when a same-parity field fill gets its first beat: the
        stream must pause at least once. Eight tiles with raw bottom fields written back to back
-       while AWREADY and WREADY are high 8% of cycles.
-     - Tile and header cache organization, write table, idle, bank arbitration, raw fallback
+       while AWREADY and WREADY are high 8% of cycles. Ten rounds of a header beat answered with an
+       error behind the beats of a raw tile fill, with a memory of latency 1, at different gaps,
+       two in frame order and some behind hits while ``fetch_rsp_ready`` falls. STATUS.read_error
+       must be set, the header error monitor must see the errored beat serve one fill, and the
+       next fill of the group must read the header again, after a flush in one round and a core
+       reset in another.
+     - Tile and header cache organization, write table, idle, bank arbitration, raw fallback,
+       header read errors
 
 Readings of the specification
 -----------------------------
@@ -159,12 +177,16 @@ Where the specification leaves a choice, the bench takes these readings.
   set therefore stay resident, and the line walk counts exact hits and misses.
 * A fill may use the header of any version of its tile, since a read may overtake an earlier
   header write.
+* A header beat read with an error serves one fill, the one that issued the read. A header read of
+  its group issued after the errored one counts as the next fill's own read, even when it leaves
+  before the errored beat returns.
 
 Results
 -------
 
-All twelve runs pass in Verilator and take about 2 seconds together. The four-state simulator
-was not run on the bench with ``corner_cases``. It took about 6 seconds for the eleven runs before.
+All twelve runs pass in Verilator and take about 3 seconds together, 0.6 seconds of it
+``corner_cases``. Built with random initial values, every run passes for initial value seeds 1, 2
+and 3. In the four-state simulator all twelve runs pass and take about 9 seconds on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +229,10 @@ was not run on the bench with ``corner_cases``. It took about 6 seconds for the 
      -
    * - ``corner_cases``
      - pass
-     - The held field stream of 12 hits takes 14 cycles against a same-parity fill. Seeds 13, 14
-       and 15 pass too.
+     - The held field stream of 12 hits takes 14 cycles against a same-parity fill. In eight of
+       the ten header error rounds ``axi_rready`` is low in the cycle after the errored header
+       beat, so the beat waited in the read path's second buffer entry. The two frame-order rounds
+       are the exceptions. Seeds 13, 14 and 15 pass too.
 
 The checks were each seen to fail on a behavioural stand-in of the block with a fault switched in:
 no response (watchdog), one wrong bit in a row (scoreboard), no 4 KB split (memory), a set padding
@@ -261,9 +285,16 @@ watched a wrong address and that made the filled tile resident beforehand.
    * - Raw flag of a bottom sub-tile taken from the merge register every cycle
      - Header entry with the bottom raw flag clear
      - Raw then next
+   * - Error flag of a header beat taken from the R input when the beat comes through the second
+       R buffer entry
+     - The header error monitor finds the next fill's slot read without a header read in
+       ``+test=corner_cases +seed=12`` on the mutant build, in the six rounds where the beat waits
+       in that entry and no flush or core reset comes before the next fill. The memory's inverted
+       R payload while RVALID is low is needed too. With two decompressor lanes no read waits
+       behind the errored beat, so with a memory that held RRESP at SLVERR the run passed.
+     - Header errors
 
-Four survivors are left. Three change nothing that a port can show, and one shows only a behaviour
-that the specification does not define.
+Three survivors are left, and none of them changes anything that a port can show.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +313,6 @@ that the specification does not define.
      - A packed row has at most 176 bits, so seven rows reach at most 1232 and a sub-tile crosses
        1280 only at its last row. There the rewind fires as well, because the previous sub-tile's
        closing words have left long before seven rows of the next one fit.
-   * - Error flag of a header beat taken from the R input when the beat comes through the second
-       R buffer entry
-     - It decides only whether a header beat answered with an error is kept in the header cache.
-       The interface specification says that read data is used as returned, but not whether the
-       header cache keeps such a beat, so the number of header reads that follow is not defined.
 
 Scan flush
 ----------
@@ -346,17 +372,17 @@ byte and the block in func mode.
 From the fifth edge of each clock after the resets fall until 200 ``core_clk`` cycles after their
 release, 225 samples in all, every control output is sampled at each falling edge of ``core_clk``
 and must be 0 or 1. These are the valid and ready outputs of the AXI, fetch and reconstruction
-ports, ``axi_wlast``, the eight bits of ``ring_out`` and the eight bits of ``scan_out``. At the
-first sample 17 of these 25 bits are unknown. The run takes about 3 seconds, writing the netlist
-included.
+ports, ``axi_wlast``, the eight bits of ``ring_out`` and the eight bits of ``scan_out``. On the
+first placed layout 17 of these 25 bits were unknown at the first sample. The run takes about 10
+seconds, writing the netlist included.
 
-The check fails on the placed layout.
+The first version of the check failed on the placed layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Outputs
-     - Result
+     - Result on the first placed layout
    * - ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_bready``, ``axi_arvalid``,
        ``axi_rready``, ``fetch_req_ready``, ``fetch_rsp_valid``, ``recon_ready``
      - pass
@@ -367,15 +393,18 @@ The check fails on the placed layout.
    * - ``scan_out[0]`` to ``scan_out[3]``, ``scan_out[6]``, ``scan_out[7]``
      - fail, unknown in all 225 samples
 
-In func mode each ``scan_out`` bit is the inverted output of the last flop of its chain. The
+In func mode each ``scan_out`` bit was the inverted output of the last flop of its chain. The
 stitching ended six chains on data registers without a reset, ``row_q`` and ``previous_row_q`` of
-the compressor lanes and ``word_q`` of the write path, so those outputs stay unknown until the
-registers are first loaded. Chains 4 and 5 end on ``accumulator_q``, which the reset clears. The
-RTL ties ``scan_out`` low, so only the netlist shows this. Gating ``scan_out`` with ``test_mode``
-in the RTL, or ending each chain on a register that the reset clears, would mend it. Until then
-this check stays a listed miss.
+the compressor lanes and ``word_q`` of the write path, so those outputs stayed unknown until the
+registers were first loaded. Chains 4 and 5 ended on ``accumulator_q``, which the reset clears. The
+RTL ties ``scan_out`` low, so only the netlist showed this. The stitching now brings each chain's
+end to its port through an AND gate with ``test_mode``, so ``scan_out`` is low in func mode, as in
+the RTL, and follows the chain in shift mode. All 25 bits are checked, and all pass on the routed
+layout, where 9 of them are unknown at the first sample (``make xcheck`` with ``DFT_DEF`` set to
+the routed DEF, in the run of ``runs/first_signoff.rst``).
 
 ``make xcheck-selftest`` ties the D input of the register behind ``ring_out[0]`` to its own
 inverted output in a copy of the netlist, which leaves that register without a reset. It passes
-only if the check then fails on ``ring_out[0]``. It did, with ``ring_out[0]`` unknown in all 225
-samples, besides the six ``scan_out`` bits above.
+only if the check then fails on ``ring_out[0]``. On the first placed layout it did, with
+``ring_out[0]`` unknown in all 225 samples besides the six ``scan_out`` bits above. On the routed
+layout with the gated ``scan_out`` it fails on ``ring_out[0]`` alone.

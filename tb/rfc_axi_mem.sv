@@ -71,6 +71,9 @@ module rfc_axi_mem
   axi_burst read_current;
   axi_burst write_current;
   int read_beat /* verilator public_flat_rw */;
+  beat_t last_rdata;
+  logic [1:0] last_rresp;
+  logic last_rlast;
 
   function automatic bit busy();
     return write_addresses.size() > 0 || write_data.size() > 0 || write_current != null
@@ -230,6 +233,9 @@ module rfc_axi_mem
       rlast <= 1'b0;
       rresp <= RESP_OKAY;
       rdata <= '0;
+      last_rdata = '0;
+      last_rresp = RESP_OKAY;
+      last_rlast = 1'b0;
     end else begin
       if (arvalid && arready) begin
         request = new;
@@ -265,16 +271,24 @@ module rfc_axi_mem
         end
       end
 
+      // The R payload means nothing while RVALID is low, so it shows the inverse of the last beat
+      // there. A design that takes RRESP or RDATA without RVALID then gets the wrong value.
       if (!rvalid || rready) begin
         rvalid <= 1'b0;
+        rdata <= ~last_rdata;
+        rresp <= ~last_rresp;
+        rlast <= ~last_rlast;
         if (read_current == null && reads_due.size() > 0 && cycle >= reads_due[0].due_cycle)
           read_current = reads_due.pop_front();
         if (read_current != null && random_chance(100 - read_gap_percent)) begin
+          last_rdata = read_current.snapshot ? read_current.data[read_beat]
+                                             : peek(read_current.address + ADDR_BITS'(read_beat * BEAT_BYTES));
+          last_rresp = read_current.error ? RESP_SLVERR : RESP_OKAY;
+          last_rlast = read_beat == read_current.beats - 1;
           rvalid <= 1'b1;
-          rdata <= read_current.snapshot ? read_current.data[read_beat]
-                                         : peek(read_current.address + ADDR_BITS'(read_beat * BEAT_BYTES));
-          rresp <= read_current.error ? RESP_SLVERR : RESP_OKAY;
-          rlast <= read_beat == read_current.beats - 1;
+          rdata <= last_rdata;
+          rresp <= last_rresp;
+          rlast <= last_rlast;
         end
       end
 

@@ -40,8 +40,8 @@ module rfc_tb;
   // resets
   // Variables that a test sets and another process reads are marked public. Verilator 5.046 drops
   // a store that a later store follows across a loop with waits, and the mark keeps it.
-  logic core_rst_n /* verilator public_flat_rw */ = 1'b0;
-  logic ring_rst_n /* verilator public_flat_rw */ = 1'b0;
+  logic core_rst_n /* verilator public_flat_rw */ = 1'b1;
+  logic ring_rst_n /* verilator public_flat_rw */ = 1'b1;
   bit memory_follows_core /* verilator public_flat_rw */ = 1'b1;
   logic memory_rst_n;
   assign memory_rst_n = memory_follows_core ? core_rst_n : 1'b1;
@@ -226,10 +226,14 @@ module rfc_tb;
     return BASE_BITS'(picture * 'h1800);
   endfunction
 
+  function automatic logic [BASE_BITS-1:0] planned_hdr_base(int picture);
+    return (picture == 0) ? '0 : BASE_BITS'('h6000 + picture * 'h80);
+  endfunction
+
   function automatic void choose_bases();
     for (int p = 0; p < PICTURES; p++) begin
       tile_base[p] = planned_tile_base(p);
-      hdr_base[p] = (p == 0) ? '0 : BASE_BITS'('h6000 + p * 'h80);
+      hdr_base[p] = planned_hdr_base(p);
     end
   endfunction
 
@@ -779,6 +783,248 @@ module rfc_tb;
                        tile_name(key), first, read.beats, read.address_cycle));
     end
   endfunction
+
+  // Header reads answered with an error
+  //
+  // A header beat read with an error serves the fill waiting for it but is not kept in the header
+  // cache, so the next fill of its group reads it again (RFC block interface, AXI transfers). The
+  // monitor follows every AR and R transfer and reads that rule as follows.
+  //
+  // A header read is a single-beat read of a header group's address. When it ends with an error
+  // response, its group is marked. A flush or a core reset empties the header cache, so neither
+  // clears the mark. Only a later header read of the group does.
+  //
+  // The fill waiting for the errored beat is the one that issued the read, so its request was
+  // accepted before that AR and is still unanswered. Reads are issued in order, and a fill reads
+  // its slot only once it has its header, so that fill's slot reads are the first of the group
+  // after the errored beat. They are one frame burst from slot beat 0 (with its second piece when
+  // the burst is split at 4 KB), or the single beats 2k + parity of one field, as many as the
+  // errored beat's entry gives. They may follow without another header read.
+  //
+  // Every other slot read of the group after the errored beat belongs to a later fill, the next
+  // fill of the rule, and a header read of the group must come between. A header read issued after
+  // the errored one was issued counts, even if it goes out before the errored beat returns, because
+  // a fill that looked the group up meanwhile did not find it either and reads it itself.
+  //
+  // The ports show that the header cache lacks the group only when the errored read is the
+  // group's sole header read since the oldest request of the group then open was accepted.
+  // Otherwise an earlier beat may be held, so the group is not marked, and a note says so.
+  class read_watch;
+    address_t address;
+    int beats;
+    int taken;
+    longint address_cycle;
+    longint oldest_request;
+    bit header;
+    bit error;
+    beat_t data;
+  endclass
+
+  class header_error_mark;
+    address_t group;
+    longint address_cycle;
+    longint done_cycle;
+    beat_t data;
+    fetch_request served;
+    int served_key;
+    bit served_frame;
+    int served_next;
+    int served_left;
+  endclass
+
+  read_watch reads_watched [$];
+  header_error_mark header_marks [longint];
+  longint header_done_cycle [longint] = '{default: -1};
+  int header_errors_marked /* verilator public_flat_rw */ = 0;
+  int header_errors_served /* verilator public_flat_rw */ = 0;
+  int header_errors_read_again /* verilator public_flat_rw */ = 0;
+  longint header_error_beat_cycle /* verilator public_flat_rw */ = -1;
+  bit header_error_beat_held /* verilator public_flat_rw */ = 1'b0;
+
+  function automatic address_t planned_group_of(int key);
+    return header_group_address(planned_hdr_base(key >> 16), (key >> 8) & 255, key & 255);
+  endfunction
+
+  // the group of a header read, or all ones for any other read
+  function automatic address_t header_read_group(address_t address, int beats);
+    address_t start;
+    if (beats != 1 || slot_owner(address) >= 0)
+      return '1;
+    for (int p = 0; p < PICTURES; p++) begin
+      start = ADDR_BITS'(planned_hdr_base(p)) * ADDR_BITS'(PAGE_BYTES);
+      if (address >= start && address < start + ADDR_BITS'(PICTURE_HEADER_BYTES))
+        return address;
+    end
+    return '1;
+  endfunction
+
+  function automatic longint oldest_open_request(address_t group);
+    longint oldest;
+    oldest = -1;
+    foreach (outstanding[i])
+      if (planned_group_of(outstanding[i].key) == group && (oldest < 0 || outstanding[i].accept_cycle < oldest))
+        oldest = outstanding[i].accept_cycle;
+    return oldest;
+  endfunction
+
+  function automatic fetch_request open_request(int key, longint before_cycle);
+    foreach (outstanding[i])
+      if (outstanding[i].key == key && outstanding[i].accept_cycle < before_cycle)
+        return outstanding[i];
+    return null;
+  endfunction
+
+  function automatic bit request_open(fetch_request request);
+    foreach (outstanding[i])
+      if (outstanding[i] == request)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void header_read_done(read_watch read);
+    header_error_mark mark;
+    longint previous;
+    previous = header_done_cycle.exists(longint'(read.address)) ? header_done_cycle[longint'(read.address)] : -1;
+    header_done_cycle[longint'(read.address)] = cycle;
+    if (!read.error)
+      return;
+    header_error_beat_cycle = cycle;
+    if (read.oldest_request < 0) begin
+      note($sformatf("header group %h read with an error in cycle %0d while no request of the group was open, so its next fill is not checked",
+                     read.address, cycle));
+      return;
+    end
+    if (previous > read.oldest_request) begin
+      note($sformatf("header group %h read with an error in cycle %0d, but another read of the group ended in cycle %0d, after its oldest open request (accepted in cycle %0d), so its next fill is not checked",
+                     read.address, cycle, previous, read.oldest_request));
+      return;
+    end
+    foreach (reads_watched[i])
+      if (reads_watched[i].header && reads_watched[i].address == read.address) begin
+        note($sformatf("header group %h read with an error in cycle %0d is being read again since cycle %0d",
+                       read.address, cycle, reads_watched[i].address_cycle));
+        return;
+      end
+    mark = new;
+    mark.group = read.address;
+    mark.address_cycle = read.address_cycle;
+    mark.done_cycle = cycle;
+    mark.data = read.data;
+    mark.served = null;
+    mark.served_key = -1;
+    mark.served_frame = 1'b0;
+    mark.served_next = -1;
+    mark.served_left = 0;
+    header_marks[longint'(read.address)] = mark;
+    header_errors_marked++;
+  endfunction
+
+  function automatic void slot_read_after_error(header_error_mark mark, int key, int first, int beats);
+    fetch_request request;
+    logic [63:0] entry;
+    int field_count [2];
+    int total;
+
+    // the rest of the fill that the errored beat serves
+    if (mark.served != null && mark.served_next >= 0 && key == mark.served_key && first == mark.served_next
+        && request_open(mark.served)) begin
+      if (mark.served_frame) begin
+        mark.served_left -= beats;
+        mark.served_next = (mark.served_left > 0) ? first + beats : -1;
+      end else begin
+        mark.served_left--;
+        mark.served_next = (mark.served_left > 0 && beats == 1) ? first + 2 : -1;
+      end
+      return;
+    end
+
+    // its first slot read
+    if (mark.served == null && (first == 0 || (first == 1 && beats == 1))) begin
+      request = open_request(key, mark.address_cycle);
+      if (request != null) begin
+        entry = mark.data[64*(key & 3) +: 64];
+        field_count[0] = field_beats(int'(entry[10:0]));
+        field_count[1] = field_beats(int'(entry[27:17]));
+        mark.served = request;
+        mark.served_key = key;
+        mark.served_frame = beats > 1;
+        if (mark.served_frame) begin
+          total = 2 * ((field_count[0] > field_count[1]) ? field_count[0] : field_count[1]);
+          mark.served_left = total - beats;
+          mark.served_next = (mark.served_left > 0) ? beats : -1;
+        end else begin
+          mark.served_left = field_count[first] - 1;
+          mark.served_next = (mark.served_left > 0) ? first + 2 : -1;
+        end
+        header_errors_served++;
+        return;
+      end
+    end
+
+    fail($sformatf("%s slot read at beat %0d of %0d beats in cycle %0d without a header read since header group %h was read with an error (AR in cycle %0d, R in cycle %0d); %s, so the next fill of the group must read the header again",
+                   tile_name(key), first, beats, cycle, mark.group, mark.address_cycle, mark.done_cycle,
+                   (mark.served == null) ? "no fill was served from that beat yet, and this read serves no request accepted before it"
+                                         : $sformatf("that beat served the fill of %s", tile_name(mark.served_key))));
+    header_marks.delete(longint'(mark.group));
+  endfunction
+
+  function automatic void read_issued(address_t address, int beats);
+    read_watch read;
+    address_t group;
+    address_t slot;
+    int key;
+    read = new;
+    read.address = address;
+    read.beats = beats;
+    read.taken = 0;
+    read.address_cycle = cycle;
+    read.error = 1'b0;
+    read.data = '0;
+    read.oldest_request = -1;
+    group = header_read_group(address, beats);
+    read.header = group != '1;
+    if (read.header) begin
+      read.oldest_request = oldest_open_request(group);
+      if (header_marks.exists(longint'(group))) begin
+        header_marks.delete(longint'(group));
+        header_errors_read_again++;
+      end
+    end else begin
+      key = slot_owner(address);
+      if (key >= 0 && header_marks.exists(longint'(planned_group_of(key)))) begin
+        slot = slot_address(planned_tile_base(key >> 16), (key >> 8) & 255, key & 255);
+        slot_read_after_error(header_marks[longint'(planned_group_of(key))], key, int'((address - slot) / BEAT_BYTES),
+                              beats);
+      end
+    end
+    reads_watched.push_back(read);
+  endfunction
+
+  // AR before R, so that a read issued at the edge that ends an errored header read is not taken
+  // for a read after it
+  always @(posedge core_clk) begin
+    read_watch read;
+    if (header_error_beat_cycle >= 0 && cycle == header_error_beat_cycle + 1)
+      header_error_beat_held = !axi_rready;
+    if (!core_rst_n) begin
+      reads_watched.delete();
+    end else begin
+      if (axi_arvalid && axi_arready)
+        read_issued(axi_araddr, int'(axi_arlen) + 1);
+      if (axi_rvalid && axi_rready && reads_watched.size() > 0) begin
+        read = reads_watched[0];
+        if (read.taken == 0)
+          read.data = axi_rdata;
+        read.taken++;
+        read.error |= axi_rresp[1];
+        if (read.taken == read.beats) begin
+          void'(reads_watched.pop_front());
+          if (read.header)
+            header_read_done(read);
+        end
+      end
+    end
+  end
 
   task automatic finish_run();
     drain_write_log();
@@ -2023,6 +2269,84 @@ module rfc_tb;
       wait_quiet();
     endtask
 
+    // A header beat answered with an error arrives while R is backed up behind the beats of a raw
+    // tile, so that on some rounds it waits in the read path's second entry. The errored beat
+    // serves its fill, and the next fill of its group must read the header again, which the
+    // header error monitor checks. The rounds move the errored fill against the raw one, two of
+    // them in frame order, and some put hits in front that take the banks while fetch_rsp_ready
+    // falls. The last two rounds flush the caches or reset the core before the next fill.
+    static task header_error_refill();
+      int warm;
+      int raw_tile;
+      int errored;
+      int next;
+      int marked;
+      int served;
+      int read_again;
+      int raw_order [10] = '{0, 1, 0, 2, 1, 0, 2, 1, 0, 1};
+      int gaps [10] = '{0, 0, 1, 0, 2, 3, 1, 0, 0, 0};
+      int hits [10] = '{0, 0, 0, 0, 4, 6, 6, 8, 0, 0};
+      for (int round = 0; round < 10; round++) begin
+        warm = tile_key(0, 180 + round, 8);
+        raw_tile = warm + 1;
+        errored = tile_key(0, 180 + round, 20 + round % 4);
+        next = tile_key(0, 180 + round, 20 + (round + 1) % 4);
+        write_tile(warm, PATTERN_SMOOTH);
+        write_tile(raw_tile, PATTERN_RANDOM);
+        write_tile(errored, PATTERN_SMOOTH);
+        write_tile(next, PATTERN_NOISY);
+        quick_memory();
+        wait_quiet();
+        fetch(warm, 0, 1'b0);
+        wait_quiet();
+
+        // raw tile, then the miss whose header beat is answered with an error
+        marked = header_errors_marked;
+        served = header_errors_served;
+        read_again = header_errors_read_again;
+        u_memory.read_error_address = group_of(errored);
+        u_memory.read_error_count = 1;
+        response_stall_percent = (hits[round] > 0) ? 50 : 0;
+        for (int i = 0; i < hits[round]; i++)
+          fetch(warm, 2 * random_range(0, 6) + raw_order[round] % 2, 1'b1);
+        if (raw_order[round] == 2)
+          fetch(raw_tile, random_range(0, 15), 1'b0);
+        else
+          fetch(raw_tile, 2 * random_range(0, 7) + raw_order[round], 1'b1);
+        wait_cycles(hits[round] + gaps[round]);
+        if (raw_order[round] == 2)
+          fetch(errored, random_range(0, 15), 1'b0);
+        else
+          fetch(errored, 2 * random_range(0, 7) + round % 2, 1'b1);
+        wait_cycles(40);
+        response_stall_percent = 0;
+        wait_quiet();
+        if (u_memory.read_error_count != 0)
+          fail($sformatf("header error round %0d: header group %h was never read", round, group_of(errored)));
+        note($sformatf("header error round %0d: errored header beat taken in cycle %0d, axi_rready %0d in the next cycle",
+                       round, header_error_beat_cycle, !header_error_beat_held));
+        ring_expect(REG_STATUS, 32'h3);
+        ring_write(REG_STATUS, 32'h2);
+
+        // the next fill of the group
+        if (round == 8)
+          flush_caches();
+        if (round == 9) begin
+          core_reset(random_range(4, 8), 1'b1, 1'b0);
+          wait_cycles(12);
+          program_bases();
+        end
+        fetch(next, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+        if (header_errors_marked - marked != 1 || header_errors_served - served != 1
+            || header_errors_read_again - read_again != 1)
+          fail($sformatf("header error round %0d: %0d errored header reads marked, %0d fills served from one, %0d groups read again, expected one of each",
+                         round, header_errors_marked - marked, header_errors_served - served,
+                         header_errors_read_again - read_again));
+      end
+      quick_memory();
+    endtask
+
     static task test_corner_cases();
       watchdog_cycles = 150000;
       program_bases();
@@ -2034,6 +2358,7 @@ module rfc_tb;
       overlapping_headers();
       lane_against_stream();
       raw_then_next();
+      header_error_refill();
       check_counts();
     endtask
 
@@ -2068,7 +2393,16 @@ module rfc_tb;
     bench::check_model();
 
     // both domains start in reset, long enough for the ring's synchronous resets to act
+    // The resets fall before the first clock edge, so that their asynchronous assertion acts
+    // whatever the initial state. The design's assertions are disabled by its synchronized
+    // resets, which hold random values for the first edges of a run from random initial values,
+    // so they are enabled at the release.
+    $assertoff(0, dut);
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     bench::wait_cycles(40);
+    $asserton(0, dut);
     ring_rst_n = 1'b1;
     #(period_ns * 0.3);
     core_rst_n = 1'b1;
