@@ -20,7 +20,7 @@ signoff-function:
 
 # the whole sign-off from a clean checkout, and the project's own checks
 signoff: gds
-	$(MAKE) clock-report
+	$(MAKE) clock-report clock-report-selftest
 	$(MAKE) scan-flush scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	signoff run signoff/rfc.toml --out build/signoff/rfc

@@ -8,7 +8,7 @@ RTL_FILES ?= rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC ?= constraints/rfc_func.sdc
 LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(FLOW_SDC)
 
-.PHONY: synth floorplan place cts route final gds clock-report equiv early check-floorplan layout-image
+.PHONY: synth floorplan place cts route final gds clock-report clock-report-selftest equiv early check-floorplan layout-image
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
@@ -80,6 +80,27 @@ clock-report:
 	    > $(REPORT_DIR)/sram_table_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_table_$$corner.log; exit 1; }; \
 	done
 	cat $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/cell_shares.txt $(REPORT_DIR)/sram_table_slow.txt $(REPORT_DIR)/sram_table_fast.txt
+
+# passes only if every script of clock-report fails on a broken copy of the layout
+BROKEN_CLOCK_DIR = $(BUILD_DIR)/clock_broken
+clock-report-selftest:
+	@test -n "$(CLOCK_REPORT_DEF)" || (echo "no layout with a clock tree in $(BUILD_DIR)"; false)
+	mkdir -p $(BROKEN_CLOCK_DIR)
+	DEF_FILE=$(CLOCK_REPORT_DEF) BROKEN_DEF=$(BROKEN_CLOCK_DIR)/broken.def openroad -exit -no_init scripts/clock_report_break.tcl \
+	  > $(BROKEN_CLOCK_DIR)/break.log 2>&1 || (tail -20 $(BROKEN_CLOCK_DIR)/break.log; false)
+	@grep '^broken layout' $(BROKEN_CLOCK_DIR)/break.log
+	@failed=""; \
+	for script in clock_tree_report cell_share_report sram_table; do \
+	  if DEF_FILE=$(BROKEN_CLOCK_DIR)/broken.def REPORT_FILE=$(BROKEN_CLOCK_DIR)/$$script.txt \
+	     openroad -exit -no_init scripts/$$script.tcl > $(BROKEN_CLOCK_DIR)/$$script.log 2>&1; then \
+	    echo "$$script passed the broken layout"; failed="$$failed $$script"; \
+	  fi; \
+	done; \
+	for item in insertion_delay_ps skew_ps hold_buffer_area_pct slvt_cells_pct sram_slack; do \
+	  grep -h "^$$item .*FAIL" $(BROKEN_CLOCK_DIR)/*.txt || { echo "$$item did not fail"; failed="$$failed $$item"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock report self-test FAILED:$$failed"; exit 1; fi; \
+	echo "clock report self-test passed: every script fails the broken layout"
 
 equiv: $(BUILD_DIR)/3_place.def
 	$(EQUIVALENCE) $(BUILD_DIR) $(DEC_LANES) $(RTL_FILES)
