@@ -60,16 +60,17 @@ set_output_delay {*}$core_outside -max 400 $recon_outputs
 # Scan enable is low in this mode, so the chains carry no data and their
 # ports have no budget here. The ports get core_clk without a delay, so that
 # the first and last flop of each chain stay timed, and we bound their paths
-# like asynchronous ports with no hold check.
+# like asynchronous ports with no hold check. test_mode gates scan_out low in
+# this mode, so only the layout setting, with test_mode free, has paths to it.
 set_input_delay {*}$core_outside 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside 0 [get_ports scan_out*]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
 # Layout keeps their hold checks, which are those of shift mode, so that
 # hold repair covers the first and last flop of each chain.
-if {!$test_free} {
+if {$test_free} {
+  set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+} else {
   set_false_path -hold -from [get_ports scan_in*]
-  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # west, test inputs left free
