@@ -338,7 +338,10 @@ a bit through all three at one edge. The scan flip-flops, the plain and reset fl
 reset synchronizers and the clock gate therefore use our own models in ``tb/cells``. The SRAMs use
 the bench's corrected fakeram copies and the register file our model.
 
-On the placed layout every chain passes. The run takes 100 to 170 seconds, depending on the
+On the placed layout every chain passes, and so it does on the routed layout of the whole sign-off
+run, where repair has sized the clock gates (the netlist copy maps every clock gate size onto the
+ICGx1 model) and each chain reaches its port through the ``test_mode`` gate. The run takes 100 to
+170 seconds, depending on the
 machine's load, almost all of it Verilator's build of the netlist on four threads. The shift itself
 takes 5 seconds.
 

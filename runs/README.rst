@@ -24,12 +24,17 @@ later RTL                  2         57,248  detailed placement  +33.7      0   
 clock tree, estimate       2         58,151  clock tree          +1.1       0        -         -         -     -        `clock_tree`_
 first route                2         58,151  GDS                 +9.4       0        -44.3     0         0     12,340   `first_route`_
 second route               2         58,151  GDS                 +25.6      0        +3.8      0         0     12,361   `first_route`_
+whole sign-off             2         57,783  sign-off            +25.7      0        +5.8      0         0     12,496   `first_signoff`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
 shift mode at scan_in. The second route missed setup in shift mode by
-36.8 ps, on a ring input path that repair had not been given.
+36.8 ps, on a ring input path that repair had not been given. The whole
+sign-off row is a clean build after the grid, constraint and netlist-name
+fixes of its record (fifth run, commit 3606adc); its WNS is func SS, and
+shift SS has +188 ps.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
+.. _first_signoff: first_signoff.rst

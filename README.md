@@ -6,32 +6,51 @@ way to two LPDDR5X channels, and serves motion compensation two rows a cycle fro
 of decompressed tiles. It is built flat in ASAP7 at 1.0 GHz, with about 58,000 cells and 24 SRAM
 macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout, M2 to M7](doc/layout.png)
 
-The tile cache's twenty macros stand east of center in five bit slices, the staging register files
-and header cache memories along the north edge. The clock enters at the southwest corner.
+The routed layout on its 225.2 x 151.5 um die, drawn from the GDS (M2 to M7, by
+`make layout-image`). The tile cache's twenty macros stand east of center in five bit slices, the
+staging register files and header cache memories along the north edge, and the clock enters at the
+southwest corner. The macros have no layout of their own, so their areas show only the wires that
+cross them.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the flow through placement are in
-place. The clock tree, routing and the whole sign-off run are the next work. Open items are listed
-in `signoff/pending`.
+The whole sign-off run passes in both modes, func and shift, at SS, TT and FF with extracted
+parasitics: SIGNOFF PASS in the fifth run of `runs/first_signoff.rst`, on commit 3606adc. The RTL is frozen
+(see below). One item stands in `signoff/pending`: the locked limits plan 100,000 cells where the
+requirements plan about 50,000, which loosens sign-off's size bar; the design is within both.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Fetch rows per cycle on a stream of hits | at least 2.0 | 2.00 | bench `workload`, sign-off bench check |
-| Hit latency | at most 6 cycles | valid 5 cycles after acceptance, taken at the 6th edge | bench `workload` |
-| Setup at SS, func, ideal clocks, after placement | 0 ps or better | +51 ps | runs/first_placement.rst |
-| Setup and hold in both modes, SS and FF, routed | 0 ps or better | not run yet | |
-| Insertion delay to every flop and SRAM clock pin | at most 350 ps | not run yet | |
-| Skew across those sinks | at most 80 ps | not run yet | |
-| Hold buffers | at most 10% of standard-cell area | not run yet | |
-| SLVT cells | at most 32% | not run yet | |
-| Static IR drop per rail | at most 3% | not run yet | |
+| Fetch rows per cycle on a stream of hits | at least 2.0 | 2.00 | sign-off bench check, run `workload` |
+| Hit latency | at most 6 cycles | valid 5 cycles after acceptance, taken at the 6th edge | bench run `workload` |
+| Setup, func, SS / TT / FF, routed | 0 ps or better | +25.7 / +155.0 / +211.1 ps | runs/first_signoff.rst |
+| Setup, shift, SS | 0 ps or better | +188.1 ps | runs/first_signoff.rst |
+| Hold, both modes, SS / TT / FF | 0 ps or better | +10.3 / +6.9 / +5.8 ps | runs/first_signoff.rst |
+| Insertion delay to every flop and SRAM clock pin, SS with derate | at most 350 ps | 336.0 ps | `make clock-report`, runs/first_signoff.rst |
+| Skew across those sinks | at most 80 ps | 57.7 ps | `make clock-report` |
+| SRAM clock pins ahead of their launching flops | about 15 ps | 5.9 to 25.9 ps at SS, mean 15.0 (estimates) | `make clock-report` |
+| Hold buffers | at most 10% of standard-cell area | 9.01% | `make clock-report` |
+| SLVT cells | at most 32% | 5.29% | `make clock-report` |
+| Static IR drop per rail, 3 mW per SRAM | at most 3% | 2.57% VDD, 2.68% VSS | sign-off ir check |
+| Clock slew at TT | at most 60 ps | 28.2 ps | sign-off clocks check |
+| DRC, routing, LVS | clean | clean (DRC on 74 of 368 windows) | sign-off drc, routing and lvs checks |
 | Utilization at the outline | 54% | 54.0% | runs/first_placement.rst |
-| Cells | about 50,000 (DEC_LANES 2 to 4) | 58,151 with DEC_LANES = 2 | runs/first_placement.rst |
+| Cells | about 50,000 (DEC_LANES 2 to 4) | 57,783 synthesized with DEC_LANES = 2 | runs/first_placement.rst |
+| Scan chains | eight, balanced within one flop | 8 x 2,159 flops, each flushed on the routed netlist | `make scan-flush` |
+| Control outputs after reset | none unknown | 25 of 25 known on the routed netlist | `make xcheck` |
 | RTL line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% and passed | sign-off mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off mutants check |
+
+Every figure of the sign-off command is in `runs/signoff.csv`, which its record check compares with
+each later run. The SRAMs have typical views only, so timing, power and IR drop that involve them are
+estimates. What each run left unchecked is listed in its record.
+
+### RTL freeze
+
+The RTL is frozen at commit 2b26924, the last commit that changed `rtl/`. Coverage and mutants run
+in CI. From here an RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -62,6 +81,11 @@ The test command, which CI runs on every landing, is
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), synthesis,
 floorplan and placement with the floorplan check, equivalence of the placed netlist with the RTL, and
-the early sign-off run on the placed layout. Other targets: `make bench-verilator` and
-`make bench-sim` run the testbench in Verilator and in the four-state simulator, and `make model`
-runs the protocol models.
+the early sign-off run on the placed layout. `make signoff` builds from a clean checkout to the GDS
+(about 3 minutes on 8 threads), runs the clock report, the scan flush and the reset check, each with its
+self-test, on the routed layout, and then the whole sign-off run (about 20 minutes). Other targets:
+`make bench-verilator` and `make bench-sim` run the testbench in Verilator and in the four-state
+simulator, `make model` runs the protocol models, and `make layout-image` draws the picture above.
+
+The tool-specific part of the build (synthesis, layout, simulation and equivalence tools, with their
+versions and which runs each step) is in `tools/`.
