@@ -320,6 +320,7 @@ foreach item $hung {
   puts [format "sram clock %-58s %-18s target %6.1f arrival %6.1f" [get_full_name $pin] [[$buffer getMaster] getName] $target [late_arrival $pin]]
 }
 set_dont_touch [lmap item $hung {[lindex $item 1] getName}]
+source $flow_dir/scan_reorder.tcl
 
 write_db $build/4_1_tree.odb
 write_def $build/4_1_tree.def

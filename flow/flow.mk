@@ -31,7 +31,7 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/scan_
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	cat $(BUILD_DIR)/reports/3_place_wns.txt
 
-$(BUILD_DIR)/4_1_tree.def: $(BUILD_DIR)/3_place.def flow/load_corners.tcl flow/cts.tcl
+$(BUILD_DIR)/4_1_tree.def: $(BUILD_DIR)/3_place.def flow/load_corners.tcl flow/cts.tcl flow/scan_reorder.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; false)
 	grep '^sram clock ' $(BUILD_DIR)/cts.log
 

@@ -1,0 +1,167 @@
+# Scan chains reordered along the clock tree
+#
+# Each chain keeps its flops, its first and its last, and the flops between
+# are put in order of their clock leaf net, so that most scan neighbours share
+# a leaf buffer. Neighbours on different leaves need hold buffers on their SI
+# paths, which were over half of all hold buffers with the placement order.
+
+set block [ord::get_db_block]
+
+proc scan_flop {inst} {
+  string match SDF* [[$inst getMaster] getName]
+}
+
+proc chain_cell {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# the flops whose SI a net reaches, through buffers and inverters
+proc si_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+    } elseif {[chain_cell $inst]} {
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[si_loads [$output getNet]]
+      }
+    }
+  }
+  return $loads
+}
+
+# whether a net reaches an instance's pin A, through buffers and inverters
+proc reaches {net target} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {$inst eq $target && [[$iterm getMTerm] getName] eq "A"} {
+      return 1
+    }
+    if {[chain_cell $inst]} {
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      if {[$output getNet] ne "NULL" && [reaches [$output getNet] $target]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc clock_net {inst} {
+  [[$inst findITerm CLK] getNet] getName
+}
+
+# a buffer or inverter that drives nothing goes, back to the first shared net
+proc remove_dead_chain_cells {net} {
+  if {[llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![chain_cell $driver]} return
+    set input [[lindex [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      remove_dead_chain_cells $input
+    }
+    return
+  }
+}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  # the chain as stitched
+  set order {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set loads [si_loads $net]
+    if {[llength $loads] == 0} break
+    if {[llength $loads] > 1} {
+      error "scan chain $chain branches after [llength $order] flops"
+    }
+    set flop [lindex $loads 0]
+    lappend order $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL" || ![reaches $net $gate]} {
+    error "scan chain $chain does not end at its scan_out gate"
+  }
+
+  # the flops between first and last, by leaf: the nearest leaf group next,
+  # and in it the nearest flop next
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  set groups [dict create]
+  foreach inst [lrange $order 1 end-1] {
+    dict lappend groups [clock_net $inst] [list $inst [location $inst]]
+  }
+  set here [location $first]
+  set reordered [list $first]
+  while {[dict size $groups]} {
+    set best ""
+    set best_distance 1e9
+    dict for {leaf members} $groups {
+      foreach member $members {
+        set d [distance $here [lindex $member 1]]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set best $leaf
+        }
+      }
+    }
+    set members [dict get $groups $best]
+    dict unset groups $best
+    while {[llength $members]} {
+      set pick 0
+      set pick_distance 1e9
+      set index 0
+      foreach member $members {
+        set d [distance $here [lindex $member 1]]
+        if {$d < $pick_distance} {
+          set pick_distance $d
+          set pick $index
+        }
+        incr index
+      }
+      lassign [lindex $members $pick] inst here
+      lappend reordered $inst
+      set members [lreplace $members $pick $pick]
+    }
+  }
+  lappend reordered $last
+
+  # restitch, and remove what drove the old SI nets alone
+  set before 0
+  set after 0
+  set old_nets {}
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    incr before [expr {[clock_net [lindex $order $index]] ne [clock_net [lindex $order [expr {$index - 1}]]]}]
+    incr after [expr {[clock_net [lindex $reordered $index]] ne [clock_net [lindex $reordered [expr {$index - 1}]]]}]
+    set si [[lindex $reordered $index] findITerm SI]
+    lappend old_nets [[$si getNet] getName]
+    $si disconnect
+    $si connect [[[lindex $reordered [expr {$index - 1}]] findITerm QN] getNet]
+  }
+  foreach name [lsort -unique $old_nets] {
+    set old [$block findNet $name]
+    if {$old ne "NULL"} {
+      remove_dead_chain_cells $old
+    }
+  }
+  puts "scan reorder chain $chain: [llength $order] flops, leaf changes $before before, $after after"
+}
