@@ -325,7 +325,9 @@ names another DEF, such as the routed one. The simulation runs in Verilator in s
 starts from a random value.
 
 The chain lengths come from the stitch report in the placement log, and their sum must equal the
-number of scan flops in the netlist. Each chain gets its own random pattern, three times as long
+number of scan flops in the netlist. The clock tree step reorders the flops inside each chain by
+clock leaf but keeps each chain's flops, its first and its last, so the report holds for the routed
+netlist too. Each chain gets its own random pattern, three times as long
 as the longest chain. Once a chain of L flops is full, ``scan_out`` is compared on every cycle with
 the bit driven L cycles earlier, inverted when L is odd, because every SDFH stage inverts. A swap
 between chains, a chain one flop longer or shorter than reported, or a flop that does not shift

@@ -25,6 +25,7 @@ clock tree, estimate       2         58,151  clock tree          +1.1       0   
 first route                2         58,151  GDS                 +9.4       0        -44.3     0         0     12,340   `first_route`_
 second route               2         58,151  GDS                 +25.6      0        +3.8      0         0     12,361   `first_route`_
 whole sign-off             2         57,783  sign-off            +25.7      0        +5.8      0         0     12,496   `first_signoff`_
+scan chains by clock leaf  2         57,783  sign-off            +18.5      0        +7.2      0         0     11,996   `first_signoff`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -32,7 +33,8 @@ shift mode at scan_in. The second route missed setup in shift mode by
 36.8 ps, on a ring input path that repair had not been given. The whole
 sign-off row is a clean build after the grid, constraint and netlist-name
 fixes of its record (fifth run, commit 3606adc); its WNS is func SS, and
-shift SS has +188 ps.
+shift SS has +188 ps. The last row reorders the scan chains by clock leaf
+after the tree (sixth run, commit 937855d), which halved the hold buffers.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst

@@ -6,7 +6,8 @@ DEC_LANES = 2) from a clean build folder through ``make gds`` and run every
 check of ``signoff run signoff/rfc.toml`` in both modes, func and shift, at
 SS, TT and FF with extracted parasitics. The flow takes 3 minutes to the GDS
 on 8 threads, and a whole sign-off run 17 to 20 minutes. The fifth run, on
-commit 3606adc, passed.
+commit 3606adc, passed, and so did the sixth, on commit 937855d, with the
+scan chains reordered along the clock tree.
 
 Before the first run
 --------------------
@@ -101,46 +102,66 @@ Fifth run
 The run wrote ``runs/signoff.csv`` (``--record``), so record had nothing to
 compare. It took 19 minutes 50 seconds.
 
+Sixth run: scan chains by clock leaf
+------------------------------------
+
+Hold buffers were the closest of the targets after the fifth run. Of its
+13,921 hold buffers, 8,491 sat on chains that end only at a scan input, between
+scan neighbours that hang from different leaves of the tree. Placement stitches
+the chains by location, before the tree exists, and a chain changed leaf 960 to
+1,600 times. After the tree is built, ``flow/scan_reorder.tcl`` now keeps each
+chain's flops, its first and its last, and orders the flops between by their
+leaf net, nearest group first::
+
+    scan reorder chain 0: 2159 flops, leaf changes 1600 before, 168 after
+    scan reorder chain 5: 2159 flops, leaf changes 960 before, 161 after
+
+Hold repair after the tree then added 5,494 buffers where it had added 11,349,
+and the standard-cell area fell by 500 um2. The sixth run passed every check::
+
+    SIGNOFF PASS rfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It rewrote ``runs/signoff.csv`` (``--record``) and took 19 minutes.
+
 Results
 -------
 
-Every figure is from the fifth run, on ``final.def`` and ``final.gds`` of
-commit 3606adc, unless the limit is marked as the project's own. Those come
-from ``make clock-report``, ``make scan-flush`` and ``make xcheck`` with
-``DFT_DEF`` set to the same routed DEF, and each of their self-tests failed
-its broken input as it should.
+Sign-off's figures are from the fifth and sixth runs, on ``final.def`` and
+``final.gds`` of commits 3606adc and 937855d. Rows whose limit is marked as
+the project's own come from ``make clock-report``, ``make scan-flush`` and
+``make xcheck`` with ``DFT_DEF`` set to the same routed DEF, and each of their
+self-tests failed its broken input as it should. Times are in ps. The die is
+225.234 x 151.470 um (34,116 um2) in both.
 
-=================================== ================================ ====================
-Figure                              Result                           Limit
-=================================== ================================ ====================
-Setup, func, SS / TT / FF           +25.7 / +155.0 / +211.1 ps       0 ps or better
-Setup, shift, SS                    +188.1 ps                        0 ps or better
-Hold, func and shift, SS / TT / FF  +10.3 / +6.9 / +5.8 ps           0 ps or better
-Clock slew, TT                      28.2 ps                          60 ps
-Port register skew, core_clk, SS    18.9 ps                          50 ps
-Static IR drop, VDD / VSS           2.57 / 2.68%                     3%
-Power, workload run, TT             161.7 mW                         none
-Mutants caught, all / control       28 of 30 / 19 of 20              85% / 70%
-Coverage, lines / branches          99.8 / 99.4%                     90%
-Insertion delay, SS with derate     336.0 ps                         350 ps (own)
-Skew, flops and SRAM clock pins     57.7 ps                          80 ps (own)
-SRAM lead on launching flops, SS    5.9 to 25.9 ps, mean 15.0        about 15 ps (own)
-Hold buffers, standard-cell area    9.01% (13,921 cells)             10% (own)
-SLVT cells                          5.29%                            32% (own)
-Scan chains flushed, routed netlist 8 of 8, 2,159 flops each         all (own)
-Control outputs known after reset   25 of 25                         all (own)
-Die                                 225.234 x 151.470 um, 34,116 um2 from 54% utilization
-Standard-cell area                  12,496 um2                       none
-=================================== ================================ ====================
+================================== ======================= ======================= =================
+Figure                             Fifth run               Sixth run               Limit
+================================== ======================= ======================= =================
+Setup, func, SS / TT / FF          +25.7 / +155.0 / +211.1 +18.5 / +169.4 / +228.5 0 ps or better
+Setup, shift, SS                   +188.1                  +181.5                  0 ps or better
+Hold, func and shift, SS / TT / FF +10.3 / +6.9 / +5.8     +10.4 / +8.8 / +7.2     0 ps or better
+Clock slew, TT                     28.2                    27.3                    60 ps
+Port register skew, core_clk, SS   18.9                    19.1                    50 ps
+Static IR drop, VDD / VSS (%)      2.57 / 2.68             2.57 / 2.68             3%
+Power, workload run, TT (mW)       161.7                   161.6                   none
+Mutants caught, all / control      28 of 30 / 19 of 20     28 of 30 / 19 of 20     85% / 70%
+Coverage, lines / branches (%)     99.8 / 99.4             99.8 / 99.4             90%
+Insertion delay, SS with derate    336.0                   339.3                   350 ps (own)
+Skew, flops and SRAM clock pins    57.7                    58.3                    80 ps (own)
+SRAM lead, SS, least to most       5.9 to 25.9, mean 15.0  6.2 to 25.0, mean 15.1  about 15 ps (own)
+Hold buffers (% of cell area)      13,921 (9.01%)          7,110 (4.96%)           10% (own)
+Hold buffers on scan paths alone   8,491                   1,134                   none
+SLVT cells (%)                     5.29                    5.31                    32% (own)
+Scan chains flushed, routed        8 of 8                  8 of 8                  all (own)
+Control outputs known after reset  25 of 25                25 of 25                all (own)
+Standard-cell area (um2)           12,496                  11,996                  none
+================================== ======================= ======================= =================
 
-The worst setup path runs from ``axi_wready`` into the write path's word
-lane register, and the worst hold path at FF from a register of the
-register block to the scan input of the next flop in its chain.
-
-Hold buffers are the closest of the targets. Of the 13,921, 8,491 sit on
-chains that end only at a scan input, between scan neighbours that hang
-from different leaves of the tree. Reordering each chain by leaf after the
-tree is the next step.
+In the sixth run the worst setup path runs from ``recon_data[102]`` into the
+compressor's residual row register, and the worst hold path at FF from the
+read path's first R buffer register to the scan input of the next flop in its
+chain. Of the 7,110 hold buffers left, 3,272 sit before flop D inputs, 2,704
+before other logic and 101 before SRAM inputs. Their causes were not sorted
+further.
 
 Not checked
 -----------
@@ -150,6 +171,6 @@ and the IR drop near them are estimates. The IR drop is static and feeds
 the grid at its M9 pin shapes with ideal supplies. The DRC deck ran on 74 of
 the die's 368 windows. The kit has no LVS deck, so LVS traced the GDS's metal
 to the cells' pins and extracted no device. Power leaves out glitches. Antenna
-rules do not exist for this kit. The hold slack of 5.8 ps leaves little for a
+rules do not exist for this kit. The hold slack of 7.2 ps leaves little for a
 parent's flat timing, which reads hold inside a block a few ps worse than
 the block alone.

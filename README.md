@@ -17,26 +17,29 @@ cross them.
 ## Status
 
 The whole sign-off run passes in both modes, func and shift, at SS, TT and FF with extracted
-parasitics: SIGNOFF PASS in the fifth run of `runs/first_signoff.rst`, on commit 3606adc. The RTL is frozen
-(see below). One item stands in `signoff/pending`: the locked limits plan 100,000 cells where the
-requirements plan about 50,000, which loosens sign-off's size bar; the design is within both.
+parasitics: SIGNOFF PASS in the sixth run of `runs/first_signoff.rst`, on commit 937855d. The RTL is frozen
+(see below). Two items stand in `signoff/pending`, both the project's own: the locked limits plan
+100,000 cells where the requirements plan about 50,000, which loosens sign-off's size bar (the
+design is within both), and the compressor takes a tile's eight row pairs in about ten cycles, not
+eight, because the first pair of each tile waits two cycles for the scheduler's rewrite grant.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Fetch rows per cycle on a stream of hits | at least 2.0 | 2.00 | sign-off bench check, run `workload` |
 | Hit latency | at most 6 cycles | valid 5 cycles after acceptance, taken at the 6th edge | bench run `workload` |
-| Setup, func, SS / TT / FF, routed | 0 ps or better | +25.7 / +155.0 / +211.1 ps | runs/first_signoff.rst |
-| Setup, shift, SS | 0 ps or better | +188.1 ps | runs/first_signoff.rst |
-| Hold, both modes, SS / TT / FF | 0 ps or better | +10.3 / +6.9 / +5.8 ps | runs/first_signoff.rst |
-| Insertion delay to every flop and SRAM clock pin, SS with derate | at most 350 ps | 336.0 ps | `make clock-report`, runs/first_signoff.rst |
-| Skew across those sinks | at most 80 ps | 57.7 ps | `make clock-report` |
-| SRAM clock pins ahead of their launching flops | about 15 ps | 5.9 to 25.9 ps at SS, mean 15.0 (estimates) | `make clock-report` |
-| Hold buffers | at most 10% of standard-cell area | 9.01% | `make clock-report` |
-| SLVT cells | at most 32% | 5.29% | `make clock-report` |
+| Setup, func, SS / TT / FF, routed | 0 ps or better | +18.5 / +169.4 / +228.5 ps | runs/first_signoff.rst |
+| Setup, shift, SS | 0 ps or better | +181.5 ps | runs/first_signoff.rst |
+| Hold, both modes, SS / TT / FF | 0 ps or better | +10.4 / +8.8 / +7.2 ps | runs/first_signoff.rst |
+| Insertion delay to every flop and SRAM clock pin, SS with derate | at most 350 ps | 339.3 ps | `make clock-report`, runs/first_signoff.rst |
+| Skew across those sinks | at most 80 ps | 58.3 ps | `make clock-report` |
+| SRAM clock pins ahead of their launching flops | about 15 ps | 6.2 to 25.0 ps at SS, mean 15.1 (estimates) | `make clock-report` |
+| Hold buffers | at most 10% of standard-cell area | 4.96% (7,110 cells) | `make clock-report` |
+| SLVT cells | at most 32% | 5.31% | `make clock-report` |
 | Static IR drop per rail, 3 mW per SRAM | at most 3% | 2.57% VDD, 2.68% VSS | sign-off ir check |
-| Clock slew at TT | at most 60 ps | 28.2 ps | sign-off clocks check |
+| Clock slew at TT | at most 60 ps | 27.3 ps | sign-off clocks check |
 | DRC, routing, LVS | clean | clean (DRC on 74 of 368 windows) | sign-off drc, routing and lvs checks |
-| Utilization at the outline | 54% | 54.0% | runs/first_placement.rst |
+| Setup at SS after placement, ideal clocks | 0 ps or better (-50 ps for the trial netlist) | +9.5 ps | `make place` (reports/3_place_wns.txt), build of commit 937855d |
+| Utilization at the outline | 54% | 54.0% | runs/first_placement.rst, `make check-floorplan` |
 | Cells | about 50,000 (DEC_LANES 2 to 4) | 57,783 synthesized with DEC_LANES = 2 | runs/first_placement.rst |
 | Scan chains | eight, balanced within one flop | 8 x 2,159 flops, each flushed on the routed netlist | `make scan-flush` |
 | Control outputs after reset | none unknown | 25 of 25 known on the routed netlist | `make xcheck` |
