@@ -41,7 +41,7 @@ $(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_1_tree.def flow/cts_repair.tcl
 
 $(BUILD_DIR)/5_1_grt.def: $(BUILD_DIR)/4_cts.def flow/global_route.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; false)
-	grep 'GRT-9011\|GRT-0018' $(BUILD_DIR)/global_route.log
+	grep 'GRT-0018' $(BUILD_DIR)/global_route.log
 
 $(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/5_1_grt.def flow/detail_route.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 || (tail -20 $(BUILD_DIR)/detail_route.log; false)

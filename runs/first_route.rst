@@ -11,8 +11,8 @@ minute on 8 threads, and the five sign-off checks about 17 minutes.
 First route
 -----------
 
-Global route ended without overflow (0.9% of the die over 100% of what
-detailed routing can fill, tightest at 86.6, 107.2 um). The detailed route
+Global route ended without overflow. About 0.9% of the die was estimated
+above its routing capacity, most crowded at 86.6, 107.2 um. The detailed route
 stopped with 10 markers, all metal spacing on M4 at y 50.16 um::
 
     violation type: Metal Spacing
@@ -21,7 +21,7 @@ stopped with 10 markers, all metal spacing on M4 at y 50.16 um::
 
 That is the edge where the two macros of a column abutted. The upper macro's
 ``rd_out[0]`` lies 48 nm above its edge, so the router reached it only within
-spacing of the lower macro's obstruction (DRT-9934 named the pin). The upper
+spacing of the lower macro's obstruction (the router's log named the pin). The upper
 macro now sits 0.96 um higher, inside both halos, and the next route ended
 with no marker. The router also left one ring of wire on a clock leaf net,
 which ``finish_route`` does not open. A ring is no open or short, so the

@@ -21,8 +21,8 @@ After the tree, repair reported a setup slack of -1249 ps from ``ring_in[7]``
 to ``u_ring_node.ring_write``. In the layout setting, where ``test_mode`` is
 free, the ring node runs on both clocks, and the ring ports' 2 ns ring_clk
 budget met the one-cycle bound on core_clk that shift mode sets. No mode has
-that pairing. Repair set the path apart and stopped early (``The miss is over
-4 % of the period, so it was not closed at higher prices``). The ports now
+that pairing. Repair set the path apart as out of reach and stopped short on
+the others. The ports now
 also carry core_clk without a delay in that setting, and the mixed pairings
 are false paths::
 
