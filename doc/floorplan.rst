@@ -135,8 +135,15 @@ Placement
 
 Flops become SDFH scan flops after the floorplan, with SE on scan_en, except
 those of the three reset synchronizers. After the first global placement the
-scan flops are cut into eight bands by height with equal counts (2,169 or
-2,170 each), and each chain runs east through the lower half of its band and
+scan flops are cut into eight bands by height with equal counts (2,159 each
+for the 17,272 scan flops of the current netlist), and each chain runs east through the lower half of its band and
 back west through the upper half, so it starts and ends near the scan pins on
 the west edge. A chain that would end on the first stage of a synchronizer
-swaps its last two flops.
+swaps its last two flops. The last flop reaches scan_out through an AND with
+test_mode, placed beside it.
+
+Once the clock tree is built, the flops between each chain's first and last
+are put in order of their clock leaf net, nearest leaf group first, so that
+most scan neighbours share a leaf buffer and need no hold buffer on SI. In
+the sixth whole sign-off run this cut the leaf changes along a chain from
+960 to 1,600 to 151 to 218, and the hold buffers from 13,921 to 7,110.

@@ -284,7 +284,8 @@ Modes and scan
 The modes are func and shift. Shift runs core_clk at 100 MHz with scan_en = 1 and test_mode = 1.
 There are eight chains, balanced to within one flop, stitched by placement after the first global
 placement. Clock gates take scan_en on their test input. No chain ends on a synchronizer's first
-stage.
+stage. Each chain's end reaches its scan_out port through an AND with test_mode, so scan_out is low
+in func mode, as the RTL ties it.
 
 Ports
 -----
