@@ -91,8 +91,14 @@ Runs
      - Writes sixteen tiles, one per set, fills them, then sends 256 back-to-back hits in frame and
        field order and prints ``FIGURE fetch_rows_per_cycle``, measured from the first response of
        the stream to the last. HIT_COUNT must rise by 256 and the first hit must be taken within 6
-       cycles. Random misses and rewrites follow. This is also the power workload.
-     - R2, throughput goal
+       cycles. Then 32 new tiles, never fetched, are sent back to back with ``recon_valid`` held
+       high and the memory always ready. Their residuals lie in -3 to +3, so no row packs to more
+       than 64 bits. The run prints ``FIGURE compressor_pairs_per_cycle``, the row pairs taken over
+       the cycles from the first pair taken to the last. The figure has no limit in the bench, but
+       the run fails if the 256 pairs are not all taken within about 20 cycles a pair or if
+       ``recon_valid`` falls during the stream. Random misses and rewrites follow. This is also the
+       power workload.
+     - R2, throughput goal, compressor rate
    * - ``+test=miss +seed=2``
      - A never-written tile and the last-row cases. Tiles at tile_x 11, 12, 25, 38, 51 and 76,
        written and read as frame and field fills. Raw, widest packed row (176 bits), exactly 1280
@@ -184,9 +190,11 @@ Where the specification leaves a choice, the bench takes these readings.
 Results
 -------
 
-All twelve runs pass in Verilator and take about 3 seconds together, 0.6 seconds of it
-``corner_cases``. Built with random initial values, every run passes for initial value seeds 1, 2
-and 3. In the four-state simulator all twelve runs pass and take about 9 seconds on four threads.
+All twelve runs pass in Verilator (``make bench-verilator``) and take about 3 seconds together,
+0.6 seconds of it ``corner_cases``. Built with random initial values, every run passes for initial
+value seeds 1, 2 and 3, and the workload run gives the same two figures with each. In the
+four-state simulator all twelve runs pass and take about 9 seconds on four threads, with the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +206,10 @@ and 3. In the four-state simulator all twelve runs pass and take about 9 seconds
    * - ``workload``
      - pass
      - ``FIGURE fetch_rows_per_cycle 2.00``, 256 responses in 256 cycles, first hit taken 6 cycles
-       after acceptance.
+       after acceptance. ``FIGURE compressor_pairs_per_cycle 0.81``, 256 row pairs of 32 tiles in
+       318 cycles. Every one of the 31 tile starts inside the stream loses two cycles to the rewrite
+       grant (RFC block specification, Ordering, rule 4) and no pair within a tile waits, so the
+       requirement of one pair a cycle is not met. It stays an open item of sign-off.
    * - ``miss``
      - pass
      - A lone field fill takes 19 cycles from its first slot beat to its response, and four

@@ -506,6 +506,38 @@ module rfc_tb;
     end
   end
 
+  // row pair rate over a stream of whole tiles
+  // The stream starts at a tile boundary, so the count of pairs taken gives the pair index.
+  bit stream_on /* verilator public_flat_rw */ = 1'b0;
+  int stream_expected /* verilator public_flat_rw */ = 0;
+  int stream_pairs /* verilator public_flat_rw */ = 0;
+  longint stream_first_cycle /* verilator public_flat_rw */ = -1;
+  longint stream_last_cycle /* verilator public_flat_rw */ = -1;
+  int stream_lead_waits /* verilator public_flat_rw */ = 0;
+  int stream_start_waits /* verilator public_flat_rw */ = 0;
+  int stream_inner_waits /* verilator public_flat_rw */ = 0;
+  int stream_idle_cycles /* verilator public_flat_rw */ = 0;
+
+  always @(posedge core_clk) begin
+    if (stream_on && core_rst_n && stream_pairs < stream_expected) begin
+      if (recon_valid && recon_ready) begin
+        if (stream_pairs == 0)
+          stream_first_cycle = cycle;
+        stream_last_cycle = cycle;
+        stream_pairs++;
+      end else if (!recon_valid) begin
+        if (stream_pairs > 0)
+          stream_idle_cycles++;
+      end else if (stream_pairs == 0) begin
+        stream_lead_waits++;
+      end else if (stream_pairs % SUBTILE_ROWS == 0) begin
+        stream_start_waits++;
+      end else begin
+        stream_inner_waits++;
+      end
+    end
+  end
+
   // memory writes against the model's image
   write_expect second_burst_owner;
 
@@ -1364,6 +1396,8 @@ module rfc_tb;
         $display("FIGURE fetch_rows_per_cycle %0.2f", rows_per_cycle);
       end
 
+      tile_stream();
+
       // misses and compression after the stream
       foreach (resident[i])
         pool.push_back(resident[i]);
@@ -1371,6 +1405,74 @@ module rfc_tb;
       traffic_fetch_percent = 50;
       traffic_write_percent = 8;
       run_traffic(3000, 20);
+    endtask
+
+    // Back-to-back tiles on the reconstruction port for the compressor figure. Every residual is
+    // -3 to +3, so a row packs to 64 bits at most and staging keeps up with the lanes. The rate is
+    // a figure only, because the rewrite grant holds the first pair of every tile.
+    static task tile_stream();
+      int tiles;
+      int limit;
+      int offsets [ROW_SAMPLES];
+      row_t rows [TILE_ROWS];
+      row_t above;
+      logic [PACKED_ROW_MAX-1:0] packed_bits;
+      longint start;
+      longint elapsed;
+      real pairs_per_cycle;
+      tiles = 32;
+      limit = 20 * tiles * SUBTILE_ROWS + 1000;
+      quick_memory();
+      recon_gap_percent = 0;
+
+      // tiles that no request reads, in a tile row of their own
+      for (int t = 0; t < tiles; t++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          above = flat_row(PREDICT_FIRST);
+          for (int j = 0; j < SUBTILE_ROWS; j++) begin
+            foreach (offsets[i])
+              offsets[i] = random_range(-3, 3);
+            rows[2*j + parity] = offset_row(above, offsets);
+            if (pack_row(rows[2*j + parity], above, packed_bits) > 64)
+              fail($sformatf("tile stream row %0d of tile %0d packs to more than 64 bits", 2*j + parity, t));
+            above = rows[2*j + parity];
+          end
+        end
+        recon_queue.push_back(new_write(tile_key(2, 48, t), rows));
+      end
+
+      // count from the first pair taken to the last
+      stream_expected = tiles * SUBTILE_ROWS;
+      stream_pairs = 0;
+      stream_first_cycle = -1;
+      stream_last_cycle = -1;
+      stream_lead_waits = 0;
+      stream_start_waits = 0;
+      stream_inner_waits = 0;
+      stream_idle_cycles = 0;
+      stream_on = 1'b1;
+      start = cycle;
+      while (stream_pairs < stream_expected && cycle - start <= limit)
+        @(posedge core_clk);
+      stream_on = 1'b0;
+      if (stream_pairs < stream_expected) begin
+        fail($sformatf("tile stream: %0d of %0d row pairs taken within %0d cycles", stream_pairs, stream_expected,
+                       limit));
+        finish_run();
+        return;
+      end
+      if (stream_idle_cycles > 0) begin
+        fail($sformatf("tile stream: recon_valid low in %0d cycles between the first pair and the last",
+                       stream_idle_cycles));
+      end else begin
+        elapsed = stream_last_cycle - stream_first_cycle + 1;
+        pairs_per_cycle = real'(stream_pairs) / real'(elapsed);
+        note($sformatf("tile stream: %0d row pairs of %0d tiles in %0d cycles, %0d cycles lost at %0d tile starts, %0d within tiles, first pair taken after %0d waiting cycles",
+                       stream_pairs, tiles, elapsed, stream_start_waits, tiles - 1, stream_inner_waits,
+                       stream_lead_waits));
+        $display("FIGURE compressor_pairs_per_cycle %0.2f", pairs_per_cycle);
+      end
+      wait_quiet();
     endtask
 
     // misses, victims, page splits, formats and fill rate
