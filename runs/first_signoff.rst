@@ -7,7 +7,8 @@ check of ``signoff run signoff/rfc.toml`` in both modes, func and shift, at
 SS, TT and FF with extracted parasitics. The flow takes 3 minutes to the GDS
 on 8 threads, and a whole sign-off run 17 to 20 minutes. The fifth run, on
 commit 3606adc, passed, and so did the sixth, on commit 937855d, with the
-scan chains reordered along the clock tree.
+scan chains reordered along the clock tree. The seventh, on commit 904c6c3,
+adds the compressor's rate as a goal and ends open on it.
 
 Before the first run
 --------------------
@@ -122,6 +123,22 @@ and the standard-cell area fell by 500 um2. The sixth run passed every check::
     SIGNOFF PASS rfc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 It rewrote ``runs/signoff.csv`` (``--record``) and took 19 minutes.
+
+Seventh run: the compressor's rate
+----------------------------------
+
+The workload run now sends 32 tiles back to back with the memory always
+ready and prints the compressor's rate, and the configuration holds it to
+the requirements' one row pair a cycle::
+
+    OPEN  goals        1 of 2 items passed
+          fail bench_compressor_pairs_per_cycle: 0.81 (at least 1) [open: ...]
+    SIGNOFF OPEN rfc (not signed off): 27 passed; open: goals
+
+Every tile start loses two cycles to the scheduler's rewrite grant, and no
+pair inside a tile waits. The layout is that of the sixth run, and its
+figures are the same; power on the longer workload reads 162.2 mW. The run
+rewrote ``runs/signoff.csv`` and took 16 minutes.
 
 Results
 -------

@@ -16,16 +16,19 @@ cross them.
 
 ## Status
 
-The whole sign-off run passes in both modes, func and shift, at SS, TT and FF with extracted
-parasitics: SIGNOFF PASS in the sixth run of `runs/first_signoff.rst`, on commit 937855d. The RTL is frozen
-(see below). Two items stand in `signoff/pending`, both the project's own: the locked limits plan
-100,000 cells where the requirements plan about 50,000, which loosens sign-off's size bar (the
-design is within both), and the compressor takes a tile's eight row pairs in about ten cycles, not
-eight, because the first pair of each tile waits two cycles for the scheduler's rewrite grant.
+The design is not signed off: one requirement is missed. The seventh whole sign-off run of
+`runs/first_signoff.rst`, on commit 904c6c3, ends SIGNOFF OPEN. Every check passes in both modes,
+func and shift, at SS, TT and FF with extracted parasitics, except the compressor's rate goal. The
+compressor takes 0.81 row pairs a cycle against the one a cycle that the requirements ask for,
+because the first row pair of each tile waits two cycles for the scheduler's rewrite grant. Hiding
+that wait needs an RTL change to the rewrite ordering, which is open. The RTL is frozen (see
+below). `signoff/pending` lists that miss, and as the project's own row the locked cell plan of
+100,000, which the requirements put at about 50,000 (the design is within both size bars).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Fetch rows per cycle on a stream of hits | at least 2.0 | 2.00 | sign-off bench check, run `workload` |
+| Compressor row pairs per cycle on a stream of tiles | at least 1.0 | 0.81, missed | sign-off goals check, run `workload` |
 | Hit latency | at most 6 cycles | valid 5 cycles after acceptance, taken at the 6th edge | bench run `workload` |
 | Setup, func, SS / TT / FF, routed | 0 ps or better | +18.5 / +169.4 / +228.5 ps | runs/first_signoff.rst |
 | Setup, shift, SS | 0 ps or better | +181.5 ps | runs/first_signoff.rst |
