@@ -1,6 +1,8 @@
 # RFC block limits, from the specification
 kind = "block"
 kit = "asap7"
+# a ceiling at twice the estimate of about 50,000 cells, because synthesis
+# settings alone move the count by about half
 cells = 100000
 
 [limits]
@@ -92,3 +94,13 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_fetch_rows_per_cycle"
 min = 2.0
+
+# one row pair a cycle into the compressor on a stream of tiles
+[[goal]]
+figure = "bench_compressor_pairs_per_cycle"
+min = 1.0
+
+# outline fixed at RTL freeze: 225.234 x 151.470 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34116.2

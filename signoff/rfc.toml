@@ -69,8 +69,3 @@ reason = "asynchronous assertion, release through the reset synchronizers u_core
 what = "unread_input"
 names = ["axi_rresp[0]", "axi_bresp[0]", "axi_rlast"]
 reason = "the block makes no exclusive accesses, so bit 1 of a response alone tells an error; it counts the beats of its own read bursts instead of reading RLAST (RFC block interface, AXI transfers)"
-
-# one row pair a cycle into the compressor, the requirements' rate
-[[goal]]
-figure = "bench_compressor_pairs_per_cycle"
-min = 1.0

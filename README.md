@@ -22,8 +22,9 @@ func and shift, at SS, TT and FF with extracted parasitics, except the compresso
 compressor takes 0.81 row pairs a cycle against the one a cycle that the requirements ask for,
 because the first row pair of each tile waits two cycles for the scheduler's rewrite grant. Hiding
 that wait needs an RTL change to the rewrite ordering, which is open. The RTL is frozen (see
-below). `signoff/pending` lists that miss, and as the project's own row the locked cell plan of
-100,000, which the requirements put at about 50,000 (the design is within both size bars).
+below). `signoff/pending` lists that miss. The locked cell ceiling of 100,000 is twice the
+requirements' estimate of about 50,000, on purpose, since synthesis settings alone move the count by
+about half.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
