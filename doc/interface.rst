@@ -155,14 +155,16 @@ start). Its rows read as 512 in every sample.
 Reconstruction and compression
 ------------------------------
 
-Row pairs arrive in order, eight per tile, pairs 0 to 7. Once ``recon_valid`` is high it stays
-high, with its data and address unchanged, until the pair is accepted. The tile address is taken
-from the first pair, and later pairs' address inputs are ignored. After a core reset the next pair
-is pair 0. ``recon_ready`` is low while a compressor lane or its staging memory is full, and while
-the core is in reset. At the first pair of a tile it is also low while the write table is full
-(eight tiles between first pair and header write response), while the drain bit is set, while a
-fill of the same tile waits to start, and for the two cycles in which the tile cache is told of the
-rewrite.
+Row pairs arrive in order, eight per tile, pairs 0 to 7. Once ``recon_valid`` is high it stays high,
+with its data and address unchanged, until the pair is accepted. The tile address is taken from the
+first pair, and later pairs' address inputs are ignored. After a core reset the next pair is pair 0.
+``recon_ready`` is low while the core is in reset, and at the first pair of a tile while the drain
+bit is set. Otherwise a pair is taken whenever the two-entry pair buffer ahead of the compressor has
+room. The buffer fills, and ``recon_ready`` falls, while a compressor lane or its staging memory is
+full, and while a first pair at its head waits for the tile's rewrite grant. The grant comes two
+cycles after the first pair is taken, later while the write table is full (eight tiles between
+rewrite grant and header write response) or a fill of the same tile waits to start. In a stream of
+tiles whose rows pack to 64 bits or less, one pair is taken every cycle.
 
 Each field sub-tile is compressed on its own, so that either field decodes alone.
 
@@ -274,12 +276,14 @@ Where requests meet
        line. No second fill of a field starts while one is running.
    * - Fetch of a tile that is being written
      - A request accepted at or after the edge that accepts the tile's first row pair returns the
-       new contents. A request accepted before that edge returns the old or the new contents, each
-       row whole and of one version.
+       new contents. Such a request waits at the tag stage until the rewrite is granted, and the
+       requests behind it wait with it. A request accepted before that edge returns the old or the
+       new contents, both rows of the response of one version.
    * - Fill against a compressor write of the same tile
-     - A fill that started before the rewrite's first pair runs to its end on the old contents,
-       and the tile's data write waits until that fill has received its last beat. A fill that
-       would start after the first pair waits until the header write's B response.
+     - A fill that started before the rewrite's grant runs to its end on the old contents, and the
+       tile's data write waits until that fill has received its last beat. A fill that would start
+       after the grant waits until the header write's B response. A fill command of the tile that
+       waits to start holds the grant back.
    * - Header read against a header write to the same group
      - A header group read is not issued while a header write to that group is waiting for its B
        response. If a header write is issued while a read of its group is outstanding, the beat
@@ -344,9 +348,10 @@ writes and answer with status 2.
      - Tiles whose first row pair was accepted, modulo 2^32.
 
 Every register resets to zero on a core reset, ID aside. STATUS.idle is 1 when the request queue,
-the fill queue, the decompressor lanes, the compressor lanes, the staging memories and the write
-table are empty and no AXI transaction is outstanding. While the drain bit is set no fetch request
-and no new tile is accepted, so idle rises once the work already accepted is done.
+the fill queue, the decompressor lanes, the pair buffer, the compressor lanes, the staging memories
+and the write table are empty, no rewrite waits for its grant, and no AXI transaction is
+outstanding. While the drain bit is set no fetch request and no new tile is accepted, so idle rises
+once the work already accepted is done.
 
 Register ring
 -------------
@@ -397,8 +402,8 @@ low, every valid and ready output of the AXI, fetch and reconstruction ports is 
 state is reset within 4 ``core_clk`` edges of the fall, and ``core_rst_n`` must stay low for at
 least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
 ``core_rst_n`` rises, and its ports show this by raising their ready outputs. A first row pair
-waiting from the release is taken at the 7th or 8th edge, after the two cycles of its rewrite
-grant. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
+waiting from the release is taken at the same edge, into the pair buffer, and enters the
+compressor after the two cycles of its rewrite grant. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
 while the memory fabric runs, software first sets the drain bit and waits for STATUS.idle.
 
 A core reset alone empties the tile cache and the header cache, clears every register and ends any

@@ -128,17 +128,48 @@ Pipelines
        one row per lane per cycle into the banks
      - one row per lane per cycle while R keeps up
    * - Compressor
-     - residual, width, pack, append into 64-bit words
+     - port into the two-entry pair buffer, residual, width, pack, append into 64-bit words
      - one row pair a cycle while rows pack to 64 bits or less
    * - Write
-     - two 64-bit words a cycle out of staging
-     - one 256-bit beat every two cycles
+     - two 64-bit words a cycle out of staging, a sub-tile's first word read in the cycle that
+       starts it
+     - one data beat every two cycles, header beats in the W cycles between
 
 The response FIFO has six entries. A bank read is issued only when an entry is free, and the entry
 is held from bank issue to pop. With the response register taken at edge t+5 and a pop at t+6 at the
 earliest, an entry is held five cycles, and a sixth entry lets a stream continue at one response a
 cycle (a review found that four entries give only 1.6 rows a cycle). fetch_rsp_ready may therefore
 fall at any time without loss.
+
+The compressor runs at one row pair a cycle only while every row packs to 64 bits or less, a
+compression ratio of 2.5:1 or better. Each lane writes one 64-bit word a cycle into its staging
+memory, and the write master reads one word of each lane a cycle, so the write side carries
+128 bits a cycle, half of what the W channel could carry. A tile of such rows has at most two data
+beats a field, which the readers assemble in exactly the eight cycles that the tile takes at the
+port. There is no spare cycle, so each reader starts a sub-tile in the cycle it reads its first
+word, and the header beat goes out on the W channel between data beats without stopping the
+readers. A row that packs to more holds its lane for one cycle for each 64 bits, up to three, and a
+sub-tile over 1280 bits is written again as raw rows, so incompressible content runs well below
+one pair a cycle (the bench's incompressible run measures it). The lanes then hold their row, the
+pair buffer fills, and ``recon_ready`` falls. Nothing is lost.
+
+The rate also needs the write table to keep up. A tile holds its entry from its rewrite grant to
+the B response of its header write, which follows the data B response (rule 6), so one entry is
+held for about 16 cycles plus two write response latencies. At one tile every eight cycles, eight
+entries sustain the rate while the memory answers a write within about 24 cycles of its last beat.
+Slower memory lowers the rate in proportion, which a deeper write table would recover at the cost of
+one tile comparator per entry in the fill gate.
+
+The pair buffer holds two row pairs between the port and the lanes, so that the rewrite grant of a
+tile (Ordering, rule 4) is taken while the previous tile's last pairs are still being compressed.
+The port accepts a pair while the buffer has a free entry or its head leaves in the same cycle, so
+``recon_ready`` follows the lanes' ready and the grant register combinationally, as it did before
+the buffer. The first pair of a tile asks the scheduler for its grant in the cycle after it is
+accepted, the grant comes one cycle later, and by then the pair has reached the head of a full
+buffer. In a stream of tiles the port takes a pair every cycle. After a gap that empties the
+buffer, the first pair waits one cycle at its head, and the buffer stays full from then on. A tile
+written again while a fill of it waits to start holds its grant until that fill can start, so a
+stream that rewrites the same tile soon after a fetch of it slows down.
 
 The request queue holds eight requests. Lookup runs ahead of issue, so a miss behind the queue head
 starts its fill while an earlier miss is still being filled. Responses leave in request order.
@@ -161,7 +192,8 @@ Ordering
 
 The block must never return a row that mixes two versions of a tile, and must never decode new
 data with an old header. The rules below were checked on two Murphi models before the scheduler's
-RTL was written (see Protocol models).
+RTL was written, and again when the pair buffer moved the rewrite grant ahead of the compressor
+(see Protocol models).
 
 1. Lookup is in request order. A request matches a line with its tag that is not stale. A needed
    field that is valid is used, one that is filling is waited for, and one that is invalid gets a
@@ -169,19 +201,30 @@ RTL was written (see Protocol models).
 2. With no match, a victim is chosen in the set among lines with no field filling and no queued
    request bound to them, invalid or stale lines first. With no such line the request waits at the
    tag stage, and the requests behind it wait too.
-3. When the compressor accepts the first row pair of tile T, the line of T is marked stale, whether
-   it is valid or still filling. Requests bound to it are still served from it, and it becomes a
-   victim candidate once no field is filling and no request is bound to it. A later request for T
-   misses and gets a new line. Invalidating a valid line at once would let a new request refill it
-   while earlier requests bound to it still wait to read the old rows.
-4. T stays in the write table from its first row pair until the B response of its header write. A
+3. When the port accepts the first row pair of tile T, T's rewrite takes its place in the order of
+   requests. The pending tile is held in a register of the write side, which the tag stage compares
+   directly, so a lookup of T waits from the cycle after that edge until the grant, and the requests
+   behind it wait too. A request accepted at the same edge as the first pair is looked up in that
+   next cycle and waits, so every request accepted at or after the edge misses on the old line. The
+   grant marks the line of T stale, whether it is valid or still filling. The flag is written at the
+   end of the grant cycle, and a lookup of T in the grant cycle already treats the line as stale.
+   Requests bound to it before are still served from it, and it becomes a victim candidate once no
+   field is filling and no request is bound to it. A later request for T misses and gets a new line.
+   Invalidating a valid line at once would let a new request refill it while earlier requests bound
+   to it still wait to read the old rows.
+4. T stays in the write table from its rewrite grant until the B response of its header write. A
    fill of T starts only while T is not in the write table. This keeps a fetch soon after a rewrite
-   from reading new data with the header still in the cache. The first row pair of T is accepted
-   only after the scheduler grants it, in a cycle with no fill of T waiting to start, and the grant
-   marks T's line stale in the same decision. Without the grant, a frame request bound to a line
-   with one field valid could wait for a fill of the other field that the gate then holds until the
-   new data is written, and return old rows of one field with new rows of the other. The grant
-   costs about two cycles at the start of each tile.
+   from reading new data with the header still in the cache. The scheduler decides T's grant in a
+   cycle with no fill command of T waiting to start and with a free write table entry, and in the
+   next cycle, the grant cycle, T's line is marked stale, T enters the write table and the first
+   pair of T may leave the pair buffer for the lanes. A fill command enters the fill queue at the
+   edge that ends its lookup, so the decision sees every command of T that a lookup made before the
+   wait began. No fill of T can start from the decision on, so every fill of T started before the
+   grant, and rule 5 covers it. Without the grant's condition, a frame request bound to a line with
+   one field valid could wait for a fill of the other field that the gate then holds until the new
+   data is written, and return old rows of one field with new rows of the other. The grant comes two
+   cycles after the port accepts the first pair, which the pair buffer hides while the previous tile
+   is being compressed.
 5. The data write of T is not issued while a fill of T that has already started still has beats to
    receive. AXI does not order a read against a later write, so without this a running fill could
    receive old and new beats mixed.
@@ -191,9 +234,9 @@ RTL was written (see Protocol models).
    write issued while a read of its group is outstanding lets that beat serve the fill waiting for
    it, but the beat is not installed.
 8. The drain bit stops new fetch requests at the port and new tiles at a tile boundary. Idle is
-   reported only when the request queue, fills, lanes, compressor, staging and write table are
-   empty and every AXI response has arrived, so that a core reset after idle loses no header write
-   and orphans no read.
+   reported only when the request queue, fills, lanes, pair buffer, compressor, staging and write
+   table are empty and every AXI response has arrived, so that a core reset after idle loses no
+   header write and orphans no read.
 
 Clocks
 ------
