@@ -131,6 +131,7 @@ module rfc
   logic [DEC_LANES-1:0] lane_row_grant;
 
   // write path against the read side
+  logic rewrite_open;
   logic rewrite_valid;
   tile_t rewrite_tile;
   logic rewrite_grant;
@@ -250,6 +251,7 @@ module rfc
     .lane_row_index(lane_row_index),
     .lane_row_data(lane_row_data),
     .lane_row_grant(lane_row_grant),
+    .rewrite_open(rewrite_open),
     .rewrite_valid(rewrite_valid),
     .rewrite_tile(rewrite_tile),
     .rewrite_grant(rewrite_grant),
@@ -357,6 +359,7 @@ module rfc
     .tile_base(tile_base),
     .hdr_base(hdr_base),
     .drain(drain),
+    .rewrite_open(rewrite_open),
     .rewrite_valid(rewrite_valid),
     .rewrite_tile(rewrite_tile),
     .rewrite_grant(rewrite_grant),

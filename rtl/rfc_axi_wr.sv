@@ -492,18 +492,26 @@ module rfc_axi_wr
     logic consume;
     logic consume_real;
     logic issue_start;
+    logic [4:0] issue_count;
     logic read;
     logic load_start;
+    logic load_active;
+    logic [4:0] load_count;
     logic [WORD_BITS-1:0] quarter_data;
 
+    // A sub-tile's first read and first load come in the cycle that starts it, because at one row
+    // pair a cycle the readers have no spare cycle between the sub-tiles of a stream.
     assign take = w_handshake && w_lane_q[f];
     assign open = !full_q || take;
-    assign real_word = load_left_q != 5'd0;
-    assign consume = load_active_q && open && (!real_word || output_valid_q);
-    assign consume_real = consume && real_word;
     assign issue_start = issue_left_q == 5'd0 && issue_pointer_q != subtile_count[f];
-    assign read = issue_left_q != 5'd0 && (!output_valid_q || consume_real);
+    assign issue_count = issue_start ? field_words(entry_length[issue_pointer_q[ENTRY_BITS-1:0]][f]) : issue_left_q;
     assign load_start = !load_active_q && load_pointer_q != subtile_count[f];
+    assign load_active = load_active_q || load_start;
+    assign load_count = load_start ? field_words(entry_length[load_pointer_q[ENTRY_BITS-1:0]][f]) : load_left_q;
+    assign real_word = load_count != 5'd0;
+    assign consume = load_active && open && (!real_word || output_valid_q);
+    assign consume_real = consume && real_word;
+    assign read = issue_count != 5'd0 && (!output_valid_q || consume_real);
     assign quarter_data = real_word ? staging_read_data[f] : '0;
 
     always_ff @(posedge clk) begin
@@ -519,25 +527,22 @@ module rfc_axi_wr
         full_q <= 1'b0;
       end else begin
         if (issue_start) begin
-          issue_left_q <= field_words(entry_length[issue_pointer_q[ENTRY_BITS-1:0]][f]);
           issue_pointer_q <= issue_pointer_q + (ENTRY_BITS+1)'(1);
-        end else if (read) begin
-          issue_left_q <= issue_left_q - 5'd1;
         end
+        issue_left_q <= issue_count - 5'(read);
         read_address_q <= read_address_q + 7'(read);
         output_valid_q <= read || (output_valid_q && !consume_real);
 
         if (load_start) begin
-          load_left_q <= field_words(entry_length[load_pointer_q[ENTRY_BITS-1:0]][f]);
-          load_active_q <= 1'b1;
-          quarter_q <= '0;
           load_pointer_q <= load_pointer_q + (ENTRY_BITS+1)'(1);
-        end else if (consume) begin
-          load_left_q <= load_left_q - 5'(real_word);
+        end
+        if (consume) begin
+          load_left_q <= load_count - 5'(real_word);
           quarter_q <= quarter_q + 2'd1;
-          if (quarter_q == 2'd3 && load_left_q - 5'(real_word) == 5'd0) begin
-            load_active_q <= 1'b0;
-          end
+          load_active_q <= !(quarter_q == 2'd3 && load_count - 5'(real_word) == 5'd0);
+        end else if (load_start) begin
+          load_left_q <= load_count;
+          load_active_q <= 1'b1;
         end
 
         if (consume && quarter_q == 2'd3) begin
@@ -575,6 +580,7 @@ module rfc_axi_wr
     always_ff @(posedge clk) begin
       if (rst_n) begin
         take_when_full: assert (!(take && !full_q));
+        start_on_first_quarter: assert (!(load_start && quarter_q != 2'd0));
       end
     end
   end

@@ -43,6 +43,7 @@ module rfc_sched
   output logic [DEC_LANES-1:0] lane_row_grant,
 
   // write path
+  input  logic rewrite_open,
   input  logic rewrite_valid,
   input  tile_t rewrite_tile,
   output logic rewrite_grant,
@@ -131,6 +132,7 @@ module rfc_sched
     .lookup_hit(lookup_hit),
     .end_valid(end_valid),
     .end_slot(end_slot),
+    .rewrite_open(rewrite_open),
     .rewrite_valid(rewrite_decide),
     .rewrite_tile(rewrite_tile),
     .flush(flush),
@@ -161,15 +163,14 @@ module rfc_sched
   end
 
   // rewrite grant
-  // We grant a tile's first row pair only while no fill command of the tile waits and this cycle's
-  // lookup makes none, because the write table would hold such a fill until it reads the new tile
-  // under a request bound to the old rows. The same decision marks the tile's lines stale.
+  // We grant a tile's first row pair only while no fill command of the tile waits, because the
+  // write table would hold such a fill until it reads the new tile under a request bound to the
+  // old rows. The same decision marks the tile's lines stale. Lookups of the tile are held until
+  // then, so none of them can make such a command in the decision's cycle.
   logic fill_same_tile;
-  logic lookup_fill_same_tile;
 
   assign fill_same_tile = fill_valid && fill_tile == rewrite_tile;
-  assign lookup_fill_same_tile = lookup_done && lookup_fill != 2'b00 && lookup_tile == rewrite_tile;
-  assign rewrite_decide = rewrite_valid && !rewrite_grant && !fill_same_tile && !lookup_fill_same_tile;
+  assign rewrite_decide = rewrite_valid && !rewrite_grant && !fill_same_tile;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -292,11 +293,15 @@ module rfc_sched
     .rsp_data(fetch_rsp_data)
   );
 
-  // grant invariant
+  // grant invariants
   always_ff @(posedge clk) begin
     if (rst_n && rewrite_grant) begin
       assert (!(fill_valid && fill_tile == rewrite_tile))
         else $error("sched: rewrite grant while a fill command of the tile waits");
+    end
+    if (rst_n && rewrite_open && !rewrite_grant) begin
+      assert (!(lookup_done && lookup_tile == rewrite_tile))
+        else $error("sched: lookup of a tile whose rewrite waits for its grant");
     end
   end
 

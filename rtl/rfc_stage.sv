@@ -1,6 +1,7 @@
 // Compressor lanes, write staging and write master
 //
-// Reconstructed row pairs are split by field into two compressor lanes, each writing its packed
+// Reconstructed row pairs wait in a two-entry buffer and are split by field into two compressor
+// lanes, each writing its packed
 // sub-tiles into its own staging memory. The write table follows every tile from its first row
 // pair to the response of its header write, and the write master drains the staging memories
 // into tile and header bursts in table order.
@@ -44,6 +45,7 @@ module rfc_stage
   input  logic drain,
 
   // ordering against the read side
+  output logic rewrite_open,
   output logic rewrite_valid,
   output tile_t rewrite_tile,
   input  logic rewrite_grant,
@@ -62,57 +64,91 @@ module rfc_stage
   output logic tile_event
 );
 
-  // Row pairs are counted 0 to 7 per tile. Both compressor lanes take the same pair in the same
-  // cycle, so the port is ready only when both are. A tile's first pair also needs a free write
-  // table entry, no drain and a rewrite grant from the scheduler, and it takes the tile address
-  // and enters the table in the cycle it is accepted.
-  logic [2:0] pair_index_q;
+  // Row pairs are counted 0 to 7 per tile, once at the port and once at the lanes. The pair
+  // buffer lets the port take a tile's first pair at once and ask for its rewrite grant while the
+  // lanes finish the tile before. The first pair leaves the buffer only from its grant on, and the
+  // tile enters the write table with the grant.
+  localparam int BUFFER_DEPTH = 2;
+
+  logic [2:0] port_index_q;
+  logic [2:0] lane_index_q;
   logic [1:0] lane_ready;
   logic table_full;
-  logic first_pair;
-  logic first_open;
+  logic port_first;
   logic accept;
-  logic allocate;
+  logic open_tile;
+  logic take;
+  logic head_first;
   logic tile_event_q;
-  logic rewrite_valid_q;
+  logic rewrite_open_q;
+  logic granted_q;
   tile_t rewrite_tile_q;
 
-  assign first_pair = pair_index_q == 3'd0;
-  assign first_open = !table_full && !drain;
-  assign recon_ready = port_enable && lane_ready == 2'b11 && (!first_pair || (first_open && rewrite_grant));
+  // pair buffer
+  logic [BUFFER_DEPTH-1:0][PAIR_BITS-1:0] buffer_data_q;
+  logic write_pointer_q;
+  logic read_pointer_q;
+  logic [1:0] buffer_count_q;
+  logic [PAIR_BITS-1:0] head_data;
+
+  assign port_first = port_index_q == 3'd0;
+  assign head_first = lane_index_q == 3'd0;
+  assign take = buffer_count_q != 2'd0 && lane_ready == 2'b11 && (!head_first || granted_q || rewrite_grant);
+  assign recon_ready = port_enable && (buffer_count_q != 2'(BUFFER_DEPTH) || take) && !(port_first && drain);
   assign accept = recon_valid && recon_ready;
-  assign allocate = accept && first_pair;
+  assign open_tile = accept && port_first;
+  assign head_data = buffer_data_q[read_pointer_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_index_q <= '0;
+      port_index_q <= '0;
+      lane_index_q <= '0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q <= 1'b0;
+      buffer_count_q <= '0;
       tile_event_q <= 1'b0;
     end else begin
-      pair_index_q <= pair_index_q + 3'(accept);
-      tile_event_q <= allocate;
+      port_index_q <= port_index_q + 3'(accept);
+      lane_index_q <= lane_index_q + 3'(take);
+      write_pointer_q <= write_pointer_q ^ accept;
+      read_pointer_q <= read_pointer_q ^ take;
+      buffer_count_q <= buffer_count_q + 2'(accept) - 2'(take);
+      tile_event_q <= open_tile;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      if (accept && write_pointer_q == 1'(e)) begin
+        buffer_data_q[e] <= recon_data;
+      end
     end
   end
 
   assign tile_event = tile_event_q;
 
   // rewrite request
-  // The first pair is accepted only in the cycle of the scheduler's grant, so that the tile cache
-  // has marked the tile stale with no fill of it waiting to start.
+  // From the first pair's acceptance to the grant, the scheduler holds lookups of the tile, so
+  // that a fetch accepted at or after that edge reads the new contents. The request itself waits
+  // for a free write table entry, which only the grant can take.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rewrite_valid_q <= 1'b0;
+      rewrite_open_q <= 1'b0;
+      granted_q <= 1'b0;
     end else begin
-      rewrite_valid_q <= recon_valid && first_pair && lane_ready == 2'b11 && first_open && !allocate;
+      rewrite_open_q <= open_tile || (rewrite_open_q && !rewrite_grant);
+      granted_q <= (granted_q || rewrite_grant) && !(take && head_first);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_pair) begin
+    if (open_tile) begin
       rewrite_tile_q <= recon_tile;
     end
   end
 
-  assign rewrite_valid = rewrite_valid_q;
+  assign rewrite_open = rewrite_open_q;
+  assign rewrite_valid = rewrite_open_q && !table_full;
   assign rewrite_tile = rewrite_tile_q;
 
   // compressor lanes and their staging memories
@@ -134,10 +170,10 @@ module rfc_stage
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .row_valid(accept),
+      .row_valid(take),
       .row_ready(lane_ready[f]),
-      .row_index(pair_index_q),
-      .row_data(recon_data[ROW_BITS*f +: ROW_BITS]),
+      .row_index(lane_index_q),
+      .row_data(head_data[ROW_BITS*f +: ROW_BITS]),
       .word_valid(word_valid),
       .word_address(word_address),
       .word_data(word_data),
@@ -178,8 +214,8 @@ module rfc_stage
   rfc_write_table u_write_table (
     .clk(clk),
     .rst_n(rst_n),
-    .allocate(allocate),
-    .allocate_tile(recon_tile),
+    .allocate(rewrite_grant),
+    .allocate_tile(rewrite_tile_q),
     .full(table_full),
     .empty(table_empty),
     .subtile_valid(subtile_valid),
@@ -252,17 +288,18 @@ module rfc_stage
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !accept && first_pair && table_empty && lane_busy == 2'b00 && !master_busy;
+      idle <= !accept && port_first && buffer_count_q == 2'd0 && !rewrite_open_q && !granted_q && table_empty
+              && lane_busy == 2'b00 && !master_busy;
     end
   end
 
-  // handshake invariants
+  // buffer invariants
   always_ff @(posedge clk) begin
     if (rst_n && port_enable) begin
-      assert (!(allocate && !rewrite_grant))
-        else $error("stage: first row pair accepted without a rewrite grant");
-      assert (!rewrite_valid_q || (recon_valid && recon_tile == rewrite_tile_q))
-        else $error("stage: first row pair withdrawn or changed before acceptance");
+      assert (buffer_count_q <= 2'(BUFFER_DEPTH))
+        else $error("stage: pair buffer over its depth");
+      assert (!(rewrite_grant && !rewrite_open_q))
+        else $error("stage: rewrite grant with no tile waiting for it");
     end
   end
 

@@ -31,6 +31,7 @@ module rfc_tags
   input  logic [1:0][SLOT_INDEX_BITS-1:0] end_slot,
 
   // rewrite of a tile by the compressor
+  input  logic rewrite_open,
   input  logic rewrite_valid,
   input  tile_t rewrite_tile,
 
@@ -96,11 +97,13 @@ module rfc_tags
   tag_t request_tag;
   logic [SET_BITS-1:0] request_set;
   logic rewrite_same_tile;
+  logic rewrite_waiting;
   logic [CACHE_WAYS-1:0][1:0] ending_here;
 
   assign request_tag = tile_tag(lookup_tile);
   assign request_set = {lookup_tile.tile_y[1:0], lookup_tile.tile_x[1:0]};
   assign rewrite_same_tile = rewrite_q && rewrite_tile_q == lookup_tile;
+  assign rewrite_waiting = rewrite_open && !rewrite_q && rewrite_tile == lookup_tile;
 
   always_comb begin
     for (int w = 0; w < CACHE_WAYS; w++) begin
@@ -188,7 +191,7 @@ module rfc_tags
   // a fill. That keeps the fill decision off this path, and the pending line
   // change out of the compare. Fills start in order and the requests behind
   // that fill answer after it, so nothing is lost.
-  assign lookup_done = lookup_valid && (matched || victim_found) && !fill_busy;
+  assign lookup_done = lookup_valid && (matched || victim_found) && !fill_busy && !rewrite_waiting;
   assign lookup_slot = {request_set, chosen_way};
   assign lookup_fill = need_fill;
   assign lookup_wait = matched ? lookup_need & ~match_valid : lookup_need;
