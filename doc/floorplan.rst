@@ -1,41 +1,42 @@
 Floorplan
 =========
 
-The RFC block is a rectangle of 3:2 with its long side north. Its outline
-follows from the synthesized netlist at 54% utilization, and the macros are
-arranged along the data flow: the tile cache array east of center with the
-decompressor band above it, the write staging and header cache along the
-north edge, the compressor in the southwest, and the fetch scheduler between
-the array and the east edge. The numbers below are those of the first
-synthesis of the full RTL with DEC_LANES = 2. The floorplan script derives
-them again from each netlist, so they move a little until the RTL is frozen.
+The RFC block is a rectangle of 3:2 with its long side north. Its outline was derived from the
+synthesized netlist at 54% utilization and frozen with the RTL, and the macros are arranged along
+the data flow: the tile cache array east of center with the decompressor band above it, the write
+staging and header cache along the north edge, the compressor in the southwest, and the fetch
+scheduler between the array and the east edge.
 
 Outline
 -------
 
-The core holds the standard cells of the synthesized netlist and the 24
-macros at 54% utilization. Cell areas are the footprints of the LEF views.
+The outline is a fixed 225.234 x 151.470 um die (34,116.2 um2), with a core of 4,091 sites by
+545 rows (220.914 x 147.150 um) inside a margin of eight rows (2.16 um) on each side. The floorplan
+script draws these numbers, and the floorplan check fails on any other die or core. An RTL change
+moves only the utilization, which both report.
+
+The numbers were derived once, from the netlist at the RTL freeze (DEC_LANES = 2, 57,783 cells).
+Cell areas are the footprints of the LEF views.
 
 ========================= ============ =================================
 Item                      Area (um2)   Note
 ========================= ============ =================================
-Standard cells            9,227        57,248 cells, before scan
-Tile cache macros         7,022        20 x fakeram7_256x32, 8.36 x 42.0
-Header cache macros       750          2 x fakeram7_256x34, 8.93 x 42.0
-Staging regfiles          468          2 x fakeregfile_64x64, 8.36 x 28.0
-Core at 54%               32,353       220.27 x 146.88 um
+Standard cells            9,327.5      57,783 cells, before scan
+Macros                    8,240.7      20 x fakeram7_256x32 (8.36 x 42.0), 2 x fakeram7_256x34
+                                       (8.93 x 42.0), 2 x fakeregfile_64x64 (8.36 x 28.0)
+Core at 54%               32,533.7     drawn as 220.914 x 147.150 um, 32,507.5 um2
 ========================= ============ =================================
 
-The core width is sqrt(1.5 x 32,353) = 220.3 um, rounded to the 0.054 um
-site, and the height is two thirds of it, rounded to the 0.27 um row. A margin
-of eight rows (2.16 um) on each side gives a die of 224.59 x 151.20 um. The
-plan's estimate was 216 x 144 um; the netlist has more registers than the
-cell budget assumed.
+The core width is sqrt(1.5 x 32,533.7) = 220.9 um, rounded to 4,091 sites of 0.054 um, and the
+height is two thirds of it, rounded to 545 rows of 0.27 um. The plan's estimate was 216 x 144 um;
+the netlist has more registers than the cell budget assumed.
 
-Scan replacement adds 0.073 um2 to each of the 17,359 flops, about 1,270 um2,
-so the placed standard-cell area is near 10,500 um2 before repair. Halos and
-channel mouths leave about 19,800 um2 of rows, and global placement runs at a
-target density of 0.60.
+The pair buffer ahead of the compressor, added after the freeze, brought the netlist to 62,279
+cells and 9,724.9 um2, 55.3% of the frozen core (floorplan log of the build of that change).
+
+Scan replacement adds 0.073 um2 to each flop, about 1,300 um2, so the placed standard-cell area is
+near 11,000 um2 before repair. Halos and channel mouths leave about 19,800 um2 of rows, and global
+placement runs at a target density of 0.60.
 
 Tile cache array
 ----------------

@@ -15,9 +15,16 @@ read_constraints $::env(SDC_FILE)
 require_constrained $reports/2_unconstrained.txt
 
 # outline
-# The core holds the synthesized cells and the macros at 54% utilization, in
-# a 3:2 rectangle with the long side north.
-set utilization 0.54
+# The outline was frozen with the RTL: 4,091 sites by 545 rows of core inside a margin of eight
+# rows, derived in the floorplan document from the netlist at the freeze. The utilization of the
+# current netlist is only reported.
+set row_height 0.27
+set site_width 0.054
+set core_width [expr {4091 * $site_width}]
+set core_height [expr {545 * $row_height}]
+set margin [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -29,16 +36,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_width [expr {$site_width * round(sqrt(1.5 * $core_area) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / 1.5 / $row_height)}]
-set margin [expr {8 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.3f" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl

@@ -28,7 +28,7 @@ proc um {dbu} {
   ord::dbu_to_microns $dbu
 }
 
-# utilization and outline from the synthesized netlist
+# utilization of the synthesized netlist in the frozen outline
 set synth_area 0.0
 set channel [open $build/synth.v]
 while {[gets $channel line] >= 0} {
@@ -45,8 +45,14 @@ set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$synth_area / $core_area}]
 puts [format "utilization %.3f of the core (%.1f um2 of %.1f um2)" $utilization $synth_area $core_area]
-if {abs($utilization - 0.54) > 0.005} {
-  fail [format "utilization %.3f, not 0.54" $utilization]
+foreach {name box expected} [list die $die {0 0 225.234 151.470} core $core {2.160 2.160 223.074 149.310}] {
+  set actual [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $actual limit $expected {
+    if {abs($value - $limit) > 0.0005} {
+      fail [format "%s %s, not the frozen %s" $name $actual $expected]
+      break
+    }
+  }
 }
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.5) > 0.05} {
