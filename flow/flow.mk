@@ -60,11 +60,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/merge_gds.py
 	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	  --allow-empty 'fake.*' $< $@
 
-# picture of the routing layers, as doc/layout.png shows it
+# picture of the macros, cell density, clock trunk and pins, as doc/layout.png shows it
 LAYOUT_IMAGE ?= $(BUILD_DIR)/layout.png
-layout-image: $(BUILD_DIR)/final.gds scripts/layout_image.py
-	$(PYTHON_EXE) scripts/layout_image.py $(PLATFORM_DIR)/KLayout/asap7.lyp $< $(BUILD_DIR)/layout_full.png 1000
-	convert $(BUILD_DIR)/layout_full.png -resize 700x -colors 64 $(LAYOUT_IMAGE)
+layout-image: $(BUILD_DIR)/final.def scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $< $(LAYOUT_IMAGE)
 
 # clock tree, cell shares and the SRAM table of the latest layout
 CLOCK_REPORT_DEF ?= $(lastword $(wildcard $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/5_2_route.def $(BUILD_DIR)/final.def))
@@ -80,6 +83,15 @@ clock-report:
 	    > $(REPORT_DIR)/sram_table_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_table_$$corner.log; exit 1; }; \
 	done
 	cat $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/cell_shares.txt $(REPORT_DIR)/sram_table_slow.txt $(REPORT_DIR)/sram_table_fast.txt
+
+# doc/sram_clock_table.rst from the SRAM tables of the last clock-report;
+# LAYOUT_COMMIT names the commit that the layout in BUILD_DIR was built from
+.PHONY: sram-table-doc
+SRAM_TABLE_DOC ?= doc/sram_clock_table.rst
+sram-table-doc: scripts/sram_table_doc.py
+	@test -n "$(LAYOUT_COMMIT)" || (echo "set LAYOUT_COMMIT to the commit of the layout in $(BUILD_DIR)"; false)
+	$(PYTHON_EXE) scripts/sram_table_doc.py --slow $(REPORT_DIR)/sram_table_slow.txt --fast $(REPORT_DIR)/sram_table_fast.txt \
+	  --commit $(LAYOUT_COMMIT) --output $(SRAM_TABLE_DOC)
 
 # passes only if every script of clock-report fails on a broken copy of the layout
 BROKEN_CLOCK_DIR = $(BUILD_DIR)/clock_broken
