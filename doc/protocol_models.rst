@@ -3,7 +3,8 @@ Protocol models
 
 The ordering rules of the fetch scheduler, the fill engine, the header cache
 and the write path are checked by two Murphi models in ``model/``, written
-before the scheduler's RTL. ``rfc_messages.m`` follows the messages between
+before the scheduler's RTL and changed when the pair buffer moved the rewrite
+grant ahead of the compressor. ``rfc_messages.m`` follows the messages between
 the units and memory, one message per step. ``rfc_pipeline.m`` follows the
 scheduler pipeline cycle by cycle. ``make model`` (the fragment
 ``model/model.mk``) turns each into a C verifier with rumur, compiles it with
@@ -16,13 +17,22 @@ Message model
 
 The model holds the tag set, the request queue, the fill queue with its start
 gate, two fill lanes, the header cache entry of one group, the read channel
-with its single ID, the compressor and write path of each tile (first row
-pair, last row pair, data AW, W and B, header AW, W and B) and the memory
+with its single ID, the compressor and write path of each tile and the memory
 contents. Each tile's data and header exist in two versions, old and new, and
 each tile is rewritten once. A read beat returns memory as it stood at any
 time between its AR and its R, which is all the freedom AXI gives a read
 against a write. A data write lands in two parts at any time between its AW
 and its B, so a fill can see old and new beats mixed.
+
+A rewrite starts in three steps. The port takes the first row pair into the
+pair buffer, and from then on a request for the tile counts as after the
+rewrite and its lookup waits. The scheduler grants the rewrite once no fill
+of the tile waits to start, marks the tile's line stale and puts the tile in
+the write table. The lanes take the first pair once the tile before has its
+last pair in. The write path then goes on as before: last row pair, data AW,
+W and B, header AW, W and B. Since a tile has eight pairs and the buffer two,
+the port holds the first pair of one tile at a time, and the model lets the
+next tile's first pair in only once the previous one has reached the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +55,12 @@ and its B, so a fill can see old and new beats mixed.
    * - Beats of a tile slot
      - 2 parts
      - up to 10 beats
+   * - Pair buffer
+     - first pair of one tile
+     - 2 row pairs
    * - Write table
      - 2 tiles, never full
-     - 4 entries
+     - 8 entries
 
 No real pair of tiles shares both a tag set and a header group, so the model
 merges the two collisions into one pair of tiles. Each response is checked
@@ -62,19 +75,31 @@ way out.
 The model leaves out the drain bit, resets, the 4 KB burst split, B order
 between tiles, the header cache's other groups (an eviction rule stands for
 them, run in a second pass without the liveness check, since it doubles the
-states), and the timing of lanes and banks, which the pipeline model covers.
+states), a full write table holding a grant back, a second rewrite of a tile,
+and the timing of lanes and banks, which the pipeline model covers.
 
 Pipeline model
 --------------
 
 Each step of the pipeline model is one core_clk cycle, in which the
-environment chooses a request, fetch_rsp_ready, a first row pair of a tile, or
-the header B that takes a tile out of the write table. The cycle runs the tag
-stage with its per-field states and stale flags, the victim choice, the fill
-queue and its start gate, the lanes, bank arbitration by ordering rule 11, the
-read pipe and the response FIFO with its credits. Every stage acts on the
-state at the start of the cycle, and the model has no bypass that the rules
-don't state.
+environment chooses a request, fetch_rsp_ready, a first row pair taken at the
+port, or the header B that takes a tile out of the write table. The cycle
+runs the rewrite grant, the tag stage with its per-field states and stale
+flags, the victim choice, the fill queue and its start gate, the lanes, bank
+arbitration, the read pipe and the response FIFO with its credits. Every
+stage acts on the state at the start of the cycle, and the model has no
+bypass that the rules don't state.
+
+The grant follows ordering rules 3 and 4 cycle by cycle. The first pair is
+taken at an edge, and in the next cycle the scheduler decides the grant on
+the fill queue as it stood at the start of that cycle, so a fill command made
+by a lookup in the cycle of the edge holds the grant back. Lookups of the
+tile wait from that cycle up to the decision. The stale flag, the write table
+entry and the end of the wait take effect at the end of the decision cycle,
+so a lookup in the grant cycle finds the line stale, as the design does with
+the bypass of rule 3. A rewrite can be waiting for its grant while the
+other tile is in the write table, and a tile is written again only after its
+header B.
 
 .. list-table::
    :header-rows: 1
@@ -103,20 +128,38 @@ don't state.
    * - Requests
      - frame rows 0 and 1, top field
      - any row pair, either field
+   * - Write table
+     - 2 tiles, never full
+     - 8 entries
 
 The credits are cut from 6 to 4 together with the pipe, which keeps the FIFO
-able to stall at any time without loss. A request may name a tile of another set, which always hits, so that a fetch
-stream can meet the lanes. The model checks that a lane never loses more
-than two cycles in a row, that a ready fetch never waits more than one cycle
-for a lane, that bank issue follows request order, that credits never
-overrun the FIFO, and that with a willing environment (fetch_rsp_ready high,
-no write holding the next fill) no cycle passes without progress while work
-is pending. The rumur liveness check does not finish on this model in five
-minutes, so the deadlock check is that last assertion.
+able to stall at any time without loss. A request may name a tile of another
+set, which always hits, so that a fetch stream can meet the lanes. The model
+checks that a lane never loses more than two cycles in a row, that a ready
+fetch never waits more than one cycle for a lane, that bank issue follows
+request order, that credits never overrun the FIFO, and that with a willing
+environment (fetch_rsp_ready high, no write holding the next fill) no cycle
+passes without progress while work or a grant is pending. The rumur liveness
+check does not finish on this model in five minutes, so the deadlock check is
+that last assertion.
+
+The model has no data, so the ordering point of a rewrite is checked where a
+request binds its line. A request accepted at or after the edge of its tile's
+first pair must not bind before the grant, with one exception. If the grant
+is decided in the same cycle and every field the request needs is invalid,
+the fill that the lookup orders waits behind the write table and reads the
+new tile. A request bound in any other way before the grant reads old rows.
+
+Choices of the environment that reach the same state as another choice are
+left out (a request offered to a full queue whose head doesn't issue, and
+fetch_rsp_ready low with an empty FIFO). This halves the rules fired and
+leaves the states as they were.
 
 The model leaves out the header lookup and AR latency (a lane writes from the
-cycle its fill starts), R gaps, the data values, and a third same-parity fill
-waiting at the start gate.
+cycle its fill starts), R gaps, the data values, a third same-parity fill
+waiting at the start gate, the compressor, the pair buffer and its rate, and
+a full write table holding a grant back. The stream rate of the port (one
+pair a cycle across tiles) is left to the bench.
 
 Decisions
 ---------
@@ -142,13 +185,19 @@ the specification.
    neither of its rows in that cycle, and both in a later cycle.
 #. A request that matches a line in the cycle its fill ends sees the field
    filling and waits one more cycle. No bypass is needed.
+#. The grant decision reads the fill queue as it stood at the start of its
+   cycle, and a lookup's fill command enters the queue at the end of the
+   lookup's cycle. The lookup wait then covers every fill that could reach the
+   queue after the decision. This is now part of ordering rule 4.
 
 Counterexamples and fixes
 -------------------------
 
-Both counterexamples were found by the message model with ordering rules 2
-and 4 as first decided. The rules in the specification carry the fixes, and
-``make model-selftest`` reruns the old rules and shows that each still fails.
+The first two counterexamples were found by the message model with ordering
+rules 2 and 4 as first decided. The rules in the specification carry the
+fixes, and ``make model-selftest`` reruns the old rules and shows that each
+still fails. The third comes from the lookup wait that the pair buffer needs,
+with the switch ``REWRITE_LOOKUP_WAIT`` cleared in either model.
 
 **Frame response mixes two versions (ordering rule 4).** A line of tile T has
 its top field valid with old data. A frame request for T binds to it and
@@ -157,13 +206,15 @@ pair, and since the bottom field is filling, the line is marked stale. The
 start gate holds the queued fill until T's header B, and the fill then reads
 the new header and data. The response carries old top rows and new bottom
 rows. The same happens when both fields of the frame request come from two
-fills of which only the first started before the rewrite. The fix is a second
-stall at the first row pair: reconstruction input stalls at the first row
-pair of tile T while a fill of T is in the fill queue and not started. The
-fill then starts first, ordering rule 5 holds T's data AW until it has its
-beats, and both fields of the response are old. Note that a steady stream of
-misses on T could hold off the rewrite. The liveness check shows only that
-the block can always go idle, not that the stall ends.
+fills of which only the first started before the rewrite. The fix is the
+condition of the rewrite grant: T is not granted while a fill of T is in the
+fill queue and not started (switch ``REWRITE_STALL``). The fill then starts
+first, ordering rule 5 holds T's data AW until it has its beats, and both
+fields of the response are old. With the pair buffer the first pair waits in
+the buffer rather than at the port, and the trace is the same with the grant
+in place of the first pair. Note that a steady stream of misses on T could
+hold off the rewrite. The liveness check shows only that the block can always
+go idle, not that the grant comes.
 
 **Refill under a bound request (ordering rule 2).** A frame request for T is
 bound to a line whose two fields are valid, and its response is held by
@@ -173,9 +224,23 @@ request for T's top field matches the line and queues a top fill, which after
 the write reads the new top field. The first request then returns new top
 rows with old bottom rows. Without the polling of decision 1 it would read
 rows that the fill is writing. The fix is that a rewrite marks every
-non-stale line with T's tag stale, whether or not a field is filling. Later
-requests for T miss and take a new line, and the stale line is freed by
-ordering rule 8.
+non-stale line with T's tag stale, whether or not a field is filling
+(switch ``STALE_ON_REWRITE``). Later requests for T miss and take a new line,
+and the stale line is freed once nothing is bound to it. With the pair buffer
+the line changes at the grant, and the trace is otherwise the same.
+
+**Lookup between the first pair and the grant (ordering rule 3).** A frame
+request for T misses, and its fill of both fields is queued. The port takes
+T's first row pair, and a request for T's bottom field is accepted after
+that edge (in the pipeline model, at the same edge). With no lookup wait the
+second request matches the line, whose bottom field is filling, and binds to
+it. The grant waits for the queued fill, the fill starts and reads the old
+tile, and the second request returns old rows although it was accepted after
+the first pair. The message model reports a response older than a rewrite
+accepted before the request, and the pipeline model a request bound before
+the grant to old rows. The fix is the wait of rule 3. It is the reason the
+grant can come two cycles after the port takes the pair without moving the
+ordering point away from the port.
 
 The model also shows that the rules behind review case R4 and the two rewrite
 cases are each needed. With the header read hold of ordering rule 7 removed,
@@ -183,13 +248,39 @@ or with the install of a racing header beat kept, a fill decodes with a
 header of another version. With the data write hold of ordering rule 5
 removed, a fill mixes old and new beats. With the fill start gate of ordering
 rule 4 removed, a request accepted after a rewrite gets the old tile, which is
-the self test's mutant.
+the self test's mutant. The R4 and rule 5 cases are made by editing the model
+(dropping ``!header_write_out()`` from the header beat AR, keeping ``install``
+at the header AW, dropping ``!fill_receiving(t)`` from the data AW) and are not
+in the self test. They were run again by hand on the changed model, and each
+still fails with a response decoded with a header of another version (a fill
+that mixes beats ends with that value too).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review case
+     - Covered by
+   * - S1, fetch soon after a rewrite
+     - every response checked for a header of another version and for a
+       version older than the rewrite, fill start gate removed in the self test
+   * - S2, rewrite during a running fill
+     - data write hold removed by hand
+   * - R4, header beat read racing a header write
+     - header read hold removed and racing install kept, each by hand
+   * - M1, frame response mixes two versions
+     - ``REWRITE_STALL`` cleared in the self test
+   * - M2, refill under a bound request
+     - ``STALE_ON_REWRITE`` cleared in the self test
+   * - Fill command at the grant decision, request at the first pair's edge
+     - pipeline model, with ``REWRITE_LOOKUP_WAIT`` cleared in the self test
+       for both models
 
 Results
 -------
 
-Measured with ``make -f model/model.mk model`` and ``make -f model/model.mk
-model-selftest`` from the checkout, 4 threads.
+Measured with ``make model`` and ``make model-selftest`` on the models with
+the pair buffer, 4 threads. The self test's state counts change from run to
+run, because the threads find a different first error.
 
 .. list-table::
    :header-rows: 1
@@ -200,42 +291,57 @@ model-selftest`` from the checkout, 4 threads.
      - Time
      - Result
    * - Message model with liveness
-     - 5,883,299
-     - 22,064,304
-     - 107 s
+     - 7,759,747
+     - 28,960,012
+     - 139 s
      - no error
    * - Message model with eviction
-     - 11,185,375
-     - 47,483,468
-     - 55 s
+     - 15,015,327
+     - 63,329,724
+     - 72 s
      - no error
    * - Pipeline model
-     - 1,527,896
-     - 78,037,568
-     - 221 s
+     - 2,308,872
+     - 43,204,648
+     - 150 s
      - no error
    * - Fill start gate removed
-     - 
-     - 
-     - under 10 s
+     - 8,982
+     - 18,319
+     - under 1 s
      - response older than a rewrite accepted before the request
    * - Credit check removed
-     - 
-     - 
-     - under 10 s
+     - 276,040
+     - 1,367,607
+     - 5 s
      - invariant "credits" failed
+   * - Lookup wait removed, message model
+     - 1,036
+     - 1,736
+     - under 1 s
+     - response older than a rewrite accepted before the request
+   * - Lookup wait removed, pipeline model
+     - 957
+     - 1,179
+     - under 1 s
+     - request accepted after a first row pair reads old rows
    * - Ordering rule 4 as first decided
-     - 
-     - 
-     - under 10 s
+     - 791,814
+     - 2,256,709
+     - 2 s
      - frame response mixes two versions
    * - Ordering rule 2 as first decided
-     - 
-     - 
-     - under 10 s
+     - 965,711
+     - 2,661,820
+     - 3 s
      - frame response mixes two versions
 
-The whole of ``make model`` took 6 min 34 s and the self test 22 s.
+The whole of ``make model`` took 6 min 12 s and the self test 29 s. Before the
+pair buffer the same runs had 5,883,299, 11,185,375 and 1,527,896 states. The
+message model with liveness has explored its states after about 31 s and
+spends the rest in rumur's liveness pass, which keeps about one thread busy.
+Its time varies most between runs (139 s here, 186 s in an earlier run of the
+same model), so it is the run to watch against the 300 s limit.
 
 At the pipeline model's queue depth a lane meets only the hits that are older
 than its own request, because bank reads issue in request order, and two
@@ -250,9 +356,15 @@ Bench scenarios
 **Rewrite between the two fields of a frame fill.** Fill tile T's top field
 with a field-order miss and let it end. Send a frame-order request for T, so
 that a bottom fill is queued, and hold it behind a fill that waits for lanes.
-Start reconstruction of a new T in the same cycle. Expect recon_ready low at
-T's first row pair until the bottom fill has started, and a response whose
-rows are both old.
+Start reconstruction of a new T in the same cycle. Expect T's first row pair
+to be taken into the pair buffer, its grant to wait until the bottom fill has
+started, and a response whose rows are both old.
+
+**Request at the edge of a first row pair.** Fill both fields of T. Send a
+frame-order miss for T so that a fill is queued, then a request for T at the
+same edge at which the port takes a new T's first row pair. Expect the second
+request to wait at the tag stage until the grant, to miss, and to return new
+rows, while the first returns old rows.
 
 **Rewrite under a held frame hit.** Fill both fields of T and send a
 frame-order request for T with fetch_rsp_ready low. Reconstruct a new T, then

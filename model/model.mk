@@ -41,13 +41,18 @@ model: model-tool
 	$(call model_pass,$(MODEL_BUILD)/messages_evict.m,$(MODEL_BUILD)/messages_evict)
 	$(call model_pass,model/rfc_pipeline.m,$(MODEL_BUILD)/pipeline)
 
-# Rule 4 gate removed, credit check removed, and the two rules as
-# first decided, before the changes that the message model needed
+# Rule 4 gate removed, credit check removed, lookup wait at a first row pair
+# removed in both models, and the two rules as first decided, before the
+# changes that the message model needed
 model-selftest: model-tool
 	$(call model_variant,model/rfc_messages.m,FILL_GATE,0,$(MODEL_BUILD)/mutant_fill_gate.m)
 	$(call model_fail,$(MODEL_BUILD)/mutant_fill_gate.m,$(MODEL_BUILD)/mutant_fill_gate)
 	$(call model_variant,model/rfc_pipeline.m,CREDIT_GATE,0,$(MODEL_BUILD)/mutant_credit_gate.m)
 	$(call model_fail,$(MODEL_BUILD)/mutant_credit_gate.m,$(MODEL_BUILD)/mutant_credit_gate)
+	$(call model_variant,model/rfc_messages.m,REWRITE_LOOKUP_WAIT,0,$(MODEL_BUILD)/mutant_lookup_wait.m)
+	$(call model_fail,$(MODEL_BUILD)/mutant_lookup_wait.m,$(MODEL_BUILD)/mutant_lookup_wait)
+	$(call model_variant,model/rfc_pipeline.m,REWRITE_LOOKUP_WAIT,0,$(MODEL_BUILD)/mutant_pipeline_lookup_wait.m)
+	$(call model_fail,$(MODEL_BUILD)/mutant_pipeline_lookup_wait.m,$(MODEL_BUILD)/mutant_pipeline_lookup_wait)
 	$(call model_variant,model/rfc_messages.m,REWRITE_STALL,0,$(MODEL_BUILD)/rule_rewrite_stall.m)
 	$(call model_fail,$(MODEL_BUILD)/rule_rewrite_stall.m,$(MODEL_BUILD)/rule_rewrite_stall)
 	$(call model_variant,model/rfc_messages.m,STALE_ON_REWRITE,0,$(MODEL_BUILD)/rule_stale_on_rewrite.m)

@@ -11,11 +11,15 @@ const
   NFILL: 2;
 
 -- Rule switches
--- FILL_GATE is rule 4 as decided. REWRITE_STALL and STALE_ON_REWRITE are the
--- two changes this model needed, set to 0 to see the counterexamples.
+-- FILL_GATE is rule 4 as decided. REWRITE_STALL (the grant waits for queued
+-- fills of the tile) and STALE_ON_REWRITE are the two changes this model
+-- needed, set to 0 to see the counterexamples. REWRITE_LOOKUP_WAIT holds
+-- lookups of a tile between its first row pair and its grant, which keeps the
+-- ordering point at the port.
   FILL_GATE: 1;
   REWRITE_STALL: 1;
   STALE_ON_REWRITE: 1;
+  REWRITE_LOOKUP_WAIT: 1;
 
 -- Header cache eviction multiplies the states by two and is run without the
 -- liveness check.
@@ -73,7 +77,10 @@ type
     got_first: boolean;
   end;
 
-  write_phase_t: enum { W_IDLE, W_ROWS, W_STAGED, W_DATA, W_HEADER_READY, W_HEADER };
+  -- W_OPEN: first pair in the pair buffer, grant not given yet
+  -- W_GRANTED: in the write table, first pair still in the buffer
+  write_phase_t: enum { W_IDLE, W_OPEN, W_GRANTED, W_ROWS, W_STAGED, W_DATA,
+                        W_HEADER_READY, W_HEADER };
 
   write_t: record
     phase: write_phase_t;
@@ -155,6 +162,9 @@ begin
   if i = NREQ then
     return false;
   end;
+  if REWRITE_LOOKUP_WAIT = 1 & writes[reqs[i].tile].phase = W_OPEN then
+    return false;
+  end;
   w := match_way(reqs[i].tile);
   if w != NWAY then
     return v = 0;
@@ -164,7 +174,16 @@ end;
 
 function in_write_table(t: tile_t): boolean;
 begin
-  return writes[t].phase != W_IDLE;
+  return writes[t].phase != W_IDLE & writes[t].phase != W_OPEN;
+end;
+
+-- The buffer holds two pairs and a tile has eight, so the port never holds
+-- the first pairs of two tiles at once.
+function buffer_has_first(): boolean;
+begin
+  return exists t: tile_t do
+    writes[t].phase = W_OPEN | writes[t].phase = W_GRANTED
+  end;
 end;
 
 function header_write_out(): boolean;
@@ -550,12 +569,19 @@ end;
 
 ruleset t: tile_t do
   rule "first row pair"
-    version[t] = 0 & writes[t].phase = W_IDLE & !compressor_busy()
-    & (REWRITE_STALL = 0 | !fill_queued_for(t))
+    version[t] = 0 & writes[t].phase = W_IDLE & !buffer_has_first()
   ==>
   begin
     version[t] := 1;
-    writes[t].phase := W_ROWS;
+    writes[t].phase := W_OPEN;
+  end;
+
+  rule "rewrite grant"
+    writes[t].phase = W_OPEN
+    & (REWRITE_STALL = 0 | !fill_queued_for(t))
+  ==>
+  begin
+    writes[t].phase := W_GRANTED;
     for w: way_t do
       if !isundefined(lines[w].tag) then
         if lines[w].tag = t & !lines[w].stale then
@@ -569,6 +595,13 @@ ruleset t: tile_t do
         end;
       end;
     end;
+  end;
+
+  rule "first pair to the lanes"
+    writes[t].phase = W_GRANTED & !compressor_busy()
+  ==>
+  begin
+    writes[t].phase := W_ROWS;
   end;
 
   rule "last row pair"

@@ -27,6 +27,10 @@ const
 -- Credit check at bank issue, cleared by the self test
   CREDIT_GATE: 1;
 
+-- Lookups of a tile wait from the cycle after its first row pair until its
+-- rewrite grant
+  REWRITE_LOOKUP_WAIT: 1;
+
 type
   tile_t: 0..NTILE-1;
   req_tile_t: 0..NTILE;
@@ -62,6 +66,7 @@ type
     order: order_t;
     phase_q: 0..1;
     seq: seq_t;
+    late: boolean;
     phase: req_phase_t;
     line: way_t;
   end;
@@ -93,6 +98,7 @@ var
   next_seq: seq_t;
   expect_seq: seq_t;
   write_table: array [tile_t] of boolean;
+  rewrite_open: array [tile_t] of boolean;
   fetch_wait: 0..FETCH_WAIT_LIMIT+1;
 
 -- Table queries
@@ -158,6 +164,14 @@ begin
   return QDEPTH;
 end;
 
+function lookup_waits(i: req_index_t): boolean;
+begin
+  if reqs[i].tile = NTILE then
+    return false;
+  end;
+  return REWRITE_LOOKUP_WAIT = 1 & rewrite_open[reqs[i].tile];
+end;
+
 function victim_used(v: way_t): boolean;
 var
   i: req_count_t;
@@ -167,6 +181,9 @@ begin
     return false;
   end;
   if reqs[i].tile = NTILE then
+    return false;
+  end;
+  if lookup_waits(i) then
     return false;
   end;
   if match_way(reqs[i].tile) != NWAY then
@@ -251,9 +268,33 @@ begin
   return n;
 end;
 
+-- A lane that lost two cycles in a row holds its bank against the fetch
+function fetch_blocked(): boolean;
+begin
+  return exists l: lane_index_t do
+    l < lane_count & lanes[l].lost >= 2
+    & (lane_bank(l) = req_bank(reqs[0].order, reqs[0].phase_q, 0)
+       | lane_bank(l) = req_bank(reqs[0].order, reqs[0].phase_q, 1))
+  end;
+end;
+
+function fetch_ready(): boolean;
+begin
+  return head_ready() & (CREDIT_GATE = 0 | inflight() + fifo_count < CREDITS);
+end;
+
+-- The grant is decided on the fill queue at the start of the cycle. The
+-- write table is never full here.
+function grant_ready(t: tile_t): boolean;
+begin
+  return rewrite_open[t] & !fill_queued_for(t);
+end;
+
 -- Environment choices of one cycle
 -- request: 0 none, else tile and order. event: 0 none, 1 first row
 -- pair of tile 0, 2 of tile 1, 3 header B of tile 0, 4 of tile 1.
+-- A tile is rewritten again only after its header B, and the pair buffer
+-- holds the first pair of one tile at a time.
 
 function event_allowed(event: 0..4): boolean;
 begin
@@ -261,17 +302,23 @@ begin
   case 0:
     return true;
   case 1, 2:
-    return !write_table[event - 1] & !fill_queued_for(event - 1);
+    return !write_table[event - 1]
+           & !rewrite_open[0] & !rewrite_open[1];
   else
     return write_table[event - 3] & !lane_of_tile(event - 3);
   end;
 end;
 
+-- Choices that change nothing that another choice doesn't are left out: a
+-- request offered to a full queue whose head won't issue, and fetch_rsp_ready
+-- low with the FIFO empty.
 ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
         event: 0..4; victim: way_t do
   rule "cycle"
     event_allowed(event)
     & (victim = 0 | victim_used(victim))
+    & (request = 0 | req_count < QDEPTH | (fetch_ready() & !fetch_blocked()))
+    & (rsp_ready | fifo_count > 0)
   ==>
   var
     issue: boolean;
@@ -285,24 +332,32 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
     w: way_t;
     fill: boolean;
     bound: boolean;
+    old_rows: boolean;
     fields: array [field_t] of boolean;
     n: lane_count_t;
     push: boolean;
     progress: boolean;
     write_wait: boolean;
+    grant: array [tile_t] of boolean;
   begin
     write_wait := fill_count > 0;
     if write_wait then
       write_wait := write_table[fills[0].tile];
     end;
     progress := false;
+    for g: tile_t do
+      grant[g] := grant_ready(g);
+      if grant[g] then
+        progress := true;
+      end;
+    end;
 
     -- Bank arbitration
     for b: bank_t do
       fetch_bank[b] := false;
       bank_lane[b] := NLANE;
     end;
-    issue := head_ready() & (CREDIT_GATE = 0 | inflight() + fifo_count < CREDITS);
+    issue := fetch_ready();
     if issue then
       fetch_bank[req_bank(reqs[0].order, reqs[0].phase_q, 0)] := true;
       fetch_bank[req_bank(reqs[0].order, reqs[0].phase_q, 1)] := true;
@@ -319,19 +374,8 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
       end;
     end;
 
-    -- a lane that lost two cycles in a row holds its bank against the fetch
-    blocked := false;
     if issue then
-      for b: bank_t do
-        if fetch_bank[b] & bank_lane[b] != NLANE then
-          for l: lane_index_t do
-            if l < lane_count & lane_bank(l) = b
-               & lanes[l].lost >= 2 then
-              blocked := true;
-            end;
-          end;
-        end;
-      end;
+      blocked := fetch_blocked();
       if blocked then
         issue := false;
         if fetch_wait <= FETCH_WAIT_LIMIT then
@@ -395,6 +439,9 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
       if reqs[i].tile = NTILE then
         progress := true;
         reqs[i].phase := BOUND;
+      elsif lookup_waits(i) then
+        -- held for the rewrite grant
+        bound := false;
       elsif match_way(reqs[i].tile) != NWAY then
         t := reqs[i].tile;
         w := match_way(t);
@@ -412,13 +459,25 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
         progress := true;
         reqs[i].phase := BOUND;
         reqs[i].line := w;
+        old_rows := !grant[t];
         for f: field_t do
           fields[f] := false;
-          if needs(reqs[i].order, f) & lines[w].state[f] = INVALID then
-            lines[w].state[f] := FILLING;
-            fields[f] := true;
-            fill := true;
+          if needs(reqs[i].order, f) then
+            if lines[w].state[f] = INVALID then
+              lines[w].state[f] := FILLING;
+              fields[f] := true;
+              fill := true;
+            else
+              old_rows := true;
+            end;
           end;
+        end;
+
+        -- Bound before its tile's grant, a request reads old rows, unless the
+        -- grant comes in this cycle and every field it needs is filled behind
+        -- the write table.
+        if reqs[i].late & rewrite_open[t] then
+          assert !old_rows "request accepted after a first row pair reads old rows";
         end;
       end;
     end;
@@ -479,7 +538,8 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
     -- With a willing environment and no write in the way, a cycle that moves
     -- nothing will repeat for ever, so it is a deadlock.
     if rsp_ready & event = 0 & request = 0 & !write_wait
-       & (req_count > 0 | fill_count > 0 | lane_count > 0) then
+       & (req_count > 0 | fill_count > 0 | lane_count > 0
+          | rewrite_open[0] | rewrite_open[1]) then
       assert progress | issue "scheduler deadlock";
     end;
 
@@ -496,16 +556,31 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
       undefine reqs[req_count];
     end;
 
-    -- Write path events
-    if event = 1 | event = 2 then
-      write_table[event - 1] := true;
-      for v: way_t do
-        if !isundefined(lines[v].tag) then
-          if lines[v].tag = event - 1 then
-            lines[v].stale := true;
+    -- Rewrite grant, which takes the write table entry
+    for g: tile_t do
+      if grant[g] then
+        rewrite_open[g] := false;
+        write_table[g] := true;
+        for v: way_t do
+          if !isundefined(lines[v].tag) then
+            if lines[v].tag = g then
+              lines[v].stale := true;
+            end;
+          end;
+        end;
+        for k: req_index_t do
+          if k < req_count then
+            if reqs[k].tile = g then
+              reqs[k].late := false;
+            end;
           end;
         end;
       end;
+    end;
+
+    -- Write path events
+    if event = 1 | event = 2 then
+      rewrite_open[event - 1] := true;
     elsif event >= 3 then
       write_table[event - 3] := false;
     end;
@@ -516,6 +591,10 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
       reqs[req_count].order := (request - 1) % 2;
       reqs[req_count].phase_q := 0;
       reqs[req_count].seq := next_seq;
+      reqs[req_count].late := false;
+      if request <= NTILE * 2 then
+        reqs[req_count].late := rewrite_open[(request - 1) / 2];
+      end;
       reqs[req_count].phase := AT_TAG;
       req_count := req_count + 1;
       next_seq := (next_seq + 1) % SEQ;
@@ -545,6 +624,8 @@ begin
   expect_seq := 0;
   write_table[0] := false;
   write_table[1] := false;
+  rewrite_open[0] := false;
+  rewrite_open[1] := false;
   fetch_wait := 0;
 end;
 
