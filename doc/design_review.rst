@@ -84,9 +84,10 @@ case. Bench runs are named by their ``+test`` argument.
      - A fetch soon after a rewrite misses, the header lookup hits the old header, and the fill
        decodes new data with the old length.
      - high
-     - Already handled: no fill of a tile starts while it is in the write table, from its first
-       row pair to its header's B response.
-     - message model, ``rewrite``
+     - Already handled: no fill of a tile starts while it is in the write table, from its rewrite
+       grant to its header's B response, and lookups of the tile wait from the first row pair's
+       acceptance to the grant.
+     - message model, ``rewrite``, ``next_tile``
    * - S2
      - A fill's AR is accepted, then a rewrite of the same tile is written. AXI doesn't order the
        read against the write, so the fill can see old and new beats mixed.
@@ -98,8 +99,8 @@ case. Bench runs are named by their ``+test`` argument.
      - Drain reports idle with a header write not yet issued, or with a queued miss about to issue
        its AR, and the reset that follows loses the header or orphans a read.
      - high
-     - Already handled: idle needs the request queue, fills, lanes, compressor, staging and write
-       table empty and every AXI response in.
+     - Already handled: idle needs the request queue, fills, lanes, pair buffer, compressor,
+       staging and write table empty and every AXI response in.
      - ``drain_reset``
    * - S4
      - An asynchronous reset assertion reaches synchronous-reset flops near a clock edge and
@@ -120,8 +121,9 @@ case. Bench runs are named by their ``+test`` argument.
        A rewrite then holds that fill until the new data is written, and the response mixes two
        versions.
      - high
-     - The first row pair of a tile waits for a grant from the scheduler, given only with no fill
-       of the tile waiting to start.
+     - The first row pair of a tile enters the compressor only after a grant from the scheduler,
+       given only with no fill of the tile waiting to start (since the pair buffer, the grant is
+       requested at the port's acceptance and the pair waits in the buffer).
      - message model (switch REWRITE_STALL), scheduler and write side directed cases, ``rewrite``
    * - M2
      - A rewrite that invalidates a valid line lets a new request refill it while an earlier
@@ -129,3 +131,94 @@ case. Bench runs are named by their ``+test`` argument.
      - high
      - A rewrite marks the line stale in every state.
      - message model (switch STALE_ON_REWRITE), ``rewrite``
+
+Review of the pair buffer
+-------------------------
+
+The pair buffer and the early rewrite grant changed the ordering rules after the RTL freeze, so the
+changed plan was reviewed again by a reviewer who had no part in the change and was given only the
+requirements and the changed specification. P1 to P11 come from that review. Every fix is in the
+specification, and the RTL follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Eight write table entries, each held from grant to the header write's B response, sustain a
+       tile every eight cycles only while a write is answered within about 24 cycles of its last
+       beat. At 40 cycles the stream runs at 0.67 pairs a cycle.
+     - medium
+     - Stated in the specification as a condition of the rate, with the table depth as the way to
+       recover it. The requirements give no write latency, so the depth stays at eight.
+     - ``workload`` (write latency of one cycle), open for slower memory
+   * - P2
+     - A fill of T ordered by the last lookup before the wait, if it became visible to the grant
+       only later, would let the grant through, and a frame response would mix old and new rows.
+       A fill started in the grant cycle was not said to be before or after the grant.
+     - high
+     - The fill command is registered at the edge that ends its lookup, and the grant decision
+       sees it. No fill of T can start from the decision on, so every fill of T started before
+       the grant and rule 5 covers it.
+     - ``fill_at_grant``, message model
+   * - P3
+     - A request accepted at the same edge as the first pair could be compared against a copy of
+       the pending tile registered one cycle late, hit the old line and return old rows.
+     - high
+     - The tag stage compares the write side's own register of the pending tile, so that request
+       waits. The path crosses from the compressor to the scheduler in one cycle and is timed.
+     - ``next_tile``, sign-off slack check
+   * - P4
+     - A waiting lookup released in the grant cycle, before the stale flag is written, could hit
+       the old line.
+     - high
+     - In the grant cycle a lookup of T already treats its line as stale, through the bypass of
+       the rewrite.
+     - ``next_tile``, ``rewrite``
+   * - P5
+     - The interface allowed a response with an old row and a new row, the case that rule 4 exists
+       to prevent, so a testbench could not catch it.
+     - medium
+     - Both rows of one response are of one version, in the interface.
+     - version check of the bench (both rows of a response from one version)
+   * - P6
+     - With two entries and a registered ready the port loses a cycle per tile. With the same-cycle
+       bypass, ``recon_ready`` follows the lanes and the grant register combinationally.
+     - medium
+     - The bypass is kept and stated. The path from the grant register to ``recon_ready`` existed
+       before the buffer and is timed against the output budget.
+     - ``workload`` (1.00 pairs a cycle), sign-off slack check
+   * - P7
+     - The claim that the rules were model-checked covered rules that the change rewrites.
+     - medium
+     - The models were changed and run again (Protocol models).
+     - ``make model``, ``make model-selftest``
+   * - P8
+     - If a header beat cost the write master a staging slot, a tile would take ten cycles.
+     - low
+     - Header beats go out on the W channel between data beats, and the readers start each
+       sub-tile without a spare cycle. Without the second part the stream ran at 0.97.
+     - ``workload``
+   * - P9
+     - A packed row of up to 176 bits holds its lane three cycles, not two.
+     - low
+     - Corrected in the specification.
+     - ``incompressible``
+   * - P10
+     - The first pair after any gap waits one cycle, and a tile written again while a fill of it
+       waits to start holds the stream until that fill can start.
+     - low
+     - Stated in the specification. The rate is claimed for a stream of distinct tiles.
+     - ``rewrite_twice``
+   * - P11
+     - While a grant waits for a full write table or a waiting fill, lookups of every tile behind
+       the waiting one wait too.
+     - low
+     - None. Lookup stays in request order, which the scheduler relies on, and the wait needs a
+       fetch of a tile that is being rewritten.
+     - ``fill_at_grant``

@@ -232,7 +232,8 @@ RTL was written, and again when the pair buffer moved the rewrite grant ahead of
    when the header write is issued, if its group is present.
 7. No header beat is read while a header write to its group is waiting for its B response. A header
    write issued while a read of its group is outstanding lets that beat serve the fill waiting for
-   it, but the beat is not installed.
+   it, but the beat is not installed. A read started in the cycle in which the write is issued is
+   such an outstanding read, because the read master sees the write one cycle later.
 8. The drain bit stops new fetch requests at the port and new tiles at a tile boundary. Idle is
    reported only when the request queue, fills, lanes, pair buffer, compressor, staging and write
    table are empty and every AXI response has arrived, so that a core reset after idle loses no

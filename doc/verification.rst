@@ -45,7 +45,12 @@ Every fetch response is compared row by row with the versions of the tile that t
 see. A request accepted at or after the edge that accepts a tile's first row pair must return that
 version. A request accepted before it may return the old or a newer version, and each row is
 checked on its own. The second row is zero when it lies outside the tile. Responses must come in
-request order, and one held by a low ``fetch_rsp_ready`` must not change.
+request order, and one held by a low ``fetch_rsp_ready`` must not change. In the four runs on the
+rewrite grant (``next_tile``, ``rewrite_twice``, ``fill_at_grant`` and ``reset_at_grant``) both
+rows of a response must also come from one version. That is the outcome that the grant's
+condition exists for (RFC block specification, Ordering, rule 4), since a frame request bound to
+a line with one field valid could otherwise return old rows of one field and new rows of the
+other.
 
 Every tile write is compared bit for bit with the model's image. The data burst covers slot beats
 0 to 2 max(n_top, n_bottom) - 1 with every strobe set and zero padding, split at a 4 KB boundary into
@@ -53,8 +58,13 @@ two bursts issued back to back. The header beat carries the entry in the tile's 
 strobes on its 8 bytes only, and its AW must follow the last data B.
 
 At the end of a run the memory's logs are checked against the ordering rules. No read of a tile's
-slot may be issued from its data AW to its header B, and no header group read may be issued while a
-header write to that group waits for its B.
+slot may be taken from its data AW to its header B, and no data AW of a tile may be taken while a
+slot read of the tile taken before it still has beats to come. No header group read may be issued
+while a header write to that group waits for its B. For this rule a read counts as issued in the
+first cycle of its ARVALID and a header write in the first cycle of its AWVALID, because once
+raised neither may be withdrawn and the memory decides when each is taken. A read and a header
+write of one group presented in the same cycle count as a write issued while the read is
+outstanding.
 
 Every slot read must also have the shape of a fill for the header of some version of its tile. A
 frame fill is one burst from slot beat 0 to 2 max(n_top, n_bottom) - 1, or its two pieces split at
@@ -62,20 +72,22 @@ frame fill is one burst from slot beat 0 to 2 max(n_top, n_bottom) - 1, or its t
 beats than the header gives, for example after a wrong length from the header cache, fails here
 even when the rows come back right. Tiles with a version of unknown contents are skipped.
 
-A monitor on the AR and R ports follows header reads answered with an error. The errored beat
-may serve one fill, the one that issued the read. That fill's request was accepted before the AR
-and is still open, and its slot reads are the group's first after the beat, in the shape of a
-frame or field fill for the entry that the beat returned. Any other slot read of the group after
-the errored beat must follow a new header read of the group. A flush or a core reset leaves the
-group marked, because the header cache is then empty as well. The monitor marks a group only when
-the errored read was its sole header read since the oldest open request of the group was
-accepted, and says so in a note otherwise.
+A monitor on the AW, AR and R ports follows header reads answered with an error, and header reads
+that were outstanding when a header write to their group was issued. Neither beat may be kept in
+the header cache. Such a beat may serve one fill, the one that issued the read. That fill's
+request was accepted before the AR and is still open, and its slot reads are the group's first
+after the beat, in the shape of a frame or field fill for the entry that the beat returned. Any
+other slot read of the group after the beat must follow a new header read of the group. A flush or
+a core reset leaves the group marked, because the header cache is then empty as well. The monitor
+marks a group only when the beat's read was its sole header read since the oldest open request of
+the group was accepted, and says so in a note otherwise.
 
 Both resets fall before the first clock edge, so that their asynchronous assertion acts whatever
 the initial state, and the design's assertions are enabled when the resets are released. During a
 core reset no valid or ready output may be high. On the first four edges after release
 no transfer may be possible. A fetch request presented from the first edge must be taken at the
-5th or 6th edge, and a first row pair at the 7th or 8th.
+5th or 6th edge, and so must a first row pair, which enters the pair buffer without waiting for its
+rewrite grant.
 
 Runs
 ----
@@ -93,11 +105,13 @@ Runs
        the stream to the last. HIT_COUNT must rise by 256 and the first hit must be taken within 6
        cycles. Then 32 new tiles, never fetched, are sent back to back with ``recon_valid`` held
        high and the memory always ready. Their residuals lie in -3 to +3, so no row packs to more
-       than 64 bits. The run prints ``FIGURE compressor_pairs_per_cycle``, the row pairs taken over
-       the cycles from the first pair taken to the last. The figure has no limit in the bench, but
-       the run fails if the 256 pairs are not all taken within about 20 cycles a pair or if
-       ``recon_valid`` falls during the stream. Random misses and rewrites follow. This is also the
-       power workload.
+       than 64 bits and the content compresses about 2.6:1, just better than the 2.5:1 that the
+       rate needs. The run prints the content's compression ratio (raw bits over the stored field
+       lengths, width codes included) and ``FIGURE compressor_pairs_per_cycle``, the row pairs taken
+       over the cycles from the first pair taken to the last. It fails if ``recon_ready`` is low
+       in any cycle of the stream while ``recon_valid`` is high, the first pair included, if
+       ``recon_valid`` falls during the stream, or if the content compresses better than 2.7:1.
+       Random misses and rewrites follow. This is also the power workload.
      - R2, throughput goal, compressor rate
    * - ``+test=miss +seed=2``
      - A never-written tile and the last-row cases. Tiles at tile_x 11, 12, 25, 38, 51 and 76,
@@ -163,6 +177,47 @@ Runs
        reset in another.
      - Tile and header cache organization, write table, idle, bank arbitration, raw fallback,
        header read errors
+   * - ``+test=next_tile +seed=13``
+     - Sixteen rounds of two compressible tiles sent back to back, the second resident in half of
+       them. Six fetches of the second tile are accepted one a cycle, starting at a different point
+       in each round, around the edge that takes its first pair while the last pairs of the first
+       tile are still in the pair buffer. Some rounds also fetch the first tile. Where the second
+       tile is resident its first pair must be taken exactly eight cycles after the first tile's.
+       The run fails unless requests were accepted one cycle before, at, and one cycle after that
+       edge.
+     - Fetch of a tile that is being written, pair buffer
+   * - ``+test=rewrite_twice +seed=14``
+     - Twelve rounds that write one tile twice back to back, with a fetch before, ten fetches over
+       both first pairs and more after, some with a busy memory that lets reads take old data.
+       Memory must hold the second version at the end, and the run fails unless some requests
+       were accepted before the first rewrite, between the two and after the second.
+     - Two rewrites of one tile, write table
+   * - ``+test=fill_at_grant +seed=15``
+     - Eight rewrites whose first pair is taken just after the tile's fill has issued its reads,
+       with the beats still 30 to 40 cycles away. Then eight rewrites that meet a frame request
+       whose top field fill waits, because top field fills of two other tiles hold every lane that
+       field may use and the tile's bottom field is valid. Where the request was accepted three
+       cycles or more before the first pair, the rewrite's third pair must be taken after a top
+       lane frees, which shows that the waiting fill held the grant back. That fill must also start
+       after the first pair, or the case was not reached and the run fails.
+     - Fill against a compressor write of the same tile, rule 5
+   * - ``+test=reset_at_grant +seed=16``
+     - Eleven core resets, with the memory reset too, while a rewrite of a picture 0 tile has
+       just begun. Two come while eight tile writes held before their B fill the write table, so
+       that the first pair waits in the pair buffer (two pairs must be taken and no more). The
+       others come 0 to 6 cycles after the edge that took the first pair, before and after the
+       grant. No AW to the tile's slot or header group may appear between its first pair and the
+       reset, and memory must still hold the old contents. A fetch of the tile and the next tile
+       (in some rounds the same tile) are presented from the first edge after release. The fetch
+       must return the old contents exactly, and the next tile must be written whole and read back.
+     - Core reset between port acceptance and grant, and between grant and the first written word
+   * - ``+test=incompressible +seed=17``
+     - Sixteen tiles whose every residual needs ten bits, so that every row packs to 176 bits and
+       every sub-tile is stored raw, sent back to back with the memory always ready. The run
+       prints ``incompressible stream: N pairs in M cycles, R pairs a cycle`` and the ratio as
+       notes, not as a figure. Every tile write is checked against the model's image, and every
+       row is read back in frame order, with one field-order request a tile.
+     - Compressor rate on raw content, raw fallback
 
 Readings of the specification
 -----------------------------
@@ -185,16 +240,28 @@ Where the specification leaves a choice, the bench takes these readings.
   header write.
 * A header beat read with an error serves one fill, the one that issued the read. A header read of
   its group issued after the errored one counts as the next fill's own read, even when it leaves
-  before the errored beat returns.
+  before the errored beat returns. A beat whose read was outstanding when a header write to its
+  group was issued is taken the same way.
+* A read is issued in the first cycle of its ARVALID and a write in the first cycle of its AWVALID.
+  A header read and a header write of one group that are presented in the same cycle count as a
+  write issued while the read is outstanding (RFC block specification, Ordering, rule 7), so the
+  beat may serve its fill but must not be kept.
+* Two rows of one response come from one version of the tile (RFC block interface, Where requests
+  meet), which the bench checks in the rewrite grant runs.
+* A rewrite cut by a core reset before any AW of the tile leaves the old contents, and
+  ``reset_at_grant`` checks them exactly. Elsewhere a tile whose write was cut is not checked.
 
 Results
 -------
 
-All twelve runs pass in Verilator (``make bench-verilator``) and take about 3 seconds together,
-0.6 seconds of it ``corner_cases``. Built with random initial values, every run passes for initial
-value seeds 1, 2 and 3, and the workload run gives the same two figures with each. In the
-four-state simulator all twelve runs pass and take about 9 seconds on four threads, with the same
-figures.
+The figures below come from the RTL with the pair buffer and the early rewrite grant. All
+seventeen runs pass in Verilator 5.046 (``make bench``) and take 4.1 seconds together, the longest
+0.5 seconds (``corner_cases``). Built with random initial values (``--x-initial unique``), every
+run passes for initial value seeds 1, 2 and 3, and the workload and incompressible runs give the
+same figures with each. In the four-state simulator (``make bench-sim``) all seventeen pass in
+about 14 seconds. There the workload's stream draws other residuals, compresses 2.58:1 as well
+and gives the same two figures. The five new runs at seeds 21 to 26, and every run at seeds 30 to
+44, 240 runs in all, also pass in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +273,14 @@ figures.
    * - ``workload``
      - pass
      - ``FIGURE fetch_rows_per_cycle 2.00``, 256 responses in 256 cycles, first hit taken 6 cycles
-       after acceptance. ``FIGURE compressor_pairs_per_cycle 0.81``, 256 row pairs of 32 tiles in
-       318 cycles. Every one of the 31 tile starts inside the stream loses two cycles to the rewrite
-       grant (RFC block specification, Ordering, rule 4) and no pair within a tile waits, so the
-       requirement of one pair a cycle is not met. It stays an open item of sign-off.
+       after acceptance. ``FIGURE compressor_pairs_per_cycle 1.00``, 256 row pairs of 32 tiles in
+       256 cycles with no cycle lost, on content that compresses 2.58:1 (81,920 raw bits stored in
+       31,792). Before the pair buffer every tile start lost two cycles to the rewrite grant and
+       the figure was 0.81.
    * - ``miss``
      - pass
-     - A lone field fill takes 19 cycles from its first slot beat to its response, and four
-       same-parity fills take 18 to 20 against a bound of 23.
+     - A lone field fill takes 18 cycles from its first slot beat to its response, and four
+       same-parity fills take 18 to 19 against a bound of 22.
    * - ``rewrite``
      - pass
      -
@@ -244,6 +311,26 @@ figures.
        the ten header error rounds ``axi_rready`` is low in the cycle after the errored header
        beat, so the beat waited in the read path's second buffer entry. The two frame-order rounds
        are the exceptions. Seeds 13, 14 and 15 pass too.
+   * - ``next_tile``
+     - pass
+     - 94 of the 96 requests of the next tile were accepted within 6 cycles of its first pair, 12
+       of them at that edge and 10 and 12 one cycle before and after it.
+   * - ``rewrite_twice``
+     - pass
+     - 8 requests accepted before the first rewrite, 79 between the two and 81 after the second.
+   * - ``fill_at_grant``
+     - pass
+     - The eight running fills received their last beat 35 to 46 cycles after their rewrite's first
+       pair. In the five rounds where a waiting fill had to hold the grant, the third pair was taken
+       13 cycles after a top lane freed and 98 to 105 cycles after the first pair.
+   * - ``reset_at_grant``
+     - pass
+     - Resets at 0 to 6 cycles after the first pair, and twice 40 cycles after it with the write
+       table full.
+   * - ``incompressible``
+     - pass
+     - ``incompressible stream: 128 pairs in 594 cycles, 0.22 pairs a cycle``, compression ratio
+       1.00:1.
 
 The checks were each seen to fail on a behavioural stand-in of the block with a fault switched in:
 no response (watchdog), one wrong bit in a row (scoreboard), no 4 KB split (memory), a set padding
@@ -251,6 +338,51 @@ bit (memory image), a wrong ring status (register check), fills installed after 
 check), a header read during a header write (ordering check), a response FIFO without a bound
 (backpressure run), fills of whole tiles where one field was asked for (fill rate check) and
 counts without field granularity (counter check).
+
+The checks added for the pair buffer were each seen to fail on a copy of the RTL with one fault,
+built in a folder of its own, and on copies of the bench with a wrong stimulus. The RTL itself was
+not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Check that fails
+   * - The RTL before the pair buffer
+     - First pair after a core reset taken at the 7th edge (``core_reset``, ``drain_reset``),
+       ``recon_ready`` low in 64 cycles of the workload's stream, next tile's first pair taken 10
+       cycles after the current one's (``next_tile``), first pair never taken while the write
+       table is full (``reset_at_grant``)
+   * - Lookups of a tile not held while its rewrite waits for the grant (the scheduler's
+       assertion on this removed)
+     - Requests accepted at or after the first pair return old rows (``next_tile``,
+       ``rewrite_twice``)
+   * - Grant given while a fill command of the tile waits
+     - Third pair taken before a top lane freed, and frame responses with rows of two versions
+       (``fill_at_grant``)
+   * - Data write not held by a running fill of the tile
+     - Data AW while a fill of the tile still had beats to come (``workload``, ``rewrite``,
+       ``random``, ``fill_at_grant``), and rows of two versions in one response
+   * - Port's pair count not cleared by a core reset
+     - Wrong rows after the release and a stalled port (``reset_at_grant``, ``core_reset``)
+   * - Lanes take the first pair one cycle after the grant
+     - ``recon_ready`` low in 32 cycles of the workload's stream, next tile's first pair 9
+       cycles after the current one's (``next_tile``)
+   * - Header read not held by a header write to its group
+     - Header group read issued while a header write to it waited for B (``random``,
+       ``ring_reset``, ``corner_cases``)
+   * - Header cache keeps a beat whose read a header write overtook (both of its guards removed)
+     - Next fill of the group without a header read (``random`` seeds 11 and 40, ``rewrite``),
+       then wrong rows in the ``random`` runs
+   * - Bench copies: the memory check given the new version for a cut rewrite, the AW window
+       stretched past the reset, stream residuals of -1 to +1, incompressible residuals of -60 to
+       +60
+     - Memory image after the reset, AW to the aborted tile, content compressing 3.57:1 against
+       the 2.7:1 bound, tiles that stay packed
+
+Removing only one of the header cache's two guards changed nothing at the ports, because the
+other one still leaves the group invalid.
 
 Mutants
 -------

@@ -293,6 +293,7 @@ module rfc_tb;
     longint accept_cycle;
     longint response_cycle;
     bit hit_expected;
+    bit one_version;
   endclass
 
   fetch_request request_queue [$];
@@ -305,6 +306,7 @@ module rfc_tb;
   int requests_accepted /* verilator public_flat_rw */ = 0;
   int responses_checked /* verilator public_flat_rw */ = 0;
   longint last_progress_cycle /* verilator public_flat_rw */ = 0;
+  bit fetch_one_version /* verilator public_flat_rw */ = 1'b0;
 
   function automatic void fetch(int key, int row, bit field);
     fetch_request request;
@@ -313,6 +315,7 @@ module rfc_tb;
     request.row = row;
     request.field = field;
     request.accept_cycle = -1;
+    request.one_version = fetch_one_version;
     request_queue.push_back(request);
   endfunction
 
@@ -380,6 +383,28 @@ module rfc_tb;
                        version_rows[version_index(request.key, count - 1) * TILE_ROWS + row_index],
                        current, count - 1, got));
     end
+
+    // In the rewrite cases both rows must also come from one version. A frame request bound to a
+    // line with one field valid would otherwise show old rows of one field and new of the other.
+    row_index = second_row_of(request.row, request.field);
+    if (request.one_version && row_index < TILE_ROWS) begin
+      matched = 1'b0;
+      for (int v = current; v < count; v++)
+        if (version_unknown[version_index(request.key, v)]
+            || (version_rows[version_index(request.key, v) * TILE_ROWS + request.row] == data[ROW_BITS-1:0]
+                && version_rows[version_index(request.key, v) * TILE_ROWS + row_index] == data[PAIR_BITS-1:ROW_BITS]))
+          matched = 1'b1;
+      if (!matched)
+        fail($sformatf("%s request accepted at cycle %0d, rows %0d and %0d: the two rows are of no single version at or after version %0d",
+                       tile_name(request.key), request.accept_cycle, request.row, row_index, current));
+    end
+  endfunction
+
+  // A rewrite that a core reset cut before anything of it was written leaves the old contents.
+  function automatic void drop_latest_version(int key);
+    ensure_versions(key);
+    if (version_count[key] > 1)
+      version_count[key] = version_count[key] - 1;
   endfunction
 
   // response monitor
@@ -413,6 +438,13 @@ module rfc_tb;
     int key;
     tile_image image;
     longint first_cycle;
+    longint pair_cycle [SUBTILE_ROWS];
+
+    function new();
+      first_cycle = -1;
+      foreach (pair_cycle[i])
+        pair_cycle[i] = -1;
+    endfunction
   endclass
 
   // what a tile write must leave in memory
@@ -441,6 +473,7 @@ module rfc_tb;
   write_expect writes_pending [$];
   write_expect writes_done [$];
   longint drain_cycle /* verilator public_flat_rw */ = -1;
+  longint reset_fall_cycle /* verilator public_flat_rw */ = -1;
 
   function automatic void write_tile(int key, pattern_t pattern);
     tile_write tile;
@@ -485,6 +518,7 @@ module rfc_tb;
         if (drain_cycle >= 0)
           fail($sformatf("first row pair of %s accepted while draining", tile_name(recon_current.key)));
       end
+      recon_current.pair_cycle[recon_pair] = cycle;
       recon_pair++;
       last_progress_cycle = cycle;
       if (recon_pair == SUBTILE_ROWS) begin
@@ -651,10 +685,11 @@ module rfc_tb;
           fail($sformatf("fetch request presented from the first edge after core reset release taken at edge %0d, expected the 5th or 6th",
                          edges_after_release + 1));
       end
+      // The first pair goes into the pair buffer at once and waits there for its rewrite grant.
       if (expect_recon_at_release && !recon_taken_after_release && recon_valid && recon_ready) begin
         recon_taken_after_release <= 1'b1;
-        if (edges_after_release < 6 || edges_after_release > 7)
-          fail($sformatf("row pair presented from the first edge after core reset release taken at edge %0d, expected the 7th or 8th",
+        if (edges_after_release != 4 && edges_after_release != 5)
+          fail($sformatf("row pair presented from the first edge after core reset release taken at edge %0d, expected the 5th or 6th",
                          edges_after_release + 1));
       end
       if (edges_after_release == 15) begin
@@ -675,6 +710,46 @@ module rfc_tb;
   always @(posedge core_clk)
     if (core_rst_n && axi_awvalid && axi_awready && axi_awaddr == watched_address)
       watched_cycle = cycle;
+
+  // every AW, and the last slot AR of each tile, as the port shows them
+  // A write cut by a core reset never reaches the memory's log, so the directed reset cases look
+  // here for writes of an aborted tile.
+  address_t write_address_log [$];
+  longint write_address_cycle [$];
+  longint slot_read_cycle [int];
+
+  // first cycle of ARVALID and AWVALID of each address taken, by the cycle it was taken
+  longint read_issue_cycle [longint];
+  longint write_issue_cycle [longint];
+  longint read_valid_since = -1;
+  longint write_valid_since = -1;
+  bit read_presented_overtaken = 1'b0;
+
+  always @(posedge core_clk) begin
+    int key;
+    if (core_rst_n && axi_awvalid && axi_awready) begin
+      write_address_log.push_back(axi_awaddr);
+      write_address_cycle.push_back(cycle);
+    end
+    if (core_rst_n && axi_arvalid && axi_arready) begin
+      key = slot_owner(axi_araddr);
+      if (key >= 0)
+        slot_read_cycle[key] = cycle;
+    end
+  end
+
+  function automatic int writes_to_tile(int key, longint from_cycle, longint to_cycle);
+    address_t slot;
+    int count;
+    slot = slot_address(planned_tile_base(key >> 16), (key >> 8) & 255, key & 255);
+    count = 0;
+    foreach (write_address_log[i])
+      if (write_address_cycle[i] >= from_cycle && write_address_cycle[i] <= to_cycle
+          && ((write_address_log[i] >= slot && write_address_log[i] < slot + SLOT_BYTES)
+              || write_address_log[i] == planned_group_of(key)))
+        count++;
+    return count;
+  endfunction
 
   // drain holds the request port
   always @(posedge core_clk)
@@ -737,6 +812,8 @@ module rfc_tb;
 
   // ordering checks over the whole run
   function automatic void check_order_rules();
+    longint read_issue;
+    longint header_issue;
     foreach (writes_done[i]) begin
       write_expect item;
       item = writes_done[i];
@@ -748,10 +825,19 @@ module rfc_tb;
           fail($sformatf("%s slot read at %h in cycle %0d while its write was in flight (data AW %0d, header B %0d)",
                          tile_name(item.tile.key), read.address, read.address_cycle, item.data_address_cycle,
                          item.header_response_cycle));
-        if (read.address == item.group && read.address_cycle > item.header_address_cycle
-            && read.address_cycle <= item.header_response_cycle)
-          fail($sformatf("header group %h read in cycle %0d while a header write to it waited for B (AW %0d, B %0d)",
-                         item.group, read.address_cycle, item.header_address_cycle, item.header_response_cycle));
+        read_issue = read_issue_cycle.exists(read.address_cycle) ? read_issue_cycle[read.address_cycle]
+                                                                 : read.address_cycle;
+        header_issue = write_issue_cycle.exists(item.header_address_cycle) ? write_issue_cycle[item.header_address_cycle]
+                                                                           : item.header_address_cycle;
+        if (read.address == item.group && read_issue > header_issue && read_issue <= item.header_response_cycle)
+          fail($sformatf("header group %h read issued in cycle %0d (taken in %0d) while a header write to it waited for B (AW issued %0d, taken %0d, B %0d)",
+                         item.group, read_issue, read.address_cycle, header_issue, item.header_address_cycle,
+                         item.header_response_cycle));
+        if (read.address >= item.slot && read.address < item.slot + SLOT_BYTES
+            && read.address_cycle < item.data_address_cycle && read.last_cycle >= item.data_address_cycle)
+          fail($sformatf("%s data AW in cycle %0d while a fill of the tile still had beats to receive (slot read at %h, AR %0d, last beat %0d)",
+                         tile_name(item.tile.key), item.data_address_cycle, read.address, read.address_cycle,
+                         read.last_cycle));
       end
     end
   endfunction
@@ -816,11 +902,15 @@ module rfc_tb;
     end
   endfunction
 
-  // Header reads answered with an error
+  // Header reads answered with an error, or overtaken by a header write
   //
   // A header beat read with an error serves the fill waiting for it but is not kept in the header
-  // cache, so the next fill of its group reads it again (RFC block interface, AXI transfers). The
-  // monitor follows every AR and R transfer and reads that rule as follows.
+  // cache, so the next fill of its group reads it again (RFC block interface, AXI transfers). So
+  // is a beat whose read was outstanding when a header write to its group was issued (Where
+  // requests meet). A read counts as outstanding from the cycle its ARVALID rises until its beat is
+  // taken, and a write as issued in the cycle its AWVALID rises, because the memory decides when
+  // either is accepted. The monitor follows every AR and R transfer and reads the rule for both
+  // causes as follows, taking an overtaken read like an errored one.
   //
   // A header read is a single-beat read of a header group's address. When it ends with an error
   // response, its group is marked. A flush or a core reset empties the header cache, so neither
@@ -849,6 +939,7 @@ module rfc_tb;
     longint oldest_request;
     bit header;
     bit error;
+    bit overtaken;
     beat_t data;
   endclass
 
@@ -862,6 +953,7 @@ module rfc_tb;
     bit served_frame;
     int served_next;
     int served_left;
+    bit overtaken;
   endclass
 
   read_watch reads_watched [$];
@@ -870,6 +962,10 @@ module rfc_tb;
   int header_errors_marked /* verilator public_flat_rw */ = 0;
   int header_errors_served /* verilator public_flat_rw */ = 0;
   int header_errors_read_again /* verilator public_flat_rw */ = 0;
+  int header_overtaken_marked /* verilator public_flat_rw */ = 0;
+  int header_overtaken_served /* verilator public_flat_rw */ = 0;
+  int header_overtaken_read_again /* verilator public_flat_rw */ = 0;
+
   longint header_error_beat_cycle /* verilator public_flat_rw */ = -1;
   bit header_error_beat_held /* verilator public_flat_rw */ = 1'b0;
 
@@ -913,28 +1009,44 @@ module rfc_tb;
     return 1'b0;
   endfunction
 
+  function automatic string mark_cause(bit overtaken);
+    return overtaken ? "overtaken by a header write" : "with an error";
+  endfunction
+
+  // a header write issued to a group whose header read is outstanding
+  function automatic void header_write_issued(address_t group);
+    foreach (reads_watched[i])
+      if (reads_watched[i].header && reads_watched[i].address == group && reads_watched[i].taken == 0)
+        reads_watched[i].overtaken = 1'b1;
+    if (axi_arvalid && header_read_group(axi_araddr, int'(axi_arlen) + 1) == group)
+      read_presented_overtaken = 1'b1;
+  endfunction
+
   function automatic void header_read_done(read_watch read);
     header_error_mark mark;
     longint previous;
+    bit overtaken;
     previous = header_done_cycle.exists(longint'(read.address)) ? header_done_cycle[longint'(read.address)] : -1;
     header_done_cycle[longint'(read.address)] = cycle;
-    if (!read.error)
+    if (!read.error && !read.overtaken)
       return;
-    header_error_beat_cycle = cycle;
+    overtaken = !read.error;
+    if (read.error)
+      header_error_beat_cycle = cycle;
     if (read.oldest_request < 0) begin
-      note($sformatf("header group %h read with an error in cycle %0d while no request of the group was open, so its next fill is not checked",
-                     read.address, cycle));
+      note($sformatf("header group %h read %s in cycle %0d while no request of the group was open, so its next fill is not checked",
+                     read.address, mark_cause(overtaken), cycle));
       return;
     end
     if (previous > read.oldest_request) begin
-      note($sformatf("header group %h read with an error in cycle %0d, but another read of the group ended in cycle %0d, after its oldest open request (accepted in cycle %0d), so its next fill is not checked",
-                     read.address, cycle, previous, read.oldest_request));
+      note($sformatf("header group %h read %s in cycle %0d, but another read of the group ended in cycle %0d, after its oldest open request (accepted in cycle %0d), so its next fill is not checked",
+                     read.address, mark_cause(overtaken), cycle, previous, read.oldest_request));
       return;
     end
     foreach (reads_watched[i])
       if (reads_watched[i].header && reads_watched[i].address == read.address) begin
-        note($sformatf("header group %h read with an error in cycle %0d is being read again since cycle %0d",
-                       read.address, cycle, reads_watched[i].address_cycle));
+        note($sformatf("header group %h read %s in cycle %0d is being read again since cycle %0d",
+                       read.address, mark_cause(overtaken), cycle, reads_watched[i].address_cycle));
         return;
       end
     mark = new;
@@ -947,8 +1059,12 @@ module rfc_tb;
     mark.served_frame = 1'b0;
     mark.served_next = -1;
     mark.served_left = 0;
+    mark.overtaken = overtaken;
     header_marks[longint'(read.address)] = mark;
-    header_errors_marked++;
+    if (overtaken)
+      header_overtaken_marked++;
+    else
+      header_errors_marked++;
   endfunction
 
   function automatic void slot_read_after_error(header_error_mark mark, int key, int first, int beats);
@@ -988,13 +1104,17 @@ module rfc_tb;
           mark.served_left = field_count[first] - 1;
           mark.served_next = (mark.served_left > 0) ? first + 2 : -1;
         end
-        header_errors_served++;
+        if (mark.overtaken)
+          header_overtaken_served++;
+        else
+          header_errors_served++;
         return;
       end
     end
 
-    fail($sformatf("%s slot read at beat %0d of %0d beats in cycle %0d without a header read since header group %h was read with an error (AR in cycle %0d, R in cycle %0d); %s, so the next fill of the group must read the header again",
-                   tile_name(key), first, beats, cycle, mark.group, mark.address_cycle, mark.done_cycle,
+    fail($sformatf("%s slot read at beat %0d of %0d beats in cycle %0d without a header read since header group %h was read %s (AR in cycle %0d, R in cycle %0d); %s, so the next fill of the group must read the header again",
+                   tile_name(key), first, beats, cycle, mark.group, mark_cause(mark.overtaken), mark.address_cycle,
+                   mark.done_cycle,
                    (mark.served == null) ? "no fill was served from that beat yet, and this read serves no request accepted before it"
                                          : $sformatf("that beat served the fill of %s", tile_name(mark.served_key))));
     header_marks.delete(longint'(mark.group));
@@ -1011,6 +1131,8 @@ module rfc_tb;
     read.taken = 0;
     read.address_cycle = cycle;
     read.error = 1'b0;
+    read.overtaken = read_presented_overtaken;
+    read_presented_overtaken = 1'b0;
     read.data = '0;
     read.oldest_request = -1;
     group = header_read_group(address, beats);
@@ -1018,8 +1140,11 @@ module rfc_tb;
     if (read.header) begin
       read.oldest_request = oldest_open_request(group);
       if (header_marks.exists(longint'(group))) begin
+        if (header_marks[longint'(group)].overtaken)
+          header_overtaken_read_again++;
+        else
+          header_errors_read_again++;
         header_marks.delete(longint'(group));
-        header_errors_read_again++;
       end
     end else begin
       key = slot_owner(address);
@@ -1032,17 +1157,37 @@ module rfc_tb;
     reads_watched.push_back(read);
   endfunction
 
-  // AR before R, so that a read issued at the edge that ends an errored header read is not taken
-  // for a read after it
+  // AW before AR before R, so that a read issued at the edge that ends an errored header read is
+  // not taken for a read after it, and a read presented in the cycle a header write to its group
+  // is presented counts as outstanding
   always @(posedge core_clk) begin
     read_watch read;
+    address_t group;
     if (header_error_beat_cycle >= 0 && cycle == header_error_beat_cycle + 1)
       header_error_beat_held = !axi_rready;
     if (!core_rst_n) begin
       reads_watched.delete();
+      read_valid_since = -1;
+      write_valid_since = -1;
+      read_presented_overtaken = 1'b0;
     end else begin
-      if (axi_arvalid && axi_arready)
+      if (axi_awvalid && write_valid_since < 0) begin
+        write_valid_since = cycle;
+        group = header_read_group(axi_awaddr, int'(axi_awlen) + 1);
+        if (group != '1)
+          header_write_issued(group);
+      end
+      if (axi_awvalid && axi_awready) begin
+        write_issue_cycle[cycle] = write_valid_since;
+        write_valid_since = -1;
+      end
+      if (axi_arvalid && read_valid_since < 0)
+        read_valid_since = cycle;
+      if (axi_arvalid && axi_arready) begin
+        read_issue_cycle[cycle] = read_valid_since;
+        read_valid_since = -1;
         read_issued(axi_araddr, int'(axi_arlen) + 1);
+      end
       if (axi_rvalid && axi_rready && reads_watched.size() > 0) begin
         read = reads_watched[0];
         if (read.taken == 0)
@@ -1063,6 +1208,9 @@ module rfc_tb;
     check_order_rules();
     check_fill_reads();
     error_count += u_memory.error_count + u_ring.error_count;
+    if (header_overtaken_marked > 0)
+      note($sformatf("header reads overtaken by a header write: %0d marked, %0d served their fill, %0d groups read again",
+                     header_overtaken_marked, header_overtaken_served, header_overtaken_read_again));
     $display("SUMMARY %s: %0d requests answered, %0d tiles written, %0d memory reads, %0d memory writes, %0d cycles",
              test_name, responses_checked, writes_done.size(), u_memory.read_log.size(), writes_done.size(), cycle);
     if (error_count == 0)
@@ -1157,13 +1305,15 @@ module rfc_tb;
     endtask
 
     // core reset, with accesses presented from the first edge after release
-    static task core_reset(int low_cycles, bit with_memory, bit access_after);
+    static task core_reset(int low_cycles, bit with_memory, bit access_after, int release_fetch = -1,
+                           tile_write release_tile = null);
       int key;
       memory_follows_core = with_memory;
       #(period_ns * 0.3);
       if (!with_memory && u_memory.busy())
         fail("core reset with the memory left running while a transaction is in flight");
       core_rst_n = 1'b0;
+      reset_fall_cycle = cycle;
 
       // work that the reset cuts
       drain_write_log();
@@ -1200,6 +1350,10 @@ module rfc_tb;
       if (!with_memory && u_memory.busy())
         fail("memory saw a transaction while the core was in reset");
       if (access_after) begin
+        if (release_tile != null)
+          recon_queue.push_front(release_tile);
+        if (release_fetch >= 0)
+          fetch(release_fetch, random_range(0, 15), 1'(random32()));
         if (recon_queue.size() == 0)
           write_tile(tile_key(0, 200 + random_range(0, 3), random_range(0, 255)), PATTERN_SMOOTH);
         if (request_queue.size() == 0)
@@ -1407,42 +1561,57 @@ module rfc_tb;
       run_traffic(3000, 20);
     endtask
 
-    // Back-to-back tiles on the reconstruction port for the compressor figure. Every residual is
-    // -3 to +3, so a row packs to 64 bits at most and staging keeps up with the lanes. The rate is
-    // a figure only, because the rewrite grant holds the first pair of every tile.
-    static task tile_stream();
-      int tiles;
-      int limit;
+    // Rows built field row by field row, every residual within -spread to +spread, or with
+    // full_width set, every residual needing all ten bits
+    static function void stream_tile(int spread, bit full_width, output row_t rows [TILE_ROWS]);
       int offsets [ROW_SAMPLES];
-      row_t rows [TILE_ROWS];
       row_t above;
-      logic [PACKED_ROW_MAX-1:0] packed_bits;
-      longint start;
-      longint elapsed;
-      real pairs_per_cycle;
-      tiles = 32;
-      limit = 20 * tiles * SUBTILE_ROWS + 1000;
-      quick_memory();
-      recon_gap_percent = 0;
-
-      // tiles that no request reads, in a tile row of their own
-      for (int t = 0; t < tiles; t++) begin
-        for (int parity = 0; parity < 2; parity++) begin
-          above = flat_row(PREDICT_FIRST);
-          for (int j = 0; j < SUBTILE_ROWS; j++) begin
-            foreach (offsets[i])
-              offsets[i] = random_range(-3, 3);
-            rows[2*j + parity] = offset_row(above, offsets);
-            if (pack_row(rows[2*j + parity], above, packed_bits) > 64)
-              fail($sformatf("tile stream row %0d of tile %0d packs to more than 64 bits", 2*j + parity, t));
-            above = rows[2*j + parity];
+      for (int parity = 0; parity < 2; parity++) begin
+        above = flat_row(PREDICT_FIRST);
+        for (int j = 0; j < SUBTILE_ROWS; j++) begin
+          foreach (offsets[i]) begin
+            if (full_width)
+              offsets[i] = random_chance(50) ? random_range(256, 511) : -random_range(256, 512);
+            else
+              offsets[i] = random_range(-spread, spread);
           end
+          rows[2*j + parity] = offset_row(above, offsets);
+          above = rows[2*j + parity];
         end
-        recon_queue.push_back(new_write(tile_key(2, 48, t), rows));
       end
+    endfunction
 
-      // count from the first pair taken to the last
-      stream_expected = tiles * SUBTILE_ROWS;
+    static function int longest_row(row_t rows [TILE_ROWS]);
+      logic [PACKED_ROW_MAX-1:0] packed_bits;
+      int length;
+      int longest;
+      longest = 0;
+      for (int r = 0; r < TILE_ROWS; r++) begin
+        length = pack_row(rows[r], (r < 2) ? flat_row(PREDICT_FIRST) : rows[r - 2], packed_bits);
+        if (length > longest)
+          longest = length;
+      end
+      return longest;
+    endfunction
+
+    // raw bits over the stored field lengths, width codes included
+    static function real compression_ratio(tile_write tiles [$]);
+      real raw_bits;
+      real stored_bits;
+      raw_bits = 0.0;
+      stored_bits = 0.0;
+      foreach (tiles[t]) begin
+        raw_bits += real'(TILE_ROWS * ROW_BITS);
+        stored_bits += real'(tiles[t].image.length[0] + tiles[t].image.length[1]);
+      end
+      return raw_bits / stored_bits;
+    endfunction
+
+    // Counts from the first pair taken to the last. The tiles must be queued on an idle port, so
+    // that the count of pairs taken gives the pair index.
+    static task measure_stream(int pairs, int limit, output longint elapsed);
+      longint start;
+      stream_expected = pairs;
       stream_pairs = 0;
       stream_first_cycle = -1;
       stream_last_cycle = -1;
@@ -1455,23 +1624,56 @@ module rfc_tb;
       while (stream_pairs < stream_expected && cycle - start <= limit)
         @(posedge core_clk);
       stream_on = 1'b0;
+      elapsed = stream_last_cycle - stream_first_cycle + 1;
       if (stream_pairs < stream_expected) begin
         fail($sformatf("tile stream: %0d of %0d row pairs taken within %0d cycles", stream_pairs, stream_expected,
                        limit));
         finish_run();
-        return;
       end
-      if (stream_idle_cycles > 0) begin
+      if (stream_idle_cycles > 0)
         fail($sformatf("tile stream: recon_valid low in %0d cycles between the first pair and the last",
                        stream_idle_cycles));
-      end else begin
-        elapsed = stream_last_cycle - stream_first_cycle + 1;
-        pairs_per_cycle = real'(stream_pairs) / real'(elapsed);
-        note($sformatf("tile stream: %0d row pairs of %0d tiles in %0d cycles, %0d cycles lost at %0d tile starts, %0d within tiles, first pair taken after %0d waiting cycles",
-                       stream_pairs, tiles, elapsed, stream_start_waits, tiles - 1, stream_inner_waits,
-                       stream_lead_waits));
-        $display("FIGURE compressor_pairs_per_cycle %0.2f", pairs_per_cycle);
+    endtask
+
+    // Back-to-back tiles on the reconstruction port for the compressor figure. Every residual is
+    // -3 to +3, so no row packs to more than 64 bits and the stream compresses about 2.6:1, just
+    // above the 2.5:1 that the rate needs. The pair buffer hides each tile's rewrite grant, so the
+    // port must take a pair in every cycle.
+    static task tile_stream();
+      tile_write tiles [$];
+      row_t rows [TILE_ROWS];
+      int count;
+      longint elapsed;
+      real ratio;
+      count = 32;
+      quick_memory();
+      recon_gap_percent = 0;
+
+      // tiles that no request reads, in a tile row of their own
+      for (int t = 0; t < count; t++) begin
+        stream_tile(3, 1'b0, rows);
+        if (longest_row(rows) > 64)
+          fail($sformatf("tile stream tile %0d has a row of %0d bits", t, longest_row(rows)));
+        tiles.push_back(new_write(tile_key(2, 48, t), rows));
+        recon_queue.push_back(tiles[$]);
       end
+
+      measure_stream(count * SUBTILE_ROWS, 20 * count * SUBTILE_ROWS + 1000, elapsed);
+      ratio = compression_ratio(tiles);
+      note($sformatf("tile stream: %0d row pairs of %0d tiles in %0d cycles, %0d cycles lost at %0d tile starts, %0d within tiles, first pair taken after %0d waiting cycles",
+                     stream_pairs, count, elapsed, stream_start_waits, count - 1, stream_inner_waits,
+                     stream_lead_waits));
+      note($sformatf("tile stream: compression ratio %0.2f:1, %0d raw bits stored in %0.0f", ratio,
+                     count * TILE_ROWS * ROW_BITS, real'(count * TILE_ROWS * ROW_BITS) / ratio));
+
+      // Content that packs better would flatter the figure.
+      if (ratio > 2.7)
+        fail($sformatf("tile stream content compresses %0.2f:1, more than the 2.7:1 that the figure is meant for", ratio));
+      if (stream_lead_waits + stream_start_waits + stream_inner_waits > 0)
+        fail($sformatf("tile stream: recon_ready low in %0d cycles with recon_valid high, expected one pair taken every cycle",
+                       stream_lead_waits + stream_start_waits + stream_inner_waits));
+      if (stream_idle_cycles == 0)
+        $display("FIGURE compressor_pairs_per_cycle %0.2f", real'(stream_pairs) / real'(elapsed));
       wait_quiet();
     endtask
 
@@ -2479,6 +2681,462 @@ module rfc_tb;
       run_traffic(6000, 50);
       check_counts();
     endtask
+
+    // steps shared by the rewrite cases
+    static task wait_slot_read(int key, longint since);
+      longint start;
+      start = cycle;
+      while (!(slot_read_cycle.exists(key) && slot_read_cycle[key] >= since)) begin
+        @(posedge core_clk);
+        if (cycle - start > 3000) begin
+          fail($sformatf("no slot read of %s since cycle %0d", tile_name(key), since));
+          finish_run();
+        end
+      end
+    endtask
+
+    // resumes in the cycle after the edge that took the tile's first pair
+    static task wait_first_pair_taken(tile_write tile);
+      longint start;
+      start = cycle;
+      while (tile.first_cycle < 0) begin
+        @(negedge core_clk);
+        if (cycle - start > 5000) begin
+          fail($sformatf("first row pair of %s not taken", tile_name(tile.key)));
+          finish_run();
+        end
+      end
+    endtask
+
+    // last beat of the slot reads of a tile issued from from_cycle to before to_cycle
+    static function longint last_slot_beat(int key, longint from_cycle, longint to_cycle);
+      address_t slot;
+      longint last;
+      slot = slot_of(key);
+      last = -1;
+      foreach (u_memory.read_log[i])
+        if (u_memory.read_log[i].address >= slot && u_memory.read_log[i].address < slot + SLOT_BYTES
+            && u_memory.read_log[i].address_cycle >= from_cycle && u_memory.read_log[i].address_cycle < to_cycle
+            && u_memory.read_log[i].last_cycle > last)
+          last = u_memory.read_log[i].last_cycle;
+      return last;
+    endfunction
+
+    static function void check_memory_holds(int key, tile_image image, string step);
+      address_t slot;
+      beat_t entry_beat;
+      slot = slot_address(planned_tile_base(key >> 16), (key >> 8) & 255, key & 255);
+      for (int b = 0; b < image.burst_beats; b++)
+        if (u_memory.peek(slot + ADDR_BITS'(b * BEAT_BYTES)) != image.beats[b])
+          fail($sformatf("%s: slot beat %0d of %s in memory is not that of the expected version", step, b,
+                         tile_name(key)));
+      entry_beat = u_memory.peek(planned_group_of(key));
+      if (entry_beat[64*(key & 3) +: 64] != image.entry)
+        fail($sformatf("%s: header entry of %s in memory is %h, expected %h", step, tile_name(key),
+                       entry_beat[64*(key & 3) +: 64], image.entry));
+    endfunction
+
+    static function string offset_tally(int seen [int], int low, int high);
+      string text;
+      text = "";
+      for (int d = low; d <= high; d++)
+        text = {text, $sformatf(" %0d:%0d", d, seen.exists(d) ? seen[d] : 0)};
+      return text;
+    endfunction
+
+    // Motion compensation fetches the tile after the one being compressed. The requests are
+    // accepted around the edge that takes the next tile's first pair, while the last pairs of the
+    // tile before are still in the pair buffer.
+    static task test_next_tile();
+      tile_write current;
+      tile_write next;
+      row_t rows [TILE_ROWS];
+      int current_key;
+      int next_key;
+      int offset;
+      int seen [int];
+      watchdog_cycles = 60000;
+      program_bases();
+      quick_memory();
+      fetch_one_version = 1'b1;
+      keep_finished = 1'b1;
+      for (int round = 0; round < 16; round++) begin
+        current_key = tile_key(1 + round % 3, 110 + round, 20 + round % 4);
+        next_key = current_key + 1;
+        write_tile(next_key, pattern_t'(random_range(0, 3)));
+        if (round % 4 < 2)
+          write_tile(current_key, PATTERN_NOISY);
+        wait_quiet();
+        if (round % 2 == 0) begin
+          fetch(next_key, random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+        finished.delete();
+
+        // both compressible, so that the port takes them back to back
+        stream_tile(3, 1'b0, rows);
+        current = new_write(current_key, rows);
+        stream_tile(3, 1'b0, rows);
+        next = new_write(next_key, rows);
+        recon_queue.push_back(current);
+        recon_queue.push_back(next);
+        if (round % 4 == 1)
+          fetch(current_key, random_range(0, 15), 1'(random32()));
+        wait_first_pair_taken(current);
+        wait_cycles(2 + round % 8);
+        for (int i = 0; i < 6; i++)
+          fetch(next_key, random_range(0, 15), 1'(random32()));
+        if (round % 4 == 3)
+          fetch(current_key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+
+        // With the next tile resident, no fill of it can hold its grant.
+        if (round % 2 == 0 && next.first_cycle != current.first_cycle + SUBTILE_ROWS)
+          fail($sformatf("first pair of %s taken %0d cycles after that of %s, expected %0d in a stream of compressible tiles",
+                         tile_name(next_key), next.first_cycle - current.first_cycle, tile_name(current_key),
+                         SUBTILE_ROWS));
+        foreach (finished[i])
+          if (finished[i].key == next_key) begin
+            offset = int'(finished[i].accept_cycle - next.first_cycle);
+            seen[offset] = seen.exists(offset) ? seen[offset] + 1 : 1;
+          end
+      end
+      keep_finished = 1'b0;
+      fetch_one_version = 1'b0;
+      note($sformatf("requests of the next tile by cycles from its first pair:%s", offset_tally(seen, -6, 6)));
+      for (int d = -1; d <= 1; d++)
+        if (!seen.exists(d))
+          fail($sformatf("no request of the next tile accepted %0d cycles from its first pair", d));
+      check_counts();
+    endtask
+
+    // One tile written twice back to back, fetched before, between and after the two first pairs
+    static task test_rewrite_twice();
+      tile_write first;
+      tile_write second;
+      row_t rows [TILE_ROWS];
+      int key;
+      int windows [3];
+      int window;
+      watchdog_cycles = 80000;
+      program_bases();
+      fetch_one_version = 1'b1;
+      keep_finished = 1'b1;
+      windows = '{0, 0, 0};
+      for (int round = 0; round < 12; round++) begin
+        key = tile_key(round % 4, 120 + round, 36 + round);
+        quick_memory();
+        write_tile(key, PATTERN_NOISY);
+        wait_quiet();
+        if (round % 2 == 0) begin
+          fetch(key, random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+        if (round % 3 == 2) begin
+          random_memory(30);
+          u_memory.snapshot_percent = 30;
+        end
+        finished.delete();
+
+        if (round % 3 == 0)
+          stream_tile(3, 1'b0, rows);
+        else
+          make_tile(pattern_t'(random_range(0, 3)), rows);
+        first = new_write(key, rows);
+        if (round % 3 == 1)
+          stream_tile(3, 1'b0, rows);
+        else
+          make_tile(pattern_t'(random_range(0, 3)), rows);
+        second = new_write(key, rows);
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_cycles(round % 3);
+        recon_queue.push_back(first);
+        recon_queue.push_back(second);
+        wait_first_pair_taken(first);
+        wait_cycles(round % 4);
+        for (int i = 0; i < 10; i++)
+          fetch(key, random_range(0, 15), 1'(random32()));
+        wait_first_pair_taken(second);
+        wait_cycles(round % 3);
+        fetch(key, random_range(0, 15), 1'(random32()));
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+        check_memory_holds(key, second.image, "after two rewrites");
+
+        foreach (finished[i]) begin
+          window = (finished[i].accept_cycle < first.first_cycle) ? 0
+                 : (finished[i].accept_cycle < second.first_cycle) ? 1 : 2;
+          windows[window]++;
+        end
+        note($sformatf("round %0d: first pairs taken in cycles %0d and %0d", round, first.first_cycle,
+                       second.first_cycle));
+      end
+      keep_finished = 1'b0;
+      fetch_one_version = 1'b0;
+      note($sformatf("rewrite twice: %0d requests accepted before the first rewrite's first pair, %0d between the two, %0d at or after the second",
+                     windows[0], windows[1], windows[2]));
+      foreach (windows[w])
+        if (windows[w] == 0)
+          fail($sformatf("rewrite twice: no request accepted in window %0d", w));
+      check_counts();
+    endtask
+
+    // Rewrites that meet a fill of the same tile at the grant. First a fill whose reads are out
+    // when the first pair is taken, then a fill command that waits for a lane of its parity and so
+    // holds the grant back.
+    static task test_fill_at_grant();
+      tile_write tile;
+      fetch_request held;
+      row_t rows [TILE_ROWS];
+      int key;
+      int others [2];
+      int cases;
+      int lead;
+      int leads [8] = '{-2, 0, 3, 4, 6, 10, 1, 5};
+      longint since;
+      longint fill_end;
+      longint lane_free;
+      axi_burst read;
+      watchdog_cycles = 80000;
+      program_bases();
+      fetch_one_version = 1'b1;
+
+      // fill reads out at the grant
+      cases = 0;
+      for (int round = 0; round < 8; round++) begin
+        key = tile_key(3, 130 + round, 50 + round);
+        quick_memory();
+        write_tile(key, (round % 2 == 0) ? PATTERN_RANDOM : PATTERN_NOISY);
+        wait_quiet();
+        if (round % 4 >= 2) begin
+          fetch(key, 2 * random_range(0, 7) + 1, 1'b1);
+          wait_quiet();
+        end
+        u_memory.read_latency_min = 30;
+        u_memory.read_latency_max = 40;
+        since = cycle;
+        if (round % 4 >= 2)
+          fetch(key, 2 * random_range(0, 7), 1'b0);
+        else
+          fetch(key, random_range(0, 15), 1'(random32()));
+        wait_slot_read(key, since);
+        wait_cycles(round % 3);
+        make_tile(pattern_t'(random_range(0, 3)), rows);
+        tile = new_write(key, rows);
+        recon_queue.push_back(tile);
+        wait_first_pair_taken(tile);
+        wait_cycles(round % 4);
+        fetch(key, random_range(0, 15), 1'b0);
+        fetch(key, random_range(0, 15), 1'b1);
+        wait_quiet();
+        fill_end = last_slot_beat(key, since, tile.first_cycle);
+        read = first_slot_read(key, since);
+        note($sformatf("fill of %s read from cycle %0d to %0d, first pair of its rewrite taken in cycle %0d",
+                       tile_name(key), read.address_cycle, fill_end, tile.first_cycle));
+        if (fill_end > tile.first_cycle + 2)
+          cases++;
+      end
+      if (cases == 0)
+        fail("no fill still had beats to receive two cycles after the first pair of its tile's rewrite");
+
+      // fill command waiting at the grant
+      cases = 0;
+      for (int round = 0; round < 8; round++) begin
+        key = tile_key(3, 150 + round, 70 + round);
+        others[0] = tile_key(3, 160 + round, 80 + round);
+        others[1] = tile_key(3, 170 + round, 90 + round);
+        quick_memory();
+        write_tile(key, PATTERN_NOISY);
+        write_tile(others[0], PATTERN_RANDOM);
+        write_tile(others[1], PATTERN_RANDOM);
+        wait_quiet();
+        fetch(key, 2 * random_range(0, 7) + 1, 1'b1);
+        foreach (others[o])
+          fetch(others[o], 2 * random_range(0, 6) + 1, 1'b1);
+        wait_quiet();
+
+        // Top field fills of two other tiles take every lane that the top field may use. Their
+        // headers are cached by now, so both start their slot reads at once.
+        u_memory.read_latency_min = 100;
+        u_memory.read_latency_max = 100;
+        since = cycle;
+        fetch(others[0], 2 * random_range(0, 6), 1'b1);
+        fetch(others[1], 2 * random_range(0, 6), 1'b1);
+        wait_slot_read(others[0], since);
+        wait_slot_read(others[1], since);
+
+        // a frame request that needs the top field, the bottom one being valid
+        lead = leads[round];
+        make_tile(pattern_t'(random_range(0, 3)), rows);
+        tile = new_write(key, rows);
+        if (lead > 0) begin
+          fetch(key, 2 * random_range(0, 7), 1'b0);
+          held = request_queue[$];
+          wait_cycles(lead);
+          recon_queue.push_back(tile);
+        end else begin
+          recon_queue.push_back(tile);
+          wait_cycles(-lead);
+          fetch(key, 2 * random_range(0, 7), 1'b0);
+          held = request_queue[$];
+        end
+        wait_first_pair_taken(tile);
+        fetch(key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+
+        lane_free = last_slot_beat(others[0], since, cycle);
+        if (last_slot_beat(others[1], since, cycle) < lane_free)
+          lane_free = last_slot_beat(others[1], since, cycle);
+        read = first_slot_read(key, since);
+        note($sformatf("frame request of %s accepted in cycle %0d, first and third pairs of its rewrite in %0d and %0d, a top lane free after %0d, fill read in %0d",
+                       tile_name(key), held.accept_cycle, tile.first_cycle, tile.pair_cycle[2], lane_free,
+                       (read == null) ? -1 : read.address_cycle));
+
+        // The request's lookup came two cycles or more before the first pair, so its fill command
+        // was waiting when the rewrite asked for its grant.
+        if (held.accept_cycle + 3 <= tile.first_cycle) begin
+          cases++;
+          if (read == null || read.address_cycle < tile.first_cycle)
+            fail($sformatf("%s: the fill of the frame request started before the rewrite's first pair, so the case was not reached",
+                           tile_name(key)));
+          if (tile.pair_cycle[2] <= lane_free)
+            fail($sformatf("%s: third row pair taken in cycle %0d while a fill command of the tile waited for a top lane until cycle %0d or later, so the grant was not held back",
+                           tile_name(key), tile.pair_cycle[2], lane_free));
+        end
+      end
+      if (cases == 0)
+        fail("no rewrite met a waiting fill command of its tile");
+      fetch_one_version = 1'b0;
+      check_counts();
+    endtask
+
+    // Core resets between a tile's first pair and its first written word: while the write table
+    // is full and the grant waits, and at each cycle around the grant. Nothing of the tile may be
+    // written, and a fetch and the next tile presented from the first edge after the release must
+    // see the old contents and be written whole.
+    static task test_reset_at_grant();
+      tile_write old;
+      tile_write aborted;
+      tile_write next;
+      row_t rows [TILE_ROWS];
+      int key;
+      int next_key;
+      int offset;
+      int taken;
+      int written;
+      int seen [int];
+      int offsets [11] = '{-1, 0, 1, 2, 3, 4, 5, 6, -1, 1, 3};
+      watchdog_cycles = 80000;
+      program_bases();
+      fetch_one_version = 1'b1;
+      foreach (offsets[round]) begin
+        // Picture 0 keeps its bases through a core reset.
+        key = tile_key(0, 140 + round, 70 + 4 * round);
+        next_key = (round % 3 == 0) ? key : tile_key(0, 160 + round, 10 + 4 * round);
+        quick_memory();
+        old = queue_tile(key, pattern_t'(random_range(0, 3)));
+        wait_quiet();
+        if (round % 2 == 1) begin
+          fetch(key, random_range(0, 15), 1'b0);
+          wait_quiet();
+        end
+
+        // eight tile writes held before their B fill the write table
+        if (offsets[round] < 0) begin
+          u_memory.write_latency_min = 3000;
+          u_memory.write_latency_max = 3000;
+          for (int w = 0; w < WRITE_TABLE_DEPTH; w++)
+            write_tile(tile_key(1, 190 + round, 4 * w + 2), PATTERN_SMOOTH);
+        end
+        make_tile(pattern_t'(random_range(0, 3)), rows);
+        aborted = new_write(key, rows);
+        recon_queue.push_back(aborted);
+        wait_first_pair_taken(aborted);
+        if (offsets[round] < 0) begin
+          wait_cycles(40);
+          if (recon_pair != 2)
+            fail($sformatf("%0d pairs of %s taken while the write table was full, expected 2 in the pair buffer",
+                           recon_pair, tile_name(key)));
+        end else begin
+          while (cycle <= aborted.first_cycle + offsets[round])
+            @(negedge core_clk);
+        end
+
+        make_tile(pattern_t'(random_range(0, 3)), rows);
+        next = new_write(next_key, rows);
+        core_reset(random_range(5, 8), 1'b1, 1'b1, key, next);
+        drop_latest_version(key);
+        offset = int'(reset_fall_cycle - 1 - aborted.first_cycle);
+        seen[(offsets[round] < 0) ? -1 : offset] = 1;
+        quick_memory();
+        wait_cycles(12);
+        program_bases();
+        wait_quiet();
+
+        taken = 0;
+        foreach (aborted.pair_cycle[i])
+          taken += aborted.pair_cycle[i] >= 0;
+        note($sformatf("core reset %0d cycles after the first pair of %s, with %0d of its pairs taken", offset,
+                       tile_name(key), taken));
+        written = writes_to_tile(key, aborted.first_cycle, reset_fall_cycle);
+        if (written != 0)
+          fail($sformatf("%s: %0d AW to its slot or header group between its first pair and the core reset",
+                         tile_name(key), written));
+        check_memory_holds(key, (next_key == key) ? next.image : old.image, "after a core reset cut a rewrite");
+        fetch(key, random_range(0, 15), 1'(random32()));
+        fetch(next_key, random_range(0, 15), 1'(random32()));
+        wait_quiet();
+        check_counts();
+      end
+      fetch_one_version = 1'b0;
+      note($sformatf("core resets by cycles after the first pair, -1 for a full write table:%s", offset_tally(seen, -1, 6)));
+      for (int d = -1; d <= 4; d++)
+        if (!seen.exists(d))
+          fail($sformatf("no core reset %0d cycles after a first pair", d));
+    endtask
+
+    // Tiles whose every residual needs ten bits, so that each row packs to 176 bits and every
+    // sub-tile is stored raw. The rate is only noted, because none is promised for such content.
+    static task test_incompressible();
+      tile_write tiles [$];
+      row_t rows [TILE_ROWS];
+      int count;
+      int written;
+      longint elapsed;
+      watchdog_cycles = 40000;
+      count = 16;
+      program_bases();
+      quick_memory();
+      recon_gap_percent = 0;
+      written = writes_done.size();
+      for (int t = 0; t < count; t++) begin
+        stream_tile(0, 1'b1, rows);
+        tiles.push_back(new_write(tile_key(1 + t % 3, 60 + t / 4, 4 * t + 1), rows));
+        if (!tiles[$].image.raw[0] || !tiles[$].image.raw[1] || longest_row(rows) != PACKED_ROW_MAX)
+          fail($sformatf("incompressible tile %0d: raw %0d %0d, longest row %0d bits", t, tiles[$].image.raw[0],
+                         tiles[$].image.raw[1], longest_row(rows)));
+        recon_queue.push_back(tiles[$]);
+      end
+
+      measure_stream(count * SUBTILE_ROWS, 40 * count * SUBTILE_ROWS + 1000, elapsed);
+      note($sformatf("incompressible stream: %0d pairs in %0d cycles, %0.2f pairs a cycle", stream_pairs, elapsed,
+                     real'(stream_pairs) / real'(elapsed)));
+      note($sformatf("incompressible stream: compression ratio %0.2f:1", compression_ratio(tiles)));
+      wait_quiet();
+      if (writes_done.size() - written != count)
+        fail($sformatf("incompressible stream: %0d of %0d tile writes seen", writes_done.size() - written, count));
+
+      // every row back, in frame order, and a field pair of each
+      foreach (tiles[t]) begin
+        for (int r = 0; r < TILE_ROWS; r += 2)
+          fetch(tiles[t].key, r, 1'b0);
+        fetch(tiles[t].key, random_range(0, 13), 1'b1);
+      end
+      wait_quiet();
+      check_counts();
+    endtask
   endclass
 
   // run selection
@@ -2522,6 +3180,11 @@ module rfc_tb;
       "registers": bench::test_registers();
       "random": bench::test_random();
       "corner_cases": bench::test_corner_cases();
+      "next_tile": bench::test_next_tile();
+      "rewrite_twice": bench::test_rewrite_twice();
+      "fill_at_grant": bench::test_fill_at_grant();
+      "reset_at_grant": bench::test_reset_at_grant();
+      "incompressible": bench::test_incompressible();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
