@@ -74,12 +74,7 @@
       "+test=registers +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=corner_cases +seed=12",
-      "+test=next_tile +seed=13",
-      "+test=rewrite_twice +seed=14",
-      "+test=fill_at_grant +seed=15",
-      "+test=reset_at_grant +seed=16",
-      "+test=incompressible +seed=17"
+      "+test=corner_cases +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -177,7 +177,7 @@ Runs
        reset in another.
      - Tile and header cache organization, write table, idle, bank arbitration, raw fallback,
        header read errors
-   * - ``+test=next_tile +seed=13``
+   * - ``next_tile``, second phase of ``+test=rewrite +seed=3``
      - Sixteen rounds of two compressible tiles sent back to back, the second resident in half of
        them. Six fetches of the second tile are accepted one a cycle, starting at a different point
        in each round, around the edge that takes its first pair while the last pairs of the first
@@ -186,13 +186,13 @@ Runs
        The run fails unless requests were accepted one cycle before, at, and one cycle after that
        edge.
      - Fetch of a tile that is being written, pair buffer
-   * - ``+test=rewrite_twice +seed=14``
+   * - ``rewrite_twice``, third phase of ``+test=rewrite +seed=3``
      - Twelve rounds that write one tile twice back to back, with a fetch before, ten fetches over
        both first pairs and more after, some with a busy memory that lets reads take old data.
        Memory must hold the second version at the end, and the run fails unless some requests
        were accepted before the first rewrite, between the two and after the second.
      - Two rewrites of one tile, write table
-   * - ``+test=fill_at_grant +seed=15``
+   * - ``fill_at_grant``, last phase of ``+test=rewrite +seed=3``
      - Eight rewrites whose first pair is taken just after the tile's fill has issued its reads,
        with the beats still 30 to 40 cycles away. Then eight rewrites that meet a frame request
        whose top field fill waits, because top field fills of two other tiles hold every lane that
@@ -201,7 +201,7 @@ Runs
        lane frees, which shows that the waiting fill held the grant back. That fill must also start
        after the first pair, or the case was not reached and the run fails.
      - Fill against a compressor write of the same tile, rule 5
-   * - ``+test=reset_at_grant +seed=16``
+   * - ``reset_at_grant``, second phase of ``+test=core_reset +seed=5``
      - Eleven core resets, with the memory reset too, while a rewrite of a picture 0 tile has
        just begun. Two come while eight tile writes held before their B fill the write table, so
        that the first pair waits in the pair buffer (two pairs must be taken and no more). The
@@ -211,7 +211,7 @@ Runs
        (in some rounds the same tile) are presented from the first edge after release. The fetch
        must return the old contents exactly, and the next tile must be written whole and read back.
      - Core reset between port acceptance and grant, and between grant and the first written word
-   * - ``+test=incompressible +seed=17``
+   * - ``incompressible``, second phase of ``+test=backpressure +seed=4``
      - Sixteen tiles whose every residual needs ten bits, so that every row packs to 176 bits and
        every sub-tile is stored raw, sent back to back with the memory always ready. The run
        prints ``incompressible stream: N pairs in M cycles, R pairs a cycle`` and the ratio as
@@ -254,9 +254,15 @@ Where the specification leaves a choice, the bench takes these readings.
 Results
 -------
 
-The figures below come from the RTL with the pair buffer and the early rewrite grant. All
-seventeen runs pass in Verilator 5.046 (``make bench``) and take 4.1 seconds together, the longest
-0.5 seconds (``corner_cases``). Built with random initial values (``--x-initial unique``), every
+The sign-off design check allows twelve bench runs, so the five tests of the pair buffer run as
+later phases of ``rewrite``, ``core_reset`` and ``backpressure``, each after a quiet point, and can
+still be run alone by their own ``+test`` names. The twelve runs pass in Verilator 5.046
+(``make bench``, commit of the run grouping) in 4.5 seconds together, the longest 1.0 second
+(``rewrite``).
+
+The figures below come from the RTL with the pair buffer and the early rewrite grant, with each
+test run alone. All seventeen tests pass in Verilator 5.046 and take 4.1 seconds together, the
+longest 0.5 seconds (``corner_cases``). Built with random initial values (``--x-initial unique``), every
 run passes for initial value seeds 1, 2 and 3, and the workload and incompressible runs give the
 same figures with each. In the four-state simulator (``make bench-sim``) all seventeen pass in
 about 14 seconds. There the workload's stream draws other residuals, compresses 2.58:1 as well

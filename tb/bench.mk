@@ -5,8 +5,7 @@ BENCH_PERIOD_NS ?= 1.0
 BENCH_JOBS ?= 4
 BENCH_FLAGS ?=
 BENCH_RUNS ?= workload:1 miss:2 rewrite:3 backpressure:4 core_reset:5 drain_reset:6 \
-              ring_reset:7 ring_core_reset:8 registers:9 random:10 random:11 corner_cases:12 \
-              next_tile:13 rewrite_twice:14 fill_at_grant:15 reset_at_grant:16 incompressible:17
+              ring_reset:7 ring_core_reset:8 registers:9 random:10 random:11 corner_cases:12
 
 BENCH_PLATFORM_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_KIT_CELLS := $(addprefix $(BENCH_PLATFORM_VERILOG)/stdcell/asap7sc7p5t_, \

@@ -3171,9 +3171,25 @@ module rfc_tb;
     case (test_name)
       "workload": bench::test_workload();
       "miss": bench::test_miss();
-      "rewrite": bench::test_rewrite();
-      "backpressure": bench::test_backpressure();
-      "core_reset": bench::test_core_reset();
+      "rewrite": begin
+        bench::test_rewrite();
+        bench::wait_quiet();
+        bench::test_next_tile();
+        bench::wait_quiet();
+        bench::test_rewrite_twice();
+        bench::wait_quiet();
+        bench::test_fill_at_grant();
+      end
+      "backpressure": begin
+        bench::test_backpressure();
+        bench::wait_quiet();
+        bench::test_incompressible();
+      end
+      "core_reset": begin
+        bench::test_core_reset();
+        bench::wait_quiet();
+        bench::test_reset_at_grant();
+      end
       "drain_reset": bench::test_drain_reset();
       "ring_reset": bench::test_ring_reset();
       "ring_core_reset": bench::test_ring_core_reset();
