@@ -9,8 +9,9 @@ include scripts/netlist.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/scan_flush.mk
+include scripts/handoff.mk
 
-.PHONY: ci bench signoff-function signoff clean
+.PHONY: ci bench signoff-function signoff handoff clean
 
 # checks that run on every landing
 ci: signoff-function place check-floorplan equiv early

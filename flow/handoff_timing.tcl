@@ -1,0 +1,29 @@
+# Liberty timing model of the routed block at one corner
+# env: DEF_FILE, CORNER, SPEF_FILE, SDC_FILE, LIBERTY_FILE
+
+source [file dirname [info script]]/handoff_load.tcl
+
+# One corner a session, so that no arc of another corner's libraries ends up
+# in this view. The constraints set no driving cell on the ports, because the
+# model would count it into every arc from core_clk and the top counts its own.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_timing_model -library_name rfc_$corner -cell_name rfc $::env(LIBERTY_FILE)
+
+# caveat in the header
+set note "Paths to and from the SRAMs inside this model rest on the typical-only\
+  views of fakeram7_256x32, fakeram7_256x34 and fakeregfile_64x64, which serve\
+  every corner, so they are estimates."
+set channel [open $::env(LIBERTY_FILE)]
+set text [read $channel]
+close $channel
+if {![regsub {comment : "";} $text "comment : \"$note\";" text]} {
+  error "no comment attribute in the header of $::env(LIBERTY_FILE)"
+}
+set channel [open $::env(LIBERTY_FILE) w]
+puts -nonewline $channel $text
+close $channel
+puts "model rfc_$corner: [file size $::env(LIBERTY_FILE)] bytes"
