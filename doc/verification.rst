@@ -218,6 +218,19 @@ Runs
        notes, not as a figure. Every tile write is checked against the model's image, and every
        row is read back in frame order, with one field-order request a tile.
      - Compressor rate on raw content, raw fallback
+   * - ``same_bank_fills``, second phase of ``+test=miss +seed=2``
+     - Pairs of top field fills of two tiles in one header group, while six held hits keep fetch
+       reads off the banks. The first fill's reads get a memory latency of 1 to 6 cycles and the
+       second's 1 cycle, which puts the first rows of the two lanes 1 to 6 cycles apart. The first
+       tile is flat or smooth and packed, the second flat, smooth, noisy or raw. Each pair runs on
+       idle lanes and again behind a short bottom field fill that holds the lane an idle block gives
+       first, with the first latency 8 cycles longer, so that the two lanes meet in both orders.
+       Each of these runs is repeated with the first fill on the bottom field as the reference. A
+       frame fill requested third waits for both lanes, and its AR, counted from the second fill's
+       last beat, must not come sooner beside a same-parity fill than in the reference. Every row
+       of the tiles is read back in frame order. The run fails unless the second fill was seen to
+       lose a cycle in both lane orders.
+     - Two fills on one bank
 
 Readings of the specification
 -----------------------------
@@ -246,6 +259,9 @@ Where the specification leaves a choice, the bench takes these readings.
   A header read and a header write of one group that are presented in the same cycle count as a
   write issued while the read is outstanding (RFC block specification, Ordering, rule 7), so the
   beat may serve its fill but must not be kept.
+* Of two fills, the older is the one whose slot reads were issued first. A fill that waits for its
+  bank holds its row and writes it one cycle later, so its last row is written no sooner than
+  beside a fill of the other parity, which uses other banks.
 * Two rows of one response come from one version of the tile (RFC block interface, Where requests
   meet), which the bench checks in the rewrite grant runs.
 * A rewrite cut by a core reset before any AW of the tile leaves the old contents, and
@@ -255,10 +271,13 @@ Results
 -------
 
 The sign-off design check allows twelve bench runs, so the five tests of the pair buffer run as
-later phases of ``rewrite``, ``core_reset`` and ``backpressure``, each after a quiet point, and can
-still be run alone by their own ``+test`` names. The twelve runs pass in Verilator 5.046
+later phases of ``rewrite``, ``core_reset`` and ``backpressure``, and the bank test
+``same_bank_fills`` as a later phase of ``miss``, each after a quiet point. All can still be run
+alone by their own ``+test`` names. The twelve runs pass in Verilator 5.046
 (``make bench``, commit of the run grouping) in 4.5 seconds together, the longest 1.0 second
-(``rewrite``).
+(``rewrite``). With ``same_bank_fills`` added to ``miss`` they pass in 5.7 seconds together, the
+longest 1.5 seconds (``miss``), and all twelve pass in the four-state simulator
+(``make bench-sim``) in 16 seconds. ``same_bank_fills`` alone also passes at seeds 21 to 24.
 
 The figures below come from the RTL with the pair buffer and the early rewrite grant, with each
 test run alone. All seventeen tests pass in Verilator 5.046 and take 4.1 seconds together, the
@@ -337,6 +356,13 @@ and gives the same two figures. The five new runs at seeds 21 to 26, and every r
      - pass
      - ``incompressible stream: 128 pairs in 594 cycles, 0.22 pairs a cycle``, compression ratio
        1.00:1.
+   * - ``same_bank_fills``
+     - pass
+     - In ``+test=miss +seed=2`` the second fill lost one cycle in 19 of the 96 same-parity runs,
+       8 of 48 on idle lanes and 11 of 48 behind a short fill, and no cycle in the other 77. It
+       lost more in none. Only flat and smooth second tiles show the loss at the port, because a
+       noisy or raw second fill is paced by its own beats and makes the cycle up before its last
+       row. Seeds 2 and 21 to 24 run alone give 16 to 21 such runs.
 
 The checks were each seen to fail on a behavioural stand-in of the block with a fault switched in:
 no response (watchdog), one wrong bit in a row (scoreboard), no 4 KB split (memory), a set padding
@@ -400,6 +426,16 @@ responses are held failed on another mutant of that build. The run's two waits, 
 header AW and for the first slot read of the competing fill, failed on copies of the bench that
 watched a wrong address and that made the filled tile resident beforehand.
 
+``same_bank_fills`` answers a later survivor, the lane conflict test of the bank arbiter stuck at
+0, under which two lanes that want one bank are both granted. Rebuilt from the sign-off command's
+mutant build with the new bench, ``+test=miss +seed=2`` and ``+test=same_bank_fills +seed=2`` fail
+on it with wrong rows, and the same runs pass with no mutant on. The mutant drawn clears the test
+of one lane order only, and the pairs on idle lanes meet in the other order, so it was caught only
+after the pairs behind a short fill were added. A copy of the RTL with the test removed for both
+lane orders, built in a folder of its own, failed as well, and there no second fill lost a cycle, so the run's own
+check that the case was reached failed too. The sign-off mutant check then counted the mutant
+caught by ``+test=miss +seed=2``, and 28 of the 30 mutants of the draw over all modules.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 40 30
@@ -442,6 +478,12 @@ watched a wrong address and that made the filled tile resident beforehand.
        R payload while RVALID is low is needed too. With two decompressor lanes no read waits
        behind the errored beat, so with a memory that held RRESP at SLVERR the run passed.
      - Header errors
+   * - Lane conflict test of the bank arbiter stuck at 0, so two lanes that want one bank are both
+       granted
+     - Rows of both fills' tiles wrong after the fills. In the sign-off build no second fill
+       behind a short fill lost a cycle at the frame fill's AR, against 7 of 48 with no mutant on
+       (``+test=miss +seed=2``).
+     - Two fills on one bank
 
 Three survivors are left, and none of them changes anything that a port can show.
 

@@ -1805,6 +1805,152 @@ module rfc_tb;
           fail($sformatf("same-parity field fill %0d took %0d cycles, bound %0d", i, each[i], bound));
     endtask
 
+    // new read latency once a tile's next slot reads have been issued
+    static task latency_after_reads(int key, int reads, int latency, longint start);
+      address_t slot;
+      int issued;
+      slot = slot_of(key);
+      issued = 0;
+      while (issued < reads) begin
+        @(negedge core_clk);
+        if (axi_arvalid && axi_arready && axi_araddr >= slot && axi_araddr < slot + SLOT_BYTES)
+          issued++;
+        if (cycle - start > 2000) begin
+          fail($sformatf("%0d of %0d slot reads of %s seen", issued, reads, tile_name(key)));
+          finish_run();
+        end
+      end
+      @(negedge core_clk);
+      u_memory.read_latency_min = latency;
+      u_memory.read_latency_max = latency;
+    endtask
+
+    // Two same-parity field fills whose lanes want one bank in the same cycle. Lanes whose rows
+    // start an even number of cycles apart meet on a bank, and the younger must wait. The first
+    // fill's longer memory latency sets that distance, and held responses keep fetch reads off the
+    // banks. A frame fill needs both lanes, so its AR shows when the second fill wrote its last
+    // row. Each case runs again with the first fill on the other field as the reference.
+    static task test_same_bank_fills();
+      pattern_t firsts [2] = '{PATTERN_FLAT, PATTERN_SMOOTH};
+      pattern_t seconds [4] = '{PATTERN_FLAT, PATTERN_SMOOTH, PATTERN_NOISY, PATTERN_JUST_RAW};
+      int keys [4];
+      row_t first_rows [TILE_ROWS];
+      row_t second_rows [TILE_ROWS];
+      row_t flat_rows [TILE_ROWS];
+      tile_image first_image;
+      int resident;
+      int round;
+      int frame_wait [2];
+      int lost;
+      int pairs;
+      int delayed [2];
+      int tally [int];
+      longint start;
+      watchdog_cycles = 200000;
+      program_bases();
+      quick_memory();
+      resident = tile_key(1, 101, 3);
+      write_tile(resident, PATTERN_SMOOTH);
+      wait_quiet();
+      fetch(resident, 0, 1'b0);
+      wait_quiet();
+
+      round = 0;
+      pairs = 0;
+      delayed = '{0, 0};
+      foreach (firsts[f]) begin
+        foreach (seconds[s]) begin
+          for (int latency = 1; latency <= 6; latency++) begin
+            // The first tile has the same rows in both fields, so its fill runs alike on either.
+            make_tile(firsts[f], first_rows);
+            for (int j = 0; j < SUBTILE_ROWS; j++)
+              first_rows[2*j + 1] = first_rows[2*j];
+            first_image = new(first_rows);
+            make_tile(seconds[s], second_rows);
+            make_tile(PATTERN_FLAT, flat_rows);
+
+            // A short fill of the other field ahead of the first one holds the lane that an idle
+            // block gives first, so that the pair also meets with its lanes the other way round.
+            // The second fill then waits for that lane, about eight cycles, so the first fill's
+            // latency grows by as much to keep the two fills' rows overlapping.
+            for (int ahead = 0; ahead < 2; ahead++) begin
+              for (int field = 0; field < 2; field++) begin
+                for (int i = 0; i < 4; i++)
+                  keys[i] = tile_key(1, 100 + 4 * (round / 60), 4 * (round % 60) + i);
+                preload_tile(keys[0], first_rows);
+                preload_tile(keys[1], second_rows);
+                preload_tile(keys[2], flat_rows);
+                preload_tile(keys[3], flat_rows);
+                quick_memory();
+
+                // header group into the header cache
+                fetch(keys[0], 1 - field, 1'b1);
+                wait_quiet();
+
+                // held hits take every response entry
+                response_stall_percent = 100;
+                for (int i = 0; i < RESPONSE_FIFO_DEPTH; i++)
+                  fetch(resident, 2 * random_range(0, 7), 1'b1);
+                wait_cycles(12);
+
+                // first fill at the long latency, the others at one cycle
+                start = cycle;
+                if (ahead == 1)
+                  fetch(keys[3], 1 - field, 1'b1);
+                fetch(keys[0], field, 1'b1);
+                fetch(keys[1], 0, 1'b1);
+                fetch(keys[2], 0, 1'b0);
+                if (ahead == 1) begin
+                  latency_after_reads(keys[3], 1, latency + 8, start);
+                end else begin
+                  u_memory.read_latency_min = latency;
+                  u_memory.read_latency_max = latency;
+                end
+                latency_after_reads(keys[0], first_image.beats_used[field], 1, start);
+
+                while (first_slot_read(keys[2], start) == null || u_memory.busy()) begin
+                  @(posedge core_clk);
+                  if (cycle - start > 3000) begin
+                    fail($sformatf("no slot read of %s while responses were held", tile_name(keys[2])));
+                    finish_run();
+                  end
+                end
+                wait_cycles(30);
+                response_stall_percent = 0;
+                wait_quiet();
+                frame_wait[field] = int'(first_slot_read(keys[2], start).address_cycle
+                                         - last_slot_beat(keys[1], start, cycle));
+
+                // every row of the tiles
+                for (int i = 0; i < 4; i++)
+                  for (int r = 0; r < TILE_ROWS; r += 2)
+                    fetch(keys[i], r, 1'b0);
+                wait_quiet();
+                round++;
+              end
+
+              lost = frame_wait[0] - frame_wait[1];
+              pairs++;
+              tally[lost] = tally.exists(lost) ? tally[lost] + 1 : 1;
+              if (lost > 0)
+                delayed[ahead]++;
+              if (lost < 0)
+                fail($sformatf("patterns %0d and %0d, first latency %0d: the second fill ended %0d cycles sooner beside a fill of its own parity than beside one of the other",
+                               firsts[f], seconds[s], latency, -lost));
+            end
+          end
+        end
+      end
+      note($sformatf("same-parity field fills by cycles that the second lost, seen at the frame fill's AR:%s",
+                     offset_tally(tally, -2, 3)));
+      note($sformatf("second fill delayed in %0d of %0d pairs on idle lanes and in %0d of %0d behind a short fill",
+                     delayed[0], pairs / 2, delayed[1], pairs / 2));
+      if (delayed[0] == 0 || delayed[1] == 0)
+        fail($sformatf("second fill delayed in %0d pairs on idle lanes and %0d behind a short fill, so a lane pairing was never seen to meet on a bank",
+                       delayed[0], delayed[1]));
+      check_counts();
+    endtask
+
     // rewrites against fetches
     static task test_rewrite();
       tile_write tile;
@@ -3170,7 +3316,11 @@ module rfc_tb;
 
     case (test_name)
       "workload": bench::test_workload();
-      "miss": bench::test_miss();
+      "miss": begin
+        bench::test_miss();
+        bench::wait_quiet();
+        bench::test_same_bank_fills();
+      end
       "rewrite": begin
         bench::test_rewrite();
         bench::wait_quiet();
@@ -3196,6 +3346,7 @@ module rfc_tb;
       "registers": bench::test_registers();
       "random": bench::test_random();
       "corner_cases": bench::test_corner_cases();
+      "same_bank_fills": bench::test_same_bank_fills();
       "next_tile": bench::test_next_tile();
       "rewrite_twice": bench::test_rewrite_twice();
       "fill_at_grant": bench::test_fill_at_grant();
