@@ -274,8 +274,12 @@ buffered trunk on M6 and M7 with a double-width rule takes the clock from the co
 the centroid of the sinks. Below the root the tree is built with a bounded skew. SRAM clock pins are
 disconnected before the tree is built and hung after it, each behind a buffer of its own, because one
 25 fF SRAM clock pin weighs as much as 54 flop clock pins and would pull its leaf late. They are
-clocked about 15 ps ahead of the flops that launch their inputs, which helps the 50 ps hold
-requirement of the SRAM inputs and the hit path out of the SRAMs. Clock gates stand at one level of
+clocked about 28 ps ahead of the flops that launch their inputs, which helps the 50 ps hold
+requirement of the SRAM inputs and the hit path out of the SRAMs. The first plan had 15 ps, but
+the hold check takes the launching flop early and the SRAM late below the point where their
+branches part, and the 5% derates there eat about 10 ps of the lead at FF. With 15 ps the SRAMs
+still took 1,839 hold buffers, a quarter of all (hold buffer report of the routed layout of
+commit 937855d). Clock gates stand at one level of
 the tree, and their branches are balanced against the gate's own delay, because the tree builder
 balances gated and free branches only coarsely.
 
@@ -290,7 +294,7 @@ balances gated and free branches only coarsely.
      - port driver 30 ps, trunk 100 ps, tree 170 ps, late derate 15 ps: 315 ps
    * - Skew across those sinks
      - 80 ps at most
-     - 50 ps, including the SRAM lead of 15 ps
+     - 50 ps, and about 65 ps with the SRAM lead of 28 ps
    * - Hold buffers
      - 10% of standard-cell area at most
      - SRAM lead and placement of short paths, no blanket margin

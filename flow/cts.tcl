@@ -155,9 +155,14 @@ detailed_placement
 
 # SRAM clock pins back on the tree
 # Each pin gets a buffer of its own, hung from the point of the ungated tree
-# that brings it about 15 ps ahead of the flops that launch its inputs. The
+# that brings it about 28 ps ahead of the flops that launch its inputs. The
 # lead helps the 50 ps hold of the SRAM inputs and the read path out of them.
-set sram_lead 15.0
+# The hold check takes the launching flop early and the SRAM late, with no
+# credit below the point where their branches part, which eats about 10 ps
+# of the lead at the fast corner; 15 ps left the write data 5 ps behind the
+# SRAM there. A larger lead makes the SRAM pins the earliest sinks and costs
+# skew one for one.
+set sram_lead 28.0
 set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 estimate_parasitics -placement
 

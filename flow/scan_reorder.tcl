@@ -64,6 +64,10 @@ proc clock_net {inst} {
   [[$inst findITerm CLK] getNet] getName
 }
 
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
 # a buffer or inverter that drives nothing goes, back to the first shared net
 proc remove_dead_chain_cells {net} {
   if {[llength [$net getBTerms]]} return
@@ -104,26 +108,39 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   # the flops between first and last, by leaf: the nearest leaf group next,
   # and in it the nearest flop next
+  # A step to a leaf that is clocked later than the one before costs a hold
+  # buffer on SI, so a later leaf counts as farther away, by 4 um for each ps
+  # of clock arrival more than 3 ps above the current leaf.
+  set uphill_penalty 4.0
+  set uphill_free 3.0
   set first [lindex $order 0]
   set last [lindex $order end]
   set groups [dict create]
+  set arrivals [dict create]
   foreach inst [lrange $order 1 end-1] {
-    dict lappend groups [clock_net $inst] [list $inst [location $inst]]
+    set leaf [clock_net $inst]
+    dict lappend groups $leaf [list $inst [location $inst]]
+    if {![dict exists $arrivals $leaf]} {
+      dict set arrivals $leaf [clock_arrival $inst]
+    }
   }
   set here [location $first]
+  set here_arrival [clock_arrival $first]
   set reordered [list $first]
   while {[dict size $groups]} {
     set best ""
     set best_distance 1e9
     dict for {leaf members} $groups {
+      set uphill [expr {$uphill_penalty * max(0.0, [dict get $arrivals $leaf] - $here_arrival - $uphill_free)}]
       foreach member $members {
-        set d [distance $here [lindex $member 1]]
+        set d [expr {[distance $here [lindex $member 1]] + $uphill}]
         if {$d < $best_distance} {
           set best_distance $d
           set best $leaf
         }
       }
     }
+    set here_arrival [dict get $arrivals $best]
     set members [dict get $groups $best]
     dict unset groups $best
     while {[llength $members]} {
@@ -163,5 +180,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
       remove_dead_chain_cells $old
     }
   }
-  puts "scan reorder chain $chain: [llength $order] flops, leaf changes $before before, $after after"
+  set uphill 0
+  set length 0.0
+  for {set index 1} {$index < [llength $reordered]} {incr index} {
+    set this [lindex $reordered $index]
+    set previous [lindex $reordered [expr {$index - 1}]]
+    if {[clock_arrival $this] > [clock_arrival $previous] + $uphill_free} {
+      incr uphill
+    }
+    set length [expr {$length + [distance [location $previous] [location $this]]}]
+  }
+  puts [format "scan reorder chain %d: %d flops, leaf changes %d before, %d after, %d to a later leaf, %.0f um" \
+    $chain [llength $order] $before $after $uphill $length]
 }
