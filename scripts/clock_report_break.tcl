@@ -1,6 +1,6 @@
 # Broken copy of a layout, for the clock report self-test: a chain of
 # buffers ahead of one flop's clock pin and another ahead of one SRAM's,
-# every third standard cell swapped to SLVT, and spare buffers named like
+# every third standard cell swapped to SLVT, and spare SLVT buffers named like
 # hold repair's.
 # usage: openroad -exit -no_init scripts/clock_report_break.tcl, with
 # DEF_FILE and BROKEN_DEF set
@@ -61,12 +61,22 @@ foreach inst [$block getInsts] {
 }
 
 # spare buffers that count as hold buffers
-set spare [$db findMaster BUFx12f_ASAP7_75t_L]
-for {set index 0} {$index < 3000} {incr index} {
+# As many as 12% of the standard-cell area, so that the limit of 10% fails
+# whatever the layout's own hold buffers.
+set spare [$db findMaster BUFx12f_ASAP7_75t_SL]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+set spares [expr {int(ceil(0.12 * $cell_area / ([$spare getWidth] * double([$spare getHeight]))))}]
+for {set index 0} {$index < $spares} {incr index} {
   set inst [odb::dbInst_create $block $spare hold[expr {900000 + $index}]]
   $inst setLocation 0 0
   $inst setPlacementStatus PLACED
 }
 
-puts "broken layout: 40 buffers ahead of one flop's clock, 80 ahead of one SRAM's, $swapped cells made SLVT, 3000 spare hold buffers"
+puts "broken layout: 40 buffers ahead of one flop's clock, 80 ahead of one SRAM's, $swapped cells made SLVT, $spares spare hold buffers"
 write_def $::env(BROKEN_DEF)
