@@ -18,6 +18,7 @@ HANDOFF_INPUTS = $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds \
 # largest difference allowed, in ps
 HANDOFF_PORTS := fetch_req_valid fetch_req_tile_x[0] recon_valid recon_data[0] axi_rvalid axi_arvalid fetch_rsp_valid recon_ready
 HANDOFF_BOUND_PS := 10
+HANDOFF_CLOSE_PS := 100
 
 # The views are built afresh from the layout in BUILD_DIR and the parasitics
 # of the sign-off run, so that no view of an older layout is left behind.
@@ -101,7 +102,7 @@ $(HANDOFF_CHECK)/model_%.txt: $(HANDOFF_DIR)/rfc_%.lib $(HANDOFF_DIR)/rfc_%.spef
 	  || (tail -20 $(HANDOFF_CHECK)/block_$*.log; false)
 	CORNER=$* LIBERTY_FILE=$(HANDOFF_DIR)/rfc_$*.lib LEF_FILE=$(HANDOFF_DIR)/rfc.lef NETLIST_FILE=$(HANDOFF_DIR)/rfc.v \
 	  SDC_FILE=$(HANDOFF_DIR)/rfc_func_timing_model.sdc PORTS="$(HANDOFF_PORTS)" FIGURES_FILE=$(HANDOFF_CHECK)/model_$*.fig \
-	  BLOCK_FIGURES_FILE=$(HANDOFF_CHECK)/block_$*.txt BOUND_PS=$(HANDOFF_BOUND_PS) \
+	  BLOCK_FIGURES_FILE=$(HANDOFF_CHECK)/block_$*.txt BOUND_PS=$(HANDOFF_BOUND_PS) CLOSE_PS=$(HANDOFF_CLOSE_PS) \
 	  openroad -exit -no_init scripts/handoff_port_timing.tcl > $(HANDOFF_CHECK)/model_$*.log 2>&1; \
 	  code=$$?; sed -n '/^port, /,$$p' $(HANDOFF_CHECK)/model_$*.log | tee $@; \
 	  [ $$code -eq 0 ] || { tail -5 $(HANDOFF_CHECK)/model_$*.log; rm -f $@; false; }

@@ -84,7 +84,12 @@ if {$side eq "model"} {
   set channel [open $::env(BLOCK_FIGURES_FILE)]
   set block_figures [read $channel]
   close $channel
+  # An optimistic view hides misses from the parent, so optimism fails at
+  # every figure. A pessimistic one only makes the parent repair more, which
+  # matters where the block's own slack is small, so pessimism beyond the
+  # bound fails only below CLOSE_PS of slack, and is printed above it.
   set bound $::env(BOUND_PS)
+  set close $::env(CLOSE_PS)
   set failed 0
   puts [format "%-22s %-6s %9s %9s %9s" "port, $::env(CORNER)" check block model difference]
   foreach port $ports {
@@ -92,8 +97,13 @@ if {$side eq "model"} {
       set block_slack [dict get $block_figures $port $check]
       set model_slack [dict get $figures $port $check]
       set difference [expr {$model_slack - $block_slack}]
-      set verdict [expr {abs($difference) > $bound ? "FAIL" : ""}]
-      if {$verdict ne ""} {
+      set verdict ""
+      if {$difference > $bound || ($difference < -$bound && $block_slack < $close)} {
+        set verdict FAIL
+      } elseif {$difference < -$bound} {
+        set verdict "pessimistic, block slack over $close ps"
+      }
+      if {$verdict eq "FAIL"} {
         incr failed
       }
       puts [format "%-22s %-6s %9.1f %9.1f %9.1f %s" $port [dict get {max setup min hold} $check] \
@@ -101,6 +111,6 @@ if {$side eq "model"} {
     }
   }
   if {$failed} {
-    error "$failed figures of the model differ from the block by more than $bound ps"
+    error "$failed figures of the model are optimistic by more than $bound ps, or pessimistic by more than that below $close ps of slack"
   }
 }
