@@ -26,6 +26,8 @@ first route                2         58,151  GDS                 +9.4       0   
 second route               2         58,151  GDS                 +25.6      0        +3.8      0         0     12,361   `first_route`_
 whole sign-off             2         57,783  sign-off            +25.7      0        +5.8      0         0     12,496   `first_signoff`_
 scan chains by clock leaf  2         57,783  sign-off            +18.5      0        +7.2      0         0     11,996   `first_signoff`_
+pair buffer, early grant   2         62,279  sign-off, part      +31.5      0        +7.1      3 edges   0     -        `closure`_
+SRAM lead 28 ps, scan      2         62,255  sign-off            +62.7      0        +8.0      3 edges   0     12,189   `closure`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -35,8 +37,14 @@ sign-off row is a clean build after the grid, constraint and netlist-name
 fixes of its record (fifth run, commit 3606adc); its WNS is func SS, and
 shift SS has +188 ps. The last row reorders the scan chains by clock leaf
 after the tree (sixth run, commit 937855d), which halved the hold buffers.
+The pair buffer row is the RTL of commit 67195fe with the frozen outline,
+timed by sign-off's slack, clocks and electrical checks alone. The last row
+adds the SRAM lead of 28 ps and the scan order against later leaves (commit
+035348a), with every sign-off check; its global route left 3 edges short of
+tracks, which detailed routing cleared.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
 .. _first_signoff: first_signoff.rst
+.. _closure: closure.rst
