@@ -102,7 +102,7 @@ Pins
 Signal pins are 0.024 um wide and reach 0.084 um into the block, on M5 on the north and south
 edges and on M4 on the east and west edges, at least 0.144 um apart. Pin placement follows the
 floorplan's spans, but each layout places the pins again, so the positions below are those of the
-layout of commit 937855d. Positions run from the west end of the north and south edges and from
+released layout (commit 035348a and later). Positions run from the west end of the north and south edges and from
 the south end of the east and west edges, in um.
 
 .. list-table::
@@ -123,13 +123,13 @@ the south end of the east and west edges, in um.
    * - East
      - M4
      - 347
-     - 0.72 to 146.02
+     - 0.72 to 141.84
      - fetch_rsp_data along the whole edge, fetch_req_* and the response handshake from 71.1 to
        90.6
    * - South
      - M5
      - 341
-     - 1.87 to 108.58
+     - 1.87 to 112.46
      - core_clk at 1.87, recon_data from 3.0 to 62.4, recon_valid, recon_ready and the tile
        address from 77.2 to 108.6
    * - West
@@ -160,70 +160,91 @@ Each VSS strap lies 0.96 um west of a VDD strap. Below them run the M8 straps (0
 M6 and M5 straps and the M1 and M2 rails. All of this lies under the abstract's obstruction.
 
 The static IR drop was computed by sign-off with every SRAM active at 3 mW and ideal supplies at
-the 21 M9 straps of each net. The seventh whole sign-off run, on the layout of commit 937855d,
-found 2.57% on VDD and 2.68% on VSS (18.8 mV), worst at the lane 0 staging register file. Drops
+the 21 M9 straps of each net. The whole sign-off run on the layout of commit 035348a found 2.58%
+on VDD and 2.68% on VSS (18.8 mV), worst at the lane 0 staging register file. Drops
 add up across the hierarchy, so the 3% per rail of the specification leaves about 0.3% (2 mV) for
 the top's grid down to the M9 pins, unless the share is agreed anew.
 
-Timing at the ports
--------------------
+Clock
+-----
 
-The figures below are from the layout of commit 937855d (the snapshot), with the parasitics of the
-seventh whole sign-off run. They will be replaced by those of the released layout.
-
-The port budgets count from the mean clock arrival at the registers, which is the block's
-insertion delay. The arrivals come from the sessions that wrote the constraints, with the port
-driver, and the slacks from the sessions that wrote the timing views, whose constraints have no
-port driver.
+core_clk must arrive at the southwest corner, where the pipe's clock spine ends. A trunk on M6 and
+M7 carries it to a root near the centroid of the sinks. The parent sees the following, from the
+clock report and the whole sign-off run on the layout of commit 035348a.
 
 ============================================== ========== ========== ==========
 Figure                                         SS         TT         FF
 ============================================== ========== ========== ==========
-Mean arrival of core_clk at its registers      291.3 ps   224.5 ps   187.8 ps
-Worst setup / hold slack, timing view session  +28.5 /    +174.3 /   +233.3 /
-                                               +9.9 ps    +8.5 ps    +7.2 ps
-Largest difference, timing view to block       6.4 ps     3.4 ps     3.3 ps
+Mean arrival of core_clk at its registers      275.8 ps   210.5 ps   175.2 ps
+Insertion delay to the latest sink, with       321.5 ps   -          -
+derate (limit 350 ps)
+Skew across flops and SRAM clock pins          64.1 ps    -          -
+Port register skew against the mean            20.7 ps    -          -
 ============================================== ========== ========== ==========
 
+ring_clk is asynchronous to core_clk, reaches its registers at 129.6 ps (SS), and may be stopped
+while the ring is idle.
+
+Timing at the ports
+-------------------
+
+The port budgets count from the mean clock arrival at the registers, which the timing views
+include. The constraints set a hold budget of 0 ps at every input against that arrival, so a
+neighbour must launch no earlier than the block's mean arrival. The slacks below are from the
+sessions that wrote the timing views, on sign-off's parasitics, whose constraints have no port
+driver.
+
+============================================== ========== ========== ==========
+Figure                                         SS         TT         FF
+============================================== ========== ========== ==========
+Worst setup slack, timing view session         +69.4 ps   +183.7 ps  +244.9 ps
+Worst hold slack, timing view session          +19.1 ps   +10.6 ps   +6.2 ps
+Worst setup / hold slack, whole sign-off run   +62.7 /    +177.5 /   +240.5 /
+                                               +19.1 ps   +11.4 ps   +8.0 ps
+============================================== ========== ========== ==========
+
+Hold inside the block is +8.0 ps at FF in sign-off, and the layout tool's timer reads +6.2 ps on
+the same parasitics. A parent's flat timing sees the block's wires beside its own and may read a
+few ps less. The block's repair keeps 5 ps of margin over its own estimate, and nothing more was
+set aside for the parent, so a parent that reads a hold miss inside the block should first compare
+its parasitics and derates with sign-off's, and only then ask for an ECO of the block. At the ports the hold slack is what the neighbours' clock arrival makes it. Clocked at
+the block's pin, every input misses hold by 120 to 190 ps, because the registers behind it see the
+edge that much later, so the top must clock the logic on the north, east and south edges close to
+the block's mean arrival, as the budgets assume.
+
 In the comparison of the views with the block, port delays count from the clock edge at the
-block's core_clk pin, because the view holds no registers. The slacks at SS show what that means
-for a neighbour clocked at the pin itself. Every input misses hold by 170 to 220 ps, because the
-registers behind it see the edge about 290 ps after the pin. The top must therefore clock the logic
-on the north, east and south edges close to the block's mean arrival, as the budgets assume.
+block's core_clk pin, because the view holds no registers. A view that reads more slack than the
+block fails ``make handoff`` beyond 10 ps at every port, and one that reads less fails beyond
+10 ps where the block's slack is under 100 ps.
 
 ======================= =========== =========== =========== ===========
 Port at SS              Setup,      Setup,      Hold,       Hold,
                         block (ps)  view (ps)   block (ps)  view (ps)
 ======================= =========== =========== =========== ===========
-fetch_req_valid         534.2       534.3       -217.3      -223.8
-fetch_req_tile_x[0]     490.4       490.4       -168.0      -168.6
-recon_valid             461.7       461.7       -220.6      -220.7
-recon_data[0]           355.4       355.0       -175.7      -175.8
-axi_rvalid              415.0       415.0       -213.1      -213.1
-axi_arvalid             -112.8      -113.4      426.2       426.0
-fetch_rsp_valid         -40.4       -41.1       420.8       420.6
-recon_ready             -214.0      -214.6      465.4       465.3
+fetch_req_valid         437.3       437.1       -158.8      -158.6
+fetch_req_tile_x[0]     439.9       435.6       -162.7      -162.6
+recon_valid             425.3       424.7       -183.8      -189.4
+recon_data[0]           638.0       637.8       -179.6      -179.6
+axi_rvalid              369.3       369.2       -192.5      -194.5
+axi_arvalid             -53.8       -54.3       383.9       383.7
+fetch_rsp_valid         -86.1       -86.8       398.2       398.0
+recon_ready             -132.2      -139.5      444.6       428.7
 ======================= =========== =========== =========== ===========
 
-The largest difference at every corner is the hold figure at fetch_req_valid (6.4, 3.4 and 3.3 ps
-at SS, TT and FF), where the view is the more pessimistic. It lies between the layout tool's timer,
-which writes the view, and OpenSTA, which reads it, since the layout tool's own timing of the block
-at SS gives the view's figure. Every other figure agrees within 1 ps.
+The largest difference is recon_ready, whose ready follows the pair buffer's state and the rewrite
+grant through logic. The view reads its hold 15.9 ps lower at SS, 9.3 ps at TT and 8.0 ps at FF,
+and its setup up to 7.2 ps lower, always on the safe side. The difference lies between the layout
+tool's timer, which writes the view, and OpenSTA, which reads it. Every other figure agrees within
+6 ps.
 
 The written constraints, read back on the netlist at SS, give a worst setup and hold slack of
-+19.2 and +10.4 ps in func mode and +177.0 and +10.4 ps in shift mode. Sign-off gave +18.5 and
-+10.4 ps, and +181.5 and +10.4 ps, on the same layout. The difference in setup comes from the
-register that the port delays count from, which the written file picks for all three corners while
-sign-off picks it at each corner. With sign-off's register at SS put in its place, the read-back
-gave exactly sign-off's figures in both modes.
++63.8 and +19.1 ps in func mode and +247.8 and +19.1 ps in shift mode, against sign-off's +62.7 and
++19.1 ps and +249.0 and +19.1 ps. The small difference in setup comes from the register that the
+port delays count from, which the written file picks for all three corners while sign-off picks it
+at each corner.
 
-Clock and resets
-----------------
-
-core_clk must arrive at the southwest corner, where the pipe's clock spine ends. Its insertion delay
-inside the block is at most 350 ps at SS, and the integration timing should use the block's Liberty
-views, which include it. ring_clk is asynchronous to core_clk and may be stopped while the ring is
-idle.
+Resets
+------
 
 core_rst_n resets the AXI interface as well as the core, so the memory fabric's port must be reset
 with it. To reset the core alone while the fabric runs, software sets CTRL.drain, waits for
