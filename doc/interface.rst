@@ -257,10 +257,30 @@ order, and B responses are counted in order. ``axi_bready`` is high outside rese
 A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. The block makes no
 exclusive accesses, so EXOKAY does not occur and bit 1 of ``axi_rresp`` and ``axi_bresp`` alone
 tells an error; bit 0 is not read. Burst lengths are the block's own, so it counts the beats of
-each read burst and does not read ``axi_rlast``. Read data is used as
-returned, so the rows of a tile read with an error are undefined, and the line stays valid until a
-flush or a rewrite of the tile. A header beat read with an error serves the fill waiting for it but
+each read burst and does not read ``axi_rlast``.
+
+Read data is used as returned, so rows decoded from a beat read with an error are undefined. The
+tile cache does not keep them. A field of a fill ends invalid instead of valid when the header beat
+read for that fill, or any data beat that carried rows of that field, came back with an error. The
+requests that waited for the fill are still answered once, from the fill, with its undefined rows,
+and they do not start another fill, so a persistent error answers every request and never stops
+the request queue. The next request for the field misses, is counted in MISS_COUNT and fills the
+field again. For example, with n_top = 2 a frame fill whose third beat (top field beat 1) comes
+back with SLVERR leaves the top field invalid and the bottom field valid, and a later frame request
+for the tile fills the top field alone. The rows of a failed field are undefined, and a request
+answered from it may also get rows of a later fill of the same tile, since that fill can start
+before the request reads its banks.
+
+A frame fill reads 2 max(n_top, n_bottom) beats, and the beats of the shorter field beyond its n
+carry no rows. An error on such a beat sets STATUS.read_error and leaves both fields as they end
+otherwise. The same holds for a beat that arrives after its field's last row has been written, which
+happens only when the rows of a damaged stream end short of the header's length. Every field ends
+after its eight rows and all n of its beats, whatever the beats hold, so a failed fill never stops
+the requests behind it. A header beat read
+with an error serves the fill waiting for it, which then ends invalid in every field it fills, and
 is not kept in the header cache, so the next fill of its group reads it again.
+
+Release 1.0 kept a field filled with an error valid until a flush or a rewrite of the tile.
 
 Where requests meet
 -------------------
@@ -273,12 +293,14 @@ Where requests meet
      - Outcome
    * - Two requests to one tile
      - Both are answered, in order. The second hits, or waits for the first one's fill of the same
-       line. No second fill of a field starts while one is running.
+       line. No second fill of a field starts while one is running. After a fill that received a
+       read error, the second request can miss and fill again (see the rows on failed fills).
    * - Fetch of a tile that is being written
      - A request accepted at or after the edge that accepts the tile's first row pair returns the
        new contents. Such a request waits at the tag stage until the rewrite is granted, and the
        requests behind it wait with it. A request accepted before that edge returns the old or the
-       new contents, both rows of the response of one version.
+       new contents, both rows of the response of one version, unless it is answered from a fill
+       that received a read error, whose rows are undefined.
    * - Fill against a compressor write of the same tile
      - A fill that started before the rewrite's grant runs to its end on the old contents, and the
        tile's data write waits until that fill has received its last beat. A fill that would start
@@ -288,6 +310,27 @@ Where requests meet
      - A header group read is not issued while a header write to that group is waiting for its B
        response. If a header write is issued while a read of its group is outstanding, the beat
        read serves the fill waiting for it but is not kept in the header cache.
+   * - Requests for a field whose fill receives a read error
+     - A request looked up while the field is filling, or in the cycle in which the fill ends, is
+       answered from the fill with undefined rows. One looked up in the end cycle counts in
+       HIT_COUNT, because it takes the fill's end as valid, and the others count in MISS_COUNT as
+       before. A request looked up after that cycle misses and fills the field again, or waits for
+       such a refill when one is running. A request accepted after the first response from the
+       failed fill has left the port is always looked up after the fill's end. A request accepted
+       earlier may fall on either side.
+   * - Failed fill against a rewrite of its tile
+     - The grant marks the line stale as for any fill (rule 3 of the plan). The fill runs to its
+       end, its waiting requests are answered from it, and its field ends invalid. Later requests
+       miss and get a new line.
+   * - Failed fill of one field while a fill of the other field of the line runs
+     - Each field ends on its own. The failed field ends invalid and the other ends valid. A frame
+       request that waited for both is answered once with the rows of both fills, and the next
+       frame request fills only the failed field.
+   * - Failed fill against a flush
+     - A flush takes effect only while STATUS.idle is 1, when no fill runs, so they do not meet.
+   * - Core reset during a failed fill
+     - The reset empties the tile cache and stops the fill. Its error is not carried past the
+       reset, and the first request after the reset misses and fills the tile again.
    * - Fill and fetch on one bank
      - The fetch wins. A decompressor lane that has lost its bank two cycles in a row wins instead,
        and the fetch waits one cycle and then reads both its rows together.

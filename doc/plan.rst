@@ -99,7 +99,9 @@ pieces placed at their macros.
 The set is {tile_y[1:0], tile_x[1:0]}, so a 4x4 block of neighbouring tiles spreads over all sets,
 and the tag is {picture, tile_y[7:2], tile_x[7:2]}, 14 bits. Each line has, per field, a state
 invalid, filling or valid, and a stale flag. The tags are flops (64 lines of 19 bits), so that the
-four-way compare and the way select finish in one cycle.
+four-way compare and the way select finish in one cycle. A fill moves a field from filling to
+valid at its end, or to invalid when a beat that it used was read with an error (see Fills and
+banks).
 
 The header cache holds 128 groups of four header entries, direct mapped, with the group tags in
 flops. A header beat read from memory is written in two cycles, entries 0 and 1 into the two
@@ -187,6 +189,31 @@ holds its row and retries. A lane that has lost two cycles in a row wins, and th
 cycle and then reads both its rows together, so a fetch stream can't starve a fill and a fill can't
 hold a fetch for more than a cycle at a time. Between lanes the oldest fill wins.
 
+A lane always ends a field with eight rows and all n of its beats. Once every beat is in, the lane
+takes its remaining rows without looking at the window, and if the rows end first, it takes and
+drops the remaining beats and stays busy until the last one. A damaged stream therefore neither
+hangs a lane nor passes its beats to the next fill. The read master delivers a beat to a lane only
+while its field index is below that field's n, so a frame fill's extra beats of the shorter field
+go to no lane.
+
+A field's rows are kept only if every beat that they came from was read without error. The read
+master keeps the error of the fill's header beat until the fill's lanes start, and passes each data
+beat's error along with the beat. Each lane holds an error flag, loaded with the header error when
+it starts and set by every bad beat it takes. When the lane's row 7 is written, the flag goes with
+the fill end to the tags, which then leave the field invalid instead of valid. The fill end still
+releases the requests that waited for the field, by the wait bit that each queue entry keeps for
+each field and that the end of its slot and parity clears, so each of them is answered once with
+the undefined rows. The next lookup of the field misses and fills it again. The tags pass a fill end
+straight to a lookup in the same cycle, which sees the field as valid, so that lookup is answered
+from the fill too and is counted as a hit. A beat that no row of its field used, such as one that
+arrives after the field's last row, changes nothing but STATUS.read_error.
+
+A refill of a failed field can start while requests released by the failed fill still wait to read
+the line, which rule 3 avoids for a valid line. Here it is harmless: the refill starts before any
+rewrite grant of the tile (rule 4), so it writes the same version, and the released requests'
+rows are undefined anyway. Release 1.0 kept such a field valid, and release 1.1 added these flags as an
+engineering change on the routed layout (see the run records).
+
 Ordering
 --------
 
@@ -197,7 +224,9 @@ RTL was written, and again when the pair buffer moved the rewrite grant ahead of
 
 1. Lookup is in request order. A request matches a line with its tag that is not stale. A needed
    field that is valid is used, one that is filling is waited for, and one that is invalid gets a
-   fill on that line. The request is bound to the line and later served from it.
+   fill on that line. The request is bound to the line and later served from it. A field whose
+   fill received a read error ends invalid, so the requests that waited for it are served from it
+   once and the next lookup fills it again.
 2. With no match, a victim is chosen in the set among lines with no field filling and no queued
    request bound to them, invalid or stale lines first. With no such line the request waits at the
    tag stage, and the requests behind it wait too.
