@@ -18,3 +18,15 @@ tools-check:
 	@for tool in signoff gatesyn laypnr eqcheck verilator openroad; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Proof that a mutant which the benches do not catch changes nothing at the
+# ports in functional mode. MUTANT names a patch in tests/cases.
+MUTANT ?= mutant_queue_room
+MUTANT_DIR = build/mutant_proof/$(MUTANT)
+.PHONY: mutant-proof
+mutant-proof: tests/cases/$(MUTANT).patch tools/mutant_equiv.sh
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/
+	patch -d $(MUTANT_DIR) -p1 --batch --forward < $<
+	tools/mutant_equiv.sh $(MUTANT_DIR)/rtl $(MUTANT_DIR)/work
