@@ -1,5 +1,9 @@
 # Hand-off views of the routed block for SoC integration
 
+# The layout is release 1.0's unless HANDOFF_BUILD names another, with its
+# own SIGNOFF_DIR and HANDOFF_DIR (build/eco1, build/signoff/rfc_eco1 and
+# build/handoff_eco1 for release 1.1).
+HANDOFF_BUILD ?= $(BUILD_DIR)
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR ?= build/signoff/rfc
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
@@ -10,9 +14,9 @@ HANDOFF_SRAM_TABLES := sram_table_slow.txt sram_table_fast.txt
 HANDOFF_VIEWS = rfc.gds rfc.lef rfc.v rfc_lvs.v \
   $(foreach corner,$(HANDOFF_CORNERS),rfc_$(corner).lib rfc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),rfc_$(mode).sdc) rfc_func_timing_model.sdc $(HANDOFF_SRAM_TABLES) sram_clock_table.rst
-HANDOFF_INPUTS = $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds \
+HANDOFF_INPUTS = $(HANDOFF_BUILD)/final.def $(HANDOFF_BUILD)/final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef) \
-  $(addprefix $(BUILD_DIR)/reports/,$(HANDOFF_SRAM_TABLES)) doc/sram_clock_table.rst
+  $(addprefix $(HANDOFF_BUILD)/reports/,$(HANDOFF_SRAM_TABLES)) doc/sram_clock_table.rst
 
 # ports at which the timing models are compared with the block, and the
 # largest difference allowed, in ps
@@ -20,21 +24,10 @@ HANDOFF_PORTS := fetch_req_valid fetch_req_tile_x[0] recon_valid recon_data[0] a
 HANDOFF_BOUND_PS := 10
 HANDOFF_CLOSE_PS := 100
 
-# The views are built afresh from the layout in BUILD_DIR and the parasitics
+# The views are built afresh from the layout in HANDOFF_BUILD and the parasitics
 # of the sign-off run, so that no view of an older layout is left behind.
-.PHONY: handoff handoff-views
-handoff:
-	@missing=""; \
-	for input in $(HANDOFF_INPUTS); do \
-	  [ -s $$input ] || missing="$$missing $$input"; \
-	done; \
-	if [ -n "$$missing" ]; then \
-	  echo "missing or empty inputs:$$missing (make signoff and make sram-table-doc write them)"; exit 1; \
-	fi; \
-	for corner in $(HANDOFF_CORNERS); do \
-	  [ $(SIGNOFF_DIR)/parasitics/$$corner.spef -nt $(BUILD_DIR)/final.def ] \
-	    || { echo "$(SIGNOFF_DIR)/parasitics/$$corner.spef is older than $(BUILD_DIR)/final.def: run make signoff"; exit 1; }; \
-	done
+.PHONY: handoff handoff-inputs handoff-views
+handoff: handoff-inputs
 	rm -rf $(HANDOFF_DIR)
 	$(MAKE) handoff-views
 	@failed=""; \
@@ -42,7 +35,28 @@ handoff:
 	  if [ -s $(HANDOFF_DIR)/$$view ]; then ls -l $(HANDOFF_DIR)/$$view; else failed="$$failed $$view"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "missing or empty views:$$failed"; exit 1; fi; \
-	echo "hand-off views of $(BUILD_DIR) in $(HANDOFF_DIR)"
+	echo "hand-off views of $(HANDOFF_BUILD) in $(HANDOFF_DIR)"
+
+# make signoff records the sha256 of the layout that the sign-off run read
+# beside its parasitics, and the layout must still have it. File times are
+# no guide, because a checkout or a rebuild of the same layout rewrites them.
+handoff-inputs:
+	@missing=""; \
+	for input in $(HANDOFF_INPUTS) $(SIGNOFF_DIR)/layout.sha256; do \
+	  [ -s $$input ] || missing="$$missing $$input"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  echo "missing or empty inputs:$$missing (make signoff and make sram-table-doc write them)"; exit 1; \
+	fi; \
+	recorded=$$(cut -d' ' -f1 $(SIGNOFF_DIR)/layout.sha256); \
+	current=$$(sha256sum < $(HANDOFF_BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$recorded" != "$$current" ]; then \
+	  echo "the parasitics in $(SIGNOFF_DIR) come from another layout than $(HANDOFF_BUILD)/final.def: run make signoff"; \
+	  echo "  sha256 recorded by the sign-off run: $$recorded"; \
+	  echo "  sha256 of $(HANDOFF_BUILD)/final.def: $$current"; \
+	  exit 1; \
+	fi; \
+	echo "parasitics in $(SIGNOFF_DIR) match $(HANDOFF_BUILD)/final.def (sha256 $$current)"
 
 handoff-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_$(corner).txt) \
@@ -54,23 +68,23 @@ $(HANDOFF_CHECK):
 
 # layout, and the per-SRAM clock tables
 $(HANDOFF_DIR)/rfc.gds:
-	cp $(BUILD_DIR)/final.gds $@
+	cp $(HANDOFF_BUILD)/final.gds $@
 
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SRAM_TABLES)):
-	cp $(BUILD_DIR)/reports/$(@F) $@
+	cp $(HANDOFF_BUILD)/reports/$(@F) $@
 
 $(HANDOFF_DIR)/sram_clock_table.rst: doc/sram_clock_table.rst
 	cp $< $@
 
 # abstract
 $(HANDOFF_DIR)/rfc.lef: flow/handoff_abstract.tcl flow/handoff_load.tcl
-	DEF_FILE=$(BUILD_DIR)/final.def LEF_FILE=$@ $(LAYOUT) flow/handoff_abstract.tcl \
+	DEF_FILE=$(HANDOFF_BUILD)/final.def LEF_FILE=$@ $(LAYOUT) flow/handoff_abstract.tcl \
 	  > $(HANDOFF_CHECK)/abstract.log 2>&1 || (tail -20 $(HANDOFF_CHECK)/abstract.log; false)
 	grep '^pins \|^power \|^abstract:' $(HANDOFF_CHECK)/abstract.log
 
 # netlists for simulation and for LVS
 $(HANDOFF_DIR)/rfc.v $(HANDOFF_DIR)/rfc_lvs.v &: flow/handoff_netlist.tcl flow/handoff_load.tcl
-	DEF_FILE=$(BUILD_DIR)/final.def NETLIST_FILE=$(HANDOFF_DIR)/rfc.v LVS_NETLIST_FILE=$(HANDOFF_DIR)/rfc_lvs.v \
+	DEF_FILE=$(HANDOFF_BUILD)/final.def NETLIST_FILE=$(HANDOFF_DIR)/rfc.v LVS_NETLIST_FILE=$(HANDOFF_DIR)/rfc_lvs.v \
 	  $(LAYOUT) flow/handoff_netlist.tcl > $(HANDOFF_CHECK)/netlist.log 2>&1 || (tail -20 $(HANDOFF_CHECK)/netlist.log; false)
 	grep '^instance\|^LVS netlist' $(HANDOFF_CHECK)/netlist.log
 
@@ -88,7 +102,7 @@ $(HANDOFF_DIR)/rfc_func_timing_model.sdc: constraints/rfc_func.sdc
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rfc_$(corner).lib): $(HANDOFF_DIR)/rfc_%.lib: \
   $(HANDOFF_DIR)/rfc_%.spef $(HANDOFF_DIR)/rfc_func_timing_model.sdc flow/handoff_timing.tcl flow/handoff_load.tcl
-	DEF_FILE=$(BUILD_DIR)/final.def CORNER=$* SPEF_FILE=$(HANDOFF_DIR)/rfc_$*.spef \
+	DEF_FILE=$(HANDOFF_BUILD)/final.def CORNER=$* SPEF_FILE=$(HANDOFF_DIR)/rfc_$*.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/rfc_func_timing_model.sdc LIBERTY_FILE=$@ \
 	  $(LAYOUT) flow/handoff_timing.tcl > $(HANDOFF_CHECK)/timing_$*.log 2>&1 || (tail -20 $(HANDOFF_CHECK)/timing_$*.log; false)
 	grep '^worst slack\|^model' $(HANDOFF_CHECK)/timing_$*.log
@@ -96,7 +110,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rfc_$(corner).lib): $(HANDOFF
 # each model read back in a small top and compared with the block on the same parasitics
 $(HANDOFF_CHECK)/model_%.txt: $(HANDOFF_DIR)/rfc_%.lib $(HANDOFF_DIR)/rfc_%.spef $(HANDOFF_DIR)/rfc.lef $(HANDOFF_DIR)/rfc.v \
   $(HANDOFF_DIR)/rfc_func_timing_model.sdc scripts/handoff_port_timing.tcl
-	DEF_FILE=$(BUILD_DIR)/final.def CORNER=$* SPEF_FILE=$(HANDOFF_DIR)/rfc_$*.spef \
+	DEF_FILE=$(HANDOFF_BUILD)/final.def CORNER=$* SPEF_FILE=$(HANDOFF_DIR)/rfc_$*.spef \
 	  SDC_FILE=$(HANDOFF_DIR)/rfc_func_timing_model.sdc PORTS="$(HANDOFF_PORTS)" FIGURES_FILE=$(HANDOFF_CHECK)/block_$*.txt \
 	  openroad -exit -no_init scripts/handoff_port_timing.tcl > $(HANDOFF_CHECK)/block_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_CHECK)/block_$*.log; false)
@@ -121,7 +135,7 @@ $(HANDOFF_LIBERTY)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rfc_$(mode).sdc): $(HANDOFF_DIR)/rfc_%.sdc: \
   constraints/rfc_%.sdc $(HANDOFF_SPEF) scripts/handoff_sdc.tcl flow/handoff_load.tcl
-	DEF_FILE=$(BUILD_DIR)/final.def CORNER="$(HANDOFF_CORNERS)" SPEF_FILE="$(HANDOFF_SPEF)" MODE_SDC=$< SDC_FILE=$@ \
+	DEF_FILE=$(HANDOFF_BUILD)/final.def CORNER="$(HANDOFF_CORNERS)" SPEF_FILE="$(HANDOFF_SPEF)" MODE_SDC=$< SDC_FILE=$@ \
 	  openroad -exit -no_init scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc_$*_write.log 2>&1 \
 	  || (tail -20 $(HANDOFF_CHECK)/sdc_$*_write.log; false)
 	@! grep -n '^ *source\b' $@ || (echo "$@ still sources a file"; false)
