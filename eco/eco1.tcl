@@ -519,3 +519,12 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco1_hold_paths.txt
 puts [read [set channel [open $reports/eco1_timing.txt]]]
 close $channel
+
+# paths through the gates of the change
+set change_pins [get_pins eco1_*/Y]
+report_checks -path_delay max -through $change_pins -group_path_count 10 -digits 1 > $reports/eco1_change_setup.txt
+report_checks -path_delay min -through $change_pins -group_path_count 10 -digits 1 > $reports/eco1_change_hold.txt
+foreach {kind delay} {setup max hold min} {
+  set worst [lindex [find_timing_paths -path_delay $delay -through $change_pins] 0]
+  puts [format "eco change %s: %.1f ps at %s" $kind [expr {[$worst slack] * 1e12}] [get_full_name [$worst pin]]]
+}
