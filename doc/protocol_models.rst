@@ -34,6 +34,18 @@ W and B, header AW, W and B. Since a tile has eight pairs and the buffer two,
 the port holds the first pair of one tile at a time, and the model lets the
 next tile's first pair in only once the previous one has reached the lanes.
 
+A read beat can come back with an error. An error has no effect on a fill
+until its end, so the model chooses at the last data beat which fields of the
+fill saw one. A data beat fails only the field whose rows it carries (for a
+frame fill, the first part carries the top field and the second the bottom
+field), and a header beat fails every field of its fill, which the free choice
+at the end already includes. A failed field ends invalid and its rows are
+dropped. Each bound request keeps, per field, whether it still waits for a
+fill, as the request queue does, and a fill end releases every request waiting
+for that field. A request released by a failed fill is answered with undefined
+rows, which the response check accepts for that field of that request alone.
+Only reads of tile 0 fail, and the other tile reads without errors.
+
 .. list-table::
    :header-rows: 1
 
@@ -67,16 +79,28 @@ merges the two collisions into one pair of tiles. Each response is checked
 for the line's tag, for rows that a fill is still writing, for data decoded
 with a header of another version, for a mix of versions in a frame response,
 and for a version older than a rewrite whose first row pair was accepted
-before the request. The invariants check that a line field has one fill at a
-time and that a fill's line keeps its tag. The liveness property checks that
-from every state the block can go idle. Rumur also reports any state with no
-way out.
+before the request. Every defined field of a response is also checked for rows
+of a failed read. The invariants check that a line field has one fill at a
+time, that a fill's line keeps its tag, that no valid field holds rows of a
+failed read, and that a request that waits for a field has a fill running on
+it, so that every wait ends with a fill end. The liveness property checks that
+from every state the block can go idle, which includes an answer to every
+request in the queue. Rumur also reports any state with no way out.
 
 The model leaves out the drain bit, resets, the 4 KB burst split, B order
 between tiles, the header cache's other groups (an eviction rule stands for
 them, run in a second pass without the liveness check, since it doubles the
 states), a full write table holding a grant back, a second rewrite of a tile,
-and the timing of lanes and banks, which the pipeline model covers.
+and the timing of lanes and banks, which the pipeline model covers. For read
+errors it leaves out errors on reads of tile 1, the header beat that a failed
+read keeps out of the header cache (a rule of release 1.0, unchanged), beats
+that carry no rows, and STATUS.read_error. Errors on both tiles and on the
+header beat's install each double the states and take the liveness run past
+five minutes. Since the liveness property lets the environment choose reads
+without errors, it does not by itself show that a stream of failing reads
+keeps the queue moving. A copy of the model in which every read of tile 0
+fails in every field it fills was therefore run by hand with the liveness
+check, and the block could go idle from every state (see Results).
 
 Pipeline model
 --------------
@@ -100,6 +124,12 @@ so a lookup in the grant cycle finds the line stale, as the design does with
 the bypass of rule 3. A rewrite can be waiting for its grant while the
 other tile is in the write table, and a tile is written again only after its
 header B.
+
+A lane of tile 0's top field can end with a read error, chosen in the cycle
+of its end. Its field then ends invalid in that cycle. As in the message
+model, each bound request keeps the fields it waits for, and a fill end
+releases them. A request bound in the cycle of the end is released by it, which
+is what the tag bypass of the design does.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +171,10 @@ request order, that credits never overrun the FIFO, and that with a willing
 environment (fetch_rsp_ready high, no write holding the next fill) no cycle
 passes without progress while work or a grant is pending. The rumur liveness
 check does not finish on this model in five minutes, so the deadlock check is
-that last assertion.
+that last assertion. It also checks that a request that waits has a fill
+running on its field, that a field never ends valid after a read error, and
+that a request released by a clean fill end never reads a field that is
+filling.
 
 The model has no data, so the ordering point of a rewrite is checked where a
 request binds its line. A request accepted at or after the edge of its tile's
@@ -159,7 +192,10 @@ The model leaves out the header lookup and AR latency (a lane writes from the
 cycle its fill starts), R gaps, the data values, a third same-parity fill
 waiting at the start gate, the compressor, the pair buffer and its rate, and
 a full write table holding a grant back. The stream rate of the port (one
-pair a cycle across tiles) is left to the bench.
+pair a cycle across tiles) is left to the bench. Read errors on tile 1 and on
+bottom field lanes are left out, since they take the run past five minutes,
+and a request released by a failed fill is not checked, as the model has no
+data.
 
 Decisions
 ---------
@@ -167,9 +203,12 @@ Decisions
 The following were decided while writing the models and should be stated in
 the specification.
 
-#. A bound request waits while a field it needs is filling. It does not wait
-   for the field to be valid, because the fill of a stale line ends with the
-   field invalid and the request is still served from that line.
+#. A bound request waits for the end of each fill that its lookup found or
+   started on a field it needs, and that end releases it. It does not wait
+   for the field to be valid, because the fill of a stale line and a fill with
+   a read error end with the field invalid, and the request is still served
+   from that line. It does not poll the field either, because a failed field
+   can be filled again before the request is served.
 #. A request stops binding its line when its bank read is issued. A new fill
    of that line cannot write a row before the read, because its header lookup
    and AR take longer.
@@ -183,8 +222,14 @@ the specification.
    the cycle it leaves the fill queue until its last data beat.
 #. A fetch that meets a lane which has lost two cycles in a row issues
    neither of its rows in that cycle, and both in a later cycle.
-#. A request that matches a line in the cycle its fill ends sees the field
-   filling and waits one more cycle. No bypass is needed.
+#. A request that matches a line in the cycle its fill ends is released by
+   that end and counts among the requests that waited for it, also when the
+   fill failed.
+#. A request released by a failed fill reads its rows whenever it reaches
+   the bank, and a later request may have started a new fill of the field by
+   then. Its undefined rows can then hold rows of the new fill. Rows of a
+   field with a read error are undefined, so this is allowed, and the new
+   fill's own requests read only its finished rows.
 #. The grant decision reads the fill queue as it stood at the start of its
    cycle, and a lookup's fill command enters the queue at the end of the
    lookup's cycle. The lookup wait then covers every fill that could reach the
@@ -197,7 +242,9 @@ The first two counterexamples were found by the message model with ordering
 rules 2 and 4 as first decided. The rules in the specification carry the
 fixes, and ``make model-selftest`` reruns the old rules and shows that each
 still fails. The third comes from the lookup wait that the pair buffer needs,
-with the switch ``REWRITE_LOOKUP_WAIT`` cleared in either model.
+with the switch ``REWRITE_LOOKUP_WAIT`` cleared in either model. The fourth is
+the read error rule of release 1.0, with the switch ``ERROR_KEEPS_VALID`` set
+in either model.
 
 **Frame response mixes two versions (ordering rule 4).** A line of tile T has
 its top field valid with old data. A frame request for T binds to it and
@@ -222,8 +269,9 @@ fetch_rsp_ready. The compressor accepts T's first row pair and, as no field is
 filling, both fields become invalid on a line that still matches. A later
 request for T's top field matches the line and queues a top fill, which after
 the write reads the new top field. The first request then returns new top
-rows with old bottom rows. Without the polling of decision 1 it would read
-rows that the fill is writing. The fix is that a rewrite marks every
+rows with old bottom rows. Since requests are released by fill ends
+(decision 1), the self test now stops earlier, at the first request's read of
+rows that the new top fill is writing. The fix is that a rewrite marks every
 non-stale line with T's tag stale, whether or not a field is filling
 (switch ``STALE_ON_REWRITE``). Later requests for T miss and take a new line,
 and the stale line is freed once nothing is bound to it. With the pair buffer
@@ -242,6 +290,18 @@ the grant to old rows. The fix is the wait of rule 3. It is the reason the
 grant can come two cycles after the port takes the pair without moving the
 ordering point away from the port.
 
+**Field kept valid after a read error (release 1.0).** A frame request for
+tile 0 misses and a frame fill starts. Its second part, which carries the
+bottom field, comes back with an error. The fill ends with the top field valid
+and, under the rule of release 1.0, the bottom field valid as well, holding
+rows of the failed read. Every later request for the bottom field would hit
+and get those rows. The message model reports that a valid field holds rows of
+a read error. In the pipeline model a top field miss on tile 0 gets a lane,
+the lane ends with an error at its last row, and the field is left valid. The
+fix is the rule of release 1.1: the field ends invalid, the requests that
+waited are answered once with undefined rows, and the next request refills the
+field. The self test sets ``ERROR_KEEPS_VALID`` to 1 in each model.
+
 The model also shows that the rules behind review case R4 and the two rewrite
 cases are each needed. With the header read hold of ordering rule 7 removed,
 or with the install of a racing header beat kept, a fill decodes with a
@@ -251,9 +311,9 @@ rule 4 removed, a request accepted after a rewrite gets the old tile, which is
 the self test's mutant. The R4 and rule 5 cases are made by editing the model
 (dropping ``!header_write_out()`` from the header beat AR, keeping ``install``
 at the header AW, dropping ``!fill_receiving(t)`` from the data AW) and are not
-in the self test. They were run again by hand on the changed model, and each
-still fails with a response decoded with a header of another version (a fill
-that mixes beats ends with that value too).
+in the self test. They were run again by hand on the model with read errors,
+and each still fails with a response decoded with a header of another version
+(a fill that mixes beats ends with that value too).
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +334,16 @@ that mixes beats ends with that value too).
    * - Fill command at the grant decision, request at the first pair's edge
      - pipeline model, with ``REWRITE_LOOKUP_WAIT`` cleared in the self test
        for both models
+   * - Field filled with a read error (release 1.1)
+     - both models, with ``ERROR_KEEPS_VALID`` set in the self test
 
 Results
 -------
 
-Measured with ``make model`` and ``make model-selftest`` on the models with
-the pair buffer, 4 threads. The self test's state counts change from run to
-run, because the threads find a different first error.
+Measured with ``make model`` and ``make model-selftest``, run on the models as
+they are committed for release 1.1, with read errors in both models and 4 threads. The
+self test's state counts change from run to run, because the threads find a
+different first error.
 
 .. list-table::
    :header-rows: 1
@@ -291,57 +354,97 @@ run, because the threads find a different first error.
      - Time
      - Result
    * - Message model with liveness
-     - 7,759,747
-     - 28,960,012
-     - 139 s
+     - 9,991,365
+     - 37,302,036
+     - 207 s
      - no error
    * - Message model with eviction
-     - 15,015,327
-     - 63,329,724
-     - 72 s
+     - 19,633,791
+     - 82,621,976
+     - 117 s
      - no error
    * - Pipeline model
-     - 2,308,872
-     - 43,204,648
-     - 150 s
+     - 3,080,336
+     - 57,360,756
+     - 244 s
      - no error
    * - Fill start gate removed
-     - 8,982
-     - 18,319
+     - 34,015
+     - 78,899
      - under 1 s
      - response older than a rewrite accepted before the request
    * - Credit check removed
-     - 276,040
-     - 1,367,607
-     - 5 s
+     - 301,575
+     - 1,444,705
+     - 7 s
      - invariant "credits" failed
    * - Lookup wait removed, message model
-     - 1,036
-     - 1,736
+     - 31,522
+     - 69,612
      - under 1 s
      - response older than a rewrite accepted before the request
    * - Lookup wait removed, pipeline model
-     - 957
-     - 1,179
+     - 970
+     - 1,206
      - under 1 s
      - request accepted after a first row pair reads old rows
    * - Ordering rule 4 as first decided
-     - 791,814
-     - 2,256,709
-     - 2 s
+     - 971,752
+     - 2,663,369
+     - 4 s
      - frame response mixes two versions
    * - Ordering rule 2 as first decided
-     - 965,711
-     - 2,661,820
-     - 3 s
-     - frame response mixes two versions
+     - 322,034
+     - 835,282
+     - 1 s
+     - response read rows that a fill is writing
+   * - Read error keeps the field valid, message model
+     - 1,063
+     - 1,770
+     - under 1 s
+     - invariant "no valid field holds rows of a read error" failed
+   * - Read error keeps the field valid, pipeline model
+     - 1,155
+     - 1,805
+     - under 1 s
+     - valid field holds rows of a read error
 
-The whole of ``make model`` took 6 min 12 s and the self test 29 s. Before the
-pair buffer the same runs had 5,883,299, 11,185,375 and 1,527,896 states. The
-message model with liveness has explored its states after about 31 s and
-spends the rest in rumur's liveness pass, which keeps about one thread busy.
-Its time varies most between runs (139 s here, 186 s in an earlier run of the
-same model), so it is the run to watch against the 300 s limit.
+The whole of ``make model`` took 9 min 38 s and the self test 39 s. In the
+earlier run on the models without read errors, the three passes had
+7,759,747, 15,015,327 and 2,308,872 states and took 139 s, 72 s and 150 s,
+and before the pair buffer they had 5,883,299, 11,185,375 and 1,527,896
+states. The message model with liveness explores its states in about 60 s
+and spends the rest in rumur's liveness pass, which keeps about one thread
+busy. The pipeline model is now the run nearest the 300 s limit. Both it and
+the message model with liveness varied by about a third between runs on the
+loaded machine (the pipeline model took from 221 s to 248 s in trial runs),
+so they are the runs to watch against the limit.
+
+The runs by hand on edited copies of the same models gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to the message model
+     - States
+     - Time
+     - Result
+   * - Every read of tile 0 fails in every field, with liveness
+     - 3,493,495
+     - 79 s
+     - no error
+   * - Header read hold of ordering rule 7 removed
+     - 1,631,471
+     - 7 s
+     - response decoded with a header of another version
+   * - Install of a racing header beat kept
+     - 44,524
+     - under 1 s
+     - response decoded with a header of another version
+   * - Data write hold of ordering rule 5 removed
+     - 44,845
+     - under 1 s
+     - response decoded with a header of another version
 
 At the pipeline model's queue depth a lane meets only the hits that are older
 than its own request, because bank reads issue in request order, and two
@@ -393,3 +496,17 @@ field hits on other sets ahead of two top-field misses in different sets.
 Expect no lane to lose more than two cycles in a row, no hit to wait more than
 one cycle for a lane, and one row per lane per cycle once the hits are
 served.
+
+**Frame fill with a failed bottom beat.** Send a frame-order miss for T and
+return one R beat of the bottom field with SLVERR. Expect the response to
+carry good top rows, STATUS.read_error to be set, and a second frame-order
+request for T to miss, count in MISS_COUNT, fill the bottom field alone and
+return good rows in both fields.
+
+**Refill under a released request.** Hold fetch_rsp_ready low and send six
+hits to fill the response FIFO. Send a top-field miss for T and return a top
+beat of its fill with SLVERR. After the fill has ended, send a second
+top-field request for T. Expect the second request to miss and start a new
+fill while the first still waits for its bank read, the first to be answered
+once with undefined rows when fetch_rsp_ready rises, and the second to return
+good rows.

@@ -42,8 +42,9 @@ model: model-tool
 	$(call model_pass,model/rfc_pipeline.m,$(MODEL_BUILD)/pipeline)
 
 # Rule 4 gate removed, credit check removed, lookup wait at a first row pair
-# removed in both models, and the two rules as first decided, before the
-# changes that the message model needed
+# removed in both models, the two rules as first decided, before the changes
+# that the message model needed, and a field kept valid after a read error in
+# both models, as release 1.0 did
 model-selftest: model-tool
 	$(call model_variant,model/rfc_messages.m,FILL_GATE,0,$(MODEL_BUILD)/mutant_fill_gate.m)
 	$(call model_fail,$(MODEL_BUILD)/mutant_fill_gate.m,$(MODEL_BUILD)/mutant_fill_gate)
@@ -57,3 +58,7 @@ model-selftest: model-tool
 	$(call model_fail,$(MODEL_BUILD)/rule_rewrite_stall.m,$(MODEL_BUILD)/rule_rewrite_stall)
 	$(call model_variant,model/rfc_messages.m,STALE_ON_REWRITE,0,$(MODEL_BUILD)/rule_stale_on_rewrite.m)
 	$(call model_fail,$(MODEL_BUILD)/rule_stale_on_rewrite.m,$(MODEL_BUILD)/rule_stale_on_rewrite)
+	$(call model_variant,model/rfc_messages.m,ERROR_KEEPS_VALID,1,$(MODEL_BUILD)/rule_error_keeps_valid.m)
+	$(call model_fail,$(MODEL_BUILD)/rule_error_keeps_valid.m,$(MODEL_BUILD)/rule_error_keeps_valid)
+	$(call model_variant,model/rfc_pipeline.m,ERROR_KEEPS_VALID,1,$(MODEL_BUILD)/rule_pipeline_error_keeps_valid.m)
+	$(call model_fail,$(MODEL_BUILD)/rule_pipeline_error_keeps_valid.m,$(MODEL_BUILD)/rule_pipeline_error_keeps_valid)

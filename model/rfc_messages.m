@@ -21,6 +21,10 @@ const
   STALE_ON_REWRITE: 1;
   REWRITE_LOOKUP_WAIT: 1;
 
+-- A field whose fill saw a read error ends invalid. Set to 1 for release
+-- 1.0, which kept the field valid.
+  ERROR_KEEPS_VALID: 0;
+
 -- Header cache eviction multiplies the states by two and is run without the
 -- liveness check.
   HEADER_EVICT: 0;
@@ -28,6 +32,7 @@ const
 -- Field data values
   BAD: 2;
   BUSY: 3;
+  ERRORED: 4;
 
 type
   tile_t: 0..NTILE-1;
@@ -36,7 +41,7 @@ type
   field_t: 0..1;
   part_t: 0..1;
   version_t: 0..1;
-  data_t: 0..3;
+  data_t: 0..4;
   req_index_t: 0..NREQ-1;
   req_count_t: 0..NREQ;
   fill_index_t: 0..NFILL-1;
@@ -54,12 +59,16 @@ type
 
   req_phase_t: enum { AT_TAG, BOUND };
 
+  -- a bound request's rows of one field
+  rows_t: enum { ROWS_READY, ROWS_WAIT, ROWS_UNDEFINED };
+
   req_t: record
     tile: tile_t;
     need: array [field_t] of boolean;
     oldest: version_t;
     phase: req_phase_t;
     line: way_t;
+    rows: array [field_t] of rows_t;
   end;
 
   fill_phase_t: enum { QUEUED, LOOKUP, HEADER_READ, DATA_AR, DATA_READ };
@@ -333,6 +342,24 @@ begin
   undefine stage_queue[stage_count];
 end;
 
+-- A fill end releases the requests that wait for the field, also those
+-- whose lookup found it filling, since a failed field can be filled again
+-- before they read it.
+procedure release(w: way_t; f: field_t; failed: boolean);
+begin
+  for r: req_index_t do
+    if r < req_count then
+      if reqs[r].phase = BOUND & reqs[r].line = w & reqs[r].rows[f] = ROWS_WAIT then
+        if failed then
+          reqs[r].rows[f] := ROWS_UNDEFINED;
+        else
+          reqs[r].rows[f] := ROWS_READY;
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- Motion compensation
 
 ruleset t: tile_t; order: order_t do
@@ -380,6 +407,10 @@ ruleset v: way_t do
     issue := false;
     for f: field_t do
       fields[f] := false;
+      reqs[i].rows[f] := ROWS_READY;
+      if reqs[i].need[f] & lines[w].state[f] != VALID then
+        reqs[i].rows[f] := ROWS_WAIT;
+      end;
       if reqs[i].need[f] & lines[w].state[f] = INVALID then
         lines[w].state[f] := FILLING;
         fields[f] := true;
@@ -403,8 +434,9 @@ end;
 
 -- Response stage
 
--- A bound request waits while a field it needs is filling. It doesn't wait
--- for VALID, because the fill of a stale line ends with the field INVALID.
+-- A bound request waits for the end of each fill that its lookup found or
+-- started. It doesn't wait for VALID, because the fill of a stale line and a
+-- fill with a read error end with the field INVALID.
 function head_ready(): boolean;
 begin
   if req_count = 0 then
@@ -413,9 +445,7 @@ begin
   if reqs[0].phase != BOUND then
     return false;
   end;
-  return forall f: field_t do
-    !(reqs[0].need[f] & lines[reqs[0].line].state[f] = FILLING)
-  end;
+  return forall f: field_t do reqs[0].rows[f] != ROWS_WAIT end;
 end;
 
 rule "fetch response"
@@ -431,9 +461,10 @@ begin
   assert lines[w].tag = reqs[0].tile "line taken from a bound request";
   seen := false;
   for f: field_t do
-    if reqs[0].need[f] then
+    if reqs[0].need[f] & reqs[0].rows[f] = ROWS_READY then
       assert !isundefined(lines[w].data[f]) "response from a field never filled";
       d := lines[w].data[f];
+      assert d != ERRORED "response with rows of a read error";
       assert d != BUSY "response read rows that a fill is writing";
       assert d != BAD "response decoded with a header of another version";
       assert d >= reqs[0].oldest "response older than a rewrite accepted before the request";
@@ -517,18 +548,26 @@ ruleset c0: version_t; c1: version_t do
   end;
 end;
 
-ruleset c: version_t do
+-- A read error shows only at the fill end, so the last beat chooses the
+-- fields that saw one: a header beat error fails every field of the fill, a
+-- data beat error its own field (part p of a frame fill carries field p).
+-- Only tile 0 reads with errors, which keeps the run under five minutes.
+ruleset c: version_t; fail0: boolean; fail1: boolean do
   rule "data beat R"
     read_count > 0 & fills[read_queue[0]].phase = DATA_READ
-    & ((!fills[read_queue[0]].got_first
+    & ((!fills[read_queue[0]].got_first & !fail0 & !fail1
         & (c = fills[read_queue[0]].data_snap[0] | c = memory[fills[read_queue[0]].tile][0]))
        | (fills[read_queue[0]].got_first
+        & (fills[read_queue[0]].tile = 0 | (!fail0 & !fail1))
+        & (fills[read_queue[0]].fields[0] | !fail0)
+        & (fills[read_queue[0]].fields[1] | !fail1)
         & (c = fills[read_queue[0]].data_snap[1] | c = memory[fills[read_queue[0]].tile][1])))
   ==>
   var
     i: fill_index_t;
     w: way_t;
     result: data_t;
+    failed: array [field_t] of boolean;
   begin
     i := read_queue[0];
     w := fills[i].line;
@@ -549,15 +588,28 @@ ruleset c: version_t do
       else
         result := BAD;
       end;
+      failed[0] := fail0;
+      failed[1] := fail1;
       for f: field_t do
         if fills[i].fields[f] then
           assert lines[w].state[f] = FILLING "fill ended on a field it does not own";
           lines[w].data[f] := result;
-          if lines[w].stale then
+          if lines[w].stale | (failed[f] & ERROR_KEEPS_VALID = 0) then
             lines[w].state[f] := INVALID;
           else
             lines[w].state[f] := VALID;
           end;
+
+          -- Rows of a failed field are read only as undefined rows, so an
+          -- invalid field drops them.
+          if failed[f] then
+            if lines[w].state[f] = VALID then
+              lines[w].data[f] := ERRORED;
+            else
+              undefine lines[w].data[f];
+            end;
+          end;
+          release(w, f, failed[f]);
         end;
       end;
       remove_fill(i);
@@ -748,7 +800,24 @@ invariant "one live line per tile"
 invariant "lanes"
   lanes_used() <= NLANE;
 
+-- Data
+
+invariant "no valid field holds rows of a read error"
+  forall w: way_t do
+    forall f: field_t do
+      lines[w].state[f] = VALID -> lines[w].data[f] != ERRORED
+    end
+  end;
+
 -- Progress
+
+invariant "a waiting request has a fill to wait for"
+  forall r: req_index_t do
+    (r < req_count & reqs[r].phase = BOUND)
+    -> forall f: field_t do
+         reqs[r].rows[f] = ROWS_WAIT -> lines[reqs[r].line].state[f] = FILLING
+       end
+  end;
 
 liveness "block can go idle"
   req_count = 0 & fill_count = 0

@@ -31,6 +31,10 @@ const
 -- rewrite grant
   REWRITE_LOOKUP_WAIT: 1;
 
+-- A field whose fill saw a read error ends invalid. Set to 1 for release
+-- 1.0, which kept the field valid.
+  ERROR_KEEPS_VALID: 0;
+
 type
   tile_t: 0..NTILE-1;
   req_tile_t: 0..NTILE;
@@ -61,6 +65,9 @@ type
 
   req_phase_t: enum { AT_TAG, BOUND };
 
+  -- a bound request's rows of one field
+  rows_t: enum { ROWS_READY, ROWS_WAIT, ROWS_UNDEFINED };
+
   req_t: record
     tile: req_tile_t;
     order: order_t;
@@ -69,6 +76,7 @@ type
     late: boolean;
     phase: req_phase_t;
     line: way_t;
+    rows: array [field_t] of rows_t;
   end;
 
   fill_t: record
@@ -250,9 +258,7 @@ begin
   if reqs[0].tile = NTILE then
     return true;
   end;
-  return forall f: field_t do
-    !(needs(reqs[0].order, f) & lines[reqs[0].line].state[f] = FILLING)
-  end;
+  return forall f: field_t do reqs[0].rows[f] != ROWS_WAIT end;
 end;
 
 function inflight(): 0..PIPE;
@@ -290,6 +296,14 @@ begin
   return rewrite_open[t] & !fill_queued_for(t);
 end;
 
+function top_lane_ending(): boolean;
+begin
+  return exists l: lane_index_t do
+    l < lane_count & lanes[l].parity = 0 & lanes[l].row = ROWS - 1
+    & lines[lanes[l].line].tag = 0
+  end;
+end;
+
 -- Environment choices of one cycle
 -- request: 0 none, else tile and order. event: 0 none, 1 first row
 -- pair of tile 0, 2 of tile 1, 3 header B of tile 0, 4 of tile 1.
@@ -312,10 +326,14 @@ end;
 -- Choices that change nothing that another choice doesn't are left out: a
 -- request offered to a full queue whose head won't issue, and fetch_rsp_ready
 -- low with the FIFO empty.
+-- A read error shows only at the fill end, so the cycle of the end chooses
+-- whether the lane saw one. Only top field lanes of tile 0 see errors, which
+-- keeps the run under five minutes.
 ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
-        event: 0..4; victim: way_t do
+        event: 0..4; victim: way_t; fail: boolean do
   rule "cycle"
-    event_allowed(event)
+    (!fail | top_lane_ending())
+    & event_allowed(event)
     & (victim = 0 | victim_used(victim))
     & (request = 0 | req_count < QDEPTH | (fetch_ready() & !fetch_blocked()))
     & (rsp_ready | fifo_count > 0)
@@ -339,6 +357,8 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
     progress: boolean;
     write_wait: boolean;
     grant: array [tile_t] of boolean;
+    p: field_t;
+    failed: boolean;
   begin
     write_wait := fill_count > 0;
     if write_wait then
@@ -462,6 +482,10 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
         old_rows := !grant[t];
         for f: field_t do
           fields[f] := false;
+          reqs[i].rows[f] := ROWS_READY;
+          if needs(reqs[i].order, f) & lines[w].state[f] != VALID then
+            reqs[i].rows[f] := ROWS_WAIT;
+          end;
           if needs(reqs[i].order, f) then
             if lines[w].state[f] = INVALID then
               lines[w].state[f] := FILLING;
@@ -511,15 +535,33 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
       fill_count := fill_count + 1;
     end;
 
-    -- Fill end
+    -- Fill end, which releases the requests bound to the field, also one
+    -- bound in this cycle
     n := 0;
     for l: lane_index_t do
       if l < lane_count then
         if ends[l] then
-          if lines[lanes[l].line].stale then
-            lines[lanes[l].line].state[lanes[l].parity] := INVALID;
+          w := lanes[l].line;
+          p := lanes[l].parity;
+          failed := fail & p = 0 & lines[w].tag = 0;
+          if lines[w].stale | (failed & ERROR_KEEPS_VALID = 0) then
+            lines[w].state[p] := INVALID;
           else
-            lines[lanes[l].line].state[lanes[l].parity] := VALID;
+            lines[w].state[p] := VALID;
+          end;
+          assert !(failed & lines[w].state[p] = VALID) "valid field holds rows of a read error";
+          for k: req_index_t do
+            if k < req_count then
+              if reqs[k].phase = BOUND & reqs[k].tile != NTILE then
+                if reqs[k].line = w & reqs[k].rows[p] = ROWS_WAIT then
+                  if failed then
+                    reqs[k].rows[p] := ROWS_UNDEFINED;
+                  else
+                    reqs[k].rows[p] := ROWS_READY;
+                  end;
+                end;
+              end;
+            end;
           end;
         else
           lanes[n] := lanes[l];
@@ -545,6 +587,13 @@ ruleset request: 0..(NTILE + 1) * 2; rsp_ready: boolean;
 
     if issue then
       assert reqs[0].seq = expect_seq "bank issue out of request order";
+      if reqs[0].tile != NTILE then
+        for f: field_t do
+          if reqs[0].rows[f] = ROWS_READY & needs(reqs[0].order, f) then
+            assert lines[reqs[0].line].state[f] != FILLING "response read rows that a fill is writing";
+          end;
+        end;
+      end;
       expect_seq := (expect_seq + 1) % SEQ;
       pipe[0] := true;
       for k: req_index_t do
@@ -646,4 +695,12 @@ invariant "one lane per line field"
 invariant "a lane owns its field"
   forall l: lane_index_t do
     l < lane_count -> lines[lanes[l].line].state[lanes[l].parity] = FILLING
+  end;
+
+invariant "a waiting request has a fill to wait for"
+  forall k: req_index_t do
+    (k < req_count & reqs[k].phase = BOUND & reqs[k].tile != NTILE)
+    -> forall f: field_t do
+         reqs[k].rows[f] = ROWS_WAIT -> lines[reqs[k].line].state[f] = FILLING
+       end
   end;
