@@ -11,8 +11,12 @@ Hand-off views
 ``make handoff`` builds the views from the routed layout in ``build/rfc`` and the parasitics of the
 last sign-off run in ``build/signoff/rfc``, so ``make signoff`` must run first, and
 ``make sram-table-doc`` if the SRAM clock table document is to match that layout. The target starts
-from an empty ``build/handoff/`` and fails when an input is missing, empty or older than the layout,
-when a view comes out missing or empty, or when one of the checks below fails. Logs and the
+from an empty ``build/handoff/`` and fails when an input is missing or empty, when the parasitics
+come from another layout (``make signoff`` records the sha256 of the DEF that each sign-off run
+read, and the target compares it with the layout's), when a view comes out missing or empty, or
+when one of the checks below fails. The views of release 1.1 are built from the ECO's layout by
+``make handoff HANDOFF_BUILD=build/eco1 SIGNOFF_DIR=build/signoff/rfc_eco1
+HANDOFF_DIR=build/handoff_eco1``. Logs and the
 tables of the checks go to ``build/handoff/check/``. The SRAM clock table document is copied as
 committed and names the layout it was made from.
 

@@ -485,25 +485,32 @@ caught by ``+test=miss +seed=2``, and 28 of the 30 mutants of the draw over all 
        (``+test=miss +seed=2``).
      - Two fills on one bank
 
-Three survivors are left, and none of them changes anything that a port can show.
+Three survivors are left, and none of them changes anything that a port can show. The
+equivalence tool proves the W queue mutant equal to the RTL at the block's ports in functional mode
+(``make mutant-proof MUTANT=mutant_queue_room``, 40 s). The other two rest on invariants of the
+reachable states, which the tool does not find, because it matches registers from any start state;
+both proofs end undecided (``MUTANT=mutant_descriptor_count`` and ``MUTANT=mutant_comp_discard``,
+13 minutes for the second), and a proof from reset fails on data registers without reset for the
+unmutated design too. So they stand as argued. The mutants are the patches in ``tests/cases``, and
+the proof was seen to fail on the W response count mutant, which the bench catches.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Mutant
-     - Why no test catches it
+     - Status and reason
    * - Read descriptor count bit 2 stuck at 0
-     - The count then runs modulo 4 and is only read as zero for STATUS.idle. With two decompressor
-       lanes at most two descriptors are outstanding, because a fill's header descriptor leaves
-       before its data descriptor enters and a third fill needs a free lane.
+     - Not proved. The count then runs modulo 4 and is only read as zero for STATUS.idle. With two
+       decompressor lanes at most two descriptors are outstanding, because a fill's header
+       descriptor leaves before its data descriptor enters and a third fill needs a free lane.
    * - Bit 0 of the W queue sum stuck at 0 in the room test ``sum <= 1``
-     - Clearing bit 0 turns 1 into 0 and 3 into 2, so the comparison gives the same answer for
-       every sum.
+     - Proved equivalent at the ports. Clearing bit 0 turns 1 into 0 and 3 into 2, so the
+       comparison gives the same answer for every sum.
    * - Compressor discard of a dropped row taken at the last row instead of before it
-     - A packed row has at most 176 bits, so seven rows reach at most 1232 and a sub-tile crosses
-       1280 only at its last row. There the rewind fires as well, because the previous sub-tile's
-       closing words have left long before seven rows of the next one fit.
+     - Not proved. A packed row has at most 176 bits, so seven rows reach at most 1232 and a
+       sub-tile crosses 1280 only at its last row. There the rewind fires as well, because the
+       previous sub-tile's closing words have left long before seven rows of the next one fit.
 
 Scan flush
 ----------
