@@ -20,7 +20,8 @@ BENCH_REGFILE_MODEL := $(firstword $(wildcard models/fakeregfile_64x64.sv rtl/fa
 BENCH_SRAM_MODELS := $(BENCH_DIR)/models/fakeram7_256x32.v $(BENCH_DIR)/models/fakeram7_256x34.v
 BENCH_DUT ?= $(BENCH_RTL) $(BENCH_SRAM_MODELS) $(BENCH_REGFILE_MODEL) $(BENCH_KIT_CELLS)
 BENCH_TB := tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv
-BENCH_FILES = $(firstword $(BENCH_DUT)) tb/rfc_model_pkg.sv $(filter-out tb/rfc_model_pkg.sv,$(wordlist 2,999,$(BENCH_DUT)) $(BENCH_TB))
+BENCH_MODEL_PKG = $(filter %rfc_model_pkg.sv,$(BENCH_TB))
+BENCH_FILES = $(firstword $(BENCH_DUT)) $(BENCH_MODEL_PKG) $(filter-out $(BENCH_MODEL_PKG),$(wordlist 2,999,$(BENCH_DUT)) $(BENCH_TB))
 
 # The kit's fakeram ORs each write into the old word, so our runs use a corrected copy.
 $(BENCH_DIR)/models/%.v: $(BENCH_PLATFORM_VERILOG)/%.v

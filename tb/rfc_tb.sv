@@ -658,6 +658,18 @@ module rfc_tb;
   always @(posedge core_clk)
     drain_write_log();
 
+  // core_rst_n low for at least the interface's minimum
+  localparam int CORE_RESET_CYCLES_MIN = 5;
+  realtime core_reset_fall_time = -1.0;
+
+  always @(negedge core_rst_n)
+    core_reset_fall_time = $realtime;
+
+  always @(posedge core_rst_n)
+    if (core_reset_fall_time >= 0.0 && $realtime - core_reset_fall_time < CORE_RESET_CYCLES_MIN * period_ns - 0.001)
+      fail($sformatf("core_rst_n low for %0.2f ns, less than %0d core_clk cycles", $realtime - core_reset_fall_time,
+                     CORE_RESET_CYCLES_MIN));
+
   // outputs held idle in reset, and the first edges after it
   int edges_after_release = 99;
   bit expect_fetch_at_release /* verilator public_flat_rw */ = 1'b0;
@@ -1308,11 +1320,13 @@ module rfc_tb;
     static task core_reset(int low_cycles, bit with_memory, bit access_after, int release_fetch = -1,
                            tile_write release_tile = null);
       int key;
+      realtime fall_time;
       memory_follows_core = with_memory;
       #(period_ns * 0.3);
       if (!with_memory && u_memory.busy())
         fail("core reset with the memory left running while a transaction is in flight");
       core_rst_n = 1'b0;
+      fall_time = $realtime;
       reset_fall_cycle = cycle;
 
       // work that the reset cuts
@@ -1346,7 +1360,11 @@ module rfc_tb;
       end
       bases_programmed = 1'b0;
 
-      repeat (low_cycles) @(posedge core_clk);
+      // Callers start the reset at any phase of core_clk, so the release, 0.3 of a period after an
+      // edge, waits until low_cycles whole periods have passed since the fall.
+      do
+        @(posedge core_clk);
+      while ($realtime + period_ns * 0.3 < fall_time + low_cycles * period_ns - 0.001);
       if (!with_memory && u_memory.busy())
         fail("memory saw a transaction while the core was in reset");
       if (access_after) begin
@@ -2113,7 +2131,7 @@ module rfc_tb;
                          : $sformatf("%h beat %0d", u_memory.read_current.address, u_memory.read_beats_in_burst)));
         end
         traffic_on = 1'b0;
-        core_reset(random_range(4, 8), 1'b1, 1'b1);
+        core_reset(random_range(CORE_RESET_CYCLES_MIN, 8), 1'b1, 1'b1);
         wait_cycles(12);
         ring_expect(REG_TILE_BASE + 1, '0);
         ring_expect(REG_HDR_BASE + 2, '0);
@@ -2159,7 +2177,7 @@ module rfc_tb;
         if (u_memory.busy())
           fail("idle while the memory still has a transaction in flight");
         ring_expect(REG_CTRL, 32'h1);
-        core_reset(random_range(4, 8), 1'b0, 1'b1);
+        core_reset(random_range(CORE_RESET_CYCLES_MIN, 8), 1'b0, 1'b1);
         wait_cycles(12);
         ring_expect(REG_CTRL, '0);
         wait_quiet();
@@ -2274,7 +2292,7 @@ module rfc_tb;
           #(period_ns * 0.3);
           fall_time = $realtime;
           core_rst_n = 1'b0;
-          wait_cycles(random_range(4, 7));
+          wait_cycles(random_range(CORE_RESET_CYCLES_MIN, 8));
           #(period_ns * 0.3);
           core_rst_n = 1'b1;
           while (busy)
@@ -2782,7 +2800,7 @@ module rfc_tb;
         if (round == 8)
           flush_caches();
         if (round == 9) begin
-          core_reset(random_range(4, 8), 1'b1, 1'b0);
+          core_reset(random_range(CORE_RESET_CYCLES_MIN, 8), 1'b1, 1'b0);
           wait_cycles(12);
           program_bases();
         end
@@ -3212,7 +3230,7 @@ module rfc_tb;
 
         make_tile(pattern_t'(random_range(0, 3)), rows);
         next = new_write(next_key, rows);
-        core_reset(random_range(5, 8), 1'b1, 1'b1, key, next);
+        core_reset(random_range(CORE_RESET_CYCLES_MIN, 8), 1'b1, 1'b1, key, next);
         drop_latest_version(key);
         offset = int'(reset_fall_cycle - 1 - aborted.first_cycle);
         seen[(offsets[round] < 0) ? -1 : offset] = 1;
