@@ -232,6 +232,103 @@ Runs
        lose a cycle in both lane orders.
      - Two fills on one bank
 
+Core reset length
+-----------------
+
+The interface requires ``core_rst_n`` to stay low for at least 5 ``core_clk`` cycles. The
+testbench of release 1.0 held it for 4 to 8 cycles, counted in clock edges from a fall that could
+come at any phase of the clock, so a reset started between edges, as in ``reset_at_grant`` or after
+a ring access, was as short as 3.6 ns. The reset helper now releases 0.3 of a period after the
+first edge that is at least the requested number of whole periods after the fall, every use asks
+for 5 to 8 cycles, and a monitor fails the run when ``core_rst_n`` rises less than 5 periods after
+it fell. Before the change the monitor flagged 16 resets in ``core_reset``, ``drain_reset`` and
+``ring_core_reset``. This is a fix of the testbench, and the RTL is unchanged. The bench makefile
+now takes the reference model package from the testbench's file list, so that a patched copy of
+the testbench builds in place of ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulator
+     - Runs on the RTL of release 1.0
+     - Result
+     - Time for all runs
+   * - Verilator 5.046 (``make bench``)
+     - 12
+     - 12 pass
+     - 5.5 s, longest 1.5 s (``miss``)
+   * - Four-state simulator (``make bench-sim``)
+     - 12
+     - 12 pass
+     - 15 s with the build
+
+Read errors in release 1.1
+--------------------------
+
+The testbench of release 1.1 is ``tb/`` with ``eco/tb.patch``. We cannot see from the ports which
+requests waited for a fill that took an errored beat, so the model leaves that field's rows
+unchecked for every request of the tile accepted until all requests open at the errored beat have
+been answered. The first response from the failed fill comes no later than that, so every request
+accepted afterwards must get good rows. A slot beat read with an error fails its own field, and a
+header beat read with an error fails both fields of the tiles of its group. The memory model
+answers SLVERR on one beat and can invert that beat's data. Five directed tests run as later
+phases of existing runs, and each can also run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Test
+     - Run
+     - Checks
+   * - ``error_fill``
+     - ``miss``
+     - Errored beat in frame and field fills, in a split burst and on beats that carry no rows. A
+       frame request accepted the cycle after the first response misses and fills the failed field
+       alone, and the other field hits. HIT_COUNT, MISS_COUNT, the reads and STATUS.read_error.
+   * - ``error_header``
+     - ``miss``
+     - Errored header beat. The next request misses, the header is read again and the fields are
+       filled again. A neighbour's fill beside it ends valid.
+   * - ``error_stream``
+     - ``miss``
+     - Persistent error under 60 requests. Each request is answered once, requests that need the
+       failed field miss, and good rows return once the error stops.
+   * - ``error_at_rewrite``
+     - ``rewrite``
+     - Errored fill running past its tile's rewrite grant. Later requests miss and return the new
+       contents.
+   * - ``error_reset``
+     - ``core_reset``
+     - Core reset before and after the errored beat. A fetch from the first edge after the release
+       misses and fills good rows, and the same fetch again hits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs of the patched testbench
+     - Result
+   * - Release 1.1, Verilator 5.046 (``make eco-bench``)
+     - 12
+     - 12 pass, 5.2 s together, longest 2.0 s (``miss``)
+   * - Release 1.1, four-state simulator
+     - 12
+     - 12 pass
+   * - Release 1.0, Verilator 5.046
+     - 12
+     - ``miss`` fails (``error_fill``, ``error_header``, ``error_stream``), 11 pass
+
+``error_at_rewrite`` and ``error_reset`` pass on release 1.0 too, because there a stale line is
+also dropped at its fill's end and a core reset also empties the cache. Two mutants of the 1.1 RTL
+show that they can fail: a lane error flag kept across fill starts fails all five tests, and a
+header error flag never cleared for a fill that finds its header cached fails ``error_header``.
+The windows of unchecked rows are conservative: the ``miss`` run leaves 250 rows uncompared. The
+interface does not say what rows come from a damaged packed stream whose rows need more bits than
+its header's length, and one inverted packed round in ``error_stream`` is the only such case run.
+The three runs with new phases are longer (``miss`` 52,479 to 75,564 cycles, ``rewrite`` 32,319 to
+40,999, ``core_reset`` 26,784 to 34,704).
+
 Readings of the specification
 -----------------------------
 
