@@ -222,3 +222,61 @@ specification, and the RTL follows it.
      - None. Lookup stays in request order, which the scheduler relies on, and the wait needs a
        fetch of a tile that is being rewritten.
      - ``fill_at_grant``
+
+Review of ECO 1
+---------------
+
+Release 1.1 leaves a field filled with a read error invalid (ECO 1). The changed specification was
+reviewed by a reviewer who had no part in the change and was given only the requirements and the
+changed plan and interface. E1 to E5 come from that review. Every fix is in the specification. The
+RTL already did what E1 and E2 ask; the specification had not said it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A field ends only when its row 7 is written. A damaged header or stream could need more beats
+       than the fill reads, so row 7 never comes and the queue stops; or the rows could end before
+       the beats, and the remaining beats could reach the lane's next fill.
+     - high
+     - Stated in the plan: a lane ends a field with eight rows and all n of its beats, takes the
+       remaining rows without the window once every beat is in, and takes and drops beats that
+       arrive after its rows.
+     - ``error_header`` and ``error_stream`` (damaged lengths and data, phases of ``miss``)
+   * - E2
+     - If the read master routed the extra beats of a frame fill's shorter field to its lane, an
+       error on one of them would leave a valid field invalid.
+     - medium
+     - Stated in the plan: such beats go to no lane, and only set STATUS.read_error.
+     - ``error_fill`` (errored beats that carry no rows)
+   * - E3
+     - The plan relied on the tags' bypass of a fill end into a lookup of the same cycle, and on a
+       per-request release of waiting requests, without stating either. A refill of a failed field
+       can start while requests released by the failed fill still wait to read the line, which
+       rule 3 avoids for valid lines, and the models had not seen the new transition.
+     - medium
+     - The plan now states the bypass (such a lookup is answered from the fill and counted as a
+       hit), the wait bit per queue entry and field, and why the early refill is harmless. The
+       interface says that such a request may get rows of the refill. Both protocol models gained
+       read errors.
+     - ``make model``, ``make model-selftest``
+   * - E4
+     - Older rows of the interface's table (two requests to one tile, fetch of a tile being
+       written) stated outcomes that a failed fill changes, and the new row left out a refill that
+       is already running.
+     - low
+     - Both rows name the exception, and the new row says that such a request waits for the
+       running refill.
+     - ``error_fill``, ``error_stream``
+   * - E5
+     - The interface's example holds only when the top field has two beats or more, and spoke of
+       field 0, which the interface does not define.
+     - low
+     - The example names the top field and n_top = 2.
+     - none needed
