@@ -262,7 +262,7 @@
        driving = null;
        if (recon_current != null)
          recon_queue.push_front(recon_current);
-@@ -2435,7 +2545,6 @@
+@@ -2444,7 +2554,6 @@
        key = tile_key(2, 72, 33);
        write_tile(key, PATTERN_SMOOTH);
        wait_quiet();
@@ -270,7 +270,7 @@
        u_memory.read_error_address = slot_of(key);
        u_memory.read_error_count = 1;
        fetch(key, 0, 1'b0);
-@@ -3301,6 +3410,496 @@
+@@ -3310,6 +3419,496 @@
        wait_quiet();
        check_counts();
      endtask
@@ -767,7 +767,7 @@
    endclass
  
    // run selection
-@@ -3338,6 +3937,12 @@
+@@ -3347,6 +3946,12 @@
          bench::test_miss();
          bench::wait_quiet();
          bench::test_same_bank_fills();
@@ -780,7 +780,7 @@
        end
        "rewrite": begin
          bench::test_rewrite();
-@@ -3347,6 +3952,8 @@
+@@ -3356,6 +3961,8 @@
          bench::test_rewrite_twice();
          bench::wait_quiet();
          bench::test_fill_at_grant();
@@ -789,7 +789,7 @@
        end
        "backpressure": begin
          bench::test_backpressure();
-@@ -3357,6 +3964,8 @@
+@@ -3366,6 +3973,8 @@
          bench::test_core_reset();
          bench::wait_quiet();
          bench::test_reset_at_grant();
@@ -798,7 +798,7 @@
        end
        "drain_reset": bench::test_drain_reset();
        "ring_reset": bench::test_ring_reset();
-@@ -3370,6 +3979,11 @@
+@@ -3379,6 +3988,11 @@
        "fill_at_grant": bench::test_fill_at_grant();
        "reset_at_grant": bench::test_reset_at_grant();
        "incompressible": bench::test_incompressible();

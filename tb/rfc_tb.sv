@@ -2123,12 +2123,21 @@ module rfc_tb;
         wait_cycles(random_range(150, 600));
         if (i == 1) begin
           // in the middle of a long read burst
+          // The handle is tested in an if of its own, because the simulator
+          // may evaluate both sides of an && on it.
           start = cycle;
-          while (!(u_memory.read_current != null && u_memory.read_current.beats >= 4 && u_memory.read_beats_in_burst >= 2)
-                 && cycle - start < 3000)
+          while (cycle - start < 3000) begin
+            if (u_memory.read_current != null) begin
+              if (u_memory.read_current.beats >= 4 && u_memory.read_beats_in_burst >= 2)
+                break;
+            end
             @(posedge core_clk);
-          note($sformatf("core reset with read burst at %s", u_memory.read_current == null ? "none"
-                         : $sformatf("%h beat %0d", u_memory.read_current.address, u_memory.read_beats_in_burst)));
+          end
+          if (u_memory.read_current == null)
+            note("core reset with read burst at none");
+          else
+            note($sformatf("core reset with read burst at %h beat %0d", u_memory.read_current.address,
+                           u_memory.read_beats_in_burst));
         end
         traffic_on = 1'b0;
         core_reset(random_range(CORE_RESET_CYCLES_MIN, 8), 1'b1, 1'b1);
