@@ -244,7 +244,10 @@ for 5 to 8 cycles, and a monitor fails the run when ``core_rst_n`` rises less th
 it fell. Before the change the monitor flagged 16 resets in ``core_reset``, ``drain_reset`` and
 ``ring_core_reset``. This is a fix of the testbench, and the RTL is unchanged. The bench makefile
 now takes the reference model package from the testbench's file list, so that a patched copy of
-the testbench builds in place of ``tb/``.
+the testbench builds in place of ``tb/``. The ``core_reset`` run's wait for a long read burst
+read the memory model's read handle in the same ``&&`` that tested it for null, and one build of
+the patched testbench, in a CI run on a fresh clone, dereferenced the null handle. The test now
+tests the handle in an if of its own.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +611,16 @@ the proof was seen to fail on the W response count mutant, which the bench catch
      - Not proved. A packed row has at most 176 bits, so seven rows reach at most 1232 and a
        sub-tile crosses 1280 only at its last row. There the rewind fires as well, because the
        previous sub-tile's closing words have left long before seven rows of the next one fit.
+
+In the configuration of release 1.1 the mutant check draws the same 30 and 20 mutants from the
+patched RTL and leaves the same three survivors (28 of 30, 19 of 20). None of the drawn mutants
+lies in the changed logic. A second draw for review (``--only mutants --seed 2``) drew none there
+either, and left three survivors in logic of release 1.0 that have no test yet: the write table's
+allocate inverted in the entry tile's load, the ring node's access start condition inverted, and
+the test clock input of the ring clock mux stuck at 0. They are open. The changed logic was
+mutated by hand instead: a lane error flag kept across fill starts and a header error flag never
+cleared for a fill that finds its header cached, and the new tests fail both (Read errors in
+release 1.1).
 
 Scan flush
 ----------

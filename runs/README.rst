@@ -28,6 +28,7 @@ whole sign-off             2         57,783  sign-off            +25.7      0   
 scan chains by clock leaf  2         57,783  sign-off            +18.5      0        +7.2      0         0     11,996   `first_signoff`_
 pair buffer, early grant   2         62,279  sign-off, part      +31.5      0        +7.1      3 edges   0     -        `closure`_
 SRAM lead 28 ps, scan      2         62,255  sign-off            +62.7      0        +8.0      3 edges   0     12,189   `closure`_
+ECO 1 on that layout       2         60,543  sign-off            +62.7      0        +8.0      not shown 0     12,213   `eco1`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -41,10 +42,15 @@ The pair buffer row is the RTL of commit 67195fe with the frozen outline,
 timed by sign-off's slack, clocks and electrical checks alone. The last row
 adds the SRAM lead of 28 ps and the scan order against later leaves (commit
 035348a), with every sign-off check; its global route left 3 edges short of
-tracks, which detailed routing cleared.
+tracks, which detailed routing cleared. The ECO row is release 1.1, the change
+made by script on that routed layout: its cell count is the synthesis of the
+patched RTL, which sign-off's equivalence check compares with the layout, and
+its area the routed layout's with the 215 new cells. Only the 386 nets whose
+pins changed were routed again, by the incremental router.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
 .. _first_signoff: first_signoff.rst
 .. _closure: closure.rst
+.. _eco1: eco1.rst

@@ -202,5 +202,5 @@ The lock check had nothing to compare in that folder, which lies outside the pro
 place; the same check passed in the recording run on the same commit's limits. ``make handoff``
 then built every view and read each back, with the model comparison and the SDC read-back as in
 the integration notes. Both targets together took 48.6 minutes on 8 threads. That commit is
-release 1.0, tagged ``v1.0``. CI's test command also passed on fresh clones of 8ecfe15 and 28e4bce
+release 1.0. CI's test command also passed on fresh clones of 8ecfe15 and 28e4bce
 (10 minutes 22 seconds for the first).

@@ -1,0 +1,149 @@
+ECO 1: fields filled with a read error end invalid
+==================================================
+
+Release 1.1 is release 1.0 with one functional change, made on the routed database of 1.0 by
+``eco/eco1.tcl`` (``make eco``). The start is ``build/rfc/final.odb`` of commit 28e4bce's layout,
+which the flow rebuilds bit for bit from rtl/ and flow/ (the DEF's md5 was the same in every
+build of this record). The change and its reasons are in ``eco/README.rst``.
+
+What the ECO did
+----------------
+
+The script found every register that it reads or changes by its RTL name and made the change in
+gates: 5 scan flops and 210 gates, 215 cells in all, the count estimated before the first run.
+Each cell was placed at the mean of the start cells on its nets and legalized with every start
+cell locked. The fillers were taken out before and put back after, 84,787 against 84,868. The
+nets whose pins changed lost their wires, 386 by the script's count, and the incremental global
+router and the detailed router routed them again with no marker and no antenna fault. The whole
+stage takes about 10 s on 8 threads and gives the same DEF every time.
+
+Sign-off's frozen check, from the whole sign-off run of the ECO's configuration:
+
+::
+
+    PASS  frozen       6 of 6 items passed
+          pins 0 changes, pin_order 0 changes, outline 0 changes, placement 0 changes,
+          clock_tree 0 changes, listed 0 frozen.except names that match no change
+          note: clock_tree: frozen.except allows 5 changes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Result
+   * - cells_added
+     - at most 260 (estimate 215 and room for hold buffers)
+     - 215
+   * - cells_moved
+     - 0
+     - 0
+   * - cells_resized
+     - none set
+     - 0
+   * - cells_removed
+     - none set
+     - 0
+   * - nets_rerouted
+     - at most 600
+     - 416
+
+Sign-off counts 416 nets routed again where the script destroyed the wires of 386. The other 30
+are nets that the script did not touch. The detailed router moves neighbouring wires to fit new
+ones, which is the likely cause; they were not traced one by one. The incremental global router
+printed no overflow figure, and the detailed router left no marker.
+
+Timing before and after
+-----------------------
+
+Sign-off's slack check, whole runs of both configurations on extracted parasitics (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup 1.0
+     - Setup 1.1
+     - Hold 1.0
+     - Hold 1.1
+   * - func SS
+     - +62.7
+     - +62.7
+     - +19.1
+     - +19.1
+   * - func TT
+     - +177.5
+     - +179.3
+     - +11.4
+     - +11.4
+   * - func FF
+     - +240.5
+     - +240.2
+     - +8.0
+     - +8.0
+   * - shift SS
+     - +249.0
+     - +246.1
+     - +19.1
+     - +19.1
+   * - shift TT
+     - +453.4
+     - +452.0
+     - +11.4
+     - +11.4
+   * - shift FF
+     - +566.8
+     - +567.7
+     - +8.0
+     - +8.0
+
+The worst paths of the block lie elsewhere and are unchanged. The paths through the new gates have
+200.0 ps of setup slack (a tags valid flop) and 37.0 ps of hold slack (a lane's end-error flop) in
+the layout tool's timer on the extracted layout, so the repair step did not run.
+
+The project's scripts on the ECO's layout: the clock report gives the same insertion delay
+(321.5 ps) and skew (64.1 ps) as 1.0, and 4,643 hold buffers (3.13% of the standard-cell area).
+The per-SRAM clock table moves by at most 0.2 ps of arrival and 0.9 ps of slack. The scan flush
+passes on all eight chains, chain 5 now with 2,241 flops and chain 6 with 2,244, and its self-test
+fails the two broken chains. The reset X-check finds all 25 control outputs known, and its
+self-test fails ``ring_out[0]``.
+
+Equivalence
+-----------
+
+sign-off's equiv check proves the ECO's netlist equal to the synthesis of the patched RTL, and its
+rtl check proves it against the patched RTL, register by register, on the first run. The new flops
+take the names that synthesis gives the RTL's registers.
+
+Tests
+-----
+
+The patched testbench passes all twelve runs on the patched RTL (``make eco-bench``). With the RTL
+of 1.0 the ``miss`` run fails, in ``error_fill``, ``error_header`` and ``error_stream``:
+
+::
+
+    CHECK FAIL 53978870 ns cycle 53979 miss: p1 y76 x20 after a frame fill with slot beat 2
+      errored: expected 1 hits and 3 misses, HIT_COUNT rose by 2 and MISS_COUNT by 2
+    CHECK FAIL 53978870 ns cycle 53979 miss: p1 y76 x20: frame fill with slot beat 2 errored, then
+      1 bursts and 0 and 0 single beats of fields 0 and 1 read, expected 1 bursts and a refill of
+      field 0 of 5 beats
+
+(40 such lines in the run.) ``error_at_rewrite`` and ``error_reset`` pass on 1.0 as well, because
+the two releases agree there (doc/verification.rst).
+
+What failed on the way
+----------------------
+
+* The first synthesis of the patched RTL stopped because the platform folder was not set, outside
+  make. ``eco/eco.mk`` runs it as the flow does.
+* Tracing the scan chains failed three times. scan_in reaches its first flop through an input
+  buffer and an inverter pair of repair, the last flop reaches scan_out through the gate that
+  holds the output low outside shift, and a flop's output also reaches functional output ports
+  through buffers. The trace now follows buffers, inverters and that gate, and takes only
+  scan_out ports as chain ends.
+* A first frozen check listed ``FILLER_*`` under except and failed, because sign-off does not count
+  filler cells. The entry was removed.
+
+Not checked: the layout tool's timer was not compared with sign-off's on the change's own paths,
+only on the block's worst ones.

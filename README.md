@@ -15,10 +15,17 @@ trunk to the root near the sinks' centroid. Grey shows the standard cells' share
 
 ## Status
 
-The block is signed off. A whole sign-off run from a clean checkout of commit 28e4bce ended
-SIGNOFF PASS in both modes, func and shift, at SS, TT and FF with extracted parasitics, and the
-project's own scripts passed with their self-tests (clock report, scan flush, reset check). The
-release section below names that run.
+Release 1.1 is signed off. It is release 1.0 with one engineering change, ECO 1, made on the routed
+database of 1.0: a tile cache field filled with a read error now ends invalid instead of being kept
+(`eco/README.rst`). On a clean checkout of commit 5202a24, `make signoff` rebuilt the layout of
+1.0, made the ECO, ran the project's own scripts with their self-tests on both layouts (clock
+report, scan flush, reset check), and ran the whole sign-off of both configurations, `rfc` (release
+1.0) and `rfc_eco1` (release 1.1). Both ended SIGNOFF PASS, in both modes, func and shift, at SS,
+TT and FF with extracted parasitics. The releases section below names the runs.
+
+The figures below are release 1.0's. Release 1.1 has the same ones, apart from the ECO's own figures
+at the end of the table and those that its runs name; the change's paths have 200.0 ps of setup and
+37.0 ps of hold slack, so the block's worst paths are unchanged (`runs/eco1.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +51,12 @@ release section below names that run.
 | RTL line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off mutants check |
 | Per-SRAM clock table | all 24 macros | doc/sram_clock_table.rst | `make sram-table-doc` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back | `make handoff` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back, both releases | `make handoff` |
+| ECO 1: cells added | at most 260 (estimate 215) | 215 (5 flops, 210 gates) | sign-off goals check, `rfc_eco1` |
+| ECO 1: cells of 1.0 moved | none | 0 | sign-off frozen and goals checks |
+| ECO 1: nets routed again | at most 600 | 416 | sign-off frozen and goals checks |
+| ECO 1: netlist against the patched RTL | equal | proved, register by register | sign-off equiv and rtl checks |
+| ECO 1: failed-fill tests | fail on 1.0, pass on 1.1 | `miss` fails on 1.0; 12 of 12 runs pass on 1.1 | `make eco-bench`, sign-off bench and gatesim |
 
 The figures come from the whole sign-off run and the project's scripts on the layout of commit
 035348a, recorded in `runs/closure.rst`. Every figure of the sign-off command is in
@@ -56,8 +68,8 @@ holds while rows pack to 64 bits or less (2.5:1) and writes are answered within 
 Open points, none of them a missed target: the input ports still take 43% of the hold buffers,
 because their hold budget counts from the mean clock arrival and the derates of the whole tree
 count against them (runs/closure.rst); hold at FF is +8.0 ps, which leaves little for a parent's
-flat timing (integration notes); three surviving mutants are argued equivalent, not proved
-(doc/verification.rst).
+flat timing (integration notes); of the three surviving mutants one is proved equivalent and two
+are argued, not proved (doc/verification.rst).
 
 ### RTL freeze
 
@@ -67,13 +79,17 @@ commit 67195fe added the pair buffer ahead of the compressor and the early rewri
 review of the changed plan (doc/design_review.rst, P1 to P11) and new runs of the protocol models.
 The outline stayed as frozen. Coverage and mutants run in CI.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 28e4bce, tagged `v1.0`. On a clean checkout of it, `make signoff` built the
-layout from the RTL, ran the clock report, scan flush and reset check with their self-tests and the
-whole sign-off run (SIGNOFF PASS, 28 passed), and `make handoff` built and read back every hand-off
-view. The run is recorded in `runs/closure.rst` (Release run). Later commits change only documents
-and records.
+| Release | Commit | What changed | Run behind it |
+|---|---|---|---|
+| 1.0 | 28e4bce | first release | `make signoff` and `make handoff` on a clean checkout, SIGNOFF PASS (28 passed), `runs/closure.rst`, Release run |
+| 1.1 | 5202a24 | ECO 1: fields filled with a read error end invalid | `make signoff` and `make handoff` for both layouts on a clean checkout, SIGNOFF PASS for `rfc` and `rfc_eco1`, `runs/eco1.rst`, Release run |
+
+Releases are named by commit. Later commits change only documents and records. Release 1.1 keeps
+rtl/, tb/ and the flow of 1.0 apart from two testbench fixes (core reset held for 5 cycles, and a
+null handle tested before use), so `make gds` still builds the database of 1.0, and `make eco`
+builds 1.1 from it with the patches and the script in `eco/`.
 
 ## Layout of the repository
 
@@ -90,6 +106,8 @@ and records.
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface, floorplan, verification, design review, integration notes |
 | `runs/` | Table and records of the runs that decided something |
+| `eco/` | ECO 1: RTL and testbench patches, the layout script and its make include |
+| `tests/cases/` | Mutants of the RTL, as patches, for the mutant proof |
 
 ## Building and testing
 
@@ -106,10 +124,15 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 floorplan and placement with the floorplan check, equivalence of the placed netlist with the RTL, and
 the early sign-off run on the placed layout. `make signoff` builds from a clean checkout to the GDS
 (about 3 minutes on 8 threads), runs the clock report, the scan flush and the reset check, each with its
-self-test, on the routed layout, and then the whole sign-off run (about 20 minutes). `make handoff`
-then builds the hand-off views into `build/handoff/` (about 11 minutes), as the integration notes
-describe. Other targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator
-and in the four-state simulator, `make model` runs the protocol models, `make hold-report` sorts the
+self-test, on the routed layout, makes the ECO (`make eco`, about 2 minutes with the synthesis of
+the patched RTL), runs the same scripts on its layout, and then the whole sign-off run of each
+configuration (about 20 minutes each). `make handoff` then builds the hand-off views of 1.0 into
+`build/handoff/` (about 11 minutes), and `make handoff HANDOFF_BUILD=build/eco1
+SIGNOFF_DIR=build/signoff/rfc_eco1 HANDOFF_DIR=build/handoff_eco1` those of 1.1, as the integration
+notes describe. CI also applies the ECO's patches and runs the sign-off command's lock, design and
+bench checks on the patched sources (`make eco-function`). Other targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator
+and in the four-state simulator, `make eco-bench` runs the patched testbench on the patched RTL,
+`make mutant-proof` proves a surviving mutant equivalent, `make model` runs the protocol models, `make hold-report` sorts the
 hold buffers by cause, and `make layout-image` and `make sram-table-doc` write the picture above and
 the per-SRAM clock table.
 
