@@ -34,6 +34,12 @@ building unchanged. make applies the patches here to copies under ``build/eco1/s
 The layout change
 -----------------
 
+.. image:: ../doc/eco1_layout.png
+   :alt: The layout of release 1.1 with the 215 cells of the ECO marked
+
+The picture (``make eco-image``) marks the new cells: the tags' decode and valid gating in the
+northeast, next to the read master's flops at the north edge and the lanes' flops between them.
+
 ``eco1.tcl`` opens ``build/rfc/final.odb`` and finds every register that it reads or changes by
 its RTL name. It adds five scan flops and 210 gates:
 

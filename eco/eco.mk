@@ -5,7 +5,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 
-.PHONY: eco eco-sources eco-bench
+.PHONY: eco eco-sources eco-bench eco-image
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
 eco-sources: $(ECO_SRC)/applied
@@ -44,3 +44,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
 eco-bench: $(ECO_SRC)/applied
 	$(MAKE) bench-verilator BENCH_DIR=$(ECO_DIR)/bench BENCH_RTL="$(ECO_RTL)" \
 	  BENCH_TB="$(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)"
+
+# picture of the ECO's layout with its new cells marked, as doc/eco1_layout.png shows it
+ECO_CELLS := eco1_.*|u_axi_rd\.header_error_q\$$.*|g_dec\[[0-9]\]\.u_dec_lane\.(end_)?error_q\$$.*
+eco-image: $(ECO_DIR)/final.def scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --mark '$(ECO_CELLS)' --mark-label "cells of ECO 1" $< $(ECO_DIR)/layout.png

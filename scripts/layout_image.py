@@ -23,6 +23,7 @@ CELL_SHADE = (0.42, 0.44, 0.48)
 SHADE_ALPHA = 0.9
 DENSITY_BIN = 6
 TRUNK = (0.86, 0.08, 0.10)
+MARKED = (0.95, 0.55, 0.0)
 
 # macro units, by instance name with the netlist's escapes removed
 UNITS = [
@@ -206,6 +207,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--width", type=int, default=820, help="picture width in pixels")
+    parser.add_argument("--mark", help="regular expression of instance names to draw on top, such as an ECO's cells")
+    parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
     parser.add_argument("def_file")
     parser.add_argument("image")
     args = parser.parse_args()
@@ -225,6 +228,7 @@ def main():
     macros = []
     trunk_cells = {}
     cell_boxes = []
+    marked = []
     for inst in top.each_inst():
         name = inst.property("instance")
         if name is None:
@@ -240,12 +244,16 @@ def main():
             continue
         if name in TRUNK_CELLS:
             trunk_cells[name] = box
+        if args.mark and re.fullmatch(args.mark, name.replace("\\", "")):
+            marked.append(box)
         if not NO_LOGIC.match(cell.name):
             cell_boxes.append((box.left, box.bottom, box.right, box.top))
     if len(trunk_cells) != len(TRUNK_CELLS):
         fail("trunk buffers missing: " + ", ".join(sorted(set(TRUNK_CELLS) - set(trunk_cells))))
     if len(cell_boxes) < 1000:
         fail(f"only {len(cell_boxes)} standard cells placed")
+    if args.mark and not marked:
+        fail(f"no instance matches {args.mark}")
 
     # cell density
     # Cell area without fill and decaps as a share of the row area, counted
@@ -314,6 +322,13 @@ def main():
         canvas.box_px(x - 4, y - 4, x + 4, y + 4, INK)
         canvas.box_px(x - 3, y - 3, x + 3, y + 3, TRUNK)
         canvas.text(label, x + 6, y + 7, TRUNK)
+
+    # marked cells, at least three pixels wide so that single cells show
+    for box in marked:
+        x, y = canvas.to_pixel(box.center().x, box.center().y)
+        half_x = max(box.width() * canvas.scale / 2, 1.5)
+        half_y = max(box.height() * canvas.scale / 2, 1.5)
+        canvas.box_px(x - half_x, y - half_y, x + half_x, y + half_y, MARKED)
 
     # pins by edge
     spans = {}
@@ -422,7 +437,12 @@ def main():
         canvas.outline_px(column, line - 5, column + 18, line + 5, line_color, 1.5)
         canvas.text(UNIT_LEGEND[unit], column + 24, line, size=LEGEND_PX)
         line -= step
-    line -= step
+    if marked:
+        canvas.box_px(column + 6, line - 3, column + 12, line + 3, MARKED)
+        canvas.text(f"{args.mark_label} ({len(marked)})", column + 24, line, size=LEGEND_PX)
+        line -= step
+    else:
+        line -= step
     canvas.text(f"from {args.def_file}", column, line, CORE_LINE, size=LEGEND_PX)
 
     column = canvas.width - MARGIN - 225
@@ -437,7 +457,7 @@ def main():
 
     canvas.write_png(args.image)
     print(f"layout image: {args.image}, {canvas.width} x {canvas.height} pixels, {len(macros)} macros, "
-          f"{len(cell_boxes)} cells, {pin_count} signal pins, {len(trunk_cells)} trunk buffers")
+          f"{len(cell_boxes)} cells, {pin_count} signal pins, {len(trunk_cells)} trunk buffers, {len(marked)} marked")
 
 
 if __name__ == "__main__":
