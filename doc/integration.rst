@@ -5,6 +5,22 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, made on the routed layout (RFC block interface, AXI
+transfers). For the parent only the behaviour after a read error changes: a tile cache field filled
+with SLVERR or DECERR is no longer kept, so the next request for it misses and reads memory again.
+Sign-off's frozen check finds the pins, their order along the edges and the outline unchanged, and
+the power pins and the abstract's obstruction are those of 1.0. The clock tree gains five sinks on
+existing leaves, and the mean arrival, insertion delay (321.5 ps) and skew (64.1 ps) stay as below.
+
+At the ports the block's setup and hold slacks move by at most 0.7 ps against 1.0 at SS, TT and FF,
+and the views' by at most 1.9 ps (axi_rvalid hold at SS), in the hand-off comparison of the release
+run of 1.1 (runs/eco1.rst). The per-SRAM clock table moves by at most 0.2 ps of arrival and 0.9 ps
+of slack, so doc/sram_clock_table.rst serves both releases. Setup and hold inside the block are as
+in 1.0 (+8.0 ps of hold at FF).
+
 Hand-off views
 --------------
 

@@ -3,8 +3,8 @@ ECO 1: fields filled with a read error end invalid
 
 Release 1.1 is release 1.0 with one functional change, made on the routed database of 1.0 by
 ``eco/eco1.tcl`` (``make eco``). The start is ``build/rfc/final.odb`` of commit 28e4bce's layout,
-which the flow rebuilds bit for bit from rtl/ and flow/ (the DEF's md5 was the same in every
-build of this record). The change and its reasons are in ``eco/README.rst``.
+which the flow rebuilds bit for bit from rtl/ and flow/ (the DEF's sha256, abe45663, was the same
+in every build of this record). The change and its reasons are in ``eco/README.rst``.
 
 What the ECO did
 ----------------
@@ -144,6 +144,35 @@ What failed on the way
   scan_out ports as chain ends.
 * A first frozen check listed ``FILLER_*`` under except and failed, because sign-off does not count
   filler cells. The entry was removed.
+
+Runs
+----
+
+The recording run, ``signoff run signoff/rfc_eco1.toml --record`` on the ECO's layout in the
+working build folder, ended SIGNOFF PASS, 29 passed, in 18.6 minutes, and wrote the rfc_eco1 rows
+of ``runs/signoff.csv``. Coverage was 99.8% of lines and 99.4% of branches, mutants 28 of 30 and
+19 of 20 with the three survivors of 1.0 (doc/verification.rst), gate simulation 24 of 24, power
+163.1 mW, IR drop 2.58% on VDD and 2.68% on VSS, DRC on 74 of 368 windows and LVS without
+devices clean.
+
+Release run
+-----------
+
+On a clean checkout of commit 5202a24, ``make signoff`` rebuilt release 1.0 to GDS (its DEF's
+sha256 abe45663 as in every build of this record), made the ECO (sha256 2bc30abb), ran the clock
+report, scan flush and reset check with their self-tests on both layouts, and ran the whole sign-off
+of both configurations:
+
+::
+
+    SIGNOFF PASS rfc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rfc_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Each record check passed (17 of 17), and the figures equal the recording runs'. ``make handoff``
+then built and read back the views of both layouts, each after matching the sign-off run's recorded
+layout hash. Both targets together took 98.7 minutes on 8 threads. The lock check had no lock
+folder beside that checkout; it passed in the recording runs. The port slacks of the hand-off
+comparison move by at most 0.7 ps between the two layouts (integration notes, Release 1.1).
 
 Not checked: the layout tool's timer was not compared with sign-off's on the change's own paths,
 only on the block's worst ones.
