@@ -86,10 +86,11 @@ The outline stayed as frozen. Coverage and mutants run in CI.
 | 1.0 | 28e4bce | first release | `make signoff` and `make handoff` on a clean checkout, SIGNOFF PASS (28 passed), `runs/closure.rst`, Release run |
 | 1.1 | 5202a24 | ECO 1: fields filled with a read error end invalid | `make signoff` and `make handoff` for both layouts on a clean checkout, SIGNOFF PASS for `rfc` and `rfc_eco1`, `runs/eco1.rst`, Release run |
 
-Releases are named by commit. Later commits change only documents and records. Release 1.1 keeps
-rtl/, tb/ and the flow of 1.0 apart from two testbench fixes (core reset held for 5 cycles, and a
-null handle tested before use), so `make gds` still builds the database of 1.0, and `make eco`
-builds 1.1 from it with the patches and the script in `eco/`.
+Releases are named by commit. Later commits change only documents, records and, after 1.1, the
+picture of the ECO's layout (`make eco-image`). Release 1.1 keeps rtl/, tb/ and the flow of 1.0
+apart from two testbench fixes (core reset held for 5 cycles, and a null handle tested before use),
+so `make gds` still builds the database of 1.0, and `make eco` builds 1.1 from it with the patches
+and the script in `eco/`.
 
 ## Layout of the repository
 
