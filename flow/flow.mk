@@ -24,7 +24,7 @@ $(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	grep '^synthesis:' $(BUILD_DIR)/synth.log
 
 $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOW_SDC) flow/load.tcl flow/checks.tcl flow/floorplan.tcl \
-    flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+    flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl flow/pdn.tcl flow/scan_swap.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
 $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
@@ -165,3 +165,12 @@ spare-report-selftest:
 	done; \
 	if [ -n "$$failed" ]; then echo "spare report self-test FAILED, not found:$$failed"; exit 1; fi; \
 	echo "spare report self-test passed: the damaged layout fails on all three findings"
+
+# The pin table that the floorplan places the pins from, generated from the
+# routed DEF of a release (PIN_TABLE_DEF, described by PIN_TABLE_SOURCE). It
+# was made from release 1.1's layout, whose pins are release 1.0's.
+.PHONY: pin-table
+pin-table:
+	@test -n "$(PIN_TABLE_DEF)" || (echo "set PIN_TABLE_DEF to the routed DEF whose pins the block keeps"; false)
+	@test -n "$(PIN_TABLE_SOURCE)" || (echo "set PIN_TABLE_SOURCE to a description of that DEF"; false)
+	python3 scripts/pin_table.py $(PIN_TABLE_DEF) flow/pin_positions.tcl --source "$(PIN_TABLE_SOURCE)"

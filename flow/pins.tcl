@@ -40,4 +40,7 @@ set_io_pin_constraint -pin_names [port_names {recon_*}] -region bottom:3-$middle
 # west, ring, resets and test
 set_io_pin_constraint -pin_names [port_names {ring_* core_rst_n scan_* test_mode}] -region left:*
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
+# The pins stay where release 1.0's pin placer put them within the regions
+# above, so that a parent's routing to the block holds from release to
+# release. The table is generated from that layout (make pin-table).
+source $flow_dir/pin_positions.tcl

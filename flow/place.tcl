@@ -17,10 +17,9 @@ set_wire_rc -clock -layer M5
 # Flops stay LVT, as synthesis left them, unless repair needs SLVT.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
 
-# first global placement, then pins at their logic
+# first global placement; the pins are fixed at the floorplan (pins.tcl)
 set density 0.60
 global_placement -skip_io -density $density
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144
 global_placement -timing_driven -routability_driven -density $density
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
