@@ -14,7 +14,7 @@ include scripts/handoff.mk
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 
 # checks that run on every landing
-ci: signoff-function place check-floorplan spare-report spare-report-selftest placed-check equiv early
+ci: signoff-function place check-floorplan check-floorplan-selftest spare-report spare-report-selftest placed-check equiv early
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -27,6 +27,7 @@ placed-check: place
 # the whole sign-off from a clean checkout, with the project's own checks on
 # the routed layout
 signoff: gds
+	$(MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) clock-report clock-report-selftest
 	$(MAKE) scan-flush scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def

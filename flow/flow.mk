@@ -136,8 +136,26 @@ equiv: $(BUILD_DIR)/3_place.def
 early: $(BUILD_DIR)/3_place.def
 	signoff run signoff/rfc.toml --early $(BUILD_DIR)/3_place.def
 
-check-floorplan: $(BUILD_DIR)/3_place.def
-	BUILD_DIR=$(BUILD_DIR) openroad -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN_CHECK_DEF ?= $(BUILD_DIR)/3_place.def
+check-floorplan: $(FLOORPLAN_CHECK_DEF)
+	BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# passes only if the floorplan check fails on a copy of the placed layout
+# with recon_data[0] moved by one M5 track (0.144 um) along its edge
+BROKEN_PIN_DIR = $(BUILD_DIR)/pin_broken
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(BUILD_DIR)/3_place.def
+	mkdir -p $(BROKEN_PIN_DIR)
+	awk '/^ *- recon_data\[0\] \+ NET/ {pin = 1} \
+	  pin && /\+ FIXED \(/ {$$4 = $$4 + 144; pin = 0; moved++} {print} \
+	  END {if (moved != 1) exit 1}' $< > $(BROKEN_PIN_DIR)/3_place.def
+	@if BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(BROKEN_PIN_DIR)/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl \
+	   > $(BROKEN_PIN_DIR)/check.log 2>&1; then \
+	  echo "floorplan check passed a layout with a moved pin"; exit 1; \
+	fi
+	@grep '^FAIL port recon_data\[0\] is ' $(BROKEN_PIN_DIR)/check.log || \
+	  (echo "floorplan check self-test FAILED: no finding for the moved pin"; tail -5 $(BROKEN_PIN_DIR)/check.log; false)
+	@echo "floorplan check self-test passed: the moved pin fails the check"
 
 # spare cells by group, kind, place and unit; fails on a movable or used spare
 # or a register farther than 25 um from every group
@@ -168,7 +186,7 @@ spare-report-selftest:
 
 # The pin table that the floorplan places the pins from, generated from the
 # routed DEF of a release (PIN_TABLE_DEF, described by PIN_TABLE_SOURCE). It
-# was made from release 1.1's layout, whose pins are release 1.0's.
+# was made from release 1.0's layout.
 .PHONY: pin-table
 pin-table:
 	@test -n "$(PIN_TABLE_DEF)" || (echo "set PIN_TABLE_DEF to the routed DEF whose pins the block keeps"; false)

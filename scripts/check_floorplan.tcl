@@ -1,5 +1,6 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan plan
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl, with BUILD_DIR set
+# (PLACED_DEF names another layout than BUILD_DIR/3_place.def)
 
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -21,7 +22,9 @@ foreach vt {L R SL} {
 foreach macro {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64} {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/3_place.def
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build/3_place.def"}]
+read_def $placed_def
+puts "layout $placed_def"
 set db [ord::get_db]
 set block [ord::get_db_block]
 proc um {dbu} {
@@ -179,6 +182,65 @@ foreach bterm [$block getBTerms] {
     fail "port $name has no edge in the floorplan"
   }
 }
+
+# pins of release 1.0
+# Every signal pin must have exactly the name, layer, shape and place of the
+# pin table that the floorplan placed it from, and be fixed there.
+set table_file [file dirname [info script]]/../flow/pin_positions.tcl
+set table {}
+set channel [open $table_file]
+while {[gets $channel line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
+        $line match name layer x y width height]} {
+    close $channel
+    error "pin table: cannot read the line '$line'"
+  }
+  dict set table $name [list $layer $x $y $width $height]
+}
+close $channel
+if {[dict size $table] < 1000} {
+  fail "pin table $table_file holds [dict size $table] pins"
+}
+set seen {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $table $name]} {
+    fail "port $name is not in the pin table"
+    continue
+  }
+  dict set seen $name 1
+  set pins [$bterm getBPins]
+  if {[llength $pins] != 1 || [llength [[lindex $pins 0] getBoxes]] != 1} {
+    fail "port $name has [llength $pins] pins, not one with one shape"
+    continue
+  }
+  set pin [lindex $pins 0]
+  set box [lindex [$pin getBoxes] 0]
+  set actual [list [[$box getTechLayer] getName] \
+    [expr {[um [$box xMin]] / 2 + [um [$box xMax]] / 2}] [expr {[um [$box yMin]] / 2 + [um [$box yMax]] / 2}] \
+    [um [$box getDX]] [um [$box getDY]]]
+  set wanted [dict get $table $name]
+  set differs [expr {[lindex $actual 0] ne [lindex $wanted 0]}]
+  foreach value [lrange $actual 1 end] limit [lrange $wanted 1 end] {
+    if {abs($value - $limit) > 0.0005} {
+      set differs 1
+    }
+  }
+  if {$differs} {
+    fail [format "port %s is %s at %.3f %.3f size %.3f x %.3f, not %s at %.3f %.3f size %.3f x %.3f" $name {*}$actual {*}$wanted]
+  }
+  if {[$pin getPlacementStatus] ne "FIRM" && [$pin getPlacementStatus] ne "LOCKED"} {
+    fail "port $name is [$pin getPlacementStatus], not fixed"
+  }
+}
+foreach name [dict keys $table] {
+  if {![dict exists $seen $name]} {
+    fail "pin table port $name is not in the layout"
+  }
+}
+puts "pins: [dict size $seen] of [dict size $table] in the pin table checked"
 
 # eight scan chains, balanced to one flop, none ending on a synchronizer's first stage
 proc first_sync_stage {inst} {

@@ -11,6 +11,12 @@ synth = "$build/synth.v"
 def = "$build/$layout"
 gds = "$build/final.gds"
 
+# pins of release 1.0
+[frozen]
+start = "$build/2_floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the floorplan places every signal pin from the table of release 1.0's pins (flow/pin_positions.tcl), so that a parent routed to an earlier release keeps its routing; no later step may move a pin or change the outline"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfc_func.sdc"]
