@@ -12,7 +12,7 @@ set ::rfc_test_free 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+source $flow_dir/dont_use.tcl
 
 set block [ord::get_db_block]
 set clock_net [$block findNet core_clk]

@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+source $flow_dir/dont_use.tcl
 estimate_parasitics -placement
 
 proc report_stage {stage} {

@@ -12,7 +12,7 @@ set ::rfc_test_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+source $flow_dir/dont_use.tcl
 
 # Every row is filled before the router runs, so that the filler and decap
 # cells' rails are known to it.

@@ -27,24 +27,24 @@ $(BUILD_DIR)/2_floorplan.def: $(BUILD_DIR)/synth.v $(FLOW_SDC) flow/load.tcl flo
     flow/macros.tcl flow/pins.tcl flow/pin_positions.tcl flow/pdn.tcl flow/scan_swap.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/floorplan.tcl > $(BUILD_DIR)/floorplan.log 2>&1 || (tail -20 $(BUILD_DIR)/floorplan.log; false)
 
-$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+$(BUILD_DIR)/3_place.def: $(BUILD_DIR)/2_floorplan.def flow/place.tcl flow/dont_use.tcl flow/spares.tcl flow/scan_stitch.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; false)
 	grep '^spares: ' $(BUILD_DIR)/place.log
 	cat $(BUILD_DIR)/reports/3_place_wns.txt
 
-$(BUILD_DIR)/4_1_tree.def: $(BUILD_DIR)/3_place.def flow/load_corners.tcl flow/cts.tcl flow/scan_reorder.tcl
+$(BUILD_DIR)/4_1_tree.def: $(BUILD_DIR)/3_place.def flow/load_corners.tcl flow/dont_use.tcl flow/cts.tcl flow/scan_reorder.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; false)
 	grep '^sram clock ' $(BUILD_DIR)/cts.log
 
-$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_1_tree.def flow/cts_repair.tcl
+$(BUILD_DIR)/4_cts.def: $(BUILD_DIR)/4_1_tree.def flow/dont_use.tcl flow/cts_repair.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts_repair.tcl > $(BUILD_DIR)/cts_repair.log 2>&1 || (tail -20 $(BUILD_DIR)/cts_repair.log; false)
 	cat $(BUILD_DIR)/reports/4_cts_timing.txt
 
-$(BUILD_DIR)/5_1_grt.def: $(BUILD_DIR)/4_cts.def flow/global_route.tcl
+$(BUILD_DIR)/5_1_grt.def: $(BUILD_DIR)/4_cts.def flow/dont_use.tcl flow/global_route.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(BUILD_DIR)/global_route.log 2>&1 || (tail -20 $(BUILD_DIR)/global_route.log; false)
 	grep 'GRT-0018' $(BUILD_DIR)/global_route.log
 
-$(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/5_1_grt.def flow/detail_route.tcl
+$(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/5_1_grt.def flow/dont_use.tcl flow/detail_route.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 || (tail -20 $(BUILD_DIR)/detail_route.log; false)
 	grep 'DRT-0199' $(BUILD_DIR)/detail_route.log | tail -1
 

@@ -12,7 +12,7 @@ set ::rfc_test_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+source $flow_dir/dont_use.tcl
 
 # M8 and M9 carry only power
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -14,8 +14,7 @@ source $platform/setRC.tcl
 # The clock will run on M5, whose resistance is a third of the platform's
 # average clock wire.
 set_wire_rc -clock -layer M5
-# Flops stay LVT, as synthesis left them, unless repair needs SLVT.
-set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+source $flow_dir/dont_use.tcl
 
 # first global placement; the pins are fixed at the floorplan (pins.tcl)
 set density 0.60
