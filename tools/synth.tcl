@@ -30,6 +30,12 @@ set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 # Flops in LVT only, so that the clock tree sees one flavour of sinks.
 set_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
 
+# Synthesis maps an AO22 onto an AO32x1 with A2 and A3 joined, and the like
+# onto the wider AND-OR cells, wherever the wider cell is the smaller one.
+# The layout tool times such joined inputs as switching together and OpenSTA
+# one by one, 14 ps apart at SS, so we keep these cells out.
+set_dont_use {AO32x1_* AO331x* AO332x* OA331x* OA332x* AO33x2_* OA33x2_*}
+
 # registers as written
 set_register_policy keep
 set_keep_registers
