@@ -3,3 +3,7 @@
 # DFFHQx4 has no scan twin, the x1p and xp cells are on the platform's own
 # list, and flops stay LVT, as synthesis left them, unless repair needs SLVT.
 set_dont_use {DFFHQx4_* DFFLQx4_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_R DFF*_ASAP7_75t_R}
+
+# Wide AND-OR cells that stand in for narrower ones with two inputs joined,
+# which synthesis keeps out too, since timers disagree on joined inputs.
+set_dont_use {AO32x1_* AO331x* AO332x* OA331x* OA332x* AO33x2_* OA33x2_*}

@@ -38,7 +38,10 @@ global_placement -incremental -timing_driven -routability_driven -density $densi
 buffer_ports
 
 # The ring reset drives only asynchronous clears, which buffer_ports leaves out.
+# Repair's buffer removal takes a plain inserted buffer out again whenever it
+# runs on setup misses, so the port buffer is kept from every later repair.
 insert_buffer -net ring_rst_n -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ring_reset_buffer -net_name ring_reset_buffered
+set_dont_touch [get_cells ring_reset_buffer*]
 estimate_parasitics -placement
 repair_design
 detailed_placement

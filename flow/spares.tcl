@@ -3,8 +3,10 @@
 # Groups sit on a grid over the standard-cell rows, with more over the
 # registers of the control units, where the first global placement has put
 # them. Each group is one run of fixed cells in a row, with its inputs tied
-# through its own tie cells and its outputs open. The spare flops are tied off
-# too: they stay off the clock tree and the scan chains.
+# through its own tie cells and its outputs open. The spare flops' data and
+# scan pins are tied the same way and they stay off the scan chains, but their
+# clock pins are on core_clk, so the tree builder hangs each on its nearest
+# leaf like any other register.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
