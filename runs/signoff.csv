@@ -14,18 +14,3 @@ rfc,setup_slack_ns,0.034483
 rfc,synth_cells,60543
 rfc,timed_endpoints,75501
 rfc,wire_length_um,578900
-rfc_eco1,bench_compressor_pairs_per_cycle,1
-rfc_eco1,bench_fetch_rows_per_cycle,2
-rfc_eco1,cell_area_um2,12212.6
-rfc_eco1,core_area_um2,32507.5
-rfc_eco1,die_area_um2,34116.2
-rfc_eco1,excepted_endpoints,5840
-rfc_eco1,exceptions,18
-rfc_eco1,hold_slack_ns,0.008011
-rfc_eco1,max_delays_ns,1
-rfc_eco1,period_ns,1
-rfc_eco1,power_mw,163.081
-rfc_eco1,setup_slack_ns,0.062716
-rfc_eco1,synth_cells,60543
-rfc_eco1,timed_endpoints,75502
-rfc_eco1,wire_length_um,574726
