@@ -204,11 +204,16 @@ proc sampled_inputs {iterm} {
   return $inputs
 }
 
+# A tap net takes one SRAM buffer at most, because the wire to the buffer
+# loads a net of the tree that was balanced without it. Three buffers over
+# 116 um on a net behind one BUFx6f made its branch the latest in the tree.
+set used_taps {}
 proc best_tap {x y target delay} {
   set best {}
   set best_score 1e9
   foreach tap $::taps {
     lassign $tap net pin tap_x tap_y
+    if {[dict exists $::used_taps $net]} continue
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     set arrival [expr {[late_arrival $pin] + $delay + 0.05 * $distance}]
     set score [expr {abs($arrival - $target) + 0.1 * $distance}]
@@ -243,6 +248,7 @@ foreach iterm $sram_pins {
     set x [expr {[um [$box xMax]] + 3.0}]
   }
   lassign [best_tap $x $y $target 20.0] tap_net tap_pin
+  dict set used_taps $tap_net 1
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -283,10 +289,12 @@ for {set size 0} {$size < [llength $sizes]} {incr size} {
   }
 }
 set next {}
+set used_taps {}
 foreach item $hung {
   lassign $item iterm buffer target x y
   set best_score 1e9
   foreach tap $taps {
+    if {[dict exists $used_taps [lindex $tap 0]]} continue
     set distance [tap_distance $tap $x $y]
     set tap_arrival [late_arrival [lindex $tap 1]]
     dict for {size delay} [dict get $own_delay $buffer] {
@@ -298,6 +306,7 @@ foreach item $hung {
     }
   }
   lassign $pick tap size
+  dict set used_taps [lindex $tap 0] 1
   swap_size $buffer $size
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $tap 0]
