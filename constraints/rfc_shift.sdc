@@ -2,6 +2,12 @@
 
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
+# The tester that drives the functional ports while the chains shift, as a
+# virtual clock. Their bounds below name this clock instead of the ports,
+# because sign-off traces every input that an exception names on its own, and
+# for the 638 functional inputs that made this mode's audit the longest step
+# of the early run in CI.
+create_clock -name tester_clk -period 10000
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -34,17 +40,20 @@ set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
 
 # functional ports
 # The tester holds the functional inputs and ignores the outputs while the
-# chains shift, so these ports have no budget in this mode. They get core_clk
-# without a delay, so that the registers behind them stay timed, and we bound
-# their paths like asynchronous ports with no hold check.
+# chains shift, so these ports have no budget in this mode. They get
+# tester_clk, so that the registers behind them stay timed, and we bound their
+# paths like asynchronous ports with no hold check. Only these ports are on
+# tester_clk, so the bounds reach exactly their paths. The virtual clock has
+# no latency, so the inputs start at the 350 ps insertion delay limit, which
+# keeps their bound no looser than from core_clk's arrival at a register.
 set functional_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* ring_in*}]
 set functional_outputs [get_ports -filter "direction == output" {axi_* fetch_* recon_* ring_out*}]
-set_input_delay {*}$core_outside 0 $functional_inputs
-set_output_delay {*}$core_outside 0 $functional_outputs
-set_max_delay 1000 -ignore_clock_latency -from $functional_inputs
-set_max_delay 1000 -ignore_clock_latency -to $functional_outputs
-set_false_path -hold -from $functional_inputs
-set_false_path -hold -to $functional_outputs
+set_input_delay -clock tester_clk 350 $functional_inputs
+set_output_delay -clock tester_clk 0 $functional_outputs
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tester_clk]
+set_max_delay 1000 -ignore_clock_latency -to [get_clocks tester_clk]
+set_false_path -hold -from [get_clocks tester_clk]
+set_false_path -hold -to [get_clocks tester_clk]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through rfc_reset_sync,
