@@ -13,8 +13,10 @@ include scripts/handoff.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 
-# checks that run on every landing
-ci: signoff-function place check-floorplan check-floorplan-selftest spare-report spare-report-selftest placed-check equiv early
+# checks that run on every landing; the two sign-off runs on the placed
+# layout are independent and mostly single-threaded, so they run side by side
+ci: signoff-function place check-floorplan check-floorplan-selftest spare-report spare-report-selftest equiv
+	$(MAKE) -j2 placed-check early
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
