@@ -437,6 +437,12 @@ node while it is busy with a request of its own are dropped.
 
 The response starts at most 16 ``ring_clk`` cycles after the request's last byte.
 
+An access starts at the first ``ring_clk`` edge after the edge at which the node takes the
+request's last byte (byte 5). At that edge the node looks at its own view of the core reset. If
+the view shows the core in reset, the access ends at once with status 1 and has no effect.
+Otherwise the request goes to the core registers, and the core makes the access unless a core
+reset comes during it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -450,10 +456,13 @@ compressor after the two cycles of its rewrite grant. The AXI interface is reset
 while the memory fabric runs, software first sets the drain bit and waits for STATUS.idle.
 
 A core reset alone empties the tile cache and the header cache, clears every register and ends any
-ring access in progress with status 1. While the ring node sees the core in reset it answers every
-request at once with status 1. After a core reset the core serves no ring request for 24
-``core_clk`` cycles, so that the ring node, whose view of the core reset lags by up to four
-``ring_clk`` cycles, never reports status 1 for an access that the core has done.
+ring access in progress with status 1. The ring node sees a change of ``core_rst_n`` within four
+rising ``ring_clk`` edges, so it sees a release at the latest at the 4th edge after ``core_rst_n``
+rises. A request whose last byte is taken at that 4th edge or later is therefore made by the core,
+and a request whose access starts while ``core_rst_n`` is low ends with status 1. In between either
+status can come, and the status tells whether the access had an effect. After a core reset the core
+serves no ring request for 24 ``core_clk`` cycles, so that the node never reports status 1 for an
+access that the core has done.
 
 A ring reset alone sets ``ring_out`` to idle, drops any access in progress without a response and
 leaves the core registers as they are. It takes effect within 4 ``ring_clk`` edges, and a response

@@ -3,9 +3,9 @@ RFC block verification
 
 The testbench ``rfc_tb`` drives the block from its ports only and checks it against a reference
 model written from the interface specification. It instantiates ``rfc`` once, as ``dut``, with its
-default parameters. ``core_clk`` takes its period from ``+period_ns`` and ``ring_clk`` runs at
-5 ns, offset so that the two clocks never share an edge. The test mode phase holds ``ring_clk``
-low. Every run is selected by ``+test=NAME``,
+default parameters. ``core_clk`` takes its period from ``+period_ns`` and ``ring_clk`` runs at 5
+ns, offset so that the two clocks never share an edge. The test mode phase holds ``ring_clk`` low
+and runs ``core_clk`` at 10 ns, the shift mode's 100 MHz. Every run is selected by ``+test=NAME``,
 seeded by ``+seed=N``, has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Parts
@@ -244,20 +244,26 @@ Runs
        by one, so every write table entry is the oldest in one round.
      - Full write table, rule 4
    * - ``ring_test_mode``, second phase of ``+test=ring_reset +seed=7``
-     - ``ring_clk`` is held low and ``test_mode`` raised with ``scan_en`` low. The bench then
-       drives 66 bytes on ``ring_in`` on ``core_clk``: eight six-byte packets for other nodes or
-       responses, each followed by two idle bytes. Every byte must appear on ``ring_out`` one
-       ``core_clk`` cycle later. Then ``test_mode`` falls, ``ring_clk`` runs again, and a ring
-       read of ID must return its value.
+     - ``ring_clk`` is held low, ``core_clk`` is slowed to a 10 ns period in a low phase, and
+       ``test_mode`` is raised one cycle later with ``scan_en`` low. The bench then drives 66
+       bytes on ``ring_in`` on ``core_clk``: eight six-byte packets for other nodes or responses,
+       each followed by two idle bytes. Every byte must appear on ``ring_out`` one ``core_clk``
+       cycle later, and the 66 cycles must take exactly 660 ns. Then ``test_mode`` falls,
+       ``core_clk`` returns to ``+period_ns``, ``ring_clk`` runs again, and a ring read of ID must
+       return its value.
      - Test clock of the ring node
    * - ``release_before_access``, second phase of ``+test=ring_core_reset +seed=8``
      - A ring read of ID and a ring write of TILE_BASE1 at each of 42 points. ``core_rst_n`` falls
        before the request and rises from 32.25 ns before the ring edge that takes the request's
-       last byte to 8.75 ns after it, in steps of 1 ns. Status must be 0 when the release came
-       15 ns or more before that edge and 1 when it came 5 ns or more after it. A read with
-       status 0 must return ID, and a write must leave TILE_BASE1 written with status 0 and at
-       zero with status 1. Each read follows a ring read of another value, so that a response
-       that carries the node's old data shows.
+       last byte to 8.75 ns after it, in steps of 1 ns. The bench counts the ``ring_clk`` edges
+       from the release to the edge that takes the last byte, and samples ``core_rst_n`` at the
+       next edge, where the access starts. Status must be 0 when the last byte is taken at the
+       4th edge after the release or later, and 1 when ``core_rst_n`` is still low at the access
+       start (RFC block interface, Clocks, resets and modes). A read with status 0 must return
+       ID, and a write must leave TILE_BASE1 written with status 0 and at zero with status 1.
+       Each read follows a ring read of another value, so that a response that carries the
+       node's old data shows. The run fails unless some accesses take their last byte at exactly
+       the 4th edge and some start in reset.
      - Ring access in the first cycles after a core reset, R5
 
 Core reset length
@@ -400,12 +406,6 @@ Where the specification leaves a choice, the bench takes these readings.
   meet), which the bench checks in the rewrite grant runs.
 * A rewrite cut by a core reset before any AW of the tile leaves the old contents, and
   ``reset_at_grant`` checks them exactly. Elsewhere a tile whose write was cut is not checked.
-* The ring node sees a release of ``core_rst_n`` within four ``ring_clk`` cycles, the bound that
-  the interface gives for its view of the core reset. Its error flag is cleared when an access
-  starts (RFC block specification, Resets), and the bench takes that to be the ring cycle after
-  the edge that takes the request's last byte. A request whose last byte is taken 15 ns or more
-  after the release is therefore done with status 0, and one whose last byte is taken 5 ns or
-  more before the release ends with status 1.
 * In test mode the ring node passes each byte to ``ring_out`` one ``core_clk`` cycle after it
   takes it, as it does on ``ring_clk`` in func mode. The bench runs test mode with ``scan_en``
   low, because the RTL has no scan chains and a netlist run in shift mode would shift the node's
@@ -432,6 +432,41 @@ grows from 16,774 to 41,399 cycles, ``corner_cases`` from 32,129 to 37,609 and `
 from 5,649 to 5,824. The twelve runs also pass in the four-state simulator (``make bench-sim``),
 and in Verilator built with random initial values (``--x-initial unique``) at initial value seeds
 1, 2 and 3.
+
+Two of these phases were changed later in release 1.2. ``ring_test_mode`` ran ``core_clk`` at the
+functional 1 ns while ``test_mode`` was set, and now runs it at the shift mode's 10 ns.
+``release_before_access`` compared the release time with thresholds in nanoseconds, and now counts
+``ring_clk`` edges, as the rule in the interface does (RFC block interface, Clocks, resets and
+modes). With the ring's 5 ns period and the sweep's offsets both forms ask for the same status at
+every point. After the change the twelve runs pass on the RTL of release 1.2 in Verilator 5.046
+(``make bench-verilator``), the longest 3.4 s (``miss``). ``ring_reset`` grows from 5,824 to 5,827
+cycles, and ``ring_core_reset`` stays at 41,399. In ``ring_reset`` the ring node passes 48 bytes in
+66 cycles of 10 ns. In ``ring_core_reset`` 36 accesses around the release end with status 0 and 48
+with status 1, 10 of them with the last byte at the 4th edge after the release and 8 started in
+reset. The twelve runs also pass in the four-state simulator (``make bench-sim``), with the same
+counts in both phases. Both phases also pass alone (``+test=ring_test_mode +seed=7`` and
+``+test=release_before_access +seed=7``). The sign-off command's own check of the bench (``signoff
+run signoff/rfc.toml --only lock,design,bench``) passes 2 of 2 lock items, 14 of 14 design items
+and 16 of 16 bench items with this bench. Both phases were seen to fail again, in copies built in a
+folder of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Result
+   * - Ring node access start inverted (the review draw's mutant, in a copy of ``rtl/``)
+     - ``ring_core_reset`` fails with ``ring read of ID after a core reset release returned
+       0df25495`` for the five reads and ``ring write with status 0 after a core reset release
+       left 00000000`` for two of the five writes whose last byte is taken at the 4th edge.
+       ``ring_reset`` passes.
+   * - Test clock input of the ring clock mux stuck at 0 (the review draw's mutant)
+     - ``ring_reset`` fails with ``ring_out 00 in test mode, expected b6 from the byte one
+       core_clk cycle before`` on every byte
+   * - Bench copy that runs ``core_clk`` at 8 ns in test mode
+     - ``ring_reset`` fails with ``test mode: 66 core_clk cycles in 528.0 ns, expected a 10.0 ns
+       period``
 
 The figures below come from the RTL with the pair buffer and the early rewrite grant, with each
 test run alone. All seventeen tests pass in Verilator 5.046 and take 4.1 seconds together, the
@@ -642,11 +677,12 @@ caught by ``+test=miss +seed=2``, and 28 of the 30 mutants of the draw over all 
 Three survivors are left, and none of them changes anything that a port can show. The
 equivalence tool proves the W queue mutant equal to the RTL at the block's ports in functional mode
 (``make mutant-proof MUTANT=mutant_queue_room``, 40 s). The other two rest on invariants of the
-reachable states, which the tool does not find, because it matches registers from any start state;
-both proofs end undecided (``MUTANT=mutant_descriptor_count`` and ``MUTANT=mutant_comp_discard``,
-13 minutes for the second), and a proof from reset fails on data registers without reset for the
-unmutated design too. So they stand as argued. The mutants are the patches in ``tests/cases``, and
-the proof was seen to fail on the W response count mutant, which the bench catches.
+reachable states, which the tool does not find, because it matches registers from any start state.
+Its proofs of them ended undecided (``MUTANT=mutant_descriptor_count`` and
+``MUTANT=mutant_comp_discard``, 13 minutes for the second), and a proof from reset fails on data
+registers without reset for the unmutated design too. The mutants are the patches in
+``tests/cases``, and the equivalence proof was seen to fail on the W response count mutant, which
+the bench catches. The other two are proved by invariants (Invariant proofs, below).
 
 .. list-table::
    :header-rows: 1
@@ -655,16 +691,18 @@ the proof was seen to fail on the W response count mutant, which the bench catch
    * - Mutant
      - Status and reason
    * - Read descriptor count bit 2 stuck at 0
-     - Not proved. The count then runs modulo 4 and is only read as zero for STATUS.idle. With two
-       decompressor lanes at most two descriptors are outstanding, because a fill's header
-       descriptor leaves before its data descriptor enters and a third fill needs a free lane.
+     - Proved by an invariant, for a memory that answers only the reads it has taken. The count
+       then runs modulo 4 and is only read as zero for STATUS.idle. With two decompressor lanes at
+       most two descriptors are outstanding, because a fill's header descriptor leaves before its
+       data descriptor enters and a third fill needs a free lane.
    * - Bit 0 of the W queue sum stuck at 0 in the room test ``sum <= 1``
      - Proved equivalent at the ports. Clearing bit 0 turns 1 into 0 and 3 into 2, so the
        comparison gives the same answer for every sum.
    * - Compressor discard of a dropped row taken at the last row instead of before it
-     - Not proved. A packed row has at most 176 bits, so seven rows reach at most 1232 and a
-       sub-tile crosses 1280 only at its last row. There the rewind fires as well, because the
-       previous sub-tile's closing words have left long before seven rows of the next one fit.
+     - Proved by an invariant. A packed row has at most 176 bits, so seven rows reach at most 1232
+       and a sub-tile crosses 1280 only at its last row. There the rewind fires as well, because
+       the previous sub-tile's closing words have left before the second row of the next one is
+       placed.
 
 In the configuration of release 1.1 the mutant check drew the same 30 and 20 mutants from the
 RTL of that release, which was then built by applying the engineering change to a copy, and left
@@ -726,15 +764,15 @@ the core in reset at the start, which ends the access with status 1 in both. The
 phase put five reads and five writes in the window. The first sweep of ``ring_core_reset``
 accepts either status around a reset and passed on the mutant.
 
-The new checks were also seen to fail on faults of our own, each in a copy of the bench or the
-RTL. With B responses after 2 cycles the table never fills, and ``full_write_table`` reports the
-oldest tile's header AW before the ninth tile's first pair in every round. With a write table
-that never reports full, and its assertions taken out, the ninth tile's third pair is taken before
-any header B. A ring node whose view of the core reset lags one more ring cycle gives status 1
-for the five releases 15.25 to 19.25 ns ahead of the last byte, in reads and writes. Bench copies
-that plan the last byte 5 ns late, that ask for status 1 up to 16 ns ahead of the last byte, and
-that drive only idle bytes in test mode fail the phase's own timing check, the status check at
-15.25 ns and the count of bytes passed.
+The new checks were also seen to fail on faults of our own, each in a copy of the bench or the RTL.
+With B responses after 2 cycles the table never fills, and ``full_write_table`` reports the oldest
+tile's header AW before the ninth tile's first pair in every round. With a write table that never
+reports full, and its assertions taken out, the ninth tile's third pair is taken before any header
+B. A ring node whose view of the core reset lags one more ring cycle gives status 1 for the five
+releases 15.25 to 19.25 ns ahead of the last byte, in reads and writes. Bench copies of the first
+form of these phases (see Results) that plan the last byte 5 ns late, that ask for status 1 up to
+16 ns ahead of the last byte, and that drive only idle bytes in test mode fail the phase's own
+timing check, the status check at 15.25 ns and the count of bytes passed.
 
 With the new tests the sign-off command's function checks pass on the RTL of release 1.2 in
 both draws.
@@ -766,8 +804,72 @@ count, since a lane that has lost two cycles wins.
 
 The survivors of the first draw are those of the earlier configurations. On the RTL of release 1.2
 the W queue mutant was proved equivalent again (``make mutant-proof MUTANT=mutant_queue_room``,
-both proofs exit 0, 39 s). The other two patches still apply to ``rtl/``, and their undecided
-proofs were not run again, so these two stand as argued in the table above.
+both proofs exit 0, 39 s). The other two patches still apply to ``rtl/``. Their undecided
+equivalence proofs were not run again, and both are now proved by invariants.
+
+Invariant proofs
+~~~~~~~~~~~~~~~~
+
+No directed test can catch the last two survivors. The mutated count differs from the RTL's only
+once it reaches 4, which needs four outstanding descriptors. The mutated take of the compressor's
+merge register differs only for a dropped row before the last row, or for a dropped last row while
+closing words of the sub-tile before it still wait in the accumulator. A row is dropped when its
+sub-tile's length passes 1280 bits, which seven rows of at most 176 bits never do. And the second
+row of a sub-tile is placed only after a word has been written, which is the last closing word of
+the sub-tile before, so the last row always finds the closing count at zero. The bench reaches the
+raw fallback at the last row (``miss`` and ``incompressible``), but no stimulus at the ports
+reaches the cases themselves.
+
+``make mutant-invariant MUTANT=NAME`` therefore proves that the patch's form of the changed
+expression gives the RTL's value in every state of the RTL reachable from reset. The harness
+``tests/cases/NAME_proof.sv`` drives the module that the patch changes, as it stands in ``rtl/``,
+alone, with free inputs under the rules of its surroundings, and asserts after the first reset edge
+that both forms of the expression agree. Where the two values agree, the mutant steps exactly as
+the RTL, so the two show the same at the ports. Both designs start from any power-up state, and at
+the first reset edge the mutant may load other values into registers without reset, which are free
+in both. The module's own assertions are left out of the proof, because the bench checks them.
+``tools/mutant_invariant.sh`` copies the module from ``rtl/``, turns each register on a gated clock
+into a register on the module's clock with the gate's enable, and runs SymbiYosys with the job in
+``tests/cases/NAME.sby``. It fails if the patch no longer applies to ``rtl/``, if a register stays
+on a gated clock, or unless the proof ends in PASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - Mutant
+     - Rules of the harness
+     - Engine
+     - Result
+   * - ``mutant_descriptor_count``
+     - Two decompressor lanes, as the block is built. Header cache outputs free. A memory that is
+       reset with the core and raises RVALID only while it owes beats of reads that it has taken.
+       Helper invariants: lanes of outstanding descriptors read and never overlap each other or
+       the fill in issue, a header descriptor exists only while its fill waits for the beat, and
+       the memory owes no more beats than the descriptors still expect.
+     - k-induction, depth 3
+     - PASS, 8 s
+   * - ``mutant_comp_discard``
+     - Rows numbered 0 to 7 from reset, each sent only while the lane is ready, as the stage sends
+       them. Staging read pointer free. Helper invariants: rows sit in the stages in order, the
+       running length grows by at most 176 bits a row, a released sub-tile stays within 1280 bits,
+       and while closing words wait at most the first row of the next sub-tile has been placed.
+     - k-induction, depth 3
+     - PASS, 2 s
+
+Both proofs were seen to fail on a bad harness. Without the memory rule an R beat with no read
+outstanding takes the count from 0 to 7 (failed assertion at step 2), and four such beats would
+take it to 4, which the mutant reads as 0, so the mutant is equal to the RTL only for a memory that
+follows AXI. Without the row order rule the target assertion failed at step 31 in a run of the
+harness before the helper invariants were added, and the final harness fails at step 2 on its row
+order invariant. Without helpers, PDR proved the compressor harness once in 21 minutes, but a
+second run of the same harness under another module name had not ended after 60 minutes, and a run
+on the descriptor harness had not ended after 30 minutes. Both were stopped, so both jobs use
+k-induction with the helpers. With cover statements in place of the assertions, the harnesses reach
+two outstanding descriptors (step 10), a dropped last row in the merge register with its rewind
+(step 20) and the second row of a sub-tile in the merge register while closing words wait (step
+14), so their rules leave the cases around the mutations reachable. With four lanes the descriptor
+argument fails, since four field fills could each hold a descriptor.
 
 Scan flush
 ----------

@@ -17,7 +17,11 @@ module rfc_tb;
   localparam int MAX_MESSAGES = 40;
 
   // clocks
+  // The test mode phase runs core_clk at the shift rate. It changes the period only in a low phase,
+  // which the pending edge still ends at the old rate, so no phase is cut short.
+  localparam real SHIFT_PERIOD_NS = 10.0;
   real period_ns = 1.0;
+  real core_period_ns /* verilator public_flat_rw */ = 1.0;
   logic core_clk = 1'b0;
   logic ring_clk;
   longint cycle = 0;
@@ -25,7 +29,8 @@ module rfc_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    core_period_ns = period_ns;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
   // ring_clk is offset so that its edges never meet those of core_clk
@@ -51,6 +56,12 @@ module rfc_tb;
   bit memory_follows_core /* verilator public_flat_rw */ = 1'b1;
   logic memory_rst_n;
   assign memory_rst_n = memory_follows_core ? core_rst_n : 1'b1;
+
+  // ring edges since core_rst_n last rose, zero while it is low
+  int ring_edges_released /* verilator public_flat_rw */ = 0;
+
+  always @(posedge ring_clk)
+    ring_edges_released <= core_rst_n ? ring_edges_released + 1 : 0;
 
   // block ports
   logic [7:0] scan_out;
@@ -2462,11 +2473,11 @@ module rfc_tb;
       ring_expect(REG_TILE_BASE + 3, 32'(tile_base[3]));
     endtask
 
-    // Core reset released around the start of a ring access. The node sees a release within four
-    // ring cycles and starts an access in the ring cycle after the edge that takes the request's
-    // last byte. An access whose last byte is taken three ring cycles or more after the release
-    // must therefore be done with status 0, and one that starts before the release must end with
-    // status 1.
+    // Core reset released around the start of a ring access. The access starts at the ring edge
+    // after the one that takes the request's last byte, and the node sees the release at the
+    // latest at the fourth ring edge after it. A request whose last byte is taken at that fourth
+    // edge or later must be done with status 0, and one whose start edge comes while core_rst_n is
+    // still low must end with status 1.
     static task test_release_before_access();
       logic [2:0] status;
       logic [REG_DATA_BITS-1:0] data;
@@ -2474,8 +2485,15 @@ module rfc_tb;
       realtime last_byte_time;
       realtime lead;
       bit busy;
+      bit sampled;
+      bit start_in_reset;
+      int edges_to_last_byte;
       int ended [2];
+      int at_fourth_edge;
+      int in_reset_at_start;
       ended = '{0, 0};
+      at_fourth_edge = 0;
+      in_reset_at_start = 0;
       watchdog_cycles = cycle + 40000;
       for (int kind = 0; kind < 2; kind++) begin
         for (int step = 0; step < 42; step++) begin
@@ -2497,6 +2515,7 @@ module rfc_tb;
           last_byte_time = $realtime - 0.5 + 35.0;
           lead = 32.25 - step;
           busy = 1'b1;
+          sampled = 1'b0;
           fork
             begin
               if (kind == 0)
@@ -2505,10 +2524,18 @@ module rfc_tb;
                 ring_access(1'b1, REG_TILE_BASE + 1, value, status, data);
               busy = 1'b0;
             end
+            begin
+              #(last_byte_time + 0.5 - $realtime);
+              edges_to_last_byte = ring_edges_released;
+              @(posedge ring_clk);
+              #0.5;
+              start_in_reset = ring_edges_released == 0;
+              sampled = 1'b1;
+            end
           join_none
           #(last_byte_time - lead - $realtime);
           core_rst_n = 1'b1;
-          while (busy)
+          while (busy || !sampled)
             @(posedge core_clk);
           wait_cycles(8);
 
@@ -2517,13 +2544,15 @@ module rfc_tb;
                            u_ring.request_end_time, last_byte_time));
           if (status <= 3'd1)
             ended[status]++;
+          at_fourth_edge += edges_to_last_byte == 4;
+          in_reset_at_start += start_in_reset;
           if (status > 3'd1)
             fail($sformatf("ring %s with core reset released %0.2f ns before its last byte: status %0d",
                            kind == 0 ? "read" : "write", lead, status));
-          else if (lead >= 15.0 && status != 3'd0)
-            fail($sformatf("ring %s whose last byte was taken %0.2f ns after the core reset release: status %0d, expected 0",
-                           kind == 0 ? "read" : "write", lead, status));
-          else if (lead <= -5.0 && status != 3'd1)
+          else if (edges_to_last_byte >= 4 && status != 3'd0)
+            fail($sformatf("ring %s whose last byte was taken at ring edge %0d after the core reset release: status %0d, expected 0",
+                           kind == 0 ? "read" : "write", edges_to_last_byte, status));
+          else if (start_in_reset && status != 3'd1)
             fail($sformatf("ring %s that started %0.2f ns before the core reset release: status %0d, expected 1",
                            kind == 0 ? "read" : "write", -lead - 5.0, status));
           if (kind == 0 && status == 3'd0 && data != ID_VALUE)
@@ -2538,14 +2567,17 @@ module rfc_tb;
           end
         end
       end
-      note($sformatf("%0d ring accesses around a core reset release ended with status 0 and %0d with status 1",
-                     ended[0], ended[1]));
+      note($sformatf("%0d ring accesses around a core reset release ended with status 0 and %0d with status 1, %0d with the last byte at the fourth ring edge after the release and %0d started in reset",
+                     ended[0], ended[1], at_fourth_edge, in_reset_at_start));
+      if (at_fourth_edge == 0 || in_reset_at_start == 0)
+        fail("release before a ring access: no access at the fourth ring edge after the release, or none started in reset");
       program_bases();
       ring_expect(REG_TILE_BASE + 3, 32'(tile_base[3]));
     endtask
 
     // In test mode core_clk clocks the ring node, which passes each byte on one core_clk cycle
-    // later. ring_clk is held low, as in a scan test. scan_en stays low, so the core keeps its state.
+    // later. ring_clk is held low and core_clk runs at the shift rate, as in a scan test. scan_en
+    // stays low, so the core keeps its state.
     static task test_ring_test_mode();
       logic [RING_BITS-1:0] sent;
       logic [RING_BITS-1:0] next;
@@ -2553,11 +2585,21 @@ module rfc_tb;
       bit response;
       int passed;
       int slot;
+      realtime shift_start;
+      longint shift_cycles;
       watchdog_cycles = cycle + 5000;
       @(negedge ring_clk);
       ring_clock_held = 1'b1;
+
+      // shift rate before test_mode rises
       @(negedge core_clk);
       #(period_ns * 0.25);
+      core_period_ns = SHIFT_PERIOD_NS;
+      @(negedge core_clk);
+      @(negedge core_clk);
+      #(SHIFT_PERIOD_NS * 0.25);
+      shift_start = $realtime;
+      shift_cycles = cycle;
       sent = '0;
       test_ring_byte = '0;
       test_ring_drive = 1'b1;
@@ -2575,7 +2617,7 @@ module rfc_tb;
         else
           next = 8'(random32());
         @(negedge core_clk);
-        #(period_ns * 0.25);
+        #(SHIFT_PERIOD_NS * 0.25);
         if (ring_out != sent)
           fail($sformatf("ring_out %h in test mode, expected %h from the byte one core_clk cycle before", ring_out, sent));
         else if (sent != '0)
@@ -2586,9 +2628,15 @@ module rfc_tb;
 
       test_ring_drive = 1'b0;
       test_mode = 1'b0;
+      if ($realtime - shift_start < (cycle - shift_cycles) * SHIFT_PERIOD_NS - 0.001
+          || $realtime - shift_start > (cycle - shift_cycles) * SHIFT_PERIOD_NS + 0.001)
+        fail($sformatf("test mode: %0d core_clk cycles in %0.1f ns, expected a %0.1f ns period",
+                       cycle - shift_cycles, $realtime - shift_start, SHIFT_PERIOD_NS));
+      core_period_ns = period_ns;
       wait (!ring_phase);
       ring_clock_held = 1'b0;
-      note($sformatf("%0d bytes passed by the ring node on core_clk in test mode", passed));
+      note($sformatf("%0d bytes passed by the ring node on core_clk in test mode, %0d cycles of %0.1f ns",
+                     passed, cycle - shift_cycles, SHIFT_PERIOD_NS));
       if (passed < 40)
         fail($sformatf("only %0d bytes passed in test mode", passed));
       ring_read(REG_ID, data);
