@@ -54,3 +54,13 @@ xcheck-selftest: $(DFT_DIR)/xcheck/reset_broken.f
 	else \
 	  echo "xcheck self-test FAILED: exit $$code"; exit 1; \
 	fi
+
+# Invariant proof of a surviving mutant, for the patches in tests/cases that have a harness and
+# an sby job beside them. Only a proof that ends in PASS counts.
+MUTANT_INVARIANT_DIR ?= build/mutant_invariant/$(MUTANT)
+
+.PHONY: mutant-invariant
+
+mutant-invariant: tests/cases/$(MUTANT).patch tests/cases/$(MUTANT)_proof.sv tests/cases/$(MUTANT).sby \
+                  tools/mutant_invariant.sh
+	tools/mutant_invariant.sh $(MUTANT) $(MUTANT_INVARIANT_DIR)
