@@ -26,7 +26,17 @@ report_tns -digits 1 >> $reports/5_1_grt_timing.txt
 # Detours of the global routes can take a net past its slew limit.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 2
+# The layout tool reads hold at the input ports about 12 ps better than
+# sign-off at FF: it puts the mean clock arrival that the port budgets count
+# from 8 ps later and the capturing flops 4 ps earlier. With the common 5 ps
+# in hand six inputs missed hold at sign-off by up to 5.2 ps (and scan_in[3]
+# by 4.7 ps in shift mode once they were mended), so the hold
+# repair sees the inputs 12 ps earlier than the budget, and the budget is set
+# back afterwards. A 20 ps margin for every path instead took 13,262 buffers.
+set data_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* scan_in*}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -12 $data_inputs
 repair_timing -hold -hold_margin 5
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

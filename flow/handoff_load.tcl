@@ -1,11 +1,12 @@
 # Routed layout for the hand-off views, with one corner's libraries and parasitics where asked
 # env: DEF_FILE or VERILOG_FILE, and for timing CORNER (SS, TT, FF or a list of them) with SPEF_FILE,
-# one a corner, and SEQUENTIAL_LIBERTY_DIR for other copies of the sequential libraries
+# one a corner, SEQUENTIAL_LIBERTY_DIR for other copies of the sequential libraries, and
+# HANDOFF_THREADS (4 unless set)
 
 set platform $::env(PLATFORM_DIR)
 set nldm $platform/lib/NLDM
 set macros {fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64}
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(HANDOFF_THREADS)] ? $::env(HANDOFF_THREADS) : 4}]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
