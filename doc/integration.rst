@@ -5,44 +5,44 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-Release 1.1 is the current release. The candidate for release 1.2, commit 4c7d087, is a new
-layout, built by the flow from the RTL that now holds ECO 1's rule, with 104
-groups of spare cells placed for later metal-only changes (RFC block specification, Spare cells).
-Its function is 1.1's, so a parent that took 1.1 sees no change in behaviour. The ports, the
-outline, the edge of each interface, the power pins and the abstract's obstruction are as in 1.0
-and 1.1, so the abstract drops into the same place in the parent. The signal pins did not keep
-their places: the flow of 1.2 placed them by its new placement within each interface's edge
-region, as the flow of 1.0 did, and 1,367 of the 1,381 signal pins moved along their edges, by
-16.1 um at the median and 141.4 um at most, so their order along the edges changed too. A parent
-that routed to 1.1's pins must route to 1.2's. This miss keeps the candidate from release
-(runs/release_1_2.rst, Pins). A layout with 1.0's pins, placed from a table (commit 9d1b9e7),
-failed the clock report, so release 1.2 waits for one that meets it. Timing changes too: every
-view, parasitics file and constraint file of the hand-off must be taken anew, since the placement and the clock tree
-are new.
+Release 1.2, commit e2130a3, is a new layout built by the flow from the RTL that holds ECO 1's
+rule, with 105 groups of spare cells for later metal-only changes (RFC block specification, Spare
+cells). Its function is 1.1's, so a parent that took 1.1 sees no change in behaviour. The ports,
+the outline, the power pins, the abstract's obstruction and every signal pin's layer, shape and
+place are those of releases 1.0 and 1.1, so the abstract drops into the same place and the
+parent's routing to the block stays as it is. Timing changes: every view, parasitics file and
+constraint file of the hand-off must be taken anew, since the netlist, the placement and the clock
+tree are new.
 
-- The clock tree has 104 more sinks (the spare flops, on their nearest leaves). The mean clock
-  arrival at the registers, which the port budgets count from, is 282.3 ps at SS (1.1: 275.8),
-  216.1 ps at TT (210.5) and 180.0 ps at FF (175.2), so a parent that clocks its neighbours at the
-  block's mean arrival moves them by 6.5, 5.6 and 4.8 ps. Insertion delay is 326.6 ps and skew
-  68.4 ps (321.5 and 64.1 in 1.1).
-- Hold inside the block is +6.8 ps at FF in sign-off (1.1: +8.0), and setup in func mode +34.5 ps
-  at SS (1.1: +62.7), on an input path from axi_wready (runs/release_1_2.rst).
-- At the eight ports of the hand-off comparison, the slacks at SS counted from the block's mean
-  clock arrival, as the budgets count them, move by -28.7 to +112.4 ps against 1.1 and stay at
-  67 ps or more. The registers behind the ports sit on new leaves, their clock arrivals moved by
-  -5.6 to +25.5 ps, and their paths were placed and sized anew (runs/release_1_2.rst, Ports).
-- The hand-off check of the views fails at one figure: the SS view reads the hold of
-  recon_data[0] 13.7 ps lower than the block does. The view is pessimistic there, so a parent that
-  uses it repairs more hold than it needs at that port; no view is optimistic by more than 10 ps.
-  The cause is under Timing at the ports.
+The pins stay where 1.0 put them because the floorplan places each one from a table generated from
+1.0's routed layout (``flow/pin_positions.tcl``, ``make pin-table``), fixed, and nothing later moves
+them. ``make check-floorplan`` fails on any pin that differs from the table, in CI on the placed
+layout and in ``make signoff`` on the routed one, and sign-off's ``[frozen]`` table fails on any pin
+or pin order that differs from the floorplan's. A later release keeps the pins by keeping the
+table; a change of a pin means a new table from a new release's layout, and the parent must then
+route to it.
 
-Release 1.1 was release 1.0 with ECO 1 made on the routed layout. Its pins, outline and power pins
-were those of 1.0, and its port slacks moved by at most 0.7 ps against 1.0 (runs/eco1.rst). The
-sections below give the candidate's figures, which main builds; a parent on release 1.1 takes its
-figures from these notes as of commit 5202a24 and from the views that a checkout of it builds.
+- The clock tree has 105 spare flops among its sinks. The mean clock arrival at the registers,
+  which the port budgets count from, is 278.3 ps at SS (1.1: 275.8), 212.2 ps at TT (210.5) and
+  176.5 ps at FF (175.2) in sign-off. Insertion delay is 325.4 ps and skew 70.1 ps (321.5 and
+  64.1 in 1.1).
+- Hold inside the block is +6.7 ps at FF in sign-off (1.1: +8.0), and setup in func mode +42.0 ps
+  at SS (1.1: +62.7) (runs/release_1_2.rst, Release run).
+- ``make handoff`` passes: at the eight ports of the check the timing views agree with the block
+  within 0.1 ps at every corner. The candidate's SS view had read recon_data[0]'s hold 13.7 ps low,
+  because the layout tool, which writes the views, times two inputs of a gate on one net as
+  switching together, and OpenSTA one by one; synthesis no longer builds such cells where a
+  narrower cell serves. Note that 869 such pin groups remain, and for them OpenSTA reads the early
+  edge later than the layout tool.
+
+Release 1.1 was release 1.0 with ECO 1 made on the routed layout; its port slacks moved by at most
+0.7 ps against 1.0 (runs/eco1.rst). Figures in the sections below that name the 1.2 candidate were
+not measured again on release 1.2.
+
+
 
 Hand-off views
 --------------
@@ -53,9 +53,8 @@ last sign-off run in ``build/signoff/rfc``, so ``make signoff`` must run first, 
 from an empty ``build/handoff/`` and fails when an input is missing or empty, when the parasitics
 come from another layout (``make signoff`` records the sha256 of the DEF that each sign-off run
 read, and the target compares it with the layout's), when a view comes out missing or empty, or
-when one of the checks below fails. On the 1.2 candidate it fails at one figure of the SS timing
-view, which is pessimistic (Timing at the ports); ``make -k handoff-views`` then runs the checks
-that the stop leaves out. Logs and the
+when one of the checks below fails. On the 1.2 candidate it failed at one figure of the SS timing
+view (Release 1.2 above); on release 1.2 it passes. Logs and the
 tables of the checks go to ``build/handoff/check/``. The SRAM clock table document is copied as
 committed and names the layout it was made from.
 
@@ -145,8 +144,7 @@ Pins
 Signal pins are 0.024 um wide and reach 0.084 um into the block, on M5 on the north and south
 edges and on M4 on the east and west edges, at least 0.144 um apart. Pin placement follows the
 floorplan's spans. The positions below are those of releases 1.0 and 1.1 (commit 035348a and
-later), which the next release is to keep; the 1.2 candidate's differ (Release 1.2 candidate
-above). Positions run from the west end of the north and south edges and from
+later) and release 1.2, which keeps them (Release 1.2 above); the 1.2 candidate's differed. Positions run from the west end of the north and south edges and from
 the south end of the east and west edges, in um.
 
 .. list-table::

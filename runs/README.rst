@@ -30,6 +30,8 @@ pair buffer, early grant   2         62,279  sign-off, part      +31.5      0   
 SRAM lead 28 ps, scan      2         62,255  sign-off            +62.7      0        +8.0      3 edges   0     12,189   `closure`_
 ECO 1 on that layout       2         60,543  sign-off            +62.7      0        +8.0      not shown 0     12,213   `eco1`_
 release 1.2, spare cells   2         60,543  sign-off            +34.5      0        +6.8      2 edges   0     12,320   `release_1_2`_
+1.0's pins, scratch        2         60,543  sign-off            +53.6      0        +7.0      not shown 0     -        `release_1_2`_
+release 1.2, 1.0's pins    2         58,854  sign-off            +42.0      0        +6.7      not shown 0     12,637   `release_1_2`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -51,7 +53,12 @@ routed again the 386 nets whose pins changed and 30 neighbours that the detailed
 router moved aside, 416 in all. The last row is release 1.2, built by the flow
 from the RTL with ECO 1 rolled in and 104 spare cell groups placed after the
 first global placement (commit 4c7d087); its setup WNS is 28.2 ps below 1.1's
-on a port path whose capture flop moved to another leaf (release record).
+on a port path whose capture flop moved to another leaf (release record); it is
+the candidate, whose pins moved. The scratch row is that flow with 1.0's pins
+(commit 9d1b9e7), which failed the clock report and sign-off's electrical and
+record checks. The last row is release 1.2 (commit e2130a3): 1.0's pins, SRAM
+clock buffers one to a tap net, synthesis without the wide joined-input
+cells and the input hold repair; SIGNOFF PASS from a clean checkout.
 
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst

@@ -1,5 +1,313 @@
-Release 1.2 candidate: ECO 1 rolled in, spare cells
-===================================================
+Release 1.2: ECO 1 rolled in, spare cells, release 1.0's pins
+==============================================================
+
+Release 1.2 is commit e2130a3. It holds 1.1's function with ECO 1's change in the RTL and
+testbench, 105 groups of spare cells for later metal-only changes, and every signal pin at release
+1.0's place. Outline, floorplan, clock plan, SRAM clock lead, scan plan and locked limits are those
+of 1.1. The candidate, commit 4c7d087, passed sign-off but moved 1,367 of the 1,381 signal pins
+along their edges; what follows first covers the work from the candidate to the release, and the
+candidate's own record is kept below it.
+
+The release figures come from the release run (Release run, below) on a clean checkout of
+e2130a3. The candidate's come from its release run, and 1.1's from runs/eco1.rst.
+
+Pins of release 1.0
+-------------------
+
+The floorplan places every signal pin from ``flow/pin_positions.tcl``, which ``scripts/pin_table.py``
+generates (``make pin-table``) from the routed DEF of release 1.0 (commit 28e4bce, sha256
+abe45663), with each pin's layer, centre and size, fixed. The pin placer no longer runs. Release
+1.1 kept 1.0's pins, so the table is the same as one read from 1.1's layout. The generator fails on
+a DEF without a PINS section and on a pin count that does not match (both seen in 9d1b9e7's
+record).
+
+Two checks hold the pins from then on:
+
+* ``make check-floorplan`` compares every signal pin of a layout with the table (name, layer,
+  shape, place and fixed status) and fails on any difference, on a pin missing from either side and
+  on an unreadable table line. CI runs it on the placed layout, and ``make signoff`` on the routed
+  one. ``make check-floorplan-selftest`` (in CI) moves ``recon_data[0]`` by one M5 track in a copy
+  of the placed DEF and passes only if the check then fails; it does::
+
+      FAIL port recon_data[0] is M5 at 7.932 0.042 size 0.024 x 0.084, not M5 at 7.788 0.042 size 0.024 x 0.084
+      floorplan check self-test passed: the moved pin fails the check
+
+  On the candidate's placement the check gives 2,748 findings.
+* ``signoff/rfc.toml`` has a ``[frozen]`` table that keeps pins, pin_order and outline against the
+  floorplan stage's DEF, where the table's pins are first read back. ``--only frozen`` passed on
+  the layout with 1.0's pins and failed on the candidate's (1,364 pins and 1,344 places in the
+  order changed, its pin placer having moved them after the floorplan).
+
+Clock tree with those pins
+--------------------------
+
+With 1.0's pins the scratch layout of 9d1b9e7 missed the clock limits (insertion 355.9 ps, skew
+84.7 ps). The core_clk pin is at the same place in both layouts, so the pins reach the tree only
+through the placement. Three things were compared on the tree stage's database of both layouts
+and the routed one of the scratch layout, by tracing every sink's path of clock cells.
+
+The latest sinks of both layouts are write-staging registers behind a quarter clock gate in the
+northwest corner, under a gated tree of three levels. In the scratch layout the branch to that
+gate ran through ``clkbuf_5_9__f_clock_root``, a BUFx6f whose net spanned 116 um, and three SRAM
+clock buffers, placed at their SRAMs 43 to 67 um away, hung on that net after the tree had been
+balanced. The stage took 39 ps with a slow edge, and a balancing buffer behind it 31 ps more, so
+the branch came 34 ps after the mean flop (routed, SS with derate). In the candidate the SRAM
+buffers sat on other nets (six of them on one level-3 net), and its latest sink was 20.6 ps after
+the mean. The cause is the SRAM step of ``flow/cts.tcl``: it picked each tap by arrival with a
+light distance penalty, and any number of SRAM buffers could share one tap net. Each tap net now
+takes one SRAM buffer at most.
+
+The rest of the difference is the tree builder's response to the new placement. Its root tree had
+one more level on most branches (path depth 6 to 9 against 6 to 8, 218 leaf buffers against 298)
+and reported a latency of 245.0 to 269.9 ps against 226.6 to 253.6 ps, so every flop came about
+16 ps later (mean 321.8 against 306.0 ps). Taking the 100 spare flops off the clock in a rerun of
+the tree step on the same placement lowered that latency by 4 ps (240.9 to 266.1 ps). So of the
+scratch layout's 29 ps over the candidate's insertion delay about 14 ps came from the loaded net,
+4 ps from the spare flops, and the rest from the placement that the pins led to.
+
+Two other fixes were tried and dropped. Placing each SRAM buffer beside its tap, so that the long
+wire lies on its own output, kept the flops within 30 ps (insertion 332.1 ps), but the placement
+estimate of those wires missed their routed delay by up to 50 ps, and the skew went to 79 to 95 ps
+through early SRAM pins; sizing them again on the global routes did not mend that. Taking the
+gated trees' root buffers out lowered the tree builder's latency by only 6.5 ps and raised the
+slew at registers to 50 ps.
+
+The clock figures of the release against the scratch layout, the candidate and 1.1 (clock report,
+SS with derates, routed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Figure
+     - 1.1
+     - candidate
+     - 1.0's pins, 9d1b9e7
+     - 1.2
+   * - Insertion delay (ps)
+     - 321.5
+     - 326.6
+     - 355.9
+     - 325.4
+   * - Skew, flops and SRAM pins (ps)
+     - 64.1
+     - 68.4
+     - 84.7
+     - 70.1
+   * - Flops, least / mean / most (ps)
+     - -
+     - 288.5 / 306.0 / 326.6
+     - 306.9 / 321.8 / 355.9
+     - 281.0 / 301.5 / 325.4
+   * - SRAM clock pins, least / mean / most (ps)
+     - -
+     - 258.3 / 277.6 / 294.1
+     - 271.2 / 294.1 / 312.1
+     - 255.4 / 277.4 / 313.6
+   * - Hold buffers, share of cell area
+     - 3.13% (4,643)
+     - 3.36% (4,880)
+     - -
+     - 4.23% (6,224)
+
+The release leaves 24.6 ps of insertion delay and 9.9 ps of skew against the limits. The skew is
+set by the earliest SRAM pin (g_slice[4] bank 0, 255.4 ps) against the latest flop (a read data
+register of g_slice[1] bank 1, 325.4 ps), and the SRAM pins lead their launching flops by 1.2 to
+39.8 ps at SS, 25.1 ps on average (doc/sram_clock_table.rst). A clock gate ahead of each SRAM clock
+pin in the next release lengthens those branches, and the SRAM step can take that from an earlier
+tap, so we expect insertion to keep its margin; the skew margin is the tighter one and was not
+tried with such gates. The same flow
+without the one-tap-net rule (the trial with the new netlist before it) was not built, so the
+hold-buffer cost of the tree change alone is not separated: the trial with the rule and the old
+hold repair had 4,724 hold buffers (3.19%), and the hold repair of the input ports (below) added
+the other 1,500.
+
+Ring reset port buffer
+----------------------
+
+In the scratch layout the repair after the tree (``flow/cts_repair.tcl``) met setup misses of up to
+24.6 ps and, in its buffering pass, removed 753 buffers and inserted 756 (RSZ-0059, RSZ-0040).
+``ring_reset_buffer``, which the placement step inserts because ``buffer_ports`` leaves out a port
+that drives only asynchronous clears, was among them, and sign-off's electrical check failed. The
+candidate's repair had no setup miss after the tree and removed nothing. The buffer is now
+dont_touch from its insertion, and it is in the routed layout of the release.
+
+Hold at the input ports
+-----------------------
+
+The first build with 1.0's pins, the new tree and the new netlist (below) met every limit of the
+project's scripts, and sign-off's slack check failed hold at six func inputs by up to 5.2 ps at
+FF (``fetch_req_row`` to the request queue, ``recon_data`` to the input buffer), where the layout
+tool's final report read +6.7 ps. On ``fetch_req_row[1]`` the two timers differ in the port
+budget's reference, the mean clock arrival (170.9 ps in the layout tool, 163.0 ps in sign-off at
+FF), and in the capturing flop's clock (189.5 against 193.4 ps). A hold margin of 12 ps for every
+path at global route added 1,346 buffers and left the same endpoint failing; 20 ps took 13,262.
+The hold repair at global route now sees the data inputs and scan_in 12 ps earlier than their
+budget, and the budget is set back after it.
+
+Hand-off SS view at recon_data[0]
+---------------------------------
+
+The candidate's SS view read the hold of ``recon_data[0]`` 13.7 ps below the block. The views are
+written one corner to a session, and a timing report of the block in both timers on the same SS
+libraries and parasitics gave the same 13.7 ps, every cell agreeing to 0.01 ps except one AO32x1
+whose A2 and A3 share a net: it falls in 21.2 ps in the layout tool and 34.8 ps in OpenSTA. The
+layout tool times inputs on one net as switching together, OpenSTA one by one. The cell came from
+synthesis, which builds an AO22 as the smaller AO32x1 with two inputs joined, and the same for
+OA332x1, AO332x1, OA331x1 and others: 18,133 such pin groups in the candidate's netlist, none added
+by a layout step. Synthesis and repair now keep these wide cells out. Synthesis then gives 58,878
+cells (60,567 before) with 1.0% more cell area, and in a scratch synthesis the joined groups on
+paths from or to ports fell from 1,125 to 29 (869 groups in all). Note that for such cells
+OpenSTA, and with it sign-off, reads the early edge later than the layout tool.
+
+On the release layout ``make handoff`` passed: every view was built and read back, and at the eight
+ports of the check the views agree with the block within 0.1 ps at every corner, recon_data[0]
+among them::
+
+    recon_data[0]          hold      -116.9    -116.9      -0.0      (SS)
+    recon_data[0]          hold      -136.6    -136.5       0.1      (TT)
+    recon_data[0]          hold      -124.7    -124.6       0.0      (FF)
+
+CI and sign-off run time
+------------------------
+
+The early sign-off run in CI took 13 minutes, 11 of them in the shift-mode SS audit. It was not
+the spares: release 1.1's placed layout took as long (shift audit 675 s against 643 s, two runs
+side by side), with the same counts (39,300 against 39,310 timed endpoints). The shift constraints
+named every functional port in their max-delay and hold false-path exceptions, and sign-off traces
+each input that an exception names on its own, in 645 groups against 38 in func mode. The
+functional ports of shift mode now take a virtual clock, ``tester_clk``, and the same bounds name
+that clock; the shift audit fell from 665 to 417 s in a pair of early runs, with the early figures
+unchanged. CI also runs the placed-layout sign-off checks and the early run side by side.
+
+A clean clone of commit e2130a3 ran ``.ci/run`` with an empty HOME and passed in 15 min 14 s,
+beside the release run's project checks and sign-off run on the same machine. Its early run's
+sdc audit took 476 s (excepted endpoints 5,894, as a new layout gives).
+
+The whole run's clocks audit of 2,360 s in the candidate's release run (against a recording run of
+14.9 minutes in all) could not be traced: the recording run's logs were gone. Both audits run on
+one thread, and the release run shared the machine with a CI clone and ran the drc, ir and mutants
+checks at the same time, so load is the likely cause, not a proven one.
+
+Release run
+-----------
+
+On a clean checkout of commit e2130a3 with an empty build folder, on 8 threads, the flow built the
+layout to GDS (synthesis 58,854 cells in sign-off's count; routed DEF sha256 2205f5ad, the same as
+the working build's trial of that flow), and the project's scripts passed on the routed layout with
+their self-tests: floorplan and pin check, clock report, scan flush (chains 2 and 5 fail the broken
+copy), reset check (ring_out[0] fails the broken copy) and spare report (105 groups, 1,785 cells,
+farthest register 20.5 um). The whole sign-off run then ran with ``--record``, so it wrote
+``runs/signoff.csv`` (committed after it) and compared no earlier record; the lock and frozen checks
+passed. That is ``make signoff`` with the recording option added; ``make signoff`` itself was not
+run again after the record was committed. It took 62 minutes, beside the CI clone run for the
+first 15::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 86 s
+    PASS  size         2 of 2 items passed, 107 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  structure    7 of 7 items passed, 124 s
+    PASS  design       14 of 14 items passed, 155 s
+    PASS  bench        16 of 16 items passed, 165 s
+    PASS  macros       15 of 15 items passed, 204 s
+    PASS  coverage     3 of 3 items passed, 263 s
+    PASS  crossings    7 of 7 items passed, 295 s
+    PASS  equiv        6 of 6 items passed, 358 s
+    PASS  parasitics   3 of 3 items passed, 376 s
+    PASS  electrical   13 of 13 items passed, 377 s
+    PASS  frozen       3 of 3 items passed, 385 s
+    PASS  corners      11 of 11 items passed, 396 s
+    PASS  slack        42 of 42 items passed, 400 s
+    PASS  rtl          6 of 6 items passed, 498 s
+    PASS  lvs          7 of 7 items passed, 594 s
+    PASS  power        4 of 4 items passed, 864 s
+    PASS  gatesim      24 of 24 items passed, 889 s
+    PASS  ir           2 of 2 items passed, 1062 s
+    PASS  routing      5 of 5 items passed, 1094 s
+    PASS  drc          3 of 3 items passed, 1137 s
+    PASS  mutants      2 of 2 items passed, 1178 s
+    PASS  constrained  19 of 19 items passed, 1980 s
+    PASS  clocks       13 of 13 items passed, 1980 s
+    PASS  exceptions   3 of 3 items passed, 1980 s
+    PASS  sdc          23 of 23 items passed, 1981 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rfc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make handoff`` then matched the run's layout hash, built every view and passed every read-back
+check (Hand-off SS view, above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (sign-off)
+     - 1.1
+     - candidate
+     - 1.2
+   * - Setup, func, SS / TT / FF (ps)
+     - +62.7 / +179.3 / +240.2
+     - +34.5 / +157.5 / +219.7
+     - +42.0 / +178.1 / +236.2
+   * - Setup, shift, SS / TT / FF (ps)
+     - +246.1 / +452.0 / +567.7
+     - +252.7 / +467.1 / +583.6
+     - +152.0 / +310.0 / +395.3
+   * - Hold, func, SS / TT / FF (ps)
+     - +19.1 / +11.4 / +8.0
+     - +16.4 / +10.4 / +6.8
+     - +16.8 / +12.9 / +6.7
+   * - Hold, shift, SS / TT / FF (ps)
+     - +19.1 / +11.4 / +8.0
+     - +16.4 / +10.4 / +6.8
+     - +13.7 / +12.5 / +6.7
+   * - Cells (sign-off's size count)
+     - 60,543
+     - 60,543
+     - 58,854
+   * - Standard-cell area (um2)
+     - 12,212.6
+     - 12,319.8
+     - 12,636.6
+   * - Hold buffers
+     - 3.13% (4,643)
+     - 3.36% (4,880)
+     - 4.23% (6,224)
+   * - Power on the workload (mW)
+     - 163.08
+     - 163.27
+     - 163.50
+   * - IR drop, worse rail
+     - 2.68%
+     - 2.68%
+     - 2.68%
+   * - Clock slew at TT, port register skew at SS (ps)
+     - 30.0, 20.7
+     - 29.6, 19.0
+     - 30.3, 19.8
+   * - Mean clock arrival, SS / TT / FF (ps)
+     - 275.8 / 210.5 / 175.2
+     - 282.3 / 216.1 / 180.0
+     - 278.3 / 212.2 / 176.5
+   * - Signal pins moved against 1.0
+     - 0
+     - 1,367
+     - 0
+
+Setup in shift mode is 94 ps below 1.1's at SS. Its worst path now starts at a functional input,
+whose bound counts from the tester clock's 350 ps input delay (CI and sign-off run time, above),
+where it counted from 0 before; the bound is tighter by design and still leaves 152 ps. Func hold at
+FF is 1.3 ps below 1.1's and hold in shift mode at SS 5.4 ps below; both are input ports, and the
+shift figure was not traced further. The hold-buffer classes (``make hold-report``) and the port
+slacks against 1.1 were not measured on the release layout; the candidate's are below.
+
+The candidate, commit 4c7d087
+-----------------------------
 
 Commit 4c7d087 is the candidate for release 1.2. It passed sign-off, but it misses two things that
 a release needs (Pins, and the hand-off check under Ports), so release 1.1 stays current.
@@ -16,7 +324,7 @@ figures of 1.1 come from its release run (runs/eco1.rst). The release run of 1.2
 rebuilt the same DEF from a clean checkout.
 
 The rolled-in change
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ECO 1 added 5 scan flops and 210 gates to the routed layout of 1.0. Synthesis of the RTL of 1.2
 gives 60,567 cells (60,543 in sign-off's size check, which leaves out the 24 macros) against
@@ -56,7 +364,7 @@ estimated clock by 10 and 3 ps on the write master's ``axi_wvalid`` output, and 
 the new text meets it by 2.5 ps, which is why it was kept. The clock was not relaxed in either.
 
 Spare cells
------------
+~~~~~~~~~~~
 
 The spare step runs after the first global placement and before the scan chains are stitched.
 
@@ -110,7 +418,7 @@ runs after the tree, with a 20% slew margin, and on the global routes with 10%. 
 buffers, and the check passed.
 
 Comparison with release 1.1
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +536,7 @@ at SS and 9.2 ps at FF (1.1: 54.6 and 8.8 ps), the worst setup into one 85.7 ps 
 hold. All of these rest on the SRAMs' typical-only views.
 
 Ports
------
+~~~~~
 
 The hand-off compares the block with its timing views at eight ports, with port delays counted
 from the clock edge at the core_clk pin. The same report on the layout of 1.1 (rebuilt from
@@ -366,7 +674,7 @@ that were optimistic by up to 185 ps at SS and failed 13 to 15 figures at each c
 layout tool's views stay and the miss stays open (integration notes, Timing at the ports).
 
 Runs
-----
+~~~~
 
 The recording run, ``signoff run signoff/rfc.toml --record`` on the layout in the working build
 folder, ended SIGNOFF PASS, 28 passed, in 14.9 minutes on 8 threads, and wrote the rfc rows of
@@ -382,7 +690,7 @@ SRAM slack positive at SS and FF, eight chains of 2,241 or 2,240 flops flushed, 
 outputs known after reset.
 
 Pins
-----
+~~~~
 
 Release 1.2 does not keep 1.1's pins, which this release was to keep. The floorplan puts each
 interface on its edge region, and the pin placer then places the pins within those regions by the
@@ -413,7 +721,7 @@ out of main, so that main builds the candidate; the tree of a layout with fixed 
 step.
 
 Release run
------------
+~~~~~~~~~~~
 
 On a clean checkout of commit 4c7d087 with an empty build folder, ``make signoff && make handoff``
 ran on 8 threads beside a CI clone run of the same commit (which passed). Synthesis gave 60,567
@@ -457,7 +765,7 @@ So the candidate's sign-off passes and its views are built; the hand-off check o
 the pins (above) are open misses.
 
 What failed on the way
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The layout tool takes the placement status FIRM, not FIXED, from a script, and refuses to connect
   a pin of an instance under do-not-touch. The spares are marked after they are wired, and the
