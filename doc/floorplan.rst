@@ -156,3 +156,8 @@ are put in order of their clock leaf net, nearest leaf group first, so that
 most scan neighbours share a leaf buffer and need no hold buffer on SI. In
 the sixth whole sign-off run this cut the leaf changes along a chain from
 960 to 1,600 to 151 to 218, and the hold buffers from 13,921 to 7,110.
+
+The first global placement uses the placer's default seed of 1. A trial with
+another seed sets PLACE_SEED in the environment and gets a build folder of its
+own, because make does not see the seed (``PLACE_SEED=42 make place
+BUILD_DIR=build/seed42``).

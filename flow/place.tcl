@@ -17,9 +17,11 @@ set_wire_rc -clock -layer M5
 source $flow_dir/dont_use.tcl
 
 # first global placement; the pins are fixed at the floorplan (pins.tcl)
+# PLACE_SEED draws it anew for a trial, 1 is the placer's own default.
 set density 0.60
-global_placement -skip_io -density $density
-global_placement -timing_driven -routability_driven -density $density
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -skip_io -density $density -random_seed $seed
+global_placement -timing_driven -routability_driven -density $density -random_seed $seed
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
 
