@@ -503,7 +503,11 @@ registers of a control unit (fetch scheduler, request queue and tags, read maste
 registers, ring node) gets another group at the registers' centre, unless a group is closer than
 10 um. Groups are then added at the farthest register until every register lies within 22 um
 (Manhattan) of a group, which leaves 3 um for the moves of the later placement steps against the
-25 um that a metal-only change can reach with a short wire. The spares are kept from every repair
+25 um that a metal-only change can reach with a short wire. Each of these groups takes the free
+place nearest to its register at any distance, because the first global placement can leave a
+register in the 2 um gap between two slices' macro columns, 12 to 13 um from the nearest rows.
+A register that is still beyond 22 um from the group placed for it is named in the placement log
+and left as it is, so the spare report shows it. The spares are kept from every repair
 and resizing step, and the flops from the time that the tree is built. About 1.5% of the
 standard-cell area goes to spares. The run records give the counts of each release.
 

@@ -114,11 +114,11 @@ proc spare_free {y} {
 }
 
 # Site-aligned lower left corner of the place for a group nearest to a point,
-# free in a row and in the row above it, or nothing within the search distance.
-proc spare_find_place {x y} {
-  global spare_rows spare_width spare_search dbu
+# free in a row and in the row above it, or nothing within limit (um).
+proc spare_find_place {x y limit} {
+  global spare_rows spare_width dbu
   set best {}
-  set best_distance [expr {$spare_search * $dbu}]
+  set best_distance [expr {$limit * $dbu}]
   dict for {ry0 entries} $spare_rows {
     set ry1 [lindex $entries 0 3]
     set dy [expr {abs($ry1 - $y)}]
@@ -146,9 +146,9 @@ proc spare_find_place {x y} {
 }
 
 set spare_groups {}
-proc spare_add_group {x y} {
+proc spare_add_group {x y limit} {
   global block spare_mix spare_masters spare_groups spare_width spare_rows
-  set place [spare_find_place $x $y]
+  set place [spare_find_place $x $y $limit]
   if {$place eq {}} {
     return 0
   }
@@ -202,7 +202,7 @@ set pitch [expr {round($spare_grid_pitch * $dbu)}]
 set grid_groups 0
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
   for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-    incr grid_groups [spare_add_group $x $y]
+    incr grid_groups [spare_add_group $x $y $spare_search]
   }
 }
 
@@ -256,26 +256,33 @@ foreach key [lsort [dict keys $tiles]] {
   set cx [expr {$sx / [llength $points]}]
   set cy [expr {$sy / [llength $points]}]
   if {[spare_nearest $cx $cy] < $spare_unit_clearance * $dbu} continue
-  if {[spare_add_group $cx $cy]} {
+  if {[spare_add_group $cx $cy $spare_search]} {
     dict incr unit_groups [lindex $key 0]
   }
 }
 
 # a group near every register
+# The search here has no limit. The first global placement can leave a
+# register in the 2 um gap between two slices' macro columns, where the
+# nearest rows are the channels 12 to 13 um away, past the grid's search.
 set distances [lmap register $registers {spare_nearest {*}[lrange $register 0 1]}]
 set reach_groups 0
+set out_of_reach {}
 while 1 {
   set farthest 0
-  set far_point {}
-  foreach register $registers distance $distances {
-    if {$distance > $farthest} {
+  set far_index -1
+  set index -1
+  foreach distance $distances {
+    incr index
+    if {$distance > $farthest && $index ni $out_of_reach} {
       set farthest $distance
-      set far_point [lrange $register 0 1]
+      set far_index $index
     }
   }
   if {$farthest <= $spare_reach * $dbu} break
-  if {![spare_add_group {*}$far_point]} {
-    error "spares: no room for a group near [ord::dbu_to_microns [lindex $far_point 0]] [ord::dbu_to_microns [lindex $far_point 1]]"
+  set far_point [lrange [lindex $registers $far_index] 0 1]
+  if {![spare_add_group {*}$far_point inf]} {
+    error "spares: no room for a group in the core"
   }
   incr reach_groups
   lassign [lindex $spare_groups end] name gx gy
@@ -283,7 +290,13 @@ while 1 {
     lassign $register x y
     expr {min($distance, abs($gx - $x) + abs($gy - $y))}
   }]
+  if {[lindex $distances $far_index] > $spare_reach * $dbu} {
+    lappend out_of_reach $far_index
+    puts [format "spares: register at %.1f %.1f is %.1f um from the nearest room for a group" \
+      {*}[lmap value $far_point {ord::dbu_to_microns $value}] [ord::dbu_to_microns [lindex $distances $far_index]]]
+  }
 }
+set farthest [tcl::mathfunc::max {*}$distances]
 
 global_connect
 
