@@ -263,6 +263,7 @@ module rfc_hdr_cache
 
     rfc_sram_256x34 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(sram_enable[i]),
       .write(sram_write[i]),
       .address(sram_address[i]),

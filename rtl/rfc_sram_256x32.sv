@@ -1,6 +1,7 @@
 // Tile cache bank slice, 256 words of 32 bits
 module rfc_sram_256x32 (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write,
   input  logic [7:0] address,
@@ -8,8 +9,19 @@ module rfc_sram_256x32 (
   output logic [31:0] read_data
 );
 
-  fakeram7_256x32 u_macro (
+  logic macro_clk;
+
+  // The macro takes its clock only in cycles that it is enabled. The enable
+  // pin stays connected, so a running clock changes nothing.
+  rfc_clock_gate u_gate_clock (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_256x32 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

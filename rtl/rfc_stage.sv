@@ -188,6 +188,7 @@ module rfc_stage
   for (genvar f = 0; f < 2; f++) begin : g_lane
     rfc_regfile_64x64 u_regfile (
       .clk(clk),
+      .test_enable(scan_en),
       .write_enable(g_comp[f].word_valid),
       .write_address(g_comp[f].word_address),
       .write_data(g_comp[f].word_data),

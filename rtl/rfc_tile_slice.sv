@@ -75,6 +75,7 @@ module rfc_tile_slice
 
     rfc_sram_256x32 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(enable_q),
       .write(write_q),
       .address(address_q),
