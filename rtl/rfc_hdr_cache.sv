@@ -196,7 +196,9 @@ module rfc_hdr_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The group tags change only when a header beat is installed, so they
+  // share the gated clock of the install entries.
+  always_ff @(posedge entries_clk) begin
     if (install_begin) begin
       group_tag_q[install_index_q] <= install_tag_q;
     end
