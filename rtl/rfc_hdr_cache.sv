@@ -196,9 +196,7 @@ module rfc_hdr_cache
     end
   end
 
-  // The group tags change only when a header beat is installed, so they
-  // share the gated clock of the install entries.
-  always_ff @(posedge entries_clk) begin
+  always_ff @(posedge clk) begin
     if (install_begin) begin
       group_tag_q[install_index_q] <= install_tag_q;
     end
