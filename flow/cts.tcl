@@ -27,19 +27,26 @@ proc center {inst} {
   list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAM clock pins off the tree
-# Each SRAM clock pin weighs as much as about 54 flop clock pins, so the tree
-# is built without them and every pin gets its own buffer afterwards.
+# SRAM clock gates off the tree
+# Each SRAM clock pin sits behind a clock gate of its own, and weighs as much
+# as about 54 flop clock pins, so the tree is built without these gates.
+# Afterwards every gate is sized to drive its pin alone and hangs from a tap
+# of the tree that is earlier by the gate's delay.
+set sram_gates {}
 set sram_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_pins $iterm
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend sram_gates $inst
+      lappend sram_pins $load
+    }
   }
 }
-foreach iterm $sram_pins {
-  $iterm disconnect
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
-puts "sram clock pins taken off core_clk: [llength $sram_pins]"
+puts "sram clock gates taken off core_clk: [llength $sram_gates]"
 
 # sink centroid
 # Flops on core_clk and behind the clock gates, and the SRAM clock pins.
@@ -54,7 +61,7 @@ proc add_sink {inst} {
 }
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$load getInst] ne $inst} {
         add_sink [$load getInst]
@@ -139,7 +146,7 @@ set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 # the deep branches earlier. The gates all stand at the root tree's leaves.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -153,22 +160,28 @@ clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $clock_buffe
   -max_skew 50 -max_slew 40
 detailed_placement
 
-# SRAM clock pins back on the tree
-# Each pin gets a buffer of its own, hung from the point of the ungated tree
-# that brings it about 28 ps ahead of the flops that launch its inputs. The
-# lead helps the 50 ps hold of the SRAM inputs and the read path out of them.
-# The hold check takes the launching flop early and the SRAM late, with no
-# credit below the point where their branches part, which eats about 10 ps
-# of the lead at the fast corner; 15 ps left the write data 5 ps behind the
-# SRAM there. A larger lead makes the SRAM pins the earliest sinks and costs
-# skew one for one.
-set sram_lead 28.0
-set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-estimate_parasitics -placement
-
 proc late_arrival {pin} {
   get_property $pin arrival_max_rise
 }
+
+# SRAM clock gates back on the tree
+# Each gate stands at its macro's clock pin, sized to drive the pin alone,
+# and hangs from the point of the ungated tree that brings the pin about
+# 28 ps ahead of the flops that launch its inputs. The lead helps the 50 ps
+# hold of the SRAM inputs and the read path out of them. The hold check
+# takes the launching flop early and the SRAM late, with no credit below the
+# point where their branches part, which eats about 10 ps of the lead at the
+# fast corner; 15 ps left the write data 5 ps behind the SRAM there. A larger
+# lead makes the SRAM pins the earliest sinks and costs skew one for one.
+# The gate of the RTL, an ICGx1, takes 155 ps into a 25 fF pin with 240 ps
+# of slew at SS, and with a BUFx12f behind it 85 ps; an ICGx8DC alone takes
+# 40 to 48 ps.
+set sram_lead 28.0
+set sram_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+foreach gate $sram_gates {
+  $gate swapMaster [[ord::get_db] findMaster [lindex $sram_gate_sizes end]]
+}
+estimate_parasitics -placement
 
 # tap points: load pins on the nets of the tree above the gates
 set taps {}
@@ -204,9 +217,10 @@ proc sampled_inputs {iterm} {
   return $inputs
 }
 
-# A tap net takes one SRAM buffer at most, because the wire to the buffer
-# loads a net of the tree that was balanced without it. Three buffers over
-# 116 um on a net behind one BUFx6f made its branch the latest in the tree.
+# A tap net takes one SRAM clock gate at most, because the wire to the gate
+# loads a net of the tree that was balanced without it. Three SRAM clock
+# buffers over 116 um on a net behind one BUFx6f once made its branch the
+# latest in the tree.
 set used_taps {}
 proc best_tap {x y target delay} {
   set best {}
@@ -225,9 +239,9 @@ proc best_tap {x y target delay} {
   return $best
 }
 
+# The gate stands 3 um out from the macro edge of the clock pin.
 set hung {}
-set index 0
-foreach iterm $sram_pins {
+foreach iterm $sram_pins gate $sram_gates {
   set inst [$iterm getInst]
   set launch {}
   foreach pin [get_fanin -to [sampled_inputs $iterm] -startpoints_only] {
@@ -247,34 +261,29 @@ foreach iterm $sram_pins {
   } else {
     set x [expr {[um [$box xMax]] + 3.0}]
   }
-  lassign [best_tap $x $y $target 20.0] tap_net tap_pin
+  lassign [best_tap $x $y $target 45.0] tap_net tap_pin
   dict set used_taps $tap_net 1
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [dbu $x] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  lappend hung [list $iterm $buffer $target $x $y $tap_pin]
-  incr index
+  [$iterm getNet] setSigType CLOCK
+  [$gate findITerm CLK] connect $tap_net
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  lappend hung [list $iterm $gate $target $x $y $tap_pin]
 }
 global_connect
 detailed_placement
 
-# Fitting: the delay of each buffer size is measured in place, and every
+# Fitting: the delay of each gate size is measured in place, and every
 # SRAM then takes the tap and size that come nearest its target. A last
 # round trims sizes where the pick still misses by over 3 ps.
-set sizes {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sizes $sram_gate_sizes
 proc sram_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 proc tap_distance {tap x y} {
   expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}
 }
-proc swap_size {buffer size} {
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $::sizes $size]]
+proc swap_size {gate size} {
+  $gate swapMaster [[ord::get_db] findMaster [lindex $::sizes $size]]
 }
 set own_delay {}
 for {set size 0} {$size < [llength $sizes]} {incr size} {
@@ -283,21 +292,21 @@ for {set size 0} {$size < [llength $sizes]} {incr size} {
   }
   estimate_parasitics -placement
   foreach item $hung {
-    lassign $item iterm buffer target x y tap_pin
+    lassign $item iterm gate target x y tap_pin
     set tap [lsearch -inline -index 1 $taps $tap_pin]
-    dict set own_delay $buffer $size [expr {[late_arrival [sram_pin $iterm]] - [late_arrival $tap_pin] - 0.05 * [tap_distance $tap $x $y]}]
+    dict set own_delay $gate $size [expr {[late_arrival [sram_pin $iterm]] - [late_arrival $tap_pin] - 0.05 * [tap_distance $tap $x $y]}]
   }
 }
 set next {}
 set used_taps {}
 foreach item $hung {
-  lassign $item iterm buffer target x y
+  lassign $item iterm gate target x y
   set best_score 1e9
   foreach tap $taps {
     if {[dict exists $used_taps [lindex $tap 0]]} continue
     set distance [tap_distance $tap $x $y]
     set tap_arrival [late_arrival [lindex $tap 1]]
-    dict for {size delay} [dict get $own_delay $buffer] {
+    dict for {size delay} [dict get $own_delay $gate] {
       set score [expr {abs($tap_arrival + $delay + 0.05 * $distance - $target) + 0.02 * $distance}]
       if {$score < $best_score} {
         set best_score $score
@@ -307,33 +316,94 @@ foreach item $hung {
   }
   lassign $pick tap size
   dict set used_taps [lindex $tap 0] 1
-  swap_size $buffer $size
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $tap 0]
-  lappend next [list $iterm $buffer $target $x $y [lindex $tap 1]]
+  swap_size $gate $size
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $tap 0]
+  lappend next [list $iterm $gate $target $x $y [lindex $tap 1]]
 }
 set hung $next
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   foreach item $hung {
-    lassign $item iterm buffer target
+    lassign $item iterm gate target
     set error [expr {[late_arrival [sram_pin $iterm]] - $target}]
-    set size [lsearch $sizes [[$buffer getMaster] getName]]
+    set size [lsearch $sizes [[$gate getMaster] getName]]
     if {$error > 3.0 && $size < [llength $sizes] - 1} {
-      swap_size $buffer [incr size]
+      swap_size $gate [incr size]
     } elseif {$error < -3.0 && $size > 0} {
-      swap_size $buffer [incr size -1]
+      swap_size $gate [incr size -1]
     }
   }
 }
 detailed_placement
 estimate_parasitics -placement
 foreach item $hung {
-  lassign $item iterm buffer target
+  lassign $item iterm gate target
   set pin [sram_pin $iterm]
-  puts [format "sram clock %-58s %-18s target %6.1f arrival %6.1f" [get_full_name $pin] [[$buffer getMaster] getName] $target [late_arrival $pin]]
+  puts [format "sram clock %-58s %-22s target %6.1f arrival %6.1f gate clock %6.1f" [get_full_name $pin] [[$gate getMaster] getName] $target [late_arrival $pin] \
+    [late_arrival [get_pins "[$gate getName]/CLK"]]]
 }
 set_dont_touch [lmap item $hung {[lindex $item 1] getName}]
+
+# latest branch trimmed
+# The tree builder leaves a few branches late, such as the request queue's
+# gated entries behind one BUFx8 on a long net. Each round upsizes the tree
+# buffer with the largest stage delay on the path to the latest register
+# and keeps the change only if that register's branch comes earlier.
+set trim_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set register_clocks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+    lappend register_clocks $pin
+  }
+}
+proc latest_register {} {
+  set latest {}
+  set most 0.0
+  foreach pin $::register_clocks {
+    set arrival [late_arrival $pin]
+    if {$arrival > $most} {
+      set most $arrival
+      set latest $pin
+    }
+  }
+  list $latest $most
+}
+set tried {}
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  lassign [latest_register] pin most
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  set pick {}
+  set slowest 0.0
+  foreach path_pin [$path pins] {
+    if {[$path_pin is_top_level_port] || [get_property $path_pin direction] ne "output"} continue
+    set inst [$block findInst [get_full_name [$path_pin instance]]]
+    set size [lsearch $trim_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $trim_sizes] - 1 || [$inst isDoNotTouch] || [dict exists $tried $inst]} continue
+    set stage [expr {[late_arrival $path_pin] - [late_arrival [get_pins "[$inst getName]/A"]]}]
+    if {$stage > $slowest} {
+      set slowest $stage
+      set pick [list $inst $size]
+    }
+  }
+  if {$pick eq ""} break
+  lassign $pick inst size
+  dict set tried $inst 1
+  $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes [expr {$size + 1}]]]
+  estimate_parasitics -placement
+  set after [late_arrival $pin]
+  if {$after > $most - 0.5} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes $size]]
+    puts [format "latest branch: %s kept, %.1f ps" [$inst getName] $most]
+  } else {
+    puts [format "latest branch: %s to %s, %s from %.1f to %.1f ps" [$inst getName] [lindex $trim_sizes [expr {$size + 1}]] \
+      [get_full_name $pin] $most $after]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "latest register %.1f ps" [lindex [latest_register] 1]]
 source $flow_dir/scan_reorder.tcl
 
 # spare flops, now on their leaves, kept from repair like the other spares

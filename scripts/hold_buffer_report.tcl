@@ -229,7 +229,7 @@ proc branch {pins} {
   if {[llength $pins] < 2} {
     return port
   }
-  if {[string match sram_clock_buffer_* [leaf $pins]]} {
+  if {[macro_pin [lindex $pins 0]]} {
     return sram
   }
   foreach pin [lrange $pins 1 end-1] {

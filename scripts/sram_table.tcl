@@ -33,8 +33,16 @@ proc clock_pins_of {pins} {
   return $found
 }
 
+# Manhattan distance between the centres of two instance pins, in um
+proc pin_distance {from to} {
+  set a [$from getBBox]
+  set b [$to getBBox]
+  ord::dbu_to_microns [expr {abs(([$a xMin] + [$a xMax]) / 2 - ([$b xMin] + [$b xMax]) / 2) + abs(([$a yMin] + [$a yMax]) / 2 - ([$b yMin] + [$b yMax]) / 2)}]
+}
+
 # clock pins and the data pins that each one times
 set rows {}
+set gate_rows {}
 set failed 0
 set macros 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
@@ -97,6 +105,38 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
     lappend rows [list $name/$clock $sram_arrival [llength $launch] $launch_arrival [llength $capture] $capture_arrival \
       $setup_in $hold_in $setup_out $hold_out]
+
+    # the clock gate that drives the pin, its delay, wire and enable
+    set gate_net [[$inst findITerm $clock] getNet]
+    set gate ""
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "$name/$clock is not driven by a clock gate"
+    }
+    set gate_name [$gate getName]
+    set gate_clock [get_pins $gate_name/CLK]
+    set enable [get_pins $gate_name/ENA]
+    set length [pin_distance [$gate findITerm GCLK] [$inst findITerm $clock]]
+    set tap_net [[$gate findITerm CLK] getNet]
+    set tap_driver ""
+    foreach iterm [$tap_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_driver $iterm
+      }
+    }
+    set tap_length [expr {$tap_driver eq "" ? "" : [pin_distance $tap_driver [$gate findITerm CLK]]}]
+    lappend gate_rows [list $name/$clock [[$gate getMaster] getName] [arrival $gate_clock] \
+      [expr {$sram_arrival - [arrival $gate_clock]}] $length $tap_length [worst $enable slack_max] [worst $enable slack_min]]
+    if {[worst $enable slack_max] eq "" || [worst $enable slack_min] eq ""} {
+      error "no enable slack at $gate_name"
+    }
+    if {[worst $enable slack_max] < 0 || [worst $enable slack_min] < 0} {
+      set failed 1
+    }
   }
 }
 if {$macros != 24 || [llength $rows] != 26} {
@@ -119,6 +159,18 @@ foreach row $rows {
   lassign $row pin sram launch_count launch capture_count capture setup_in hold_in setup_out hold_out
   puts $report [format $format $pin [cell $sram] $launch_count [cell $launch] [cell [expr {$launch - $sram}]] \
     [expr {$capture_count ? $capture_count : "-"}] [cell $capture] [cell $setup_in] [cell $hold_in] [cell $setup_out] [cell $hold_out]]
+}
+puts $report ""
+puts $report "SRAM clock gates: the gate's clock pin arrival, its delay to the SRAM pin, the pin-to-pin distance (um)"
+puts $report "of the gated net and of the tree net from its driver to the gate, and the enable's setup and hold slack"
+puts $report "at the gate's clock pin."
+puts $report ""
+set format "%-58s %-24s %7s %6s %7s %7s %7s %7s"
+puts $report [format $format "SRAM clock pin" "gate" arrival delay "gated" "tree" "enable" "enable"]
+puts $report [format $format "" "" "" "" net net setup hold]
+foreach row $gate_rows {
+  lassign $row pin master gate_arrival delay length tap_length setup hold
+  puts $report [format $format $pin $master [cell $gate_arrival] [cell $delay] [cell $length] [cell $tap_length] [cell $setup] [cell $hold]]
 }
 puts $report ""
 puts $report "sram_slack [expr {$failed ? "FAIL" : "pass"}]"
