@@ -9,14 +9,19 @@ set_thread_count 8
 
 read_db $build/4_1_tree.odb
 
-# Port budgets now count from the mean clock arrival of the built tree, so
-# the constraints are read again with the tree in place.
-set ::rfc_test_free 1
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 source $flow_dir/dont_use.tcl
+estimate_parasitics -placement
+
+# Port budgets now count from the mean clock arrival of the built tree, so
+# the constraints are read again with the tree in place. They are read after
+# the wires are estimated, as sign-off reads them after extraction: a
+# reference register picked on a tree without wires sat 10 to 12 ps after the
+# mean on the routed layout and made the inputs look 8.6 ps later at FF.
+set ::rfc_test_free 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
 proc report_stage {stage} {
@@ -41,10 +46,13 @@ report_stage 4_tree_timing
 repair_design -slew_margin 20 -cap_margin 10
 
 # setup at the slow corner, hold at both
-# A hold margin of 5 ps covers the difference between the estimate and the
-# extracted wires. The SRAM inputs bring their own 50 ps hold in their views.
+# Hold is repaired here to 0 ps only. The 5 ps margin that covers the
+# difference between the estimate and the extracted wires is taken at global
+# route, on wires nearer the final ones: taken here too, it left 368 buffers
+# in release 1.2 that no sign-off corner or mode needed. The SRAM inputs
+# bring their own 50 ps hold in their views.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

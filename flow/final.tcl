@@ -35,8 +35,10 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# timing on extracted wires, both corners
+# timing on extracted wires, both corners, with the port budgets' reference
+# register picked again on them
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_constraints $::env(SDC_FILE)
 report_worst_slack -max -digits 1 > $reports/final_timing.txt
 report_worst_slack -min -digits 1 >> $reports/final_timing.txt
 report_tns -digits 1 >> $reports/final_timing.txt

@@ -19,6 +19,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # timing on the global routes, repaired where it slipped
+# The constraints are read again on the routed estimate, so that the port
+# budgets' reference register is the one nearest the mean with wires.
+estimate_parasitics -global_routing
+read_constraints $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $reports/5_1_grt_timing.txt
 report_worst_slack -min -digits 1 >> $reports/5_1_grt_timing.txt
@@ -26,15 +30,14 @@ report_tns -digits 1 >> $reports/5_1_grt_timing.txt
 # Detours of the global routes can take a net past its slew limit.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 2
-# The layout tool reads hold at the input ports about 12 ps better than
-# sign-off at FF: it puts the mean clock arrival that the port budgets count
-# from 8 ps later and the capturing flops 4 ps earlier. With the common 5 ps
-# in hand six inputs missed hold at sign-off by up to 5.2 ps (and scan_in[3]
-# by 4.7 ps in shift mode once they were mended), so the hold
-# repair sees the inputs 12 ps earlier than the budget, and the budget is set
-# back afterwards. A 20 ps margin for every path instead took 13,262 buffers.
+# The layout tool reads hold at the input ports about 4 ps better than
+# sign-off at FF, because it takes the capturing flops about 4 ps earlier.
+# The hold repair therefore sees the data inputs and scan_in 4 ps earlier
+# than the budget, and the budget is set back afterwards. Release 1.2 took
+# 12 ps here, 8 ps of it for a reference register picked before the wires
+# were estimated, which the reading order above now avoids.
 set data_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* scan_in*}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -12 $data_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min -4 $data_inputs
 repair_timing -hold -hold_margin 5
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 detailed_placement
