@@ -17,6 +17,16 @@ start = "$build/2_floorplan.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the floorplan places every signal pin from the table of release 1.0's pins (flow/pin_positions.tcl), so that a parent routed to an earlier release keeps its routing; no later step may move a pin or change the outline"
 
+# power on the sign-off workload, release 1.3
+# Each SRAM port is clocked only in the cycles that it is enabled, which
+# removes about 62 of the 69.9 mW of macro clock-pin energy of release 1.2
+# (163.5 mW). The macros' leakage (3.1 mW) and the 72 mW that sign-off adds
+# as the specification's 3 mW for each SRAM stay, so about 102 mW is
+# expected and 110 mW leaves room for the gates and a changed tree.
+[[goal]]
+figure = "power_mw"
+max = 110.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rfc_func.sdc"]
