@@ -124,7 +124,7 @@ clock-report-selftest:
 	    echo "$$script passed the broken layout"; failed="$$failed $$script"; \
 	  fi; \
 	done; \
-	for item in insertion_delay_ps skew_ps hold_buffer_area_pct slvt_cells_pct sram_slack; do \
+	for item in insertion_delay_ps skew_ps insertion_margin_ps skew_margin_ps hold_buffer_area_pct slvt_cells_pct sram_slack; do \
 	  grep -h "^$$item .*FAIL" $(BROKEN_CLOCK_DIR)/*.txt || { echo "$$item did not fail"; failed="$$failed $$item"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock report self-test FAILED:$$failed"; exit 1; fi; \

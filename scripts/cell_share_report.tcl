@@ -74,6 +74,22 @@ foreach {name value limit} [list hold_buffer_area_pct $hold_pct $hold_limit_pct 
   }
   puts $report [format "%-22s %6.2f  limit %5.1f  %s" $name $value $limit $verdict]
 }
+
+# Release 1.3's goal of at most 3,100 hold buffers. A miss must stand in
+# signoff/pending under hold_buffer_count with its figure and cause.
+set hold_goal 3100
+if {$hold_cells <= $hold_goal} {
+  set verdict pass
+} else {
+  set pending [open signoff/pending]
+  set listed [regexp -line {^hold_buffer_count\s} [read $pending]]
+  close $pending
+  set verdict [expr {$listed ? "missed, listed in signoff/pending" : "FAIL, missed and not listed in signoff/pending"}]
+  if {!$listed} {
+    set failed 1
+  }
+}
+puts $report [format "%-22s %6d  goal  %5d  %s" hold_buffer_count $hold_cells $hold_goal $verdict]
 close $report
 puts [read [set channel [open $::env(REPORT_FILE)]]]
 close $channel

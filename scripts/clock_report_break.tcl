@@ -1,5 +1,5 @@
 # Broken copy of a layout, for the clock report self-test: a chain of
-# buffers ahead of one flop's clock pin and another ahead of one SRAM's,
+# buffers ahead of one flop's clock pin and another ahead of one SRAM's gate,
 # every third standard cell swapped to SLVT, and spare SLVT buffers named like
 # hold repair's.
 # usage: openroad -exit -no_init scripts/clock_report_break.tcl, with
@@ -45,7 +45,17 @@ set sram [$block findInst {u_sched.g_slice\[0\].u_slice.g_bank\[0\].u_sram.u_mac
 if {$sram eq "NULL"} {
   error "no SRAM u_sched.g_slice\[0\].u_slice.g_bank\[0\] in $::env(DEF_FILE)"
 }
-delay_chain [$sram findITerm clk] 80 broken_sram_clock
+# The chain goes ahead of the clock gate that drives the SRAM's pin.
+set gate ""
+foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+  error "no clock gate drives the SRAM u_sched.g_slice\[0\].u_slice.g_bank\[0\]"
+}
+delay_chain [$gate findITerm CLK] 80 broken_sram_clock
 
 # SLVT for every third cell that has an SLVT twin
 set count 0

@@ -50,6 +50,16 @@ foreach {name value limit} [list insertion_delay_ps $insertion $insertion_limit 
   }
   puts $report [format "%-20s %7.1f  limit %5.1f  %s" $name $value $limit $verdict]
 }
+
+# release 1.3 keeps 15 ps of insertion and 5 ps of skew in hand
+foreach {name value limit margin} [list insertion_margin_ps [expr {$insertion_limit - $insertion}] $insertion_limit 15.0 \
+    skew_margin_ps [expr {$skew_limit - $skew}] $skew_limit 5.0] {
+  set verdict [expr {$value >= $margin ? "pass" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts $report [format "%-20s %7.1f  least %5.1f  %s" $name $value $margin $verdict]
+}
 close $report
 puts [read [set channel [open $::env(REPORT_FILE)]]]
 close $channel
