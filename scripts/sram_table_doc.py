@@ -15,6 +15,12 @@ SUBHEADER = re.compile(r"\s+flops\s+flops\s+in\s+in\s+out\s+out\s*$")
 NUMBER = r"-?\d+(?:\.\d+)?"
 ROW = re.compile(r"(\S+)" + (r"\s+(-|" + NUMBER + r")") * 10 + r"\s*$")
 
+# the clock gate table that follows, one row for each clock pin
+GATE_COLUMNS = ["SRAM clock pin", "gate", "gate arrival", "gate delay", "gated net", "tree net", "enable setup", "enable hold"]
+GATE_HEADER = re.compile(r"SRAM clock pin\s+gate\s+arrival\s+delay\s+gated\s+tree\s+enable\s+enable\s*$")
+GATE_SUBHEADER = re.compile(r"\s+net\s+net\s+setup\s+hold\s*$")
+GATE_ROW = re.compile(r"(\S+)\s+(ICG\S+)" + (r"\s+(-|" + NUMBER + r")") * 6 + r"\s*$")
+
 # The write port of a staging register file drives no outputs, so only its
 # capture columns may be empty.
 OUTPUT_COLUMNS = {"capture flops", "capture arrival", "setup out", "hold out"}
@@ -54,8 +60,12 @@ def read_report(path, corner):
     layout = None
     verdict = None
     rows = {}
+    gates = {}
     header_seen = False
     subheader_seen = False
+    gate_header_seen = False
+    gate_subheader_seen = False
+    section = None
     for number, line in enumerate(lines[1:], start=2):
         if line.startswith("layout "):
             layout = line.split(None, 1)[1].strip()
@@ -63,9 +73,18 @@ def read_report(path, corner):
             header_seen = True
         elif header_seen and not subheader_seen and SUBHEADER.match(line):
             subheader_seen = True
+            section = "pins"
+        elif GATE_HEADER.match(line):
+            gate_header_seen = True
+        elif gate_header_seen and not gate_subheader_seen and GATE_SUBHEADER.match(line):
+            gate_subheader_seen = True
+            section = "gates"
         elif line.startswith("sram_slack "):
             verdict = line.split()[1]
-        elif subheader_seen and verdict is None and line.strip():
+        elif not line.strip():
+            if section == "pins":
+                section = None
+        elif section == "pins" and verdict is None:
             match = ROW.match(line)
             if not match:
                 fail(f"line {number} is not a table row: {line.strip()}")
@@ -73,10 +92,26 @@ def read_report(path, corner):
             if pin in rows:
                 fail(f"{pin} appears twice")
             rows[pin] = dict(zip(COLUMNS, [pin] + list(match.groups()[1:])))
+        elif section == "gates" and verdict is None:
+            match = GATE_ROW.match(line)
+            if not match:
+                fail(f"line {number} is not a gate table row: {line.strip()}")
+            pin = match.group(1).replace("\\", "")
+            if pin in gates:
+                fail(f"{pin} appears twice in the gate table")
+            gates[pin] = dict(zip(GATE_COLUMNS, [pin] + list(match.groups()[1:])))
     if layout is None:
         fail("no layout line")
     if not header_seen or not subheader_seen:
         fail("column headings missing or changed")
+    if not gate_header_seen or not gate_subheader_seen:
+        fail("clock gate table headings missing or changed")
+    if set(gates) != set(rows):
+        fail("the clock gate table and the pin table name different clock pins")
+    for pin, gate in gates.items():
+        for column in GATE_COLUMNS[2:]:
+            if gate[column] == "-":
+                fail(f"{pin} has no {column} figure")
     if verdict not in ("pass", "FAIL"):
         fail("no sram_slack verdict line")
 
@@ -95,7 +130,7 @@ def read_report(path, corner):
                 fail(f"{pin} has no {column} figure")
             if not empty and write_port and column in OUTPUT_COLUMNS:
                 fail(f"{pin} is a write port but has a {column} figure")
-    return layout, verdict, rows
+    return layout, verdict, rows, gates
 
 
 def cell(row, column):
@@ -127,6 +162,51 @@ def table(rows, title):
         for index, value in enumerate(values):
             lines.append(("   * - " if index == 0 else "     - ") + value)
     return lines
+
+
+def gate_table(slow_gates, fast_gates, title):
+    headings = [
+        "Unit", "Macro", "Pin", "Gate", "Gate clock arrival, SS", "Gate delay, SS", "Gate delay, FF",
+        "Gated net", "Tree net", "Enable setup, SS", "Enable hold, FF",
+    ]
+    lines = [
+        f".. list-table:: {title}",
+        "   :header-rows: 1",
+        "",
+    ]
+    for index, heading in enumerate(headings):
+        lines.append(("   * - " if index == 0 else "     - ") + heading)
+    pins = expected_pins()
+    for pin in pins:
+        unit, macro, port = pins[pin]
+        slow = slow_gates[pin]
+        fast = fast_gates[pin]
+        values = [
+            unit, macro, port, slow["gate"].replace("_ASAP7_75t_", " "), slow["gate arrival"],
+            f"*{slow['gate delay']}*", f"*{fast['gate delay']}*", slow["gated net"], slow["tree net"],
+            slow["enable setup"], fast["enable hold"],
+        ]
+        for index, value in enumerate(values):
+            lines.append(("   * - " if index == 0 else "     - ") + value)
+    return lines
+
+
+def gate_summary(slow_gates, fast_gates):
+    delays = [float(gate["gate delay"]) for gate in slow_gates.values()]
+    setup = min((float(gate["enable setup"]), pin) for pin, gate in slow_gates.items())
+    hold = min((float(gate["enable hold"]), pin) for pin, gate in fast_gates.items())
+    pins = expected_pins()
+
+    def where(pair):
+        value, pin = pair
+        unit, macro, port = pins[pin]
+        return f"{value:.1f} ps ({unit} {macro}, {port})"
+
+    return (
+        f"The gates take {min(delays):.1f} to {max(delays):.1f} ps from their clock pin to the SRAM's at SS "
+        f"(estimates, since the SRAM pin's load comes from its abstract view). The worst enable slack at "
+        f"the gates is {where(setup)} for setup at SS and {where(hold)} for hold at FF."
+    )
 
 
 def summary(rows, corner_name):
@@ -161,8 +241,8 @@ def main():
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
         sys.exit(f"sram table doc: '{args.commit}' is not a commit")
 
-    slow_layout, slow_verdict, slow_rows = read_report(args.slow, "slow")
-    fast_layout, fast_verdict, fast_rows = read_report(args.fast, "fast")
+    slow_layout, slow_verdict, slow_rows, slow_gates = read_report(args.slow, "slow")
+    fast_layout, fast_verdict, fast_rows, fast_gates = read_report(args.fast, "fast")
     if slow_layout != fast_layout:
         sys.exit(f"sram table doc: the corners come from different layouts, {slow_layout} and {fast_layout}")
 
@@ -181,8 +261,9 @@ def main():
         "",
         ".. Generated by scripts/sram_table_doc.py (make sram-table-doc), do not edit.",
         "",
-        "Every SRAM clock pin is driven by a buffer of its own, hung from the ungated clock tree at the",
-        "point that brings the pin about 28 ps ahead of the flops that launch the SRAM's inputs. The lead",
+        "Every SRAM clock pin is driven by a clock gate of its own, enabled by the port's enable, sized",
+        "to drive the pin alone and hung from the ungated clock tree at the point that brings the pin",
+        "about 28 ps ahead of the flops that launch the SRAM's inputs. The lead",
         "helps the hold time of the SRAM inputs and the read path out of the SRAMs. The tables below give,",
         "for each of the 24 macros, the clock arrival at its clock pin against the flops that launch its",
         "inputs and the flops that capture its outputs, with the worst setup and hold slack in each",
@@ -222,6 +303,21 @@ def main():
     text += textwrap.wrap(summary(fast_rows, "FF"), width=100)
     text.append("")
     text += table(fast_rows, "Clock arrival and slack at FF (ps)")
+    text += [
+        "",
+        "Clock gates",
+        "-----------",
+        "",
+    ]
+    text += textwrap.wrap(
+        "Each gate latches its port's enable at its own clock pin, earlier than the SRAM's pin by the "
+        "gate's delay. The gated net runs from the gate to the SRAM's clock pin, and the tree net from "
+        "the tree buffer that drives the gate to the gate. Both are given as pin-to-pin distances in um. "
+        + gate_summary(slow_gates, fast_gates),
+        width=100,
+    )
+    text.append("")
+    text += gate_table(slow_gates, fast_gates, "Clock gates of the SRAM clock pins (ps, um)")
     text.append("")
 
     with open(args.output, "w") as output:
