@@ -96,6 +96,11 @@ read master's header path, and 13 um above the array's top halo.
 All macro origins lie on a multiple of 0.048 um, the pitch of M4 and M5, so
 that the macro pins meet their routing tracks in both orientations.
 
+From release 1.3 each macro clock pin is driven by a clock gate of its own,
+which the tree step places 3 um out from the macro edge that carries the pin,
+in the channel that the pins face. With the bank registers there, a slice
+channel holds four such gates, each 0.3 to 0.65 um wide.
+
 Pins
 ----
 
@@ -113,12 +118,12 @@ core_clk                   south            first 2 um from the southwest corner
 Signal pins are on M4 (east and west) and M5 (north and south), at least
 0.144 um apart. Up to the candidate for release 1.2 (commit 4c7d087), the pin
 placer placed them again after the first global placement, so that each lay
-near its logic within its span, and every new netlist moves them: the 1.2
-candidate moved 1,367 of 1,381. Parents route to release 1.0's pins. Commit
-9d1b9e7 placed every signal pin at its place in 1.0 from a generated table
-(flow/pin_positions.tcl, scripts/pin_table.py, make pin-table), but its layout
-failed the clock report (insertion 355.9 ps, skew 84.7 ps), so the flow still
-runs the pin placer until a layout with fixed pins meets the clock limits.
+near its logic within its span, and every new netlist moved them: the 1.2
+candidate moved 1,367 of 1,381. Parents route to release 1.0's pins, so from
+release 1.2 on the floorplan places every signal pin at its place in 1.0 from
+a generated table (flow/pin_positions.tcl, scripts/pin_table.py, make
+pin-table), and the floorplan check and sign-off's frozen table hold them
+there.
 
 Power grid
 ----------

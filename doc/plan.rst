@@ -301,9 +301,10 @@ Clock tree
 
 core_clk enters at the southwest corner, and every macro column lies north and east of it. A
 buffered trunk on M6 and M7 with a double-width rule takes the clock from the corner to a root near
-the centroid of the sinks. Below the root the tree is built with a bounded skew. SRAM clock pins are
-disconnected before the tree is built and hung after it, each behind a buffer of its own, because one
-25 fF SRAM clock pin weighs as much as 54 flop clock pins and would pull its leaf late. They are
+the centroid of the sinks. Below the root the tree is built with a bounded skew. Each SRAM clock pin
+is driven by a clock gate of its own (see SRAM clock gating below). These gates are taken off the
+tree before it is built and hung from it after, because one 25 fF SRAM clock pin weighs as much as
+54 flop clock pins and would pull its leaf late. The SRAM pins are
 clocked about 28 ps ahead of the flops that launch their inputs, which helps the 50 ps hold
 requirement of the SRAM inputs and the hit path out of the SRAMs. The first plan had 15 ps, but
 the hold check takes the launching flop early and the SRAM late below the point where their
@@ -327,7 +328,7 @@ balances gated and free branches only coarsely.
      - 50 ps, and about 65 ps with the SRAM lead of 28 ps
    * - Hold buffers
      - 10% of standard-cell area at most
-     - SRAM lead and placement of short paths, no blanket margin
+     - SRAM lead, placement of short paths, margins as in Hold repair below
    * - SLVT cells
      - 32% at most
      - LVT for flops and clock buffers, SLVT only by repair on critical paths
@@ -335,6 +336,45 @@ balances gated and free branches only coarsely.
 The insertion budget counts the port's BUFx4 driver (26 to 45 ps at SS) and the 5% late derate. The
 clock wire estimate is set to M5, whose resistance per micron is about a third of the platform's
 default estimate.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+From release 1.3 every SRAM port takes its clock only in the cycles in which it is enabled. A macro
+takes 2.69 pJ on its clock pin at every edge, enabled or not, which on the sign-off workload was
+69.9 mW of release 1.2's 163.5 mW, while the tile cache macros are enabled on 6.6 to 7.7% of the
+cycles, the header cache macros on 2.4 to 2.7% and the staging register files' write and read ports
+on 44% and 35%. Each SRAM wrapper therefore clocks its macro through an rfc_clock_gate whose enable
+is the signal that drives the port's enable pin (ce_in, wen_in or ren_in). The enable pin stays
+connected, so a macro behaves exactly as before whenever its clock runs, and a register file keeps
+its read data while its read port is idle. The 26 gates save about 62 mW on the workload.
+
+The gates follow the rule for every clock gate: their test input is scan_en. In shift mode the
+macros are therefore clocked on every shift cycle with whatever enable, address and data the chains
+hold, as they were before the gates, and their contents are undefined after a scan test. In capture
+(scan_en low) and in func mode each macro is clocked by its own enable, and so it is during a core
+reset. No macro word is used after a reset, because the reset clears the tile cache's line states and
+the header cache's group valid bits. test_mode does not reach the gates.
+
+A gate latches its enable at its own clock pin, which the tree step hangs earlier than the macro pin
+by the gate's delay, so every enable path loses that delay plus the gate's setup. The tightest is the
+staging read enable, which is timed at the gate before the layout is built and is given in the
+per-SRAM clock table. An ICGx1, the cell of rfc_clock_gate, would take 155 ps into the macro pin with
+240 ps of slew at SS (the macro's limit is 227 ps), and about 85 ps with a BUFx12f behind it. The
+tree step therefore places each SRAM gate 3 um from its macro's clock pin and sizes it to drive the
+pin alone, from ICGx4 to ICGx8DC in LVT, which takes 34 to 62 ps. The skew budget carries that delay,
+because the SRAM pins are the earliest sinks and the gate moves the tap that feeds them, not the pin.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at SS and FF, first behind the tree to 0 ps and then on the global routes to 5 ps,
+the difference between the estimated and the extracted wires. The port budgets count from the mean
+clock arrival, so the constraints are read in every layout step after its wires are estimated, as
+sign-off reads them after extraction. The repair on the global routes sees the data inputs and
+scan_in 4 ps early, because the layout tool takes the capturing registers about 4 ps earlier than
+sign-off at FF. Most input buffers are needed at SS, where the capture register takes its 5% late
+derate on the whole tree below the reference while the budget counts from the early reference.
 
 Resets
 ------
