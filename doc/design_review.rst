@@ -280,3 +280,69 @@ RTL already did what E1 and E2 ask; the specification had not said it.
      - low
      - The example names the top field and n_top = 2.
      - none needed
+
+Review of release 1.3
+---------------------
+
+Release 1.3 gates the SRAM clocks by their enables and recovers hold buffers. The specification's
+section on it was given, with the requirements and the release 1.2 build, to a reviewer who had no
+part in it, working by reading across the whole section. Four faults came back, numbered S1 to S4 in
+the review and T1 to T4 here, since S1 to S5 above name an earlier reading. All were accepted and the
+specification was fixed. The last column gives the run of release 1.3 that covers each, from
+``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - An ICGx1 driving a 25 fF macro clock pin takes about 186 ps with 370 ps of slew at SS, past
+       the macro's 227 ps transition limit. Hung at 1.2's taps the macro pins would reach 430 to
+       490 ps, and the staging read enable, checked 177 ps earlier at the gate, would miss by about
+       65 ps.
+     - high
+     - The tree step sizes each SRAM gate to drive its pin alone (ICGx4 to ICGx8DC, 34 to 62 ps at
+       SS, measured against 155 ps for the ICGx1 and 85 ps for an ICGx1 with a BUFx12f), places it
+       at the pin and hangs it from a tap earlier by its delay. The staging read enable is timed at
+       the gate on the placed layout.
+     - Clock report through the gates (insertion 332.6 ps, skew 64.1 ps); sign-off's electrical and
+       slack checks in both modes at SS, TT and FF, which take in the gates' enable checks (pass);
+       per-SRAM clock table with each gate and its enable slack (worst setup +78.3 ps at SS, the
+       staging read port of lane 1)
+   * - T2
+     - The input registers sit within 9 ps of the mean arrival at FF, so clocking them at the mean
+       gains little, while the worst input path needs 13.5 ps and a margin. The input class comes
+       from the late derate below the reference and the 8 ps uncertainty.
+     - high
+     - Tried as planned: branches of input registers hung earlier on the tree, three ways. None kept
+       the skew and insertion within their margins, and the input class fell by at most 30% while
+       flop-to-flop buffers rose, because most input buffers are needed at SS, not FF. Kept instead:
+       the budgets' reference register picked on wires, no margin at the tree step, and buffers that
+       no sign-off corner or mode needs no longer put in there.
+     - Hold report by class on 1.2 and 1.3 (6,224 and 4,739 buffers), the cause of each of 1.2's
+       1,468 buffers that met hold at FF without them, and sign-off's clocks check at SS, TT and FF
+       (port register skew 21.7 ps at SS, limit 50)
+   * - T3
+     - The plan's clock section gave a 15 ps SRAM lead and a 50 ps skew, while the flow uses 28 ps
+       and 1.2 measures 70.1 ps. A 15 ps lead cost about 500 more hold buffers.
+     - medium
+     - The specification gives the 28 ps lead as built and about 65 ps of skew, and the skew budget
+       carries the gate's delay. A lead of 36 ps was tried and gave 78.1 ps of skew and more hold
+       buffers (5,298).
+     - Per-SRAM clock table and clock report of 1.3 against 1.2 (lead and skew)
+   * - T4
+     - Both timers count the same sinks for the mean arrival, so matching the sinks leaves the 8 ps,
+       and without the 12 ps input margin 1.2's first build missed hold at six inputs by up to
+       5.2 ps at FF.
+     - medium
+     - Traced: every layout step read the constraints before its wires were estimated, so the
+       reference register was picked on a bare tree and sat 10 to 12 ps after the mean on the routed
+       layout (8.65 ps at FF in 1.2). The constraints are now read after the wires, and the margin
+       is 4 ps, the capture-side difference that remains.
+     - Whole sign-off run of release 1.3 with the 4 ps margin: hold +5.6 ps at FF in both modes,
+       every input port passing
