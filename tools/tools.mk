@@ -9,6 +9,11 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout: SCRIPT, with BUILD_DIR and SDC_FILE in the environment
 LAYOUT = laypnr -exit
 
+# the first global placement drawn with another seed, for a trial only
+PLACE_SEED ?=
+PLACE_SEED_OPTIONS = $(if $(PLACE_SEED),-random_seed $(PLACE_SEED))
+export PLACE_SEED_OPTIONS
+
 # equivalence of the placed netlist with the RTL: BUILD_DIR DEC_LANES SOURCES..
 EQUIVALENCE = tools/equiv.sh
 
