@@ -17,11 +17,12 @@ set_wire_rc -clock -layer M5
 source $flow_dir/dont_use.tcl
 
 # first global placement; the pins are fixed at the floorplan (pins.tcl)
-# PLACE_SEED draws it anew for a trial, 1 is the placer's own default.
+# A trial with another seed gets the placer's option for it from the tool
+# setup (PLACE_SEED_OPTIONS), and the build runs without.
 set density 0.60
-set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
-global_placement -skip_io -density $density -random_seed $seed
-global_placement -timing_driven -routability_driven -density $density -random_seed $seed
+set seed_options [expr {[info exists ::env(PLACE_SEED_OPTIONS)] ? $::env(PLACE_SEED_OPTIONS) : ""}]
+global_placement -skip_io -density $density {*}$seed_options
+global_placement -timing_driven -routability_driven -density $density {*}$seed_options
 write_db $build/3_1_global.odb
 write_def $build/3_1_global.def
 
