@@ -5,6 +5,31 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 1.3
+-----------
+
+Release 1.3 is a power and hold recovery of release 1.2 (RFC block specification, SRAM clock gating
+and Hold repair). Its function, ports, outline, floorplan, scan plan and every signal pin's layer,
+shape and place are those of 1.2, and so of 1.0, so the abstract drops into the same place and the
+parent's routing to the block stays as it is. The netlist, placement and clock tree are new, so
+every view, parasitics file and constraint file of the hand-off must be taken anew.
+
+- Power on the sign-off workload is 101.2 mW at TT (1.2: 163.5 mW), of which 72 mW is the
+  specification's 3 mW for each SRAM that sign-off adds to every macro. Each SRAM port is now
+  clocked only in the cycles in which it is enabled, through a clock gate of its own, so the
+  macros' clock-pin energy falls from 69.9 to about 8 mW on this workload. A parent that budgets
+  the block's power from its own traffic should count 2.69 pJ for each enabled cycle of each of the
+  26 SRAM ports (20 tile cache, 2 header cache, and the staging register files' read and write
+  ports).
+- The SRAMs are clocked on every shift cycle, as before, because the gates take scan_en on their
+  test input. Their contents after a scan test are undefined, as they were.
+- Clock: the mean arrival at the registers, which the port budgets count from, is 283.6 ps at SS,
+  216.8 ps at TT and 180.5 ps at FF in sign-off (1.2: 278.3, 212.2 and 176.5). Insertion delay is
+  332.6 ps and skew 64.1 ps at SS (1.2: 325.4 and 70.1). The port registers sit within 21.7 ps of
+  the mean at SS.
+- Hold inside the block is +5.6 ps at FF in both modes (1.2: +6.7), and setup in func mode +50.9 ps
+  at SS (1.2: +42.0). Static IR drop is 1.66% on the worse rail (1.2: 2.68%).
+
 Release 1.2
 -----------
 
