@@ -227,30 +227,35 @@ Each VSS strap lies 0.96 um west of a VDD strap. Below them run the M8 straps (0
 M6 and M5 straps and the M1 and M2 rails. All of this lies under the abstract's obstruction.
 
 The static IR drop was computed by sign-off with every SRAM active at 3 mW and ideal supplies at
-the 21 M9 straps of each net. The whole sign-off run of the 1.2 candidate (commit 4c7d087) found 2.58%
-on VDD and 2.68% on VSS (18.8 mV), worst at the lane 0 staging register file. Drops
-add up across the hierarchy, so the 3% per rail of the specification leaves about 0.3% (2 mV) for
-the top's grid down to the M9 pins, unless the share is agreed anew.
+the 21 M9 straps of each net. The whole sign-off run of release 1.3 found 1.59% on VDD and 1.66% on
+VSS (11.6 mV), worst at the lane 0 staging register file (release 1.2: 2.58% and 2.68%, 18.8 mV).
+Drops add up across the hierarchy, so the 3% per rail of the specification leaves about 1.3%
+(9 mV) for the top's grid down to the M9 pins, unless the share is agreed anew. The drop follows
+the workload's power, so a parent whose traffic enables the SRAMs more often should allow for
+release 1.2's figure.
 
 Clock
 -----
 
 core_clk must arrive at the southwest corner, where the pipe's clock spine ends. A trunk on M6 and
 M7 carries it to a root near the centroid of the sinks. The parent sees the following, from the
-clock report and the whole sign-off run of the 1.2 candidate (commit 4c7d087).
+clock report and the whole sign-off run of release 1.3.
 
 ============================================== ========== ========== ==========
 Figure                                         SS         TT         FF
 ============================================== ========== ========== ==========
-Mean arrival of core_clk at its registers      282.3 ps   216.1 ps   180.0 ps
-Insertion delay to the latest sink, with       326.6 ps   -          -
+Mean arrival of core_clk at its registers      283.6 ps   216.8 ps   180.5 ps
+Insertion delay to the latest sink, with       332.6 ps   -          -
 derate (limit 350 ps)
-Skew across flops and SRAM clock pins          68.4 ps    -          -
-Port register skew against the mean            19.0 ps    15.3 ps    15.7 ps
+Skew across flops and SRAM clock pins          64.1 ps    -          -
+Port register skew against the mean            21.7 ps    14.3 ps    9.7 ps
 ============================================== ========== ========== ==========
 
-ring_clk is asynchronous to core_clk, reaches the ring node's port registers at 83.7 ps on average
-at SS (sign-off's clocks check), and may be stopped while the ring is idle.
+Every SRAM clock pin is driven by a clock gate of its own inside the block, so the macros take no
+clock edge in a cycle in which their port is not enabled, except in shift mode.
+
+ring_clk is asynchronous to core_clk, reaches the ring node's port registers at 102.5 ps on average
+at SS in release 1.3 (sign-off's clocks check), and may be stopped while the ring is idle.
 
 Timing at the ports
 -------------------

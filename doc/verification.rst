@@ -433,15 +433,6 @@ from 5,649 to 5,824. The twelve runs also pass in the four-state simulator (``ma
 and in Verilator built with random initial values (``--x-initial unique``) at initial value seeds
 1, 2 and 3.
 
-Release 1.3 keeps release 1.2's testbench unchanged, and it is locked: ``tb/`` must stay equal to
-the locked copy, which sign-off's lock check compares, so the bench judges the gated SRAM clocks
-without any change made for them. On the RTL of release 1.3 the sign-off command's function checks
-pass with that bench (``signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants``):
-16 of 16 bench items, 99.8% of lines and 99.4% of branches, and 28 of 30 and 19 of 20 mutants
-caught, with the same three survivors as 1.2. The draw put no mutant in the clock gates of the SRAM
-wrappers, so no new survivor needed a proof. The gate-level runs of the whole sign-off run (gatesim,
-the synthesized and the routed netlist from three random starts and from all ones) pass too.
-
 Two of these phases were changed later in release 1.2. ``ring_test_mode`` ran ``core_clk`` at the
 functional 1 ns while ``test_mode`` was set, and now runs it at the shift mode's 10 ns.
 ``release_before_access`` compared the release time with thresholds in nanoseconds, and now counts
@@ -613,6 +604,16 @@ not changed.
 
 Removing only one of the header cache's two guards changed nothing at the ports, because the
 other one still leaves the group invalid.
+
+Release 1.3 keeps release 1.2's testbench unchanged, and it is locked: ``tb/`` must stay equal to
+the locked copy, which sign-off's lock check compares, so the bench judges the gated SRAM clocks
+without any change made for them. On the RTL of release 1.3 the sign-off command's function checks
+pass with that bench (``signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants``):
+16 of 16 bench items, 99.8% of lines and 99.4% of branches, and 28 of 30 and 19 of 20 mutants
+caught, with the same three survivors as 1.2. Three mutants of the release run's draw fell on the
+macros' pins in the SRAM wrappers and were caught, and none on the pins of their clock gates, so no
+new survivor needed a proof. The gate-level runs of the whole sign-off run (gatesim,
+the synthesized and the routed netlist from three random starts and from all ones) pass too.
 
 Mutants
 -------
