@@ -32,6 +32,11 @@ ECO 1 on that layout       2         60,543  sign-off            +62.7      0   
 release 1.2, spare cells   2         60,543  sign-off            +34.5      0        +6.8      2 edges   0     12,320   `release_1_2`_
 1.0's pins, scratch        2         60,543  sign-off            +53.6      0        +7.0      not shown 0     -        `release_1_2`_
 release 1.2, 1.0's pins    2         58,854  sign-off            +42.0      0        +6.7      not shown 0     12,637   `release_1_2`_
+gated SRAMs, 1.2's repair  2         58,958  sign-off, part      +51.5      0        +7.3      not shown 0     12,613   `release_1_3`_
+input branches moved       2         58,958  GDS, clock report   not timed  -        -         not shown 0     -        `release_1_3`_
+group tags gated           2         -       GDS, clock report   not timed  -        -         not shown 0     -        `release_1_3`_
+SRAM lead 36 ps            2         58,958  GDS, clock report   not timed  -        -         not shown 0     -        `release_1_3`_
+release 1.3                2         58,934  sign-off            +50.9      0        +5.6      4 edges   0     12,533   `release_1_3`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -60,6 +65,16 @@ record checks. The last row is release 1.2 (commit e2130a3): 1.0's pins, SRAM
 clock buffers one to a tap net, synthesis without the wide joined-input
 cells and the input hold repair; SIGNOFF PASS from a clean checkout.
 
+The rows of release 1.3 start from its RTL, whose SRAM wrappers gate the macro clocks. The first
+built that RTL with 1.2's repair and the SRAM gates sized at their pins, and was timed by sign-off's
+slack, clocks and electrical checks alone (they passed). The next three were judged by the clock
+report and, where it got that far, the hold report, and none was kept: input capture branches hung
+earlier on the tree (skew 84.9 to 119.0 ps in four variants), the header cache's group tags on a
+gated clock (insertion 346.9 ps) and an SRAM lead of 36 ps (skew 78.1 ps, 5,298 hold buffers). The
+last row is release 1.3 (commit a8da473), with the budgets read on wires and no hold margin at the
+tree step; its global route left 4 edges short of tracks, which detailed routing cleared, and it
+signed off on its recording run (29 checks and the record written) and on clean checkouts.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -67,3 +82,4 @@ cells and the input hold repair; SIGNOFF PASS from a clean checkout.
 .. _closure: closure.rst
 .. _eco1: eco1.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
