@@ -64,8 +64,9 @@ route to it.
   edge later than the layout tool.
 
 Release 1.1 was release 1.0 with ECO 1 made on the routed layout; its port slacks moved by at most
-0.7 ps against 1.0 (runs/eco1.rst). Figures in the sections below that name the 1.2 candidate were
-not measured again on release 1.2.
+0.7 ps against 1.0 (runs/eco1.rst). The power, clock and port timing figures of the sections below
+are release 1.3's; those that name the 1.2 candidate are marked as its own and were not measured
+again.
 
 
 
@@ -79,7 +80,7 @@ from an empty ``build/handoff/`` and fails when an input is missing or empty, wh
 come from another layout (``make signoff`` records the sha256 of the DEF that each sign-off run
 read, and the target compares it with the layout's), when a view comes out missing or empty, or
 when one of the checks below fails. On the 1.2 candidate it failed at one figure of the SS timing
-view (Release 1.2 above); on release 1.2 it passes. Logs and the
+view (Release 1.2 above); on releases 1.2 and 1.3 it passes. Logs and the
 tables of the checks go to ``build/handoff/check/``. The SRAM clock table document is copied as
 committed and names the layout it was made from.
 
@@ -122,9 +123,10 @@ The GDS holds the whole layout except the SRAMs. The kit ships no layout for its
 the cells fakeram7_256x32, fakeram7_256x34 and fakeregfile_64x64 are empty in the GDS, and the
 integration must fill them with the memories' own layout.
 
-Both netlists keep the instance paths of the RTL for the 24 macros and the 104 clock gates, for
-example ``u_stage.g_lane[0].u_regfile.u_macro``,
-``u_sched.g_slice[0].u_slice.g_bank[0].u_sram.u_macro`` and
+Both netlists keep the instance paths of the RTL for the 24 macros and the 130 clock gates (104
+before release 1.3 and the 26 SRAM clock gates), for example ``u_stage.g_lane[0].u_regfile.u_macro``,
+``u_sched.g_slice[0].u_slice.g_bank[0].u_sram.u_macro``,
+``u_sched.g_slice[0].u_slice.g_bank[0].u_sram.u_gate_clock.u_icg`` and
 ``g_dec[0].u_dec_lane.u_align_gate.u_icg``. The target prints a few of these names and fails if any
 macro or clock gate has lost its name.
 
@@ -262,27 +264,28 @@ Timing at the ports
 
 The port budgets count from the mean clock arrival at the registers, which the timing views
 include. The constraints set a hold budget of 0 ps at every input against that arrival, so a
-neighbour must launch no earlier than the block's mean arrival. The slacks below are from the
-sessions that wrote the timing views, on sign-off's parasitics, whose constraints have no port
-driver.
+neighbour must launch no earlier than the block's mean arrival. The slacks below are release 1.3's,
+from the sessions that wrote the timing views, on sign-off's parasitics, whose constraints have no
+port driver (``make handoff`` on the release layout).
 
 ============================================== ========== ========== ==========
 Figure                                         SS         TT         FF
 ============================================== ========== ========== ==========
-Worst setup slack, timing view session         +43.0 ps   +163.2 ps  +225.4 ps
-Worst hold slack, timing view session          +16.6 ps   +10.4 ps   +6.8 ps
-Worst setup / hold slack, whole sign-off run   +34.5 /    +157.5 /   +219.7 /
-                                               +16.4 ps   +10.4 ps   +6.8 ps
+Worst setup slack, timing view session         +60.2 ps   +167.4 ps  +220.5 ps
+Worst hold slack, timing view session          +13.8 ps   +8.3 ps    +5.6 ps
+Worst setup / hold slack, whole sign-off run   +50.9 /    +161.6 /   +216.1 /
+                                               +13.7 ps   +8.2 ps    +5.6 ps
 ============================================== ========== ========== ==========
 
-Hold inside the block is +6.8 ps at FF in sign-off, and the layout tool's timer reads +6.8 ps on
+Hold inside the block is +5.6 ps at FF in sign-off, and the layout tool's timer reads +5.6 ps on
 the same parasitics. A parent's flat timing sees the block's wires beside its own and may read a
-few ps less. The block's repair keeps 5 ps of margin over its own estimate, and nothing more was
-set aside for the parent, so a parent that reads a hold miss inside the block should first compare
-its parasitics and derates with sign-off's, and only then ask for an ECO of the block. At the ports the hold slack is what the neighbours' clock arrival makes it. Clocked at
-the block's pin, the five inputs of the table below miss hold by 179 to 215 ps at SS, because the registers behind them see the
-edge that much later, so the top must clock the logic on the north, east and south edges close to
-the block's mean arrival, as the budgets assume.
+few ps less. The block's repair keeps 5 ps of margin over its own estimate at global route, and
+nothing more was set aside for the parent, so a parent that reads a hold miss inside the block
+should first compare its parasitics and derates with sign-off's, and only then ask for an ECO of
+the block. At the ports the hold slack is what the neighbours' clock arrival makes it. Clocked at
+the block's pin, the inputs of the table below miss hold by 160 to 217 ps at SS, because the
+registers behind them see the edge that much later, so the top must clock the logic on the north,
+east and south edges close to the block's mean arrival, as the budgets assume.
 
 In the comparison of the views with the block, port delays count from the clock edge at the
 block's core_clk pin, because the view holds no registers. A view that reads more slack than the
@@ -293,32 +296,30 @@ block fails ``make handoff`` beyond 10 ps at every port, and one that reads less
 Port at SS              Setup,      Setup,      Hold,       Hold,
                         block (ps)  view (ps)   block (ps)  view (ps)
 ======================= =========== =========== =========== ===========
-fetch_req_valid         436.3       435.9       -193.2      -198.6
-fetch_req_tile_x[0]     539.3       539.3       -198.1      -198.1
-recon_valid             414.5       414.1       -186.3      -186.2
-recon_data[0]           644.6       644.2       -178.6      -192.3
-axi_rvalid              364.6       364.6       -215.1      -215.1
-axi_arvalid             -72.7       -73.1       374.5       374.2
-fetch_rsp_valid         19.1        18.6        386.3       386.1
-recon_ready             -162.2      -162.6      459.7       459.6
+fetch_req_valid         440.0       441.6       -168.8      -168.9
+fetch_req_tile_x[0]     434.0       433.9       -159.6      -159.5
+recon_valid             397.0       396.7       -209.0      -214.2
+recon_data[0]           642.9       643.0       -182.5      -183.1
+axi_rvalid              386.4       386.3       -216.5      -216.4
+axi_arvalid             -80.0       -80.0       383.8       383.6
+fetch_rsp_valid         -58.5       -58.9       552.1       551.9
+recon_ready             -167.2      -167.8      444.1       443.8
 ======================= =========== =========== =========== ===========
 
-At TT and FF every figure agrees within 9.4 ps, and the views pass. At SS the view reads the hold
-of recon_data[0] 13.7 ps lower than the block, beyond the 10 ps bound, so ``make handoff`` fails
-there (release run of 1.2). The view is pessimistic, on the safe side. The path runs from the
-input buffer through three hold buffers to an AO32x1 whose A2 and A3 inputs share that net, and
-on to the flop u_stage.buffer_data_q[0]. On the same parasitics, slew and load, OpenSTA gives
-that AO32x1 a falling delay of 35.0 ps and the layout tool's timer, which writes the view, 21.4 ps;
-the 13.6 ps between them is the whole difference. The views of OpenROAD's own ``write_timing_model`` were tried in place of the layout
-tool's and were optimistic by up to 185 ps at the same ports, so the layout tool's views stand.
-In 1.0 and 1.1 the largest difference was recon_ready's hold, 15.9 ps lower in the view at
-444.6 ps of slack; in 1.2 it agrees within 0.2 ps.
+At SS the views agree with the block within 5.3 ps (recon_valid's hold, which the view reads lower,
+on the safe side), at TT within 3.2 ps and at FF within 1.6 ps, so the views pass at every corner
+(release 1.3, ``make handoff``). Release 1.2's views agreed within 0.1 ps at these ports. The
+candidate for 1.2 had failed at recon_data[0], whose path then ran through an AO32x1 with two
+inputs on one net that the layout tool, which writes the views, times as switching together; such
+cells are kept out of synthesis since release 1.2. The views of OpenROAD's own
+``write_timing_model`` were tried in place of the layout tool's for 1.2 and were optimistic by up to
+185 ps at the same ports, so the layout tool's views stand.
 
 The written constraints, read back on the netlist at SS, give a worst setup and hold slack of
-+34.3 and +16.4 ps in func mode and +251.0 and +16.4 ps in shift mode, against sign-off's +34.5 and
-+16.4 ps and +252.7 and +16.4 ps. The small difference in setup comes from the register that the
-port delays count from, which the written file picks for all three corners while sign-off picks it
-at each corner.
++52.3 and +13.7 ps in func mode and +196.6 and +13.7 ps in shift mode, against sign-off's +50.9
+and +13.7 ps and +196.6 and +13.7 ps. The small difference in setup comes from the register that
+the port delays count from, which the written file picks for all three corners while sign-off
+picks it at each corner.
 
 Resets
 ------
@@ -347,7 +348,8 @@ instantiation. The ring master must wait for a response before it sends the next
 Metal-only changes
 ------------------
 
-From the 1.2 candidate on, the layout carries 104 groups of spare cells, so that a small fix can be made in
+From release 1.2 on, the layout carries about 105 groups of spare cells (104 in the 1.2 candidate,
+105 in releases 1.2 and 1.3), so that a small fix can be made in
 the metal and via layers alone, leaving the base layers of a taped-out block as they are. The RFC
 block specification (Spare cells) gives the mix of each group, its pitch and the reasons. Every
 spare is named ``spare_GROUP_KIND`` (``spare_g042_oa21_0``), is fixed, and has its inputs on the
