@@ -11,7 +11,7 @@ cells and 24 SRAM macros, each clocked through a clock gate of its own.
 The routed block on its 225.2 x 151.5 um die, drawn from the routed DEF by `make layout-image`.
 The tile cache's twenty macros stand in five slices east of center, the staging register files and
 header cache memories along the north edge. The clock enters at the southwest corner and runs on a
-trunk to the root near the sinks' centroid. Grey shows the standard cells' share of the rows, and orange marks the 105 spare cell groups.
+trunk to the root near the sinks' centroid. Grey shows the standard cells' share of the rows, and orange marks the 104 spare cell groups.
 
 ## Status
 
@@ -50,7 +50,7 @@ parasitics (`runs/release_1_3.rst`). `make handoff` then built every view and re
 | Cells | about 50,000 (estimate), at most 100,000 | 58,934 (DEC_LANES = 2) | sign-off size check |
 | Scan chains | eight, balanced within one flop | each flushed on the routed netlist | `make scan-flush` |
 | Control outputs after reset | none unknown | 25 of 25 known on the routed netlist | `make xcheck` |
-| Spare cells | a group within about 25 um of every register, 1% to 2% of the area | 105 groups; farthest register within 25 um | `make spare-report` |
+| Spare cells | a group within about 25 um of every register, 1% to 2% of the area | 104 groups, 1,768 cells; farthest register 20.7 um | `make spare-report` |
 | RTL line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off mutants check |
 | Per-SRAM clock table | all 24 macros and their clock gates | doc/sram_clock_table.rst | `make sram-table-doc` |
@@ -130,10 +130,11 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 synthesis, floorplan and placement with the floorplan check, the spare report and its self-test,
 sign-off's size, structure, equiv and rtl checks on the first placed layout (`make placed-check`),
 equivalence of the placed netlist with the RTL, and the early sign-off run on the placed layout.
-`make signoff` builds from a clean checkout to the GDS (about 6 minutes on 8 threads), runs the
+`make signoff` builds from a clean checkout to the GDS (about 3 minutes on 8 threads), runs the
 clock report, the scan flush, the reset check and the spare report, each with its self-test, on
-the routed layout, and then the whole sign-off run (about 40 minutes). `make handoff` then
-builds the hand-off views into `build/handoff/` (about 15 minutes), as the integration notes
+the routed layout (about 14 minutes), and then the whole sign-off run (about 24 minutes; 40 minutes
+in all for release 1.3's clean-checkout run). `make handoff` then
+builds the hand-off views into `build/handoff/` (about 13 minutes), as the integration notes
 describe. Other targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator
 and in the four-state simulator, `make mutant-proof` proves a surviving mutant equivalent,
 `make model` runs the protocol models, `make hold-report` sorts the hold buffers by cause, and
