@@ -1,0 +1,65 @@
+# ECO 2 on the routed layout of release 1.3, in its own build folder
+
+ECO_DIR := build/eco2
+ECO_SRC := $(ECO_DIR)/src
+ECO_START := $(BUILD_DIR)
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+ECO_TB = $(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)
+
+# the directed runs of the change, in eco/design.json too
+ECO_RUNS ?= base_refused:21 base_core_reset:22 base_ring_reset:23
+
+.PHONY: eco eco-sources eco-bench eco-bench-start
+
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/synth.v
+eco-sources: $(ECO_SRC)/applied
+
+# The patches apply to copies, so rtl/ and tb/ keep building release 1.3.
+$(ECO_SRC)/applied: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+# synthesis of the patched RTL, which the ECO's netlist must equal
+$(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(FLOW_SDC) tools/synth.tcl
+	$(SYNTHESIZE) $@ $(ECO_DIR) $(DEC_LANES) $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth.log; false)
+	grep '^synthesis:' $(ECO_DIR)/synth.log
+
+# metal-only change on the spares of the routed layout
+$(ECO_DIR)/final.def: $(ECO_START)/final.odb eco/eco2.tcl flow/load_corners.tcl
+	mkdir -p $(ECO_DIR)
+	START_DIR=$(ECO_START) BUILD_DIR=$(ECO_DIR) SDC_FILE=$(FLOW_SDC) $(LAYOUT) eco/eco2.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/eco.log; false)
+	grep '^eco ' $(ECO_DIR)/eco.log
+
+# The macros ship no layout, so their cells stay empty in the GDS.
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  $(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty 'fake.*' $< $@
+
+# the patched testbench on the patched RTL, locked runs and the change's own
+eco-bench: $(ECO_SRC)/applied
+	$(MAKE) bench-verilator BENCH_DIR=$(ECO_DIR)/bench BENCH_RTL="$(ECO_RTL)" BENCH_TB="$(ECO_TB)" \
+	  BENCH_RUNS="$(BENCH_RUNS) $(ECO_RUNS)"
+
+# The change's runs on release 1.3's RTL must fail, each of them.
+eco-bench-start: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory bench-verilator BENCH_DIR=$(ECO_DIR)/bench_start BENCH_TB="$(ECO_TB)" \
+	  BENCH_RUNS="$(ECO_RUNS)" > $(ECO_DIR)/bench_start.log 2>&1; \
+	cat $(ECO_DIR)/bench_start.log; \
+	passed=$$(grep -c '^pass ' $(ECO_DIR)/bench_start.log); \
+	failed=$$(grep -c '^FAIL ' $(ECO_DIR)/bench_start.log); \
+	if [ $$passed -eq 0 ] && [ $$failed -eq $(words $(ECO_RUNS)) ]; then \
+	  echo "release 1.3 fails all $$failed runs of the change"; \
+	else \
+	  echo "release 1.3 passes $$passed of the change's $(words $(ECO_RUNS)) runs"; exit 1; \
+	fi
