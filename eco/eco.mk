@@ -8,7 +8,10 @@ ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sor
 ECO_TB = $(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)
 
 # the directed runs of the change, in eco/design.json too
-ECO_RUNS ?= base_refused:21 base_core_reset:22 base_ring_reset:23
+# A base write taken while idle behaves as in release 1.3, so base_idle is left out of the runs
+# that must fail there.
+ECO_START_RUNS ?= base_refused:21 base_clear:24 base_core_reset:22 base_ring_reset:23
+ECO_RUNS ?= $(ECO_START_RUNS) base_idle:25
 
 .PHONY: eco eco-sources eco-bench eco-bench-start
 
@@ -54,12 +57,12 @@ eco-bench: $(ECO_SRC)/applied
 # The change's runs on release 1.3's RTL must fail, each of them.
 eco-bench-start: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory bench-verilator BENCH_DIR=$(ECO_DIR)/bench_start BENCH_TB="$(ECO_TB)" \
-	  BENCH_RUNS="$(ECO_RUNS)" > $(ECO_DIR)/bench_start.log 2>&1; \
+	  BENCH_RUNS="$(ECO_START_RUNS)" > $(ECO_DIR)/bench_start.log 2>&1; \
 	cat $(ECO_DIR)/bench_start.log; \
 	passed=$$(grep -c '^pass ' $(ECO_DIR)/bench_start.log); \
 	failed=$$(grep -c '^FAIL ' $(ECO_DIR)/bench_start.log); \
-	if [ $$passed -eq 0 ] && [ $$failed -eq $(words $(ECO_RUNS)) ]; then \
+	if [ $$passed -eq 0 ] && [ $$failed -eq $(words $(ECO_START_RUNS)) ]; then \
 	  echo "release 1.3 fails all $$failed runs of the change"; \
 	else \
-	  echo "release 1.3 passes $$passed of the change's $(words $(ECO_RUNS)) runs"; exit 1; \
+	  echo "release 1.3 passes $$passed of the change's $(words $(ECO_START_RUNS)) runs"; exit 1; \
 	fi
