@@ -63,3 +63,16 @@ eco-bench-start: $(ECO_SRC)/applied
 	else \
 	  echo "release 1.3 passes $$passed of the change's $(words $(ECO_RUNS)) runs"; exit 1; \
 	fi
+
+# The fanout check must stop the script on the write term that the base
+# loads share with CTRL and STATUS.
+.PHONY: eco-fanout-selftest
+eco-fanout-selftest: $(ECO_START)/final.odb eco/eco2.tcl
+	mkdir -p $(ECO_DIR)/fanout_break
+	@if ECO_FANOUT_BREAK=1 START_DIR=$(ECO_START) BUILD_DIR=$(ECO_DIR)/fanout_break SDC_FILE=$(FLOW_SDC) \
+	   $(LAYOUT) eco/eco2.tcl > $(ECO_DIR)/fanout_break/eco.log 2>&1; then \
+	  echo "eco fanout check passed the shared write term"; exit 1; \
+	fi
+	@grep -o 'eco fanout check: shared write term .* outside the bases.*' $(ECO_DIR)/fanout_break/eco.log
+	@grep -q 'u_regs.drain' $(ECO_DIR)/fanout_break/eco.log
+	@echo "eco fanout self-test passed: the shared write term stops the script"
