@@ -340,7 +340,19 @@ Where requests meet
      - The access ends with status 1 (core reset) and has no effect.
    * - Register write during traffic
      - Takes effect within a few core cycles of the request reaching the core, before the response
-       leaves the node. Base registers must be changed only while STATUS.idle is 1.
+       leaves the node. A base register write while STATUS.idle is 0 is the exception (next row).
+   * - Base register write while STATUS.idle is 0
+     - Refused from release 1.3.1. A write to TILE_BASE0 to 3 or HDR_BASE0 to 3 leaves the register
+       unchanged and sets STATUS.base_refused. The access still ends with status 0, so the ring
+       node and the ring protocol are those of release 1.3. Idle is taken in the cycle in which the
+       register access takes effect, the cycle in which a write of CTRL.flush looks at it. Release
+       1.3 and earlier took the write. A fill copies its bases when it starts and the write master
+       copies a base when it forms a tile's data address, so a base changed while busy sent the
+       later beats of a tile, or the next tiles of a picture, to other slots.
+   * - Refused base write and a clear of STATUS.base_refused
+     - They never meet in one cycle, because one ring access makes exactly one register access. The
+       order of the two accesses decides. A clear after a refusal leaves bit 3 at 0, and a refusal
+       after a clear sets it.
 
 Registers
 ---------
@@ -368,15 +380,19 @@ writes and answer with status 2.
    * - 0x02
      - STATUS
      - RO, W1C
-     - Bit 0 idle (read only). Bit 1 read_error and bit 2 write_error, cleared by writing 1.
+     - Bit 0 idle (read only). Bit 1 read_error, bit 2 write_error and bit 3 base_refused, each
+       cleared by writing 1. Bit 3 is set by a refused base write (below) and reads as 0 in
+       release 1.3 and earlier.
    * - 0x04 to 0x07
      - TILE_BASE0 to 3
      - RW
-     - Bits 27:0 are address bits 39:12 of picture p's tile slots.
+     - Bits 27:0 are address bits 39:12 of picture p's tile slots. From release
+       1.3.1 a write is taken only while STATUS.idle is 1.
    * - 0x08 to 0x0b
      - HDR_BASE0 to 3
      - RW
-     - Bits 27:0 are address bits 39:12 of picture p's header entries.
+     - Bits 27:0 are address bits 39:12 of picture p's header entries. From release
+       1.3.1 a write is taken only while STATUS.idle is 1.
    * - 0x10
      - HIT_COUNT
      - RO
@@ -395,6 +411,14 @@ the fill queue, the decompressor lanes, the pair buffer, the compressor lanes, t
 and the write table are empty, no rewrite waits for its grant, and no AXI transaction is
 outstanding. While the drain bit is set no fetch request and no new tile is accepted, so idle rises
 once the work already accepted is done.
+
+From release 1.3.1 a base register takes a write only while STATUS.idle is 1, and a write at
+another time is refused (Where requests meet). A refused write's response carries status 0 and the
+written data, like that of a taken write, so only STATUS bit 3, or a read of the base, tells them
+apart. Software changes the bases as before: it sets CTRL.drain, waits for STATUS.idle, writes the
+bases and then reads STATUS, where bit 3 at 1 means that a write was refused. For example, a write
+of TILE_BASE2 while a fill runs leaves TILE_BASE2 at its old value, a later read of STATUS has
+bit 3 set, and a write of 0x8 to STATUS clears it.
 
 Register ring
 -------------
@@ -468,6 +492,10 @@ A ring reset alone sets ``ring_out`` to idle, drops any access in progress witho
 leaves the core registers as they are. It takes effect within 4 ``ring_clk`` edges, and a response
 already being sent may be cut short. The node accepts requests again from the 6th ``ring_clk``
 edge after ``ring_rst_n`` rises.
+
+STATUS.base_refused resets to 0 on a core reset, like every core register, and keeps its value over
+a ring reset alone. A ring reset that cuts off the response of a refused base write leaves bit 3
+set, so a read of STATUS at the node's first accepted request after the reset shows the refusal.
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1, ``core_clk`` at 100 MHz) the eight scan chains
 shift one bit a cycle from ``scan_in[i]`` to ``scan_out[i]``. Each chain inverts, because the scan
