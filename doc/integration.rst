@@ -5,6 +5,33 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3 (commit a8da473) with one change of function, made in metal alone on
+the spare cells of 1.3's layout (ECO 2, RFC block specification, Base registers). Every cell of
+1.3 keeps its place and size, fill and taps included, so the base layers are those of 1.3. The
+change's wires lie on M1 to M7 and V1 to V6 (first run of the ECO script), and sign-off's frozen
+check holds M8, M9, V7 and V8, which carry only power, as they are in 1.3. The ports, every signal
+pin, the power pins, the outline, the abstract and the ring protocol are those of 1.3, and the
+timing views have the same pins and arcs. The netlist, the GDS and the parasitics change where the
+spares were wired, so every view of the hand-off must be taken anew from the layout of 1.3.1.
+
+What software sees is a rule that was a request before:
+
+- A write to TILE_BASE0 to 3 or HDR_BASE0 to 3 while STATUS.idle is 0 is refused. The register
+  keeps its value and STATUS bit 3 (base_refused) is set. The access still ends with status 0 and
+  its response carries the written data, so only bit 3, or a read of the base, shows the refusal.
+- Bit 3 is cleared by writing 1 to it. It resets to 0 with the core and keeps its value over a ring
+  reset.
+- Software that already writes the bases only after setting CTRL.drain and seeing STATUS.idle at 1
+  sees no other change. It should read STATUS after writing the bases and take bit 3 at 1 as a
+  fault of its own sequence.
+
+The flop that holds bit 3 is on scan chain 6, which grows from 2,240 to 2,241 flops, so a tester
+program of 1.3 must take the new length. Chains 0 to 4 and 6 now hold 2,241 flops and chains 5
+and 7 hold 2,240.
+
 Release 1.3
 -----------
 
@@ -383,6 +410,11 @@ ECO 1's flops did. Sign-off holds it to a metal-only change with:
 
 The nets_rerouted goal counts the nets whose pins change, from the script, plus about 15% for
 neighbours that the detailed router moves aside (run record of ECO 1, Nets routed again).
+
+Release 1.3.1 is the first such change (``eco/README.rst``). Its sign-off configuration,
+``signoff/rfc_eco2.toml``, keeps the same items without an exception for the spares, adds the
+layers M8, M9, V7 and V8, which carry only power, and sets cells_resized to at most 0 as well. Its
+nets_rerouted goal is 100, twice the 50 nets that the change was counted to rewire.
 
 ECO 1's script (``eco/eco1.tcl`` in commit 5202a24) holds the general steps that a script that adds
 cells starts from: registers found by their RTL name, a new scan flop on the leaf of the register

@@ -269,6 +269,35 @@ RTL was written, and again when the pair buffer moved the rewrite grant ahead of
    table are empty and every AXI response has arrived, so that a core reset after idle loses no
    header write and orphans no read.
 
+Base registers
+--------------
+
+From release 1.3.1 the registers take a write to TILE_BASE0 to 3 or HDR_BASE0 to 3 only while idle
+is 1, and a write at another time sets STATUS.base_refused instead (RFC block interface, Registers).
+A fill copies its picture's bases when it starts, and the write master copies TILE_BASE when it
+forms a tile's data address and HDR_BASE when it forms the header address, so a base changed while
+the block is busy would send the rest of a picture's traffic to other slots. Up to release 1.3 the
+interface only asked software to change a base while idle.
+
+rfc_regs decodes a base write from the access (access, access_write, and address bits 7:2 equal to
+1 or 2), and each of the eight load enables is ANDed with idle on its own. The term that the eight
+enables share also feeds the CTRL and STATUS writes, so gating it would drop a CTRL write in
+traffic, drain would never be set and idle would never rise. A base write with idle at 0 sets
+base_refused. A STATUS write with data bit 3 at 1 clears it, and the core reset clears it with the
+other registers. The flag is a core register, so a ring reset leaves it as it is. One ring access
+makes one register access, so a refusal and a clear never meet in one cycle, and the priority
+that the RTL gives the refusal never comes into play.
+
+Idle is taken in the cycle of the access, the cycle in which a write of CTRL.flush looks at it.
+That is enough because idle is registered and a fill reads its bases two or more cycles after its
+request is accepted, so a fill whose request is accepted in the cycle of a taken write already
+uses the new value. The access ends with status 0 whether the write is taken or refused, so the
+ring node and the crossing are those of release 1.3.
+
+Release 1.3.1 is release 1.3 with this change made in metal alone on 1.3's spare cells (ECO 2, see
+Spare cells below). The RTL change stands as a patch in ``eco/`` that make applies to a copy, so
+``rtl/`` still builds release 1.3.
+
 Clocks
 ------
 
@@ -550,6 +579,15 @@ A register that is still beyond 22 um from the group placed for it is named in t
 and left as it is, so the spare report shows it. The spares are kept from every repair
 and resizing step, and the flops from the time that the tree is built. About 1.5% of the
 standard-cell area goes to spares. The run records give the counts of each release.
+
+Release 1.3.1 is the first change made on the spares. It uses 17 gates and the flop of six groups
+near the registers (g070, g071, g077, g080, g089 and g100), and ``eco/README.rst`` gives the logic
+that each one takes. The flop, spare_g077_sdfh_0, holds STATUS.base_refused. Its SI and SE join scan
+chain 6 in metal after u_regs.miss_count[3], the nearest flop of the three chains that were one
+flop short, so chains 0 to 4 and 6 hold 2,241 flops and chains 5 and 7 hold 2,240. The spare keeps its name, because sign-off's frozen
+check knows cells by name. The scan flush, the floorplan check and the spare report must therefore
+count a spare flop whose SI has left its group's tie net as a chain flop and a used spare as used,
+give the same result on release 1.3, and take the chain lengths from the layout that they check.
 
 Cell budget
 -----------
