@@ -346,3 +346,80 @@ specification was fixed. The last column gives the run of release 1.3 that cover
        is 4 ps, the capture-side difference that remains.
      - Whole sign-off run of release 1.3 with the 4 ps margin: hold +5.6 ps at FF in both modes,
        every input port passing
+
+Review of release 1.3.1
+-----------------------
+
+Release 1.3.1 refuses a base register write while the block is busy, a change made in metal alone
+on the spare cells of release 1.3 (ECO 2). The specification's section on it was given, with the
+requirements and the release 1.3 build, to a reviewer who had no part in it, working by reading
+across the change. Five faults came back, two high and three of lower severity, numbered G1 to G5.
+All were accepted and the specification was fixed. A run marked "release run" below is made by the
+release run of 1.3.1, and its result goes into ``runs/eco2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Stitched into chain 7, the spare flop makes 17,926 chain flops. The scan flush and the
+       floorplan check count spare flops out and find 17,925, so both stop, and the spare report
+       fails on a used spare. Renaming the flop to get past this fails sign-off's frozen check,
+       which knows cells by name.
+     - high
+     - The spare keeps its name. The scan flush, the floorplan check and the spare report count a
+       spare flop whose SI has left its tie net as a chain flop and a used spare as used, give the
+       same result on 1.3, and trace the chain lengths from the layout that they check.
+     - ``make scan-flush``, ``make check-floorplan`` and ``make spare-report`` on the ECO layout
+       and on 1.3, each with its self-test on a bad input (``scan-flush-selftest``,
+       ``check-floorplan-selftest``, ``spare-report-selftest``), release run
+   * - G2
+     - Gating the term that the eight base enables share (access, access_write and the upper
+       address bits) with idle also drops CTRL and STATUS writes in traffic, so drain is never set,
+       idle never rises and the drain-then-reset run hangs.
+     - high
+     - Each base load enable gets its own AND with idle at its own decode pin. The ECO script
+       stops unless every gated pin reaches base registers only.
+     - The ECO script's fanout check, which passed the eight gated pins in its first run, and
+       ``make eco-fanout-selftest``, in which the check stops on the shared write term because it
+       reaches u_regs.drain, u_regs.flush and both error flags. ``drain_reset`` and the other
+       locked runs on the patched bench (``make eco-bench``), and sign-off's equivalence of the
+       rfc_eco2 netlist with the patched RTL's synthesis, release run
+   * - G3
+     - No net of 1.3 means "a base write", so setting the flag needs an eight-way OR or an address
+       decode. The change is then about 21 gates and one flop, a dozen of them AND-type, while the
+       three groups of the register cluster hold one AND2 each.
+     - medium
+     - Recounted at about 21 gates and one flop. AND terms are also built from NAND, NOR and
+       inverters, or from AO22 and OA21 with an input tied, rather than from far groups, and the
+       nets_rerouted goal follows from the count. As built, the change takes 17 gates and one flop
+       of six groups, each base enable on an AND2 or on an AO22 with its second pair tied low.
+     - Spare map (function, cell, group, distance) in ``runs/eco2.rst``, and the nets_rerouted
+       goal of ``signoff/rfc_eco2.toml`` (at most 100, twice the 50 nets counted; the script's
+       first run routed 48 again). Sign-off's count, release run
+   * - G4
+     - One ring access makes one register access, so a refusal and a clear of bit 3 never meet in
+       one cycle, and a base write taken while idle behaves the same on 1.3. Neither planned test
+       could fail on 1.3.
+     - low
+     - The same-cycle case left the test list, and the interface says that a refusal and a clear
+       are always separate accesses. The refusal, flag and clear runs are the ones that must fail
+       on 1.3's RTL.
+     - ``make eco-bench-start``, which fails unless every run of the change fails on 1.3's RTL,
+       release run
+   * - G5
+     - The planned runs reset only the core. Nothing showed that a ring reset alone, cutting off a
+       refused write's response, leaves bit 3 set.
+     - low
+     - A run with a ring reset alone during a refused write, in which STATUS is then read at the
+       node's first allowed access.
+     - Ring reset run of the patched bench (``make eco-bench``), release run
+
+The reviewer also confirmed from the RTL that the idle flags are registered and that a fill reads
+its base two or more cycles after its request is accepted, so taking idle in the access cycle
+protects every transfer, and that the spare flops are already sinks of the clock tree.
