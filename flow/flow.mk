@@ -141,7 +141,8 @@ check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # passes only if the floorplan check fails on a copy of the placed layout
-# with recon_data[0] moved by one M5 track (0.144 um) along its edge
+# with recon_data[0] moved by one M5 track (0.144 um) along its edge, chain 7
+# two spare flops longer and one spare flop off its tie net on no chain
 BROKEN_PIN_DIR = $(BUILD_DIR)/pin_broken
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(BUILD_DIR)/3_place.def
@@ -149,13 +150,17 @@ check-floorplan-selftest: $(BUILD_DIR)/3_place.def
 	awk '/^ *- recon_data\[0\] \+ NET/ {pin = 1} \
 	  pin && /\+ FIXED \(/ {$$4 = $$4 + 144; pin = 0; moved++} {print} \
 	  END {if (moved != 1) exit 1}' $< > $(BROKEN_PIN_DIR)/3_place.def
-	@if BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(BROKEN_PIN_DIR)/3_place.def openroad -exit -no_init scripts/check_floorplan.tcl \
-	   > $(BROKEN_PIN_DIR)/check.log 2>&1; then \
-	  echo "floorplan check passed a layout with a moved pin"; exit 1; \
+	@if FLOORPLAN_BREAK=1 BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(BROKEN_PIN_DIR)/3_place.def \
+	   openroad -exit -no_init scripts/check_floorplan.tcl > $(BROKEN_PIN_DIR)/check.log 2>&1; then \
+	  echo "floorplan check passed the damaged layout"; exit 1; \
 	fi
-	@grep '^FAIL port recon_data\[0\] is ' $(BROKEN_PIN_DIR)/check.log || \
-	  (echo "floorplan check self-test FAILED: no finding for the moved pin"; tail -5 $(BROKEN_PIN_DIR)/check.log; false)
-	@echo "floorplan check self-test passed: the moved pin fails the check"
+	@grep '^damaged copy' $(BROKEN_PIN_DIR)/check.log
+	@failed=""; \
+	for finding in 'port recon_data\[0\] is ' 'chains differ by more than one flop: ' '1 scan flops are on no chain'; do \
+	  grep "^FAIL $$finding" $(BROKEN_PIN_DIR)/check.log || failed="$$failed '$$finding'"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "floorplan check self-test FAILED, not found:$$failed"; tail -5 $(BROKEN_PIN_DIR)/check.log; exit 1; fi; \
+	echo "floorplan check self-test passed: the damaged layout fails on all three findings"
 
 # spare cells by group, kind, place and unit; fails on a movable or used spare
 # or a register farther than 25 um from every group

@@ -1,6 +1,7 @@
 # Holds a placed layout and the flow's settings to the floorplan and scan plan
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl, with BUILD_DIR set
-# (PLACED_DEF names another layout than BUILD_DIR/3_place.def)
+# (PLACED_DEF names another layout than BUILD_DIR/3_place.def, and
+# FLOORPLAN_BREAK=1 damages its scan chains in memory first)
 
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -14,6 +15,7 @@ proc fail {text} {
 proc plain {name} {
   string map {\\ {}} $name
 }
+source [file dirname [info script]]/scan_chains.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -256,73 +258,36 @@ proc first_sync_stage {inst} {
   }
   return 1
 }
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
-    incr scan_flops
+
+# damaged copy for the self-test: two spare flops stitched into chain 7 and
+# one more taken off its tie net onto no chain
+if {[info exists ::env(FLOORPLAN_BREAK)] && $::env(FLOORPLAN_BREAK)} {
+  set spares [lsort [lmap inst [$block getInsts] {
+    expr {[string match spare_*_sdfh_0 [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  set chain_flops [dict get [trace_scan_chain $block 7 [chain_flop_count $block]] flops]
+  foreach name [lrange $spares 0 1] position {1 2} {
+    stitch_spare_flop $block [$block findInst $name] [lindex $chain_flops $position]
   }
+  orphan_spare_flop $block [$block findInst [lindex $spares 2]]
+  puts "damaged copy: [lrange $spares 0 1] stitched into chain 7, [lindex $spares 2] on no chain"
 }
-# Repair may put buffers and inverter pairs into a chain, and each chain
-# reaches its port through the stitching's test_mode gate, so we follow the
-# scan nets through them to the next SI pin or a port.
-proc scan_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend loads [list flop $inst]
-    } elseif {$gate || [regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend loads {*}[scan_loads [$output getNet]]
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    lappend loads [list port [$bterm getName]]
-  }
-  return $loads
-}
+
+set scan_flops [chain_flop_count $block]
 set lengths {}
 set stitched 0
 for {set chain 0} {$chain < 8} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL"} {
-    fail "no port scan_in\[$chain\]"
-    continue
+  set trace [trace_scan_chain $block $chain $scan_flops]
+  foreach fault [dict get $trace faults] {
+    fail $fault
   }
-  set net [$port getNet]
-  set length 0
-  set last ""
-  while {1} {
-    set loads [scan_loads $net]
-    set flops [lsearch -all -inline -index 0 $loads flop]
-    if {[llength $flops] > 1} {
-      fail "chain $chain forks after [plain [$net getName]]"
-    }
-    if {![llength $flops]} {
-      if {[lsearch -exact $loads [list port "scan_out\[$chain\]"]] < 0} {
-        fail "chain $chain does not end at scan_out\[$chain\]"
-      }
-      break
-    }
-    set last [lindex $flops 0 1]
-    incr length
-    if {$length > $scan_flops} {
-      fail "chain $chain loops"
-      break
-    }
-    set net [[$last findITerm QN] getNet]
-  }
+  if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL"} continue
+  set last [dict get $trace last]
   if {$last ne "" && [first_sync_stage $last]} {
     fail "chain $chain ends on the first stage [plain [$last getName]]"
   }
-  lappend lengths $length
-  incr stitched $length
+  lappend lengths [dict get $trace length]
+  incr stitched [dict get $trace length]
 }
 puts "scan chains: $lengths, $stitched of $scan_flops scan flops"
 if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
