@@ -162,8 +162,11 @@ check-floorplan-selftest: $(BUILD_DIR)/3_place.def
 	if [ -n "$$failed" ]; then echo "floorplan check self-test FAILED, not found:$$failed"; tail -5 $(BROKEN_PIN_DIR)/check.log; exit 1; fi; \
 	echo "floorplan check self-test passed: the damaged layout fails on all three findings"
 
-# spare cells by group, kind, place and unit; fails on a movable or used spare
-# or a register farther than 25 um from every group
+# spare cells by group, kind, place and unit, and the used ones with the nets
+# they drive; fails on a movable spare, a used spare on another group's tie
+# net or beside another driver, a spare flop off its tie net but off the
+# chains or on a chain without scan enable, and a register farther than 25 um
+# from every group
 SPARE_REPORT_DEF ?= $(lastword $(wildcard $(BUILD_DIR)/3_place.def $(BUILD_DIR)/final.def))
 .PHONY: spare-report spare-report-selftest
 spare-report:
@@ -183,11 +186,13 @@ spare-report-selftest:
 	fi
 	@grep '^damaged copy' $(REPORT_DIR)/spares_broken.log
 	@failed=""; \
-	for finding in 'is PLACED, not fixed' '/Y drives core_rst_n' 'from the nearest spare group'; do \
+	for finding in 'is PLACED, not fixed' '/Y drives core_rst_n, which has another driver' 'from the nearest spare group' \
+	    '/A is on spare_g[0-9]*_low, a tie net of group' 'left its tie net on SI but is on no scan chain' \
+	    'is on scan chain 0, but its SE is on spare_g[0-9]*_low'; do \
 	  grep -q -- "$$finding" $(REPORT_DIR)/spares_broken.txt || failed="$$failed '$$finding'"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "spare report self-test FAILED, not found:$$failed"; exit 1; fi; \
-	echo "spare report self-test passed: the damaged layout fails on all three findings"
+	echo "spare report self-test passed: the damaged layout fails on all six findings"
 
 # The pin table that the floorplan places the pins from, generated from the
 # routed DEF of a release (PIN_TABLE_DEF, described by PIN_TABLE_SOURCE). It

@@ -54,8 +54,12 @@ proc unit_of {name} {
   return top
 }
 
+source [file dirname [info script]]/scan_chains.tcl
+
 # a damaged copy for the self-test: the groups of the northeast quarter
-# removed, an output of a spare used and one spare left movable
+# removed, a spare output on a net that has a driver, one spare left
+# movable, a spare input on another group's tie net, a spare flop off its
+# tie net on no chain and one stitched into chain 0 with SE still tied
 if {[info exists ::env(SPARE_BREAK)] && $::env(SPARE_BREAK)} {
   set die [$block getDieArea]
   set half_x [expr {[$die xMax] / 2}]
@@ -76,6 +80,22 @@ if {[info exists ::env(SPARE_BREAK)] && $::env(SPARE_BREAK)} {
   set loose [string map {inv_0 nand2_0} $used]
   [$block findInst $loose] setPlacementStatus PLACED
   puts "damaged copy: $removed spare cells removed, $used/Y on core_rst_n, $loose movable"
+
+  set others [lsort -unique [lmap inst [$block getInsts] {
+    expr {[regexp {^spare_(g\d+)_sdfh_0$} [$inst getName] match group] && $group ne [lindex [split $used _] 1] ? $group : [continue]}
+  }]]
+  lassign $others first second third
+  set crossed [$block findInst spare_${first}_nand2_1]
+  [$crossed findITerm A] disconnect
+  [$crossed findITerm A] connect [$block findNet spare_${second}_low]
+  orphan_spare_flop $block [$block findInst spare_${second}_sdfh_0]
+  set chain_flops [dict get [trace_scan_chain $block 0 [chain_flop_count $block]] flops]
+  set tied [$block findInst spare_${third}_sdfh_0]
+  stitch_spare_flop $block $tied [lindex $chain_flops 1]
+  [$tied findITerm SE] disconnect
+  [$tied findITerm SE] connect [$block findNet spare_${third}_low]
+  puts "damaged copy: [$crossed getName]/A on spare_${second}_low, spare_${second}_sdfh_0 on no chain,\
+    [$tied getName] on chain 0 with SE tied"
 }
 
 # whether a net is core_clk or reaches it through buffers
@@ -116,11 +136,37 @@ if {![dict size $groups]} {
   error "no spare cells in $::env(DEF_FILE)"
 }
 
-# every spare fixed, its inputs on its group's tie nets or the clock, its
-# outputs open
+# flops on the scan chains
+set scan_flops [chain_flop_count $block]
+set chain_of [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach flop [dict get [trace_scan_chain $block $chain $scan_flops] flops] {
+    dict set chain_of [$flop getName] $chain
+  }
+}
+
+# whether a net carries the SE pin of a chain flop other than inst
+proc shared_scan_enable {net inst} {
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [[$iterm getMTerm] getName] eq "SE" && [chain_flop $other]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Every spare is fixed. An unused spare has its inputs on its group's tie
+# nets or the clock and its outputs open. A used spare takes its inputs from
+# logic or from its own group's tie nets and is the only driver of each net
+# it drives, and a used spare flop that left its tie net on SI is on a chain
+# with SE on the scan enable of its neighbours.
 set kinds [dict create]
 set area 0.0
+set used_spares {}
+set group_used [dict create]
 foreach group [lsort [dict keys $groups]] {
+  dict set group_used $group 0
   foreach inst [dict get $groups $group] {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -130,6 +176,8 @@ foreach group [lsort [dict keys $groups]] {
       fail "spare $name is [$inst getPlacementStatus], not fixed"
     }
     set tie [regexp {_tie(lo|hi)$} $name]
+    set moved {}
+    set driven {}
     foreach iterm [$inst getITerms] {
       set type [[$iterm getMTerm] getSigType]
       if {$type in {POWER GROUND}} continue
@@ -141,17 +189,49 @@ foreach group [lsort [dict keys $groups]] {
           fail "spare $name/$pin is not on core_clk or a buffer of its tree"
         }
       } elseif {[$iterm isInputSignal]} {
-        if {![regexp "^spare_${group}_(low|high)\$" $net_name]} {
-          fail "spare $name/$pin is on '$net_name', not a tie net of its group"
+        if {$net eq "NULL"} {
+          fail "spare $name/$pin is unconnected"
+        } elseif {![regexp "^spare_${group}_(low|high)\$" $net_name]} {
+          lappend moved $pin
+          if {[regexp {^spare_(g\d+)_(low|high)$} $net_name match other]} {
+            fail "spare $name/$pin is on $net_name, a tie net of group $other"
+          }
         }
       } elseif {$tie} {
         if {![regexp "^spare_${group}_(low|high)\$" $net_name]} {
           fail "tie cell $name drives '$net_name'"
         }
       } elseif {$net ne "NULL"} {
-        fail "spare $name/$pin drives $net_name"
+        lappend driven [list $pin [plain $net_name]]
+        set drivers 0
+        foreach port [$net getBTerms] {
+          incr drivers [expr {[$port getIoType] in {INPUT INOUT}}]
+        }
+        foreach other [$net getITerms] {
+          incr drivers [$other isOutputSignal]
+        }
+        if {$drivers > 1} {
+          fail "spare $name/$pin drives $net_name, which has another driver"
+        }
       }
     }
+    if {![llength $moved] && ![llength $driven]} continue
+
+    dict incr group_used $group
+    set chain ""
+    if {[string match SDF* [$master getName]] && [chain_flop $inst]} {
+      if {![dict exists $chain_of $name]} {
+        fail "spare $name left its tie net on SI but is on no scan chain"
+      } else {
+        set chain [dict get $chain_of $name]
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL" || ![shared_scan_enable $enable $inst]} {
+          set enable_name [expr {$enable eq "NULL" ? "no net" : [$enable getName]}]
+          fail "spare $name is on scan chain $chain, but its SE is on $enable_name, which no other scan flop's SE is on"
+        }
+      }
+    }
+    lappend used_spares [list $name [$master getName] $moved $driven $chain]
   }
 }
 
@@ -228,10 +308,11 @@ foreach inst [$block getInsts] {
 set report [open $::env(REPORT_FILE) w]
 puts $report "Spare cells of $::env(DEF_FILE)"
 puts $report ""
-puts $report [format "%-6s %8s %8s  %-16s %s" group x_um y_um unit cells]
+puts $report [format "%-6s %8s %8s  %-16s %5s %4s" group x_um y_um unit cells used]
 foreach place $places {
   lassign $place group gx gy
-  puts $report [format "%-6s %8.1f %8.1f  %-16s %d" $group [um $gx] [um $gy] [dict get $group_units $group] [llength [dict get $groups $group]]]
+  puts $report [format "%-6s %8.1f %8.1f  %-16s %5d %4d" $group [um $gx] [um $gy] [dict get $group_units $group] \
+    [llength [dict get $groups $group]] [dict get $group_used $group]]
 }
 puts $report ""
 puts $report "Groups by unit"
@@ -248,12 +329,39 @@ foreach kind [lsort [dict keys $kinds]] {
   puts $report [format "  %-22s %d" $kind [dict get $kinds $kind]]
 }
 puts $report ""
+puts $report "Used spares"
+if {![llength $used_spares]} {
+  puts $report "  none"
+}
+set used_flops 0
+set chained_flops 0
+foreach spare $used_spares {
+  lassign $spare name kind moved driven chain
+  set outputs [join [lmap entry $driven {format "%s (%s)" [lindex $entry 1] [lindex $entry 0]}] ", "]
+  if {![llength $driven]} {
+    set outputs nothing
+  }
+  set line [format "  %-20s %-20s inputs moved: %-12s drives %s" $name $kind [expr {[llength $moved] ? [join $moved ,] : "none"}] $outputs]
+  if {[string match SDF* $kind]} {
+    incr used_flops
+    if {$chain ne ""} {
+      append line ", on scan chain $chain"
+      incr chained_flops
+    } else {
+      append line ", off the scan chains"
+    }
+  }
+  puts $report $line
+}
+puts $report ""
 set cells 0
 dict for {kind count} $kinds {
   incr cells $count
 }
 puts $report [format "spare_groups %d" [dict size $groups]]
 puts $report [format "spare_cells %d" $cells]
+puts $report [format "spare_cells_used %d" [llength $used_spares]]
+puts $report [format "spare_flops_used %d (%d on scan chains)" $used_flops $chained_flops]
 puts $report [format "spare_area_um2 %.1f (%.2f%% of %.1f um2 of standard cells)" $area [expr {100.0 * $area / $cell_area}] $cell_area]
 puts $report [format "spare_reach_um %.1f (%s)" [um $farthest] $farthest_name]
 if {[llength $failures]} {
