@@ -16,5 +16,15 @@ $(1) DEF_FILE=$(DFT_DEF) NETLIST_FILE=$(@D)/layout.v openroad -exit -no_init scr
 $(MAP_TO_RVT) $(@D)/layout.v > $@
 endef
 
-$(DFT_DIR)/netlist/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl scripts/netlist.mk
+# DFT_DIR keeps the name of the layout that its files were made from, so that
+# they are made again when DFT_DEF names another one, even an older file.
+DFT_LAYOUT := $(DFT_DIR)/layout_name
+$(DFT_LAYOUT): FORCE
+	@mkdir -p $(@D)
+	@echo '$(abspath $(DFT_DEF))' | cmp -s - $@ || echo '$(abspath $(DFT_DEF))' > $@
+
+.PHONY: FORCE
+FORCE:
+
+$(DFT_DIR)/netlist/rfc.v: $(DFT_DEF) $(DFT_LAYOUT) scripts/write_netlist.tcl scripts/netlist.mk
 	$(call write_netlist)

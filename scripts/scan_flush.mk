@@ -1,6 +1,6 @@
 # Scan shift simulation of the stitched netlist, in Verilator
 
-SCAN_REPORT ?= $(BUILD_DIR)/place.log
+SCAN_REPORT ?= $(DFT_DIR)/netlist/chains.txt
 SCAN_JOBS ?= 4
 SCAN_BROKEN_CHAINS := 2 5
 
@@ -15,10 +15,27 @@ SCAN_MODELS = $(SCAN_SEQUENTIAL_CELLS) $(SCAN_KIT_CELLS) $(BENCH_SRAM_MODELS) $(
 
 .PHONY: scan-flush scan-flush-selftest
 
-# The self-test swaps the scan inputs of the last flops of two chains.
-$(DFT_DIR)/scan_broken/rfc.v: $(DFT_DEF) $(SCAN_REPORT) scripts/write_netlist.tcl scripts/netlist.mk scripts/scan_flush_break.tcl
+# chain lengths traced in the layout, with settings of the trace script as argument
+define trace_scan_chains
+mkdir -p $(@D)
+$(1) DEF_FILE=$(DFT_DEF) CHAIN_REPORT=$@ openroad -exit -no_init scripts/scan_chain_report.tcl \
+  > $(@D)/chains.log 2>&1 || (tail -20 $(@D)/chains.log; false)
+endef
+
+$(DFT_DIR)/netlist/chains.txt: $(DFT_DEF) $(DFT_LAYOUT) scripts/scan_chain_report.tcl scripts/scan_chains.tcl
+	$(call trace_scan_chains)
+
+# The self-test swaps the scan inputs of the last flops of two chains, and
+# moves a spare flop's SI off its tie net onto no chain.
+$(DFT_DIR)/scan_broken/rfc.v: $(DFT_DEF) $(DFT_LAYOUT) $(SCAN_REPORT) scripts/write_netlist.tcl scripts/netlist.mk scripts/scan_flush_break.tcl
 	$(call write_netlist,NETLIST_EDIT=scripts/scan_flush_break.tcl \
 	  SWAP_FLOPS="$$(for chain in $(SCAN_BROKEN_CHAINS); do sed -n "s/^scan chain $$chain: .* last //p" $(SCAN_REPORT); done)")
+
+SCAN_ORPHAN = NETLIST_EDIT=scripts/scan_flush_break.tcl ORPHAN_SPARE=1
+$(DFT_DIR)/scan_orphan/rfc.v: $(DFT_DEF) $(DFT_LAYOUT) scripts/write_netlist.tcl scripts/netlist.mk scripts/scan_flush_break.tcl scripts/scan_chains.tcl
+	$(call write_netlist,$(SCAN_ORPHAN))
+$(DFT_DIR)/scan_orphan/chains.txt: $(DFT_DEF) $(DFT_LAYOUT) scripts/scan_chain_report.tcl scripts/scan_chains.tcl scripts/scan_flush_break.tcl
+	$(call trace_scan_chains,$(SCAN_ORPHAN))
 
 $(DFT_DIR)/flush/obj/Vscan_flush_tb: $(DFT_DIR)/netlist/rfc.v
 $(DFT_DIR)/flush_broken/obj/Vscan_flush_tb: $(DFT_DIR)/scan_broken/rfc.v
@@ -28,11 +45,14 @@ $(DFT_DIR)/%/obj/Vscan_flush_tb: scripts/scan_flush.sv $(SCAN_MODELS) scripts/sc
 	  --top-module scan_flush_tb -Mdir $(@D) scripts/scan_flush.sv $(filter %/rfc.v,$^) $(SCAN_MODELS) \
 	  > $(DFT_DIR)/$*/verilator.log 2>&1 || (tail -30 $(DFT_DIR)/$*/verilator.log; false)
 
-scan-flush: $(DFT_DIR)/flush/obj/Vscan_flush_tb
+scan-flush: $(DFT_DIR)/flush/obj/Vscan_flush_tb $(SCAN_REPORT)
 	scripts/scan_flush.sh $< $(SCAN_REPORT) $(DFT_DIR)/netlist/rfc.v
 
-# passes only if the broken netlist fails on the two swapped chains and no other
-scan-flush-selftest: $(DFT_DIR)/flush_broken/obj/Vscan_flush_tb
+# Passes only if the broken netlist fails on the two swapped chains and no
+# other, and the netlist with the stray spare flop fails the count. The count
+# is checked before the shift, so that netlist needs no simulation of its own.
+scan-flush-selftest: $(DFT_DIR)/flush_broken/obj/Vscan_flush_tb $(DFT_DIR)/flush/obj/Vscan_flush_tb \
+    $(DFT_DIR)/scan_orphan/rfc.v $(DFT_DIR)/scan_orphan/chains.txt
 	@scripts/scan_flush.sh $< $(SCAN_REPORT) $(DFT_DIR)/scan_broken/rfc.v > $(DFT_DIR)/flush_broken/run.log; \
 	code=$$?; cat $(DFT_DIR)/flush_broken/run.log; \
 	expected="$$(for chain in $(SCAN_BROKEN_CHAINS); do echo "FAIL chain $$chain:"; done)"; \
@@ -41,4 +61,12 @@ scan-flush-selftest: $(DFT_DIR)/flush_broken/obj/Vscan_flush_tb
 	  echo "scan flush self-test passed: the broken netlist fails on chains $(SCAN_BROKEN_CHAINS) only"; \
 	else \
 	  echo "scan flush self-test FAILED: exit $$code, failing chains: $$failing"; exit 1; \
+	fi
+	@scripts/scan_flush.sh $(DFT_DIR)/flush/obj/Vscan_flush_tb $(DFT_DIR)/scan_orphan/chains.txt $(DFT_DIR)/scan_orphan/rfc.v \
+	  > $(DFT_DIR)/scan_orphan/run.log; \
+	code=$$?; cat $(DFT_DIR)/scan_orphan/run.log; \
+	if [ $$code -ne 0 ] && grep -q '^scan flush: .* has [0-9]* scan flops, the chains of .* [0-9]*$$' $(DFT_DIR)/scan_orphan/run.log; then \
+	  echo "scan flush self-test passed: the spare flop on no chain fails the count"; \
+	else \
+	  echo "scan flush self-test FAILED: exit $$code on the spare flop on no chain"; exit 1; \
 	fi

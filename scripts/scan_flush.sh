@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan flush of a compiled netlist, with chain lengths from the stitch report
+# Scan flush of a compiled netlist, with chain lengths from a stitch report
 # usage: scripts/scan_flush.sh SIMULATION REPORT NETLIST
 set -uo pipefail
 
@@ -33,8 +33,17 @@ for ((chain = 0; chain < chains; chain++)); do
 done
 [ ${#length[@]} -eq $chains ] || fail "$report lists ${#length[@]} chains, not $chains"
 
-# The report must describe this netlist: every scan flop but the spares on some chain.
-scan_flops=$(grep '^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' "$netlist" | grep -c -v '^ *[A-Za-z0-9_]* spare_')
+# The report must describe this netlist: every scan flop on some chain, but
+# the spare flops whose SI is still on a tie net of their own group.
+scan_flops=$(awk '
+  /^ *SDFH[A-Za-z0-9]*_ASAP7_75t_[A-Z]* / {name = $2; si = ""; open = 1}
+  open && match($0, /\.SI\([^)]*\)/) {si = substr($0, RSTART + 4, RLENGTH - 5)}
+  open && /\);$/ {
+    open = 0
+    if (match(name, /^spare_g[0-9]+_/) && si ~ ("^" substr(name, 1, RLENGTH) "(low|high)$")) next
+    count++
+  }
+  END {print count + 0}' "$netlist")
 [ "$scan_flops" -eq "$total" ] || fail "$netlist has $scan_flops scan flops, the chains of $report $total"
 echo "scan flush: $chains chains, $total scan flops"
 
