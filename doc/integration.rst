@@ -358,6 +358,16 @@ flop's clock pin is already on the nearest leaf of the clock tree, and its scan 
 ``make spare-report`` lists the groups with their place and the unit they sit in, and checks all
 of this on a layout (``build/rfc/reports/spares.txt``).
 
+After a metal-only change the report counts a spare as used once one of its inputs has left the
+tie nets of its group or an output drives a net. It lists every used spare with the nets that it
+drives and, for a flop, its scan chain, and gives the count for each group and in all. A used
+spare may keep inputs on its own group's tie nets (an AO22 with one input tied, for an AND). The
+report fails on a used spare with an input on another group's tie net or left open, on an output
+that shares its net with another driver, and on a spare flop whose SI has left its tie net but
+which is on no chain, or whose SE is not on the scan enable of the chain's other flops. The
+floorplan check and the scan flush count such a flop as a chain flop, so the chains must still
+differ by one flop at most.
+
 Such a change is written as a script on the routed database, like ECO 1's. It takes the nearest
 groups from the report, clears the do-not-touch flag of the spares it uses, takes their inputs off
 the tie nets and connects them and their outputs to the nets of the change. The wires of every net

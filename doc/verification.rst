@@ -891,11 +891,19 @@ names another DEF, such as the routed one. The simulation runs in Verilator in s
 ``ring_clk`` held low, so the ring node's flops shift only if the test clock mux works. Every flop
 starts from a random value.
 
-The chain lengths come from the stitch report in the placement log, and their sum must equal the
-number of scan flops in the netlist. The clock tree step reorders the flops inside each chain by
-clock leaf but keeps each chain's flops, its first and its last, so the report holds for the routed
-netlist too. Each chain gets its own random pattern, three times as long
-as the longest chain. Once a chain of L flops is full, ``scan_out`` is compared on every cycle with
+The chain lengths are traced in the same layout by ``scripts/scan_chain_report.tcl``. From each
+``scan_in`` port it follows the scan nets through buffers, inverters and the ``test_mode`` gate to
+the next SI pin and on to ``scan_out``, and it writes each chain's length and last flop in the
+format of the placement log's stitch report (``build/dft/netlist/chains.txt``, or the report that
+``SCAN_REPORT`` names). A fork, a loop or a chain that misses its port stops the trace. The sum of
+the lengths must equal the number of scan flops in the netlist. A spare flop counts as a scan flop
+once its SI has left the tie nets of its group, as it does when a metal-only change stitches it
+into a chain, so such a flop on no chain fails the count. On release 1.3's routed layout the traced
+report equals the stitch report of its placement log line for line, because the clock tree step
+reorders the flops inside each chain but keeps each chain's flops, its first and its last. Files
+under ``build/dft`` are made again whenever ``DFT_DEF`` names another layout, and a second layout,
+such as an ECO's, is best given its own ``DFT_DIR`` so that the two netlists are kept side by side.
+Each chain gets its own random pattern, three times as long as the longest chain. Once a chain of L flops is full, ``scan_out`` is compared on every cycle with
 the bit driven L cycles earlier, inverted when L is odd, because every SDFH stage inverts. A swap
 between chains, a chain one flop longer or shorter than reported, or a flop that does not shift
 gives mismatches.
@@ -935,7 +943,10 @@ takes 5 seconds.
 of the netlist and passes only if exactly those two chains fail. They did, with 2183 of 4319 bits
 wrong each, while the other six passed. On the routed layout of the 1.2 candidate they failed with 2206
 of 4483 and 2206 of 4484 bits wrong. A stitch report with the lengths of chains 3 and 4 changed
-by one flop also failed on those two chains.
+by one flop also failed on those two chains. In a second copy the self-test moves the SI of the
+first spare flop off its tie net onto the output of a spare inverter, traces that copy and passes
+only if the count fails. On release 1.3's routed layout the copy's netlist has 17,926 scan flops
+against 17,925 on its chains.
 
 Reset X-check
 -------------
