@@ -2,7 +2,8 @@
 
 ECO_DIR := build/eco2
 ECO_SRC := $(ECO_DIR)/src
-ECO_START := $(BUILD_DIR)
+ECO_START := build/rfc
+ECO_CHECK_DIR := $(ECO_DIR)/checks
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_TB = $(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)
@@ -31,7 +32,7 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(FLOW_SDC) tools/synth.tcl
 	grep '^synthesis:' $(ECO_DIR)/synth.log
 
 # metal-only change on the spares of the routed layout
-$(ECO_DIR)/final.def: $(ECO_START)/final.odb eco/eco2.tcl flow/load_corners.tcl
+$(ECO_DIR)/final.def: $(ECO_START)/final.def eco/eco2.tcl flow/load_corners.tcl
 	mkdir -p $(ECO_DIR)
 	START_DIR=$(ECO_START) BUILD_DIR=$(ECO_DIR) SDC_FILE=$(FLOW_SDC) $(LAYOUT) eco/eco2.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_DIR)/eco.log; false)
@@ -67,7 +68,7 @@ eco-bench-start: $(ECO_SRC)/applied
 # The fanout check must stop the script on the write term that the base
 # loads share with CTRL and STATUS.
 .PHONY: eco-fanout-selftest
-eco-fanout-selftest: $(ECO_START)/final.odb eco/eco2.tcl
+eco-fanout-selftest: $(ECO_START)/final.def eco/eco2.tcl
 	mkdir -p $(ECO_DIR)/fanout_break
 	@if ECO_FANOUT_BREAK=1 START_DIR=$(ECO_START) BUILD_DIR=$(ECO_DIR)/fanout_break SDC_FILE=$(FLOW_SDC) \
 	   $(LAYOUT) eco/eco2.tcl > $(ECO_DIR)/fanout_break/eco.log 2>&1; then \
@@ -76,3 +77,52 @@ eco-fanout-selftest: $(ECO_START)/final.odb eco/eco2.tcl
 	@grep -o 'eco fanout check: shared write term .* outside the bases.*' $(ECO_DIR)/fanout_break/eco.log
 	@grep -q 'u_regs.drain' $(ECO_DIR)/fanout_break/eco.log
 	@echo "eco fanout self-test passed: the shared write term stops the script"
+
+# The project's checks on the ECO layout, then its sign-off. The checks run
+# with BUILD_DIR in a folder of their own, so that no flow rule can take the
+# ECO layout for a stage of the flow.
+.PHONY: signoff-eco eco-checks
+signoff-eco: eco
+	$(MAKE) eco-bench-start eco-fanout-selftest
+	$(MAKE) eco-checks
+	$(call signoff_run,rfc_eco2)
+	$(MAKE) eco-paths
+	$(MAKE) hold-report BUILD_DIR=$(ECO_CHECK_DIR) HOLD_REPORT_DEF=$(ECO_DIR)/final.def \
+	  HOLD_REPORT_SPEF=build/signoff/rfc_eco2/parasitics/FF.spef
+
+eco-checks: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v
+	mkdir -p $(ECO_CHECK_DIR)/reports
+	cp $(ECO_DIR)/synth.v $(ECO_CHECK_DIR)/synth.v
+	$(MAKE) check-floorplan BUILD_DIR=$(ECO_CHECK_DIR) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final.def
+	$(MAKE) clock-report clock-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) CLOCK_REPORT_DEF=$(ECO_DIR)/final.def
+	$(MAKE) scan-flush scan-flush-selftest xcheck xcheck-selftest DFT_DIR=$(ECO_DIR)/dft DFT_DEF=$(ECO_DIR)/final.def
+	$(MAKE) spare-report spare-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) SPARE_REPORT_DEF=$(ECO_DIR)/final.def
+
+# worst slack through the change's cells, on sign-off's parasitics
+ECO_PATHS_SIGNOFF ?= build/signoff/rfc_eco2
+.PHONY: eco-paths
+eco-paths: $(ECO_DIR)/final.def eco/change_paths.tcl
+	rm -f $(ECO_DIR)/reports/change_paths.txt
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    DEF_FILE=$(ECO_DIR)/final.def SPEF_FILE=$(ECO_PATHS_SIGNOFF)/parasitics/$$corner.spef CORNER=$$corner MODE=$$mode \
+	      CELLS_FILE=$(ECO_DIR)/reports/eco2_spares.txt REPORT_FILE=$(ECO_DIR)/reports/change_paths_$${mode}_$$corner.txt \
+	      openroad -exit -no_init eco/change_paths.tcl > $(ECO_DIR)/reports/change_paths_$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO_DIR)/reports/change_paths_$${mode}_$$corner.log; exit 1; }; \
+	    cat $(ECO_DIR)/reports/change_paths_$${mode}_$$corner.txt >> $(ECO_DIR)/reports/change_paths.txt; \
+	  done; \
+	done
+	cat $(ECO_DIR)/reports/change_paths.txt
+
+# picture of the ECO layout with the spares that the change uses marked, as
+# doc/eco2_layout.png shows it
+ECO_IMAGE ?= $(ECO_DIR)/layout.png
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/final.def scripts/layout_image.py
+	used=$$(awk 'NR > 1 {print $$2}' $(ECO_DIR)/reports/eco2_spares.txt | paste -sd'|'); \
+	test -n "$$used" && \
+	$(PYTHON_EXE) scripts/layout_image.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64,--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --mark "^($$used)$$" --mark-label "spare cells of the change" $< $(ECO_IMAGE)
