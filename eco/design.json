@@ -77,7 +77,9 @@
       "+test=corner_cases +seed=12",
       "+test=base_refused +seed=21",
       "+test=base_core_reset +seed=22",
-      "+test=base_ring_reset +seed=23"
+      "+test=base_ring_reset +seed=23",
+      "+test=base_clear +seed=24",
+      "+test=base_idle +seed=25"
     ]
   },
   "spec": "doc/plan.rst",
