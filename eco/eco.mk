@@ -4,7 +4,7 @@ ECO_DIR := build/eco2
 ECO_SRC := $(ECO_DIR)/src
 ECO_START := build/rfc
 ECO_CHECK_DIR := $(ECO_DIR)/checks
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_TB = $(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)
 
