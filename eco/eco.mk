@@ -90,16 +90,18 @@ signoff-eco: eco
 	$(MAKE) eco-checks
 	$(call signoff_run,rfc_eco2)
 	$(MAKE) eco-paths
-	$(MAKE) hold-report BUILD_DIR=$(ECO_CHECK_DIR) HOLD_REPORT_DEF=$(ECO_DIR)/final.def \
+	$(MAKE) hold-report BUILD_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(ECO_DIR)/reports HOLD_REPORT_DEF=$(ECO_DIR)/final.def \
 	  HOLD_REPORT_SPEF=build/signoff/rfc_eco2/parasitics/FF.spef
 
 eco-checks: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v
 	mkdir -p $(ECO_CHECK_DIR)/reports
 	cp $(ECO_DIR)/synth.v $(ECO_CHECK_DIR)/synth.v
 	$(MAKE) check-floorplan BUILD_DIR=$(ECO_CHECK_DIR) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final.def
-	$(MAKE) clock-report clock-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) CLOCK_REPORT_DEF=$(ECO_DIR)/final.def
+	$(MAKE) clock-report clock-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(ECO_DIR)/reports \
+	  CLOCK_REPORT_DEF=$(ECO_DIR)/final.def
 	$(MAKE) scan-flush scan-flush-selftest xcheck xcheck-selftest DFT_DIR=$(ECO_DIR)/dft DFT_DEF=$(ECO_DIR)/final.def
-	$(MAKE) spare-report spare-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) SPARE_REPORT_DEF=$(ECO_DIR)/final.def
+	$(MAKE) spare-report spare-report-selftest BUILD_DIR=$(ECO_CHECK_DIR) REPORT_DIR=$(ECO_DIR)/reports \
+	  SPARE_REPORT_DEF=$(ECO_DIR)/final.def
 
 # worst slack through the change's cells, on sign-off's parasitics
 ECO_PATHS_SIGNOFF ?= build/signoff/rfc_eco2
