@@ -372,18 +372,222 @@ its header's length, and one inverted packed round in ``error_stream`` is the on
 The three runs with new phases are longer (``miss`` 52,479 to 75,564 cycles, ``rewrite`` 32,319 to
 40,999, ``core_reset`` 26,784 to 34,704).
 
+Base writes refused in release 1.3.1
+------------------------------------
+
+Release 1.3.1 refuses a write to a base register while STATUS.idle is 0 and records the refusal
+in STATUS bit 3 (RFC block interface, Registers). Its RTL is release 1.3's with ``eco/rtl.patch``
+applied, and its tests stand beside it in ``eco/tb.patch``, because ``tb/`` must stay equal to the
+locked copy. make applies both patches to copies under ``build/eco2/src`` (``make eco-sources``),
+so ``rtl/`` and ``tb/`` still build release 1.3. ``make eco-bench`` runs the twelve locked runs and
+the five runs of the change on the patched copy. ``make eco-bench-start`` runs the patched
+testbench on the RTL of release 1.3 with the four runs listed in ``ECO_START_RUNS`` of
+``eco/eco.mk``, and it passes only if each of them fails. Sign-off's configuration
+``signoff/rfc_eco2.toml`` takes the same seventeen runs from ``eco/design.json``.
+
+The reference model keeps bit 3 as the design should. A base write made while idle is 0 sets
+it, a STATUS write with data bit 3 at 1 clears it, a core reset clears it and a ring reset leaves
+it. Every STATUS read of the block's node that ends with status 0 and that no core reset met is
+compared with the model, and so is STATUS wherever a test checks the registers. A test that knows
+idle at a base write tells the model. Any other base write counts as made while idle when the
+bench had no work in the core from the start of the ring access to its end. Where the bench
+cannot know idle, as for the base writes of ``ring_reset`` under traffic, or cannot know whether a
+cut-off access was made, the model leaves the bit open and takes it from the next STATUS read,
+which then checks nothing about bit 3.
+
+The bench programs the bases at the start of most tests and between phases. The locked bench does
+so whenever a test asks, sometimes with its own tile writes or fills still running. With the
+locked bench on the patched RTL, ``core_reset`` (seed 5) made 8 base writes that were refused and
+``ring_reset`` (seed 7) made 5, each of the value that the register already held, so both runs
+passed only because no value changed. The patched bench therefore waits in ``program_bases``
+until its own work has ended, as software must from release 1.3.1 on, and those writes are taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Plusargs
+     - What the run does
+     - Covers
+   * - ``+test=base_refused +seed=21``
+     - Each of the eight base registers is written while a tile write, whose B responses the
+       memory holds for 2,000 cycles, keeps the block busy. The register must keep its value and
+       STATUS must read 0x8, and a write of 0x8 to STATUS clears it. While the block is busy again,
+       reads of every base, writes to CTRL, STATUS, ID and the counters, writes to the unmapped
+       neighbours 0x03, 0x0c, 0x0f and 0x14, and packets for other nodes must leave the flag clear.
+       The idle edge sweep (below) comes last.
+     - Refusal at every base address, the decode's limits, idle taken where CTRL.flush takes it
+   * - ``+test=base_clear +seed=24``
+     - With the flag set by a refusal, STATUS is written with 0, with bits 1 and 2 and with every
+       bit but bit 3, and CTRL and the unmapped 0x03 are written with bit 3. The flag must stay.
+       It is cleared while busy, twice. A refusal followed by a clear leaves 0, and a clear
+       followed by a refusal leaves 0x8. The flag is kept once the block is idle (STATUS 0x9) and
+       cleared there. Last, bit 3 is set beside read_error and write_error, and each flag is
+       cleared alone and then all at once.
+     - Clear by writing 1, bit 3 beside bits 1 and 2, G4
+   * - ``+test=base_core_reset +seed=22``
+     - Four rounds, each with the flag set by a refusal and then a core reset of 16 cycles, with
+       the memory reset too. In rounds 0 to 2 the reset comes in traffic and work is presented at
+       the release. A ring access started before the reset takes its last byte at the 4th ring
+       edge after the release, the first at which the core must make it. Rounds 0 and 2 read
+       STATUS there, and bits 3:1 must be clear. Round 1 writes a base while the work presented
+       at the release keeps the core busy, and the write must be refused. Round 3 writes a base
+       with no work presented, and it must be taken. TILE_BASE1, refused before the reset, and
+       HDR_BASE3 must read zero after it.
+     - Flag cleared by a core reset, guard active from the first access after it
+   * - ``+test=base_ring_reset +seed=23``
+     - Sixteen steps with the block held busy. In steps 0 to 13 a ring reset alone, of 4 to 7 ring
+       cycles, cuts a refused base write, in eight steps 0 to 5 ring edges into its response and
+       in six steps earlier. STATUS is read at the node's first allowed access after the release
+       and must answer with status 0 and idle 0, and with bit 3 set wherever the reset came after
+       the response had started, because the write was then made. The register must keep its
+       value. Step 14 cuts off a clear, after which bit 3 must read 0, and step 15 resets an idle
+       ring with the flag set, which must stay. The run fails unless eight or more resets fell in
+       a response.
+     - G5, flag kept over a ring reset
+   * - ``+test=base_idle +seed=25``
+     - Each base written while idle, then base writes just after a busy spell, with drain set and
+       with read_error set. Each must be taken and leave STATUS as it was. Last, new bases of
+       picture 2 outside every planned area (0x8000 for tiles, 0x7000 for headers) carry a tile,
+       which must land under the new tile base.
+     - Base writes taken while idle
+
+``base_idle`` is not one of the runs that must fail on release 1.3, because a write taken while
+idle behaves there exactly as in 1.3.1, and the run passes on both (Design review, G4).
+The same-cycle meeting of a refusal and a clear has no run, since one ring access makes one
+register access and the two are always separate accesses.
+
+The idle edge sweep at the end of ``base_refused`` checks that a base write takes idle in the
+cycle of its access, as a write of CTRL.flush does. A tile write's header write waits for its data
+write's B, so with B responses a set number of cycles after their bursts, the cycle in which idle
+rises moves by two with each cycle of B latency and by one with each core cycle that the tile is
+presented later. The run first searches for the smallest latency at which a base write, issued at
+a fixed ring edge right after a drain write, is refused. At that latency and one below it, with
+the tile presented 0 to 4 core cycles after a fixed ring edge, it issues a base write and, in a
+second pass, a flush at the same point, and both must see the same idle. Note that
+``base_core_reset`` and the sweep place their accesses in time against the ring edges and rely on
+the 1 ns core clock, the default and sign-off's. They have not been run at another
+``+period_ns``.
+
+Results of the change's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results below come from the patched testbench of commit bbc32d2. ``make eco-bench`` passes all
+17 runs on the patched RTL. ``make eco-bench-start`` fails all four runs of ``ECO_START_RUNS`` on
+the RTL of release 1.3, where base writes are taken while busy and STATUS has no bit 3.
+``base_idle`` and the twelve locked runs pass there with the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Patched RTL
+     - Release 1.3's RTL, with the first failure
+   * - ``base_refused``
+     - pass
+     - fail, 9 check failures. ``refused: register 00000004 written with 035475b9 while busy reads
+       035475b9, expected 00000000 as before``
+   * - ``base_clear``
+     - pass
+     - fail, 25 check failures. ``first refusal: register 00000005 written with 0487bf79 while
+       busy reads 0487bf79, expected 00001800 as before``
+   * - ``base_core_reset``
+     - pass
+     - fail, 40 check failures. ``before the core reset: register 00000005 written with 0ab08127
+       while busy reads 0ab08127, expected 00001800 as before``
+   * - ``base_ring_reset``
+     - pass
+     - fail, 7 check failures. ``step 0: ring reset 1.3 ns into the response of a refused write,
+       then base_refused 0``
+   * - ``base_idle``
+     - pass
+     - pass, not in ``ECO_START_RUNS``
+
+In ``base_ring_reset`` 9 of the 14 ring resets of steps 0 to 13 fell after the refused write's
+response had started, and bit 3 was set after each of them. On release 1.3 ``base_refused`` also
+shows what the guard prevents: the base moved while busy sends the held tile's write elsewhere
+(``write at 3547a69640 of 6 beats matches no tile write``).
+
+Sign-off's function checks were run on the patched copy with the same five runs in
+``eco/design.json`` (``signoff run signoff/rfc_eco2.toml --only bench,coverage,mutants``, commit
+a196760). The bench check passes 21 of 21 items. Coverage reaches 99.81% of lines (1566 of 1569)
+and 99.43% of branches (697 of 701). The lines and branches not reached are the ring node and
+bank arbiter cases listed under Mutants, so every line and branch of the change is reached. The mutant check
+caught 28 of 30 over all modules, with 2 more proved equivalent and 1 set aside, and 18 of 20 in
+the control logic. One mutant of the draw fell in the change (``u_regs.base_write_taken`` stuck
+at 0), and ``ring_reset`` caught it. The four survivors lie outside the change. Three are the
+survivors of release 1.3, in ``rfc_axi_rd`` (read descriptor count), ``rfc_axi_wr`` (W queue room)
+and ``rfc_comp_lane`` (compressor discard). The change leaves these modules as they are, so the
+proofs under Mutants and Invariant proofs still hold for them.
+The fourth, in ``rfc_rsp_fifo``, holds the value of the response FIFO's empty flag in its reset
+branch at 1. It was not in release 1.3's draw, has not been examined further, and stays listed
+with no test or proof.
+
+Hand mutants of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check draws its mutants over the whole block, and only one of its draw fell in the
+change, so 22 mutants of the changed logic were made by hand. Each is one edit of the patched RTL in a scratch copy, built in Verilator
+and run with the patched testbench of commit bbc32d2 on all 17 runs, and the unmutated copy passes
+all 17. This was done once. The copies and the scripts that made them are not in the repository
+and there is no make target for them, so the table is a record of that run and is not repeated by
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Runs that fail
+   * - Flag never set. Clear ignored, or taken from data bit 2. Base load enables not gated by
+       idle, with the flag still set. No refusal and no flag, as in release 1.3. TILE_BASE
+       enables not gated, or only TILE_BASE0 gated. STATUS bit 3 read as 0, or the flag read at
+       bit 4.
+     - ``base_refused``, ``base_clear``, ``base_core_reset``, ``base_ring_reset``, for each of
+       the nine
+   * - Flag set by TILE_BASE refusals only. HDR_BASE enables not gated.
+     - ``base_refused``, ``base_clear``, ``base_ring_reset``, for each of the two
+   * - Flag cleared by any STATUS write
+     - ``base_clear``
+   * - Every base write refused and flagged
+     - All 17, since the bases are never programmed
+   * - Flag set by every base write, taken or refused
+     - ``base_refused``, ``base_core_reset``, ``base_idle`` and the locked ``miss``, ``rewrite``,
+       ``drain_reset``, ``registers`` and ``corner_cases``
+   * - Flag left out of the core reset
+     - ``base_core_reset``
+   * - Flag cleared by the ring reset, synchronized to core_clk
+     - ``base_ring_reset``
+   * - Idle taken one cycle late for the enables, for the flag, or for both
+     - ``base_refused`` (idle edge sweep), for each of the three
+   * - Base decode also matching 0x00 to 0x03
+     - ``base_refused``, ``base_clear``, ``base_ring_reset`` and the locked ``drain_reset``
+   * - Base decode also matching 0x0c to 0x0f, or ignoring access_write
+     - ``base_refused``, for each of the two
+
+All 22 were caught. The three mutants that take idle one cycle late passed all 17 runs with the
+first form of the idle edge sweep, which moved only the B latency. Because the header write waits
+for the data write's B, that form stepped the idle edge by two cycles and skipped the cycle where
+the mutants differ. The sweep now also presents the tile 0 to 4 core cycles after a fixed ring
+edge, so every cycle around the edge is probed, and the table's results are from that form.
+
 Readings of the specification
 -----------------------------
 
 Where the specification leaves a choice, the bench takes these readings.
 
-* Base registers hold 28 bits and read bits 31:28 as zero. CTRL reads bits 31:1 and STATUS bits
-  31:3 as zero.
+* Base registers hold 28 bits and read bits 31:28 as zero. CTRL reads bits 31:1 as zero. STATUS
+  reads bits 31:3 as zero up to release 1.3, and from release 1.3.1 bits 31:4, with bit 3 as
+  base_refused.
 * A write to a read-only register answers with status 0 and changes nothing.
 * A write response with status 1 or 2 may carry the written data or zero.
 * A second request that finds its line still filling counts as a miss.
 * A write that a ring reset cuts may or may not have taken effect, so the bench only cuts writes
   that store a register's own value.
+* A write whose response has begun when a ring reset falls has taken effect, because the core
+  makes a write before its response leaves the node. ``base_ring_reset`` therefore asks for bit 3
+  set after such a reset, and checks only the register after an earlier one.
 * Rows of a tile read with an error response, and of a tile whose write was cut by a core reset or
   answered with an error, are not checked until the tile is written again.
 * The tile cache is four-way with 16 sets on {tile_y[1:0], tile_x[1:0]}, and a victim is an invalid
