@@ -26,18 +26,28 @@ layers stay those of 1.3. make applies the patches here to copies under ``build/
        idle, and keeps base_refused, which a refused write sets, a STATUS write with data bit 3 at 1
        clears and the core reset clears. STATUS reads it as bit 3.
    * - ``tb.patch``
-     - The reference model's rule for base writes, and the directed runs of the change: a write
-       refused while busy, a write taken while idle, the clear of bit 3, a core reset in
-       mid-traffic, and a ring reset alone during a refused write.
+     - The reference model's STATUS bit 3, a wait in ``program_bases`` until the bench's own work
+       has ended, and the five runs of the change: a write refused while busy (``base_refused``),
+       the clear of bit 3 (``base_clear``), a core reset in mid-traffic (``base_core_reset``), a
+       ring reset alone during a refused write (``base_ring_reset``) and writes taken while idle
+       (``base_idle``).
    * - ``eco2.tcl``
      - The layout change, run by ``make eco``.
    * - ``eco.mk``
      - Patches, synthesis of the patched RTL, the layout change and its GDS, ``make eco-bench``
-       (the locked runs and the change's runs on the patched copy), ``make eco-bench-start`` (the
-       change's runs on 1.3's RTL, which must all fail) and ``make eco-fanout-selftest``.
+       (the twelve locked runs and the five of the change on the patched copy),
+       ``make eco-bench-start`` (the four runs of ``ECO_START_RUNS`` on 1.3's RTL, each of which
+       must fail) and ``make eco-fanout-selftest``.
    * - ``design.json``
      - The design description of the patched sources, for sign-off's configuration
        ``signoff/rfc_eco2.toml``.
+
+``ECO_START_RUNS`` holds ``base_refused``, ``base_clear``, ``base_core_reset`` and
+``base_ring_reset``. ``base_idle`` is left out, because a base write taken while idle behaves
+exactly as in release 1.3, so that run passes there as well (Design review, G4). With the patched
+testbench of commit bbc32d2, ``make eco-bench`` passes all 17 runs on the patched RTL, and
+``make eco-bench-start`` fails all four on 1.3's. The runs and their results are described in RFC
+block verification, Base writes refused in release 1.3.1.
 
 The layout change
 -----------------
