@@ -156,6 +156,12 @@ it starts and ends near the scan pins on the west edge. A chain that would end o
 swaps its last two flops. The last flop reaches scan_out through an AND with
 test_mode, placed beside it.
 
+Release 1.3 keeps these 17,925 chain flops. Release 1.3.1 stitches the spare
+flop that holds STATUS.base_refused into chain 6 in metal, so its layout has
+17,926 chain flops, 2,241 on chains 0 to 4 and 6 and 2,240 on chains 5 and 7.
+The scan flush and the floorplan check trace these lengths from the ECO
+layout, since the placement log's stitch report still gives those of 1.3.
+
 Once the clock tree is built, the flops between each chain's first and last
 are put in order of their clock leaf net, nearest leaf group first, so that
 most scan neighbours share a leaf buffer and need no hold buffer on SI. In

@@ -434,6 +434,12 @@ placement. Clock gates take scan_en on their test input. No chain ends on a sync
 stage. Each chain's end reaches its scan_out port through an AND with test_mode, so scan_out is low
 in func mode, as the RTL ties it.
 
+Release 1.3 has 17,925 chain flops, with 2,241 on chains 0 to 4 and 2,240 on chains 5 to 7. In
+release 1.3.1 the spare flop that holds STATUS.base_refused joins chain 6 (see Spare cells), which
+gives 17,926 chain flops, with 2,241 on chains 0 to 4 and 6 and 2,240 on chains 5 and 7. The scan
+flush and the floorplan check trace these lengths from the ECO layout, because the placement
+log's stitch report still gives those of 1.3.
+
 Ports
 -----
 
@@ -557,13 +563,16 @@ also fits the 6 um channel of a tile slice. All cells are LVT, like the flops th
      - 1 each
      - the group's own inputs, and a constant for the change
 
-Every input of a group is tied to one of its two tie cells, and every output is left open. The
-flop's D, SI and SE are tied low, so it stays off the eight scan chains. Its clock pin is on
-core_clk when the tree is built, so the tree builder hangs it on the nearest leaf, like any other
-flop. A tied clock pin would leave the flop unclocked, which the constraint checks reject, and a
-later use would need a new clock wire from some leaf with a skew that no tool balanced. On the
-tree, a used spare flop is timed like the others, and the 104 spare flops add about 0.6% to the
-18,000 sinks.
+Every input of a group is tied to one of its two tie cells, and every output is left open. While
+the flop is unused, its D, SI and SE are tied low, so it stays off the eight scan chains. A change
+that uses it stitches it in metal into a chain beside it, among those that are one flop short, so
+that the eight still differ by one flop at most. Its SI takes the scan net that fed the next flop
+of that chain, the next flop's SI takes the spare's output, and its SE joins the scan enable of
+the flop before it, so the chain gains one stage. Its clock pin is on core_clk when the tree is
+built, so the tree builder hangs it on the nearest leaf, like any other flop. A tied clock pin
+would leave the flop unclocked, which the constraint checks reject, and a later use would need a
+new clock wire from some leaf with a skew that no tool balanced. On the tree, a used spare flop is
+timed like the others, and the 104 spare flops add about 0.6% to the 18,000 sinks.
 
 Groups are placed after the first global placement, by a step that finds the rows, the macros'
 halos and the taps from the database, and fixed there. They stand on a 20 um grid over the core
@@ -582,12 +591,12 @@ standard-cell area goes to spares. The run records give the counts of each relea
 
 Release 1.3.1 is the first change made on the spares. It uses 17 gates and the flop of six groups
 near the registers (g070, g071, g077, g080, g089 and g100), and ``eco/README.rst`` gives the logic
-that each one takes. The flop, spare_g077_sdfh_0, holds STATUS.base_refused. Its SI and SE join scan
-chain 6 in metal after u_regs.miss_count[3], the nearest flop of the three chains that were one
-flop short, so chains 0 to 4 and 6 hold 2,241 flops and chains 5 and 7 hold 2,240. The spare keeps its name, because sign-off's frozen
-check knows cells by name. The scan flush, the floorplan check and the spare report must therefore
-count a spare flop whose SI has left its group's tie net as a chain flop and a used spare as used,
-give the same result on release 1.3, and take the chain lengths from the layout that they check.
+that each one takes. The flop, spare_g077_sdfh_0, holds STATUS.base_refused. It joins scan chain 6
+after u_regs.miss_count[3], the nearest flop of the three chains that were one flop short (Modes
+and scan gives the lengths). The spare keeps its name, because sign-off's frozen check knows cells
+by name. The scan flush, the floorplan check and the spare report must therefore count a spare
+flop whose SI has left its group's tie net as a chain flop and a used spare as used, give the same
+result on release 1.3, and take the chain lengths from the layout that they check.
 
 Cell budget
 -----------
