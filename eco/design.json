@@ -74,12 +74,7 @@
       "+test=registers +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=corner_cases +seed=12",
-      "+test=base_refused +seed=21",
-      "+test=base_core_reset +seed=22",
-      "+test=base_ring_reset +seed=23",
-      "+test=base_clear +seed=24",
-      "+test=base_idle +seed=25"
+      "+test=corner_cases +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

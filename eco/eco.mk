@@ -8,10 +8,11 @@ ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL = $(ECO_SRC)/rtl/rfc_pkg.sv $(filter-out $(ECO_SRC)/rtl/rfc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 ECO_TB = $(addprefix $(ECO_SRC)/,tb/rfc_model_pkg.sv tb/rfc_axi_mem.sv tb/rfc_ring_master.sv tb/rfc_tb.sv)
 
-# the directed runs of the change, in eco/design.json too
+# The change's tests also run as later phases of the locked runs (registers, backpressure,
+# core_reset and ring_reset), which is how eco/design.json runs them, and here each runs alone.
 # A base write taken while idle behaves as in release 1.3, so base_idle is left out of the runs
 # that must fail there.
-ECO_START_RUNS ?= base_refused:21 base_clear:24 base_core_reset:22 base_ring_reset:23
+ECO_START_RUNS ?= base_refused:21 base_clear:24 base_core_reset:22 base_ring_reset:23 base_held_responses:26
 ECO_RUNS ?= $(ECO_START_RUNS) base_idle:25
 
 .PHONY: eco eco-sources eco-bench eco-bench-start

@@ -70,17 +70,19 @@
      address_t address;
 --- a/tb/rfc_tb.sv
 +++ b/tb/rfc_tb.sv
-@@ -216,6 +216,22 @@
+@@ -216,6 +216,24 @@
      .command_read_data(command_read_data)
    );
  
 +  // STATUS.base_refused
 +  // A test that knows STATUS.idle at a base write sets base_write_idle to 1 or 0 around it. Any
-+  // other base write counts as made while idle when the bench had no work in the core from the
-+  // start of the ring access to its end.
++  // other base write counts as made while busy when an accepted fetch request waited for its
++  // response from the start of the ring access to its end, and as made while idle when the bench
++  // had no work in the core over that time.
 +  base_refused_model status_model = new;
 +  int base_write_idle /* verilator public_flat_rw */ = -1;
 +  longint last_busy_cycle /* verilator public_flat_rw */ = 0;
++  longint last_answered_cycle /* verilator public_flat_rw */ = 0;
 +  longint last_core_reset_cycle /* verilator public_flat_rw */ = -1;
 +
 +  always @(negedge core_rst_n)
@@ -93,7 +95,7 @@
    // failures
    string test_name /* verilator public_flat_rw */ = "workload";
    int error_count /* verilator public_flat_rw */ = 0;
-@@ -1371,6 +1387,8 @@
+@@ -1371,6 +1389,8 @@
      static task ring_access(bit write, int address, logic [REG_DATA_BITS-1:0] data, output logic [2:0] status,
                                 output logic [REG_DATA_BITS-1:0] read_data, input int node = 0,
                                 input bit response = 1'b0);
@@ -102,7 +104,7 @@
        command_write = write;
        command_response = response;
        command_node = 2'(node);
-@@ -1382,8 +1400,31 @@
+@@ -1382,8 +1402,38 @@
        read_data = command_read_data;
        command_valid = 1'b0;
        wait (!command_done);
@@ -117,14 +119,21 @@
 +      int idle;
 +      int made;
 +      bit reset_met;
++      bit response_owed;
 +      reset_met = last_core_reset_cycle >= issue_cycle;
++      response_owed = last_answered_cycle < issue_cycle;
 +      if (write) begin
 +        made = (status == 3'd7 || (status == 3'd0 && reset_met)) ? -1 : (status == 3'd0) ? 1 : 0;
 +        idle = base_write_idle;
-+        if (idle < 0 && last_busy_cycle < issue_cycle)
++        if (idle < 0 && response_owed)
++          idle = 0;
++        else if (idle < 0 && last_busy_cycle < issue_cycle)
 +          idle = 1;
 +        status_model.write(address, data, idle, made);
 +      end else if (address == REG_STATUS && status == 3'd0 && !reset_met) begin
++        if (response_owed && read_data[0])
++          fail($sformatf("STATUS %h: idle while a fetch request waited for its response over the whole access",
++                         read_data));
 +        if (!status_model.agrees(read_data))
 +          fail($sformatf("STATUS %h: base_refused %0d, expected %0d", read_data, read_data[STATUS_BASE_REFUSED],
 +                         status_model.value));
@@ -134,7 +143,7 @@
      static task ring_write(int address, logic [REG_DATA_BITS-1:0] data, int expected_status = 0);
        logic [2:0] status;
        logic [REG_DATA_BITS-1:0] read_data;
-@@ -1402,11 +1443,16 @@
+@@ -1402,11 +1452,16 @@
      static task ring_expect(int address, logic [REG_DATA_BITS-1:0] expected, input int expected_status = 0);
        logic [REG_DATA_BITS-1:0] data;
        ring_read(address, data, expected_status);
@@ -151,7 +160,7 @@
        choose_bases();
        for (int p = 0; p < PICTURES; p++) begin
          ring_write(REG_TILE_BASE + p, 32'(tile_base[p]));
-@@ -4159,8 +4205,549 @@
+@@ -4159,8 +4214,651 @@
        if (cases == 0)
          fail("no core reset came while a failed fill was still running");
      endtask
@@ -212,7 +221,7 @@
 +      logic [2:0] status;
 +      logic [REG_DATA_BITS-1:0] data;
 +      int unmapped [4] = '{8'h03, 8'h0c, 8'h0f, 8'h14};
-+      watchdog_cycles = 300000;
++      watchdog_cycles = cycle + 300000;
 +      program_bases();
 +      expect_status(32'h1, "idle at the start");
 +      for (int r = 0; r < 2 * PICTURES; r++) begin
@@ -377,7 +386,7 @@
 +    // base writes while idle, which release 1.3 takes alike
 +    static task test_base_idle();
 +      int key;
-+      watchdog_cycles = 150000;
++      watchdog_cycles = cycle + 150000;
 +      program_bases();
 +      quick_memory();
 +      expect_status(32'h1, "idle at the start");
@@ -432,7 +441,7 @@
 +    // clear of STATUS.base_refused by writing 1, and writes that leave it
 +    static task test_base_clear();
 +      int key;
-+      watchdog_cycles = 150000;
++      watchdog_cycles = cycle + 150000;
 +      program_bases();
 +      quick_memory();
 +      hold_busy(tile_key(0, 60, 1), 2500);
@@ -513,7 +522,7 @@
 +      int low_cycles;
 +      int edges;
 +      bit done;
-+      watchdog_cycles = 200000;
++      watchdog_cycles = cycle + 200000;
 +      program_bases();
 +      pool_sets(1, 24, 16, 16, 4);
 +      pool_sets(2, 28, 16, 16, 4);
@@ -608,8 +617,11 @@
 +      bit made;
 +      int outcomes [3];
 +      outcomes = '{0, 0, 0};
-+      watchdog_cycles = 200000;
++      watchdog_cycles = cycle + 200000;
 +      program_bases();
++
++      // Run after ring_reset, whose base writes in traffic may have set the flag, so it starts clear.
++      ring_write(REG_STATUS, 32'h8);
 +      for (int step = 0; step < 16; step++) begin
 +        hold_busy(tile_key(0, 60, 4 * step + 1), 2500);
 +        address = REG_TILE_BASE + (step * 3) % (2 * PICTURES);
@@ -677,6 +689,8 @@
 +        if (step == 14 && made && data[3])
 +          fail($sformatf("step 14: ring reset %0.1f ns into the response of a clear, then base_refused 1",
 +                         fall_time - response_time));
++        if (step == 14 && !made)
++          fail("step 14: ring reset before the response of the clear had started");
 +        if (step == 15 && !data[3])
 +          fail("step 15: base_refused lost over a ring reset with no access");
 +        if (step < 14)
@@ -691,17 +705,151 @@
 +      if (outcomes[2] < 8)
 +        fail($sformatf("only %0d ring resets fell in the response of a refused write", outcomes[2]));
 +    endtask
++
++    // Responses held behind a low fetch_rsp_ready are accepted work that is not done yet, so
++    // STATUS.idle stays 0 until the last of them is taken, and base writes and flushes meanwhile
++    // are refused or ignored. The held requests include a miss, whose fill ends while they wait.
++    static task test_base_held_responses();
++      int resident [16];
++      int miss_key;
++      int hits;
++      int misses;
++      int hits_after;
++      int misses_after;
++      int held;
++      logic [REG_DATA_BITS-1:0] value;
++      logic [REG_DATA_BITS-1:0] data;
++      watchdog_cycles = cycle + 60000;
++      program_bases();
++      quick_memory();
++      one_per_set(resident);
++      miss_key = tile_key(1, 90, 6);
++      write_tile(miss_key, PATTERN_NOISY);
++      make_resident(resident);
++
++      // six requests, one per response entry
++      response_stall_percent = 100;
++      fetch(resident[0], random_range(0, 15), 1'b0);
++      fetch(resident[5], random_range(0, 15), 1'b1);
++      fetch(miss_key, random_range(0, 15), 1'(random32()));
++      fetch(resident[10], random_range(0, 15), 1'b0);
++      fetch(resident[15], random_range(0, 15), 1'b1);
++      fetch(resident[3], random_range(0, 15), 1'(random32()));
++      while (request_queue.size() != 0 || driving != null || u_memory.busy() || writes_open() != 0)
++        @(posedge core_clk);
++      wait_cycles(200);
++      if (!fetch_rsp_valid || outstanding.size() != 6)
++        fail($sformatf("%0d responses owed and fetch_rsp_valid %0d after the fill, expected 6 held", outstanding.size(),
++                       fetch_rsp_valid));
++      expect_status(32'h0, "six responses held");
++
++      // A base write here is refused by the model's own rule.
++      value = other_value(REG_TILE_BASE + 2);
++      ring_write(REG_TILE_BASE + 2, value);
++      ring_expect(REG_TILE_BASE + 2, base_value(REG_TILE_BASE + 2));
++      expect_status(32'h8, "TILE_BASE2 written with six responses held");
++      ring_write(REG_STATUS, 32'h8);
++
++      // drained, and a flush that must be ignored
++      ring_write(REG_CTRL, 32'h1);
++      drain_cycle = cycle;
++      expect_status(32'h0, "drained with six responses held");
++      ring_write(REG_CTRL, 32'h3);
++      ring_expect(REG_CTRL, 32'h1);
++      drain_cycle = -1;
++      ring_write(REG_CTRL, 32'h0);
++
++      // down to the last response
++      response_stall_percent = 0;
++      while (outstanding.size() > 2)
++        @(posedge core_clk);
++      response_stall_percent = 100;
++      wait_cycles(20);
++      held = outstanding.size();
++      if (held != 1 || !fetch_rsp_valid)
++        fail($sformatf("%0d responses owed and fetch_rsp_valid %0d, expected the last one held", held,
++                       fetch_rsp_valid));
++      expect_status(32'h0, "last response held");
++      value = other_value(REG_HDR_BASE + 1);
++      ring_write(REG_HDR_BASE + 1, value);
++      ring_expect(REG_HDR_BASE + 1, base_value(REG_HDR_BASE + 1));
++      expect_status(32'h8, "HDR_BASE1 written with the last response held");
++      ring_write(REG_STATUS, 32'h8);
++      expect_status(32'h0, "flag cleared with a response held");
++
++      // taken once the responses drain
++      response_stall_percent = 0;
++      wait_quiet();
++      expect_status(32'h1, "every response taken");
++      value = other_value(REG_HDR_BASE + 1);
++      ring_write(REG_HDR_BASE + 1, value);
++      ring_expect(REG_HDR_BASE + 1, value & 32'h0fff_ffff);
++      expect_status(32'h1, "HDR_BASE1 written once idle");
++      hdr_base[1] = BASE_BITS'(value);
++      program_bases();
++
++      // The flush was ignored, so a resident tile still hits.
++      read_counts(hits, misses);
++      fetch(resident[0], random_range(0, 15), 1'b1);
++      wait_quiet();
++      read_counts(hits_after, misses_after);
++      if (hits_after != hits + 1 || misses_after != misses)
++        fail($sformatf("resident tile after a flush with responses held: %0d hits and %0d misses, expected a hit",
++                       hits_after - hits, misses_after - misses));
++      check_counts();
++      note("STATUS.idle 0 with six fetch responses held and with the last one, base writes refused");
++    endtask
    endclass
  
-+  // cycles in which the bench had work in the core
-+  always @(posedge core_clk)
++  // cycles in which the bench had work in the core, and in which no fetch response was owed
++  always @(posedge core_clk) begin
 +    if (traffic_on || !bench::quiet())
 +      last_busy_cycle <= cycle;
++    if (outstanding.size() == 0)
++      last_answered_cycle <= cycle;
++  end
 +
    // run selection
    initial begin
      int seed;
-@@ -4251,6 +4838,11 @@
+@@ -4218,6 +4916,8 @@
+         bench::test_backpressure();
+         bench::wait_quiet();
+         bench::test_incompressible();
++        bench::wait_quiet();
++        bench::test_base_held_responses();
+       end
+       "core_reset": begin
+         bench::test_core_reset();
+@@ -4225,17 +4925,26 @@
+         bench::test_reset_at_grant();
+         bench::wait_quiet();
+         bench::test_error_reset();
++        bench::wait_quiet();
++        bench::test_base_core_reset();
+       end
+       "drain_reset": bench::test_drain_reset();
+       "ring_reset": begin
+         bench::test_ring_reset();
++        bench::test_base_ring_reset();
+         bench::test_ring_test_mode();
+       end
+       "ring_core_reset": begin
+         bench::test_ring_core_reset();
+         bench::test_release_before_access();
+       end
+-      "registers": bench::test_registers();
++      "registers": begin
++        bench::test_registers();
++        bench::wait_quiet();
++        bench::test_base_refused();
++        bench::test_base_clear();
++        bench::test_base_idle();
++      end
+       "random": bench::test_random();
+       "corner_cases": bench::test_corner_cases();
+       "same_bank_fills": bench::test_same_bank_fills();
+@@ -4251,6 +4960,12 @@
        "error_reset": bench::test_error_reset();
        "ring_test_mode": bench::test_ring_test_mode();
        "release_before_access": bench::test_release_before_access();
@@ -710,6 +858,7 @@
 +      "base_clear": bench::test_base_clear();
 +      "base_core_reset": bench::test_base_core_reset();
 +      "base_ring_reset": bench::test_base_ring_reset();
++      "base_held_responses": bench::test_base_held_responses();
        "full_write_table": begin
          bench::program_bases();
          bench::full_write_table();
