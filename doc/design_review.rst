@@ -390,10 +390,10 @@ those of the patched testbench's own runs, made before the release run, which re
      - The ECO script's fanout check, which passed the eight gated pins in its first run, and
        ``make eco-fanout-selftest``, in which the check stops on the shared write term because it
        reaches u_regs.drain, u_regs.flush and both error flags. ``drain_reset`` and the other
-       locked runs on the patched bench, which pass there (``make eco-bench``, 17 of 17 runs with
-       the testbench of commit bbc32d2, and sign-off's bench check of rfc_eco2, 21 of 21 items at
-       commit a196760). Sign-off's equivalence of the rfc_eco2 netlist with the patched RTL's
-       synthesis, release run
+       locked runs on the patched bench, which pass there (``make eco-bench``, 18 of 18 runs with
+       the testbench of commit 165bed3, and sign-off's bench check of rfc_eco2, 16 of 16 items
+       with the twelve locked runs). Sign-off's equivalence of the rfc_eco2 netlist with the
+       patched RTL's synthesis, release run
    * - G3
      - No net of 1.3 means "a base write", so setting the flag needs an eight-way OR or an address
        decode. The change is then about 21 gates and one flop, a dozen of them AND-type, while the
@@ -415,19 +415,21 @@ those of the patched testbench's own runs, made before the release run, which re
        are always separate accesses. The refusal, flag and clear runs (``base_refused``,
        ``base_clear``, ``base_core_reset`` and ``base_ring_reset``) are the ones that must fail on
        1.3's RTL. ``base_idle``, the write taken while idle, is left out of them.
-     - ``make eco-bench-start``, which runs the four runs of ``ECO_START_RUNS`` on 1.3's RTL and
-       fails unless each of them fails. With the patched testbench of commit bbc32d2, release 1.3
-       fails all four (9, 25, 40 and 7 check failures) and passes ``base_idle``
+     - ``make eco-bench-start``, which runs the tests of ``ECO_START_RUNS`` alone on 1.3's RTL
+       and fails unless each of them fails. With the patched testbench of commit 165bed3, release
+       1.3 fails all five (9, 25, 40, 7 and 6 check failures, ``base_held_responses`` being the
+       fifth) and passes ``base_idle``
    * - G5
      - The planned runs reset only the core. Nothing showed that a ring reset alone, cutting off a
        refused write's response, leaves bit 3 set.
      - low
      - A run with a ring reset alone during a refused write, in which STATUS is then read at the
        node's first allowed access.
-     - ``base_ring_reset`` of the patched bench (``make eco-bench``). With the testbench of commit
-       bbc32d2, 9 of its 14 ring resets fell in the refused write's response and each left bit 3
-       set. It passes on the patched RTL and fails on 1.3's (``step 0: ring reset 1.3 ns into the
-       response of a refused write, then base_refused 0``)
+     - ``base_ring_reset`` of the patched bench, a phase of ``ring_reset`` and also run alone
+       (``make eco-bench``). With the testbench of commit 165bed3, 9 of its 14 ring resets fell in
+       the refused write's response at seed 7 as at seed 23, and each left bit 3 set. The test
+       fails if fewer than eight do. It passes on the patched RTL and fails on 1.3's (``step 0:
+       ring reset 1.3 ns into the response of a refused write, then base_refused 0``)
 
 The reviewer also confirmed from the RTL that the idle flags are registered and that a fill reads
 its base two or more cycles after its request is accepted, so taking idle in the access cycle

@@ -379,18 +379,46 @@ Release 1.3.1 refuses a write to a base register while STATUS.idle is 0 and reco
 in STATUS bit 3 (RFC block interface, Registers). Its RTL is release 1.3's with ``eco/rtl.patch``
 applied, and its tests stand beside it in ``eco/tb.patch``, because ``tb/`` must stay equal to the
 locked copy. make applies both patches to copies under ``build/eco2/src`` (``make eco-sources``),
-so ``rtl/`` and ``tb/`` still build release 1.3. ``make eco-bench`` runs the twelve locked runs and
-the five runs of the change on the patched copy. ``make eco-bench-start`` runs the patched
-testbench on the RTL of release 1.3 with the four runs listed in ``ECO_START_RUNS`` of
-``eco/eco.mk``, and it passes only if each of them fails. Sign-off's configuration
-``signoff/rfc_eco2.toml`` takes the same seventeen runs from ``eco/design.json``.
+so ``rtl/`` and ``tb/`` still build release 1.3.
+
+Sign-off's design check allows twelve bench runs, so the six tests of the change run as later
+phases of four locked runs, in the same way as the pair buffer's tests, and ``eco/design.json``
+holds the twelve locked plusargs alone. Sign-off's configuration ``signoff/rfc_eco2.toml`` takes
+its runs from there. Every test of the change can still be run alone by its ``+test`` name.
+``make eco-bench`` runs the twelve locked runs on the patched copy and then each test of the
+change alone. ``make eco-bench-start`` runs the patched testbench on the RTL of release 1.3 with
+the five tests listed in ``ECO_START_RUNS`` of ``eco/eco.mk``, each alone, and it passes only if
+each of them fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Locked run
+     - Phases added after its own, in this order
+   * - ``+test=registers +seed=9``
+     - ``base_refused``, ``base_clear``, ``base_idle``
+   * - ``+test=backpressure +seed=4``
+     - ``base_held_responses``
+   * - ``+test=core_reset +seed=5``
+     - ``base_core_reset``
+   * - ``+test=ring_reset +seed=7``
+     - ``base_ring_reset``, between ``ring_reset``'s own phase and ``ring_test_mode``
+
+Each phase starts with ``program_bases``, which waits until the earlier phases' work has ended,
+and its watchdog counts from its own start. ``ring_reset``'s own phase writes TILE_BASE2 in
+traffic, where the write may be refused, so ``base_ring_reset`` clears bit 3 before its first
+step.
 
 The reference model keeps bit 3 as the design should. A base write made while idle is 0 sets
 it, a STATUS write with data bit 3 at 1 clears it, a core reset clears it and a ring reset leaves
 it. Every STATUS read of the block's node that ends with status 0 and that no core reset met is
 compared with the model, and so is STATUS wherever a test checks the registers. A test that knows
-idle at a base write tells the model. Any other base write counts as made while idle when the
-bench had no work in the core from the start of the ring access to its end. Where the bench
+idle at a base write tells the model. Any other base write counts as made while busy when a fetch
+request that the block had accepted waited for its response from the start of the ring access to
+its end, and as made while idle when the bench had no work in the core over that time. A STATUS
+read made while such a response was owed must also show idle at 0 (see Readings of the
+specification), which the bench checks at every STATUS read of the block's node. Where the bench
 cannot know idle, as for the base writes of ``ring_reset`` under traffic, or cannot know whether a
 cut-off access was made, the model leaves the bit open and takes it from the next STATUS read,
 which then checks nothing about bit 3.
@@ -406,10 +434,10 @@ until its own work has ended, as software must from release 1.3.1 on, and those 
    :header-rows: 1
    :widths: 22 50 28
 
-   * - Plusargs
-     - What the run does
+   * - Test, and the seed when run alone
+     - What the test does
      - Covers
-   * - ``+test=base_refused +seed=21``
+   * - ``base_refused``, seed 21
      - Each of the eight base registers is written while a tile write, whose B responses the
        memory holds for 2,000 cycles, keeps the block busy. The register must keep its value and
        STATUS must read 0x8, and a write of 0x8 to STATUS clears it. While the block is busy again,
@@ -417,7 +445,7 @@ until its own work has ended, as software must from release 1.3.1 on, and those 
        neighbours 0x03, 0x0c, 0x0f and 0x14, and packets for other nodes must leave the flag clear.
        The idle edge sweep (below) comes last.
      - Refusal at every base address, the decode's limits, idle taken where CTRL.flush takes it
-   * - ``+test=base_clear +seed=24``
+   * - ``base_clear``, seed 24
      - With the flag set by a refusal, STATUS is written with 0, with bits 1 and 2 and with every
        bit but bit 3, and CTRL and the unmapped 0x03 are written with bit 3. The flag must stay.
        It is cleared while busy, twice. A refusal followed by a clear leaves 0, and a clear
@@ -425,7 +453,7 @@ until its own work has ended, as software must from release 1.3.1 on, and those 
        cleared there. Last, bit 3 is set beside read_error and write_error, and each flag is
        cleared alone and then all at once.
      - Clear by writing 1, bit 3 beside bits 1 and 2, G4
-   * - ``+test=base_core_reset +seed=22``
+   * - ``base_core_reset``, seed 22
      - Four rounds, each with the flag set by a refusal and then a core reset of 16 cycles, with
        the memory reset too. In rounds 0 to 2 the reset comes in traffic and work is presented at
        the release. A ring access started before the reset takes its last byte at the 4th ring
@@ -435,17 +463,28 @@ until its own work has ended, as software must from release 1.3.1 on, and those 
        with no work presented, and it must be taken. TILE_BASE1, refused before the reset, and
        HDR_BASE3 must read zero after it.
      - Flag cleared by a core reset, guard active from the first access after it
-   * - ``+test=base_ring_reset +seed=23``
+   * - ``base_ring_reset``, seed 23
      - Sixteen steps with the block held busy. In steps 0 to 13 a ring reset alone, of 4 to 7 ring
        cycles, cuts a refused base write, in eight steps 0 to 5 ring edges into its response and
        in six steps earlier. STATUS is read at the node's first allowed access after the release
        and must answer with status 0 and idle 0, and with bit 3 set wherever the reset came after
        the response had started, because the write was then made. The register must keep its
-       value. Step 14 cuts off a clear, after which bit 3 must read 0, and step 15 resets an idle
-       ring with the flag set, which must stay. The run fails unless eight or more resets fell in
-       a response.
+       value. Step 14 cuts off a clear in its response, after which bit 3 must read 0, and step 15
+       resets an idle ring with the flag set, which must stay. The test fails unless eight or more
+       resets of steps 0 to 13 fell in a response, and unless the reset of step 14 did.
      - G5, flag kept over a ring reset
-   * - ``+test=base_idle +seed=25``
+   * - ``base_held_responses``, seed 26
+     - Sixteen tiles are made resident and a seventeenth is written. With ``fetch_rsp_ready`` held
+       low, six requests are sent, one for each response FIFO entry, among them a miss of the
+       seventeenth tile. Once its fill and every memory transaction have ended,
+       ``fetch_rsp_valid`` must be high and STATUS must read 0. A write of TILE_BASE2 must then be
+       refused, which the model predicts from the held responses alone. With drain set STATUS must
+       still read 0, and a flush must be ignored. The responses are then taken down to the last
+       one, where STATUS must again read 0 and a write of HDR_BASE1 must be refused. Once every
+       response is taken, STATUS must read 1 and a write of HDR_BASE1 must be taken. Last, a
+       resident tile must still hit, because the flush was ignored.
+     - STATUS.idle while fetch responses are held, base writes and flush in that state
+   * - ``base_idle``, seed 25
      - Each base written while idle, then base writes just after a busy spell, with drain set and
        with read_error set. Each must be taken and leave STATUS as it was. Last, new bases of
        picture 2 outside every planned area (0x8000 for tiles, 0x7000 for headers) carry a tile,
@@ -461,7 +500,7 @@ The idle edge sweep at the end of ``base_refused`` checks that a base write take
 cycle of its access, as a write of CTRL.flush does. A tile write's header write waits for its data
 write's B, so with B responses a set number of cycles after their bursts, the cycle in which idle
 rises moves by two with each cycle of B latency and by one with each core cycle that the tile is
-presented later. The run first searches for the smallest latency at which a base write, issued at
+presented later. The test first searches for the smallest latency at which a base write, issued at
 a fixed ring edge right after a drain write, is refused. At that latency and one below it, with
 the tile presented 0 to 4 core cycles after a fixed ring edge, it issues a base write and, in a
 second pass, a flush at the same point, and both must see the same idle. Note that
@@ -469,19 +508,56 @@ second pass, a flush at the same point, and both must see the same idle. Note th
 the 1 ns core clock, the default and sign-off's. They have not been run at another
 ``+period_ns``.
 
-Results of the change's runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of the change's tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results below come from the patched testbench of commit bbc32d2. ``make eco-bench`` passes all
-17 runs on the patched RTL. ``make eco-bench-start`` fails all four runs of ``ECO_START_RUNS`` on
-the RTL of release 1.3, where base writes are taken while busy and STATUS has no bit 3.
-``base_idle`` and the twelve locked runs pass there with the patched testbench.
+The results below come from the patched testbench of commit 165bed3 in Verilator 5.046.
+``make eco-bench`` passes all 18 runs on the patched RTL, the twelve locked runs with their new
+phases and the six tests alone. The twelve runs took 13.8 and 15.4 s together in two runs, with
+other jobs on the machine, the longest ``miss`` (2.7 and 2.9 s). The four runs that carry the
+change's phases grow as follows, against the patched testbench of commit bbc32d2, which ran the
+same tests as runs of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Cycles, bbc32d2
+     - Cycles, 165bed3
+     - Seconds, 165bed3
+   * - ``registers`` (seed 9)
+     - 10,789
+     - 114,769
+     - 2.4 and 2.9
+   * - ``backpressure`` (seed 4)
+     - 7,749
+     - 13,599
+     - 0.4 and 0.5
+   * - ``core_reset`` (seed 5)
+     - 35,569
+     - 65,774
+     - 1.6 and 2.0
+   * - ``ring_reset`` (seed 7)
+     - 5,827
+     - 89,267
+     - 2.6 and 2.7
+
+The phases check the same cases under the locked runs' seeds. In ``registers`` the idle edge sweep
+finds refusals from a B latency of 53 cycles, as at seed 21, and around the edge 2 base writes are
+taken and 8 refused, each as the flush at the same point. In ``ring_reset`` 9 of the 14 ring
+resets of steps 0 to 13 fall after the refused write's response has started, as at seed 23. In
+``backpressure`` six responses and then one are held. ``registers``, ``core_reset``,
+``ring_reset``, ``backpressure`` and ``base_held_responses`` alone also pass at seeds 30 to 33.
+
+``make eco-bench-start`` fails all five tests of ``ECO_START_RUNS`` on the RTL of release 1.3,
+where base writes are taken while busy and STATUS has no bit 3.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 12 70
 
-   * - Run
+   * - Test, alone
      - Patched RTL
      - Release 1.3's RTL, with the first failure
    * - ``base_refused``
@@ -500,29 +576,49 @@ the RTL of release 1.3, where base writes are taken while busy and STATUS has no
      - pass
      - fail, 7 check failures. ``step 0: ring reset 1.3 ns into the response of a refused write,
        then base_refused 0``
+   * - ``base_held_responses``
+     - pass
+     - fail, 6 check failures. ``register 00000006: expected 00003000, got 0b4b710a``, the
+       refused TILE_BASE2 write taken
    * - ``base_idle``
      - pass
      - pass, not in ``ECO_START_RUNS``
 
-In ``base_ring_reset`` 9 of the 14 ring resets of steps 0 to 13 fell after the refused write's
-response had started, and bit 3 was set after each of them. On release 1.3 ``base_refused`` also
-shows what the guard prevents: the base moved while busy sends the held tile's write elsewhere
-(``write at 3547a69640 of 6 beats matches no tile write``).
+With the patched testbench on release 1.3's RTL, ``registers``, ``backpressure``, ``core_reset``
+and ``ring_reset`` now fail as well, each first in a phase of the change, while the other eight
+locked runs and ``base_idle`` pass. On release 1.3 ``base_refused`` also shows what the guard
+prevents: the base moved while busy sends the held tile's write elsewhere (``write at 3547a69640
+of 6 beats matches no tile write``).
 
-Sign-off's function checks were run on the patched copy with the same five runs in
-``eco/design.json`` (``signoff run signoff/rfc_eco2.toml --only bench,coverage,mutants``, commit
-a196760). The bench check passes 21 of 21 items. Coverage reaches 99.81% of lines (1566 of 1569)
-and 99.43% of branches (697 of 701). The lines and branches not reached are the ring node and
-bank arbiter cases listed under Mutants, so every line and branch of the change is reached. The mutant check
-caught 28 of 30 over all modules, with 2 more proved equivalent and 1 set aside, and 18 of 20 in
-the control logic. One mutant of the draw fell in the change (``u_regs.base_write_taken`` stuck
-at 0), and ``ring_reset`` caught it. The four survivors lie outside the change. Three are the
-survivors of release 1.3, in ``rfc_axi_rd`` (read descriptor count), ``rfc_axi_wr`` (W queue room)
-and ``rfc_comp_lane`` (compressor discard). The change leaves these modules as they are, so the
-proofs under Mutants and Invariant proofs still hold for them.
-The fourth, in ``rfc_rsp_fifo``, holds the value of the response FIFO's empty flag in its reset
-branch at 1. It was not in release 1.3's draw, has not been examined further, and stays listed
-with no test or proof.
+Sign-off's function checks were run on the patched copy at commit 165bed3 (``signoff run
+signoff/rfc_eco2.toml --only design,bench,coverage,mutants``). The design check passes 14 of 14
+items with 12 runs, and the bench check 16 of 16. Coverage reaches 99.81% of lines (1566 of 1569)
+and 99.43% of branches (697 of 701), as with seventeen runs. The lines and branches not reached
+are the ring node and bank arbiter cases listed under Mutants, so every line and branch of the
+change is reached. The mutant check caught 28 of 30 over all modules, with 2 more proved
+equivalent and 1 set aside, and 19 of 20 in the control logic, against 18 of 20 before. One mutant
+of the draw fell in the change (``u_regs.base_write_taken`` stuck at 0), and it was caught
+(sign-off names ``random`` at seed 10), since no base can be programmed under it. The three
+survivors are those of release 1.3, in ``rfc_axi_rd`` (read descriptor count), ``rfc_axi_wr``
+(W queue room) and ``rfc_comp_lane`` (compressor discard). The change leaves these modules as
+they are, so the proofs under Mutants and Invariant proofs still hold for them.
+
+The survivor that the tests of commit bbc32d2 left in the control draw held the response FIFO's
+empty flag at 1 (``rfc_rsp_fifo``, the value set after the reset test stuck at 1). The flag feeds
+the scheduler's idle, so with it STATUS.idle can read 1 while responses still wait behind a low
+``fetch_rsp_ready``, and the change then takes a base write there. No test held responses once
+everything else had ended, which ``base_held_responses`` now does. In a scratch copy of the
+patched RTL with ``empty`` set to 1 in both branches, built with the testbench of commit 165bed3,
+``backpressure`` fails with 17 check failures, the first ``STATUS 00000001: idle while a fetch
+request waited for its response over the whole access``, and ``base_held_responses`` alone fails
+as well. The other eleven locked runs pass on it, and the unmutated copy passes all of them.
+Sign-off's draw now counts it caught by ``backpressure``.
+
+The checks that these cases were reached were also seen to fail, each on a copy of the bench in a
+folder of its own. With the held responses taken down to two instead of one, ``backpressure``
+fails with ``2 responses owed and fetch_rsp_valid 1, expected the last one held``. With the ring
+reset of step 14 moved ahead of the clear's response, ``ring_reset`` fails with ``step 14: ring
+reset before the response of the clear had started``.
 
 Hand mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,8 +626,9 @@ Hand mutants of the change
 The mutant check draws its mutants over the whole block, and only one of its draw fell in the
 change, so 22 mutants of the changed logic were made by hand. Each is one edit of the patched RTL in a scratch copy, built in Verilator
 and run with the patched testbench of commit bbc32d2 on all 17 runs, and the unmutated copy passes
-all 17. This was done once. The copies and the scripts that made them are not in the repository
-and there is no make target for them, so the table is a record of that run and is not repeated by
+all 17. This was done once, before the tests became phases of the locked runs, and it has not been
+repeated with them. The copies and the scripts that made them are not in the repository and there
+is no make target for them, so the table is a record of that run and is not repeated by
 ``make signoff``.
 
 .. list-table::
@@ -581,6 +678,12 @@ Where the specification leaves a choice, the bench takes these readings.
   reads bits 31:3 as zero up to release 1.3, and from release 1.3.1 bits 31:4, with bit 3 as
   base_refused.
 * A write to a read-only register answers with status 0 and changes nothing.
+* The list of what must be empty for STATUS.idle (RFC block interface, Registers) names the
+  request queue but not the response FIFO. The bench takes a fetch request as accepted work until
+  its response has been taken, because idle rises once the accepted work is done and software
+  resets the core once it sees idle, which would lose a held response. STATUS.idle therefore
+  reads 0 while a response waits behind a low ``fetch_rsp_ready``, and a base write is refused
+  and a flush ignored then.
 * A write response with status 1 or 2 may carry the written data or zero.
 * A second request that finds its line still filling counts as a miss.
 * A write that a ring reset cuts may or may not have taken effect, so the bench only cuts writes

@@ -27,27 +27,29 @@ layers stay those of 1.3. make applies the patches here to copies under ``build/
        clears and the core reset clears. STATUS reads it as bit 3.
    * - ``tb.patch``
      - The reference model's STATUS bit 3, a wait in ``program_bases`` until the bench's own work
-       has ended, and the five runs of the change: a write refused while busy (``base_refused``),
+       has ended, and the six tests of the change: a write refused while busy (``base_refused``),
        the clear of bit 3 (``base_clear``), a core reset in mid-traffic (``base_core_reset``), a
-       ring reset alone during a refused write (``base_ring_reset``) and writes taken while idle
-       (``base_idle``).
+       ring reset alone during a refused write (``base_ring_reset``), fetch responses held behind
+       a low ``fetch_rsp_ready`` (``base_held_responses``) and writes taken while idle
+       (``base_idle``). They run as later phases of the locked runs ``registers``,
+       ``backpressure``, ``core_reset`` and ``ring_reset``, and each can also run alone.
    * - ``eco2.tcl``
      - The layout change, run by ``make eco``.
    * - ``eco.mk``
      - Patches, synthesis of the patched RTL, the layout change and its GDS, ``make eco-bench``
-       (the twelve locked runs and the five of the change on the patched copy),
-       ``make eco-bench-start`` (the four runs of ``ECO_START_RUNS`` on 1.3's RTL, each of which
+       (the twelve locked runs and each test of the change alone, on the patched copy),
+       ``make eco-bench-start`` (the five tests of ``ECO_START_RUNS`` on 1.3's RTL, each of which
        must fail) and ``make eco-fanout-selftest``.
    * - ``design.json``
-     - The design description of the patched sources, for sign-off's configuration
-       ``signoff/rfc_eco2.toml``.
+     - The design description of the patched sources, with the twelve locked runs, for sign-off's
+       configuration ``signoff/rfc_eco2.toml``.
 
-``ECO_START_RUNS`` holds ``base_refused``, ``base_clear``, ``base_core_reset`` and
-``base_ring_reset``. ``base_idle`` is left out, because a base write taken while idle behaves
-exactly as in release 1.3, so that run passes there as well (Design review, G4). With the patched
-testbench of commit bbc32d2, ``make eco-bench`` passes all 17 runs on the patched RTL, and
-``make eco-bench-start`` fails all four on 1.3's. The runs and their results are described in RFC
-block verification, Base writes refused in release 1.3.1.
+``ECO_START_RUNS`` holds ``base_refused``, ``base_clear``, ``base_core_reset``,
+``base_ring_reset`` and ``base_held_responses``. ``base_idle`` is left out, because a base write
+taken while idle behaves exactly as in release 1.3, so that test passes there as well (Design
+review, G4). With the patched testbench of commit 165bed3, ``make eco-bench`` passes all 18 runs
+on the patched RTL, and ``make eco-bench-start`` fails all five on 1.3's. The tests and their
+results are described in RFC block verification, Base writes refused in release 1.3.1.
 
 The layout change
 -----------------
