@@ -407,9 +407,10 @@ writes and answer with status 2.
      - Tiles whose first row pair was accepted, modulo 2^32.
 
 Every register resets to zero on a core reset, ID aside. STATUS.idle is 1 when the request queue,
-the fill queue, the decompressor lanes, the pair buffer, the compressor lanes, the staging memories
-and the write table are empty, no rewrite waits for its grant, and no AXI transaction is
-outstanding. While the drain bit is set no fetch request and no new tile is accepted, so idle rises
+the fill queue, the decompressor lanes, the fetch response buffer, the pair buffer, the compressor
+lanes, the staging memories and the write table are empty, no rewrite waits for its grant, and no
+AXI transaction is outstanding. A fetch response held by a low ``fetch_rsp_ready`` therefore keeps
+idle at 0, as it has since release 1.0. While the drain bit is set no fetch request and no new tile is accepted, so idle rises
 once the work already accepted is done.
 
 From release 1.3.1 a base register takes a write only while STATUS.idle is 1, and a write at

@@ -265,8 +265,8 @@ RTL was written, and again when the pair buffer moved the rewrite grant ahead of
    it, but the beat is not installed. A read started in the cycle in which the write is issued is
    such an outstanding read, because the read master sees the write one cycle later.
 8. The drain bit stops new fetch requests at the port and new tiles at a tile boundary. Idle is
-   reported only when the request queue, fills, lanes, pair buffer, compressor, staging and write
-   table are empty and every AXI response has arrived, so that a core reset after idle loses no
+   reported only when the request queue, fills, lanes, fetch response buffer, pair buffer,
+   compressor, staging and write table are empty and every AXI response has arrived, so that a core reset after idle loses no
    header write and orphans no read.
 
 Base registers

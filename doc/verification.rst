@@ -678,12 +678,13 @@ Where the specification leaves a choice, the bench takes these readings.
   reads bits 31:3 as zero up to release 1.3, and from release 1.3.1 bits 31:4, with bit 3 as
   base_refused.
 * A write to a read-only register answers with status 0 and changes nothing.
-* The list of what must be empty for STATUS.idle (RFC block interface, Registers) names the
-  request queue but not the response FIFO. The bench takes a fetch request as accepted work until
-  its response has been taken, because idle rises once the accepted work is done and software
-  resets the core once it sees idle, which would lose a held response. STATUS.idle therefore
-  reads 0 while a response waits behind a low ``fetch_rsp_ready``, and a base write is refused
-  and a flush ignored then.
+* Up to release 1.3 the list of what must be empty for STATUS.idle (RFC block interface,
+  Registers) named the request queue but not the fetch response buffer, which the RTL has always
+  counted. The bench takes a fetch request as accepted work until its response has been taken,
+  because idle rises once the accepted work is done and software resets the core once it sees
+  idle, which would lose a held response. STATUS.idle therefore reads 0 while a response waits
+  behind a low ``fetch_rsp_ready``, and a base write is refused and a flush ignored then. The
+  interface and the specification now name the buffer.
 * A write response with status 1 or 2 may carry the written data or zero.
 * A second request that finds its line still filling counts as a miss.
 * A write that a ring reset cuts may or may not have taken effect, so the bench only cuts writes
