@@ -39,7 +39,14 @@ layers stay those of 1.3. make applies the patches here to copies under ``build/
      - Patches, synthesis of the patched RTL, the layout change and its GDS, ``make eco-bench``
        (the twelve locked runs and each test of the change alone, on the patched copy),
        ``make eco-bench-start`` (the five tests of ``ECO_START_RUNS`` on 1.3's RTL, each of which
-       must fail) and ``make eco-fanout-selftest``.
+       must fail), ``make eco-fanout-selftest``, the project's checks on the ECO layout
+       (``make eco-checks``: floorplan check, clock report, scan flush, reset check and spare
+       report, each with its self-test), the slack through the change (``make eco-paths``), the
+       picture (``make eco-image``) and ``make signoff-eco``, which runs them all with sign-off of
+       rfc_eco2 and the hold report. ``make signoff`` ends with it.
+   * - ``change_paths.tcl``
+     - Worst setup and hold slack through the outputs of the change's spares, one corner and mode
+       a session, on sign-off's parasitics of the ECO layout.
    * - ``design.json``
      - The design description of the patched sources, with the twelve locked runs, for sign-off's
        configuration ``signoff/rfc_eco2.toml``.
