@@ -69,6 +69,36 @@ eco-bench-start: $(ECO_SRC)/applied
 	  echo "release 1.3 passes $$passed of the change's $(words $(ECO_START_RUNS)) runs"; exit 1; \
 	fi
 
+# Hand mutants of the change (eco/mutants.txt), each on a copy of the patched RTL
+# with the patched testbench: the change's runs first, then the locked runs.
+# The control mutant must pass and every other must fail a run.
+ECO_MUTANTS_DIR := $(ECO_DIR)/mutants
+ECO_MUTANT_PARALLEL ?= 3
+ECO_MUTANT_ARGS = --src $(ECO_SRC) --tb $(notdir $(ECO_TB)) --runs $(ECO_RUNS) $(BENCH_RUNS) \
+  --parallel $(ECO_MUTANT_PARALLEL) --jobs $(BENCH_JOBS)
+.PHONY: eco-mutants eco-mutants-selftest
+eco-mutants: $(ECO_SRC)/applied eco/mutants.txt eco/mutants.py
+	mkdir -p $(ECO_DIR)/reports
+	python3 eco/mutants.py --list eco/mutants.txt --out $(ECO_MUTANTS_DIR) \
+	  --report $(ECO_DIR)/reports/eco2_mutants.txt $(ECO_MUTANT_ARGS)
+
+# The runner must fail on a line that is not in the RTL and on a mutant that
+# changes nothing, which survives.
+eco-mutants-selftest: $(ECO_SRC)/applied eco/mutants.py
+	mkdir -p $(ECO_DIR)/mutants_break
+	printf '%s\n' 'none | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = base_write && idle;' \
+	  'not_there | assign base_write_taken = base_write || idle; | 1 | assign base_write_taken = 1'"'"'b0;' \
+	  'comment_only | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = base_write && idle; // same' \
+	  > $(ECO_DIR)/mutants_break/list.txt
+	@if python3 eco/mutants.py --list $(ECO_DIR)/mutants_break/list.txt --out $(ECO_DIR)/mutants_break \
+	   --report $(ECO_DIR)/mutants_break/report.txt $(ECO_MUTANT_ARGS) > $(ECO_DIR)/mutants_break/log.txt 2>&1; then \
+	  echo "eco mutants passed a list with a missing line and a surviving mutant"; exit 1; \
+	fi
+	@grep '^error    not_there: not applied' $(ECO_DIR)/mutants_break/report.txt
+	@grep '^survived comment_only' $(ECO_DIR)/mutants_break/report.txt
+	@grep -q '^eco mutants: FAIL' $(ECO_DIR)/mutants_break/report.txt
+	@echo "eco mutants self-test passed: a missing line and a survivor fail the run"
+
 # The fanout check must stop the script on the write term that the base
 # loads share with CTRL and STATUS.
 .PHONY: eco-fanout-selftest
