@@ -624,12 +624,20 @@ Hand mutants of the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant check draws its mutants over the whole block, and only one of its draw fell in the
-change, so 22 mutants of the changed logic were made by hand. Each is one edit of the patched RTL in a scratch copy, built in Verilator
-and run with the patched testbench of commit bbc32d2 on all 17 runs, and the unmutated copy passes
-all 17. This was done once, before the tests became phases of the locked runs, and it has not been
-repeated with them. The copies and the scripts that made them are not in the repository and there
-is no make target for them, so the table is a record of that run and is not repeated by
-``make signoff``.
+change, so the changed logic has hand mutants of its own. ``make eco-mutants`` runs the 29 of
+``eco/mutants.txt``, each one or two line edits of the patched ``rfc_regs.sv`` in a copy built
+with the patched testbench, against the change's six tests alone and then the twelve locked runs,
+until one fails. A control copy with no edit must pass all 18 runs. With the testbench of commit
+165bed3 all 29 were killed and the control passed (``runs/eco2.rst``, Hand mutants):
+``base_refused`` killed 27, ``base_clear`` the clear by any STATUS write and ``base_core_reset``
+the flag kept over a core reset. They take in the kinds of the table below, but for the flag
+cleared by a ring reset, which needs an edit of two modules, and the base decode that matches 0x0c
+to 0x0f. ``make eco-mutants-selftest`` shows the runner failing on a line that is not in the RTL
+and on a mutant that only adds a comment. Neither target runs in ``make signoff`` or CI.
+
+The table is the record of a first set of 22, made by hand in scratch copies that were not kept
+and run with the patched testbench of commit bbc32d2 on its 17 runs, before the tests became
+phases of the locked runs; the unmutated copy passed all 17.
 
 .. list-table::
    :header-rows: 1

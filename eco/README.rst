@@ -45,8 +45,8 @@ layers stay those of 1.3. make applies the patches here to copies under ``build/
        picture (``make eco-image``) and ``make signoff-eco``, which runs them all with sign-off of
        rfc_eco2 and the hold report. ``make signoff`` ends with it.
    * - ``mutants.txt``, ``mutants.py``
-     - Hand mutants of the RTL change, each a one-line edit of the patched ``rfc_regs.sv``, and
-       their runner. ``make eco-mutants`` builds the patched bench for each mutant in a folder of
+     - Hand mutants of the RTL change, each one or two line edits of the patched ``rfc_regs.sv``,
+       and their runner. ``make eco-mutants`` builds the patched bench for each mutant in a folder of
        its own and runs the change's tests, then the locked runs, until one fails. A control
        mutant that changes nothing must pass them all, and every other mutant must fail a run.
        ``make eco-mutants-selftest`` gives the runner a line that is not in the RTL and a mutant
@@ -64,7 +64,7 @@ layers stay those of 1.3. make applies the patches here to copies under ``build/
 taken while idle behaves exactly as in release 1.3, so that test passes there as well (Design
 review, G4). With the patched testbench of commit 165bed3, ``make eco-bench`` passes all 18 runs
 on the patched RTL, and ``make eco-bench-start`` fails all five on 1.3's. With the same testbench,
-``make eco-mutants`` killed all 24 mutants of ``mutants.txt``, and the control passed all 18 runs
+``make eco-mutants`` killed all 29 mutants of ``mutants.txt``, and the control passed all 18 runs
 (``runs/eco2.rst``, Hand mutants). The tests and their
 results are described in RFC block verification, Base writes refused in release 1.3.1.
 

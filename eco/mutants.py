@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hand mutants of ECO 2's RTL change, each run against the patched testbench.
 
-Each mutant replaces one line of a copy of the patched RTL and builds the bench
+Each mutant replaces one line, or a few, of a copy of the patched RTL and builds the bench
 in a folder of its own. Runs go in the given order and stop at the first failed
 run, which kills the mutant. The control mutant "none" changes nothing and must
 pass every run, or the bench itself is broken and nothing is decided. Exit 0
@@ -20,7 +20,8 @@ import sys
 
 
 def read_mutants(path):
-    mutants = []
+    """Mutants in file order; lines that repeat a name add edits to that mutant."""
+    mutants = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
@@ -32,13 +33,10 @@ def read_mutants(path):
             name, original, occurrence, replacement = fields
             if not re.fullmatch(r"[a-z0-9_]+", name):
                 raise SystemExit(f"{path}:{number}: bad mutant name {name!r}")
-            mutants.append((name, original, int(occurrence), replacement))
-    names = [mutant[0] for mutant in mutants]
-    if len(set(names)) != len(names):
-        raise SystemExit(f"{path}: mutant names repeat")
-    if "none" not in names:
+            mutants.setdefault(name, []).append((original, int(occurrence), replacement))
+    if "none" not in mutants:
         raise SystemExit(f"{path}: no control mutant 'none'")
-    return mutants
+    return list(mutants.items())
 
 
 def mutate(text, original, occurrence, replacement):
@@ -53,7 +51,7 @@ def mutate(text, original, occurrence, replacement):
 
 
 def run_mutant(mutant, args):
-    name, original, occurrence, replacement = mutant
+    name, edits = mutant
     folder = os.path.join(args.out, name)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -62,10 +60,14 @@ def run_mutant(mutant, args):
     target = os.path.join(source, args.file)
     with open(target) as handle:
         text = handle.read()
+    numbers = []
     try:
-        text, line_number = mutate(text, original, occurrence, replacement)
+        for original, occurrence, replacement in edits:
+            text, number = mutate(text, original, occurrence, replacement)
+            numbers.append(str(number))
     except ValueError as error:
         return name, "error", f"not applied: {error}"
+    line_number = " and ".join(numbers)
     with open(target, "w") as handle:
         handle.write(text)
     rtl = [os.path.join(source, "rtl", "rfc_pkg.sv")] + sorted(

@@ -1,6 +1,7 @@
 # Hand mutants of ECO 2's RTL change, run by `make eco-mutants` on copies of the patched RTL.
 # Each line: name | line of the patched rtl/rfc_regs.sv, without its indent | occurrence of that
-# line (1 for the first) | the line that replaces it. Every mutant must make a bench run fail.
+# line (1 for the first) | the line that replaces it. A mutant whose name repeats on later lines
+# makes each of those edits, in order. Every mutant must make a bench run fail.
 # The control mutant "none" changes nothing and must pass every run.
 none | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = base_write && idle;
 taken_without_idle | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = base_write;
@@ -27,3 +28,10 @@ decode_reads_too | assign base_write = access && access_write && | 1 | assign ba
 decode_without_access | assign base_write = access && access_write && | 1 | assign base_write = access_write &&
 tile_base_as_1_3 | if (base_write_taken && access_address == ADDRESS_TILE_BASE + 8'(p)) begin | 1 | if (access && access_write && access_address == ADDRESS_TILE_BASE + 8'(p)) begin
 hdr_base_as_1_3 | if (base_write_taken && access_address == ADDRESS_HDR_BASE + 8'(p)) begin | 1 | if (access && access_write && access_address == ADDRESS_HDR_BASE + 8'(p)) begin
+taken_never | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = 1'b0;
+tile_base0_only_gated | if (base_write_taken && access_address == ADDRESS_TILE_BASE + 8'(p)) begin | 1 | if ((p == 0 ? base_write_taken : access && access_write) && access_address == ADDRESS_TILE_BASE + 8'(p)) begin
+taken_idle_late | assign base_write_taken = base_write && idle; | 1 | logic idle_q; always_ff @(posedge clk) idle_q <= idle; assign base_write_taken = base_write && idle_q;
+flag_idle_late | assign base_write_taken = base_write && idle; | 1 | assign base_write_taken = base_write && idle; logic idle_q; always_ff @(posedge clk) idle_q <= idle;
+flag_idle_late | if (base_write && !idle) begin | 1 | if (base_write && !idle_q) begin
+both_idle_late | assign base_write_taken = base_write && idle; | 1 | logic idle_q; always_ff @(posedge clk) idle_q <= idle; assign base_write_taken = base_write && idle_q;
+both_idle_late | if (base_write && !idle) begin | 1 | if (base_write && !idle_q) begin
