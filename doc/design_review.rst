@@ -357,7 +357,8 @@ across the change. Five faults came back, two high and three of lower severity, 
 All were accepted and the specification was fixed. A run marked "release run" below is made by the
 release run of 1.3.1, and its result goes into ``runs/eco2.rst``. Results given with a commit are
 those of the patched testbench's own runs, made before the release run, which repeats them in
-``make eco-bench-start`` and in sign-off's bench check.
+``make eco-bench-start`` and in sign-off's bench check. The release run on a clean checkout of
+commit a36bb23 passed every item marked so (``runs/eco2.rst``, Release run).
 
 .. list-table::
    :header-rows: 1

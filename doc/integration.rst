@@ -32,6 +32,16 @@ The flop that holds bit 3 is on scan chain 6, which grows from 2,240 to 2,241 fl
 program of 1.3 must take the new length. Chains 0 to 4 and 6 now hold 2,241 flops and chains 5
 and 7 hold 2,240.
 
+The whole sign-off run of 1.3.1 (``runs/eco2.rst``) gives the figures of 1.3 in the sections below
+with two exceptions: setup slack in func mode is +51.2 ps at SS and +214.7 ps at FF (1.3: +50.9 and
++216.1 ps), the second on the staging read enable's path from ``axi_wready``, whose wire runs beside
+one that the router moved for the change. Hold, clock insertion, skew, port register skew, clock
+slew, power (101.17 mW) and IR drop are those of 1.3. The paths through the change have at least
+80.3 ps of setup slack (func SS) and 24.1 ps of hold slack (FF). The hand-off views of 1.3.1,
+built from the ECO layout in the release run, agree with the block within 5.3, 3.2 and 1.6 ps at
+SS, TT and FF at the eight checked ports, as 1.3's do, and its written func constraints read back
++52.3 ps of setup and +13.7 ps of hold at SS.
+
 Release 1.3
 -----------
 

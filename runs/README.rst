@@ -37,6 +37,9 @@ input branches moved       2         58,958  GDS, clock report   not timed  -   
 group tags gated           2         -       GDS, clock report   not timed  -        -         not shown 0     -        `release_1_3`_
 SRAM lead 36 ps            2         58,958  GDS, clock report   not timed  -        -         not shown 0     -        `release_1_3`_
 release 1.3                2         58,934  sign-off            +50.9      0        +5.6      4 edges   0     12,533   `release_1_3`_
+ECO 2 script, first tries  2         -       ECO edit, stopped   not timed  -        -         -         -     -        `eco2`_
+ECO 2, 17-run bench        2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
+ECO 2, release 1.3.1       2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -75,6 +78,19 @@ last row is release 1.3 (commit a8da473), with the budgets read on wires and no 
 tree step; its global route left 4 edges short of tracks, which detailed routing cleared, and it
 signed off on its recording run (29 checks and the record written) and on clean checkouts.
 
+The rows of ECO 2 start from release 1.3's routed layout. The first tries of the script stopped at
+the edit (do-not-touch spares), at the chain trace (a functional buffer to a port) and at reading
+the new wires' layers, each before writing a layout. The next row is the ECO layout (DEF sha256
+27059770) signed off with the patched testbench's five tests as runs of their own: 28 checks
+passed and the design check failed, since sign-off takes at most twelve bench runs. The last row
+folds those tests into four locked runs, as phases, with a test of idle while responses are held;
+its recording run ended SIGNOFF PASS (29 passed), and so did the release run on a clean checkout
+of commit a36bb23 (30 passed, and 30 for release 1.3's ``rfc``). Two earlier release runs did not
+end: one on commit 699fd6a was stopped at rfc_eco2's sign-off, whose design description still
+held 17 bench runs, and one on commit 49b1e93 was cut off by a machine restart.
+Cells are the synthesis of the patched RTL, area is 1.3's, since no cell was added, and the global
+router printed no overflow for the 48 nets that it routed again.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -83,3 +99,4 @@ signed off on its recording run (29 checks and the record written) and on clean 
 .. _eco1: eco1.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
+.. _eco2: eco2.rst

@@ -13,25 +13,34 @@ The tile cache's twenty macros stand in five slices east of center, the staging 
 header cache memories along the north edge. The clock enters at the southwest corner and runs on a
 trunk to the root near the sinks' centroid. Grey shows the standard cells' share of the rows, and orange marks the 104 spare cell groups.
 
+![Release 1.3.1: the spare cells that ECO 2 uses](doc/eco2_layout.png)
+
+Release 1.3.1's layout, drawn from the ECO layout's DEF by `make eco-image`, with the 18 spare cells
+of the change marked. They lie in six groups beside the register block, north of the tile cache
+and east of the header cache memories.
+
 ## Status
 
-Release 1.3 (commit a8da473) is the current release. It is release 1.2's function on a new
-implementation: every SRAM port is clocked through a clock gate of its own, enabled by the port's
-enable, which brings power on the sign-off workload from 163.5 to 101.2 mW, and the hold repair no
-longer puts in buffers that no sign-off corner or mode needs. The ports, every signal pin, the
-outline, the floorplan and the scan plan are those of 1.2, so a parent routed to 1.0, 1.1 or 1.2 keeps
-its routing. On a clean checkout of it, the flow built the layout to GDS, the project's own scripts
-passed on the routed layout with their self-tests (floorplan and pin check, clock report, scan flush,
-reset check, spare report), and the whole sign-off run of `rfc` ended SIGNOFF PASS (30 passed, the
-lock, frozen, goals and record checks among them) in both modes at SS, TT and FF with extracted
-parasitics (`runs/release_1_3.rst`). `make handoff` then built every view and read each back.
+Release 1.3.1 (commit a36bb23) is the current release. It is release 1.3 with one change of
+function made in metal alone on 1.3's spare cells (ECO 2): a write to a base register while
+STATUS.idle is 0 is refused and sets STATUS bit 3 (base_refused), where 1.3 took it. Every cell of
+1.3 keeps its place and size, fill and taps included, and the change uses 17 spare gates and one
+spare flop of six groups beside the registers, wired on M1 to M7. The RTL and testbench changes are
+patches in `eco/`, applied by make to a copy, so `rtl/`, `tb/` and the flow still build release 1.3,
+whose layout is the ECO's start. On a clean checkout of it, `make signoff` built 1.3 and 1.3.1 to
+GDS, ran the project's scripts with their self-tests on both layouts, and ended SIGNOFF PASS for
+`rfc` and for `rfc_eco2`, whose frozen table holds 1.3's base layers, clock tree, pins and outline
+and the power-only layers M8, M9, V7 and V8, with no cell added, moved or resized and 52 nets routed
+again (`runs/eco2.rst`). `make handoff` then built release 1.3.1's views and read each back.
+
+The figures below are release 1.3.1's. Where 1.3's differ, its figure follows in brackets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Fetch rows per cycle on a stream of hits | at least 2.0 | 2.00 | sign-off goals check, run `workload` |
 | Compressor row pairs per cycle on a stream of tiles | at least 1.0 | 1.00 (content 2.58:1) | sign-off goals check, run `workload` |
 | Hit latency | at most 6 cycles | valid 5 cycles after acceptance, taken at the 6th edge | bench run `workload` |
-| Setup, func, SS / TT / FF, routed | 0 ps or better | +50.9 / +161.6 / +216.1 ps | whole sign-off run |
+| Setup, func, SS / TT / FF, routed | 0 ps or better | +51.2 / +161.6 / +214.7 ps (+50.9 / +161.6 / +216.1) | whole sign-off run |
 | Setup, shift, SS | 0 ps or better | +196.6 ps | whole sign-off run |
 | Hold, both modes, SS / TT / FF | 0 ps or better, +5 ps at FF (release goal) | +13.7 / +8.2 / +5.6 ps | whole sign-off run |
 | Insertion delay to every flop and SRAM clock pin, SS with derate | at most 350 ps, 15 ps in hand | 332.6 ps | `make clock-report` |
@@ -39,7 +48,7 @@ parasitics (`runs/release_1_3.rst`). `make handoff` then built every view and re
 | SRAM clock pins ahead of their launching flops | about 28 ps | see the per-SRAM table (estimates) | `make clock-report`, doc/sram_clock_table.rst |
 | Power on the workload, TT | at most 110 mW (release goal) | 101.2 mW (1.2: 163.5) | sign-off power and goals checks |
 | Hold buffers | at most 10% of standard-cell area | 3.22% (4,739 cells) | `make clock-report` |
-| Hold buffers, count | at most 3,100 (release goal) | 4,739, missed and listed in `signoff/pending` | `make clock-report`, `make hold-report` |
+| Hold buffers, count | at most 3,100 (release 1.3's goal) | 4,739, missed and listed in `signoff/pending` | `make clock-report`, `make hold-report` |
 | SLVT cells | at most 32% | 3.39% | `make clock-report` |
 | Static IR drop, 3 mW per SRAM | at most 3% | 1.66% (worse rail) | sign-off ir check |
 | Clock slew at TT | at most 60 ps | 31.3 ps | sign-off clocks check |
@@ -47,31 +56,37 @@ parasitics (`runs/release_1_3.rst`). `make handoff` then built every view and re
 | DRC, routing, LVS | clean | clean | sign-off drc, routing and lvs checks |
 | Outline, frozen at RTL freeze | at most 34,116.2 um2 | 225.234 x 151.470 um, 34,116.2 um2 | sign-off goals check, `make check-floorplan` |
 | Signal pins | at release 1.0's places | 1,381 of 1,381 | `make check-floorplan`, sign-off frozen check |
-| Cells | about 50,000 (estimate), at most 100,000 | 58,934 (DEC_LANES = 2) | sign-off size check |
-| Scan chains | eight, balanced within one flop | each flushed on the routed netlist | `make scan-flush` |
+| Cells | about 50,000 (estimate), at most 100,000 | 58,739 in the patched RTL's synthesis (58,934), DEC_LANES = 2 | sign-off size check |
+| Scan chains | eight, balanced within one flop | 17,926 flops (17,925), chains traced from the layout and each flushed on the routed netlist | `make scan-flush`, `make check-floorplan` |
 | Control outputs after reset | none unknown | 25 of 25 known on the routed netlist | `make xcheck` |
-| Spare cells | a group within about 25 um of every register, 1% to 2% of the area | 104 groups, 1,768 cells; farthest register 20.7 um | `make spare-report` |
+| Spare cells | a group within about 25 um of every register, 1% to 2% of the area | 104 groups, 1,768 cells, 18 used by ECO 2; farthest register 20.7 um | `make spare-report` |
+| Base writes while busy | refused, STATUS bit 3 set (release 1.3.1) | refused; the change's five tests fail on 1.3's RTL | patched bench, `make eco-bench`, `make eco-bench-start` |
+| Metal-only change | no cell added, moved or resized; base layers, tree, pins and power-only layers as in 1.3 | 0 added, 0 moved, 0 resized; frozen check passes | sign-off frozen and goals checks of `rfc_eco2` |
+| Nets routed again | at most 100 (twice the estimate of 50) | 52 | sign-off frozen check of `rfc_eco2` |
+| Paths through the change | 0 ps or better | setup +80.3 ps (func SS), hold +24.1 ps (FF) | `make eco-paths` on sign-off's parasitics |
 | RTL line and branch coverage | at least 90% | 99.8% and 99.4% | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% | sign-off mutants check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% and 95% on the patched RTL | sign-off mutants check |
 | Per-SRAM clock table | all 24 macros and their clock gates | doc/sram_clock_table.rst | `make sram-table-doc` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back | `make handoff` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | release 1.3.1's built and read back | `make handoff` |
 
-The figures come from the whole sign-off run that recorded `runs/signoff.csv` on the release layout
-(DEF sha256 851b4f24) and from the project's scripts on the same layout; the release runs on clean
-checkouts rebuilt the same DEF (`runs/release_1_3.rst`, Release run). The SRAMs have typical views
+The figures come from the whole sign-off run of `rfc_eco2` that recorded `runs/signoff.csv` on the
+ECO layout (DEF sha256 27059770, from 1.3's 851b4f24) and from the project's scripts on the same
+layout; the release run on a clean checkout rebuilt both DEFs (`runs/eco2.rst`, Release run). The SRAMs have typical views
 only, so timing, power and IR drop that involve them are estimates. The compressor's rate holds while
 rows pack to 64 bits or less (2.5:1) and writes are answered within about 24 cycles (RFC block
 specification, Pipelines); on raw content the bench measures 0.22 pairs a cycle.
 
-Open points: the hold buffer count of 4,739 misses the release goal of 3,100 after three attempts;
+Open points: the hold buffer count of 4,739 misses release 1.3's goal of 3,100 after three attempts;
 most of it is needed by sign-off (the input class at SS, the SRAM inputs' 50 ps hold at FF, scan
 shift at FF), and `signoff/pending` lists it. One SRAM clock gate hangs from a tree tap 209 um away
-and sees 134 ps of clock slew at TT, within its Liberty limit. The drop from 1.1 to 1.2 in shift-mode
+and sees 134 ps of clock slew at TT, within its Liberty limit. A metal-only change leaves the tree
+and the repair as they are, so release 1.3.1 keeps both as 1.3 has them. The drop from 1.1 to 1.2 in shift-mode
 hold at SS was traced to a path but not to its change, since 1.1 was not rebuilt. OpenSTA, and so
 sign-off, reads the early edge of a gate with two inputs on one net later than the layout tool, and
-such pin groups remain in the netlist; no metal-only change has yet been made with the spares; the
+such pin groups remain in the netlist; the
 two mutant survivors that were argued are proved by invariant harnesses under stated rules of their
-surroundings, not at the ports (doc/verification.rst).
+surroundings, not at the ports (doc/verification.rst). ECO 2's 29 hand mutants (`make eco-mutants`)
+run outside `make signoff` and CI.
 
 ### RTL freeze
 
@@ -91,12 +106,15 @@ with release 1.2 (commit 74a5eef). The outline stayed as frozen. Coverage and mu
 | 1.2 candidate, not released | 4c7d087 | ECO 1 in the RTL and testbench, a new layout with 104 spare cell groups; signal pins moved along their edges, and the SS view check fails (misses) | `make signoff` and `make handoff` on a clean checkout, SIGNOFF PASS (29 passed, the lock check among them), `runs/release_1_2.rst`, Release run |
 | 1.2 | e2130a3 | the candidate's content with release 1.0's pins held (table, floorplan check, frozen table), SRAM clock buffers one to a tap net, the ring reset buffer kept, synthesis without the wide joined-input cells, input hold repair, shift ports on a virtual clock | layout, project scripts and whole sign-off (`--record`) on a clean checkout, SIGNOFF PASS (29 passed), then `make handoff`, `runs/release_1_2.rst`, Release run |
 | 1.3 | a8da473 | SRAM clocks gated by their enables, gates sized at the macro pins, latest tree branches trimmed, hold repair with the budgets read on wires and no margin at the tree step, power goal, spare step robust to the placement seed | `make signoff` on a clean checkout, SIGNOFF PASS (30 passed), then `make handoff`, `runs/release_1_3.rst`, Release run |
+| 1.3.1 | a36bb23 | ECO 2 on the routed layout of 1.3, in metal only on its spares: base register writes refused while busy, STATUS bit 3; the project's checks count a used spare flop on a chain and a used spare as used | `make signoff` on a clean checkout, SIGNOFF PASS for `rfc` and `rfc_eco2`, then `make handoff` of 1.3.1's views, `runs/eco2.rst`, Release run |
 
 Releases are named by commit, and each is rebuilt by a checkout of its commit and `make signoff`
 (then `make handoff` for its views). Commits after 1.0, 1.1, the 1.2 candidate, 1.2 and 1.3 change
-only documents and records.
+only documents and records, and those after 1.3.1 also add ECO 2's hand mutants (`make eco-mutants`),
+which no build and no sign-off step uses.
 Release 1.1 was built from the RTL of 1.0 and the ECO's patches and script, which left main with
-release 1.2 (commit 5202a24 holds them); on main, `make signoff` builds release 1.2.
+release 1.2 (commit 5202a24 holds them). Release 1.3.1 is built the same way from release 1.3, so
+on main `make signoff` builds release 1.3 from `rtl/` and then release 1.3.1 from it with `eco/`.
 
 ## Layout of the repository
 
@@ -105,6 +123,7 @@ release 1.2 (commit 5202a24 holds them); on main, `make signoff` builds release 
 | `rtl/` | SystemVerilog of the block, one module per file, top `rfc` |
 | `models/` | Behavioural model of the staging register file macro |
 | `tb/` | Self-checking testbench, reference model, AXI memory and ring master |
+| `eco/` | ECO 2: patches of the RTL and testbench, the metal-only layout script, its make include |
 | `model/` | Murphi models of the ordering rules (`make model`, outside CI) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Floorplan, power grid, scan and placement scripts, in OpenROAD's commands |
@@ -129,17 +148,23 @@ The test command, which CI runs on every landing, is
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants),
 synthesis, floorplan and placement with the floorplan check, the spare report and its self-test,
 sign-off's size, structure, equiv and rtl checks on the first placed layout (`make placed-check`),
-equivalence of the placed netlist with the RTL, and the early sign-off run on the placed layout.
-`make signoff` builds from a clean checkout to the GDS (about 3 minutes on 8 threads), runs the
-clock report, the scan flush, the reset check and the spare report, each with its self-test, on
-the routed layout (about 14 minutes), and then the whole sign-off run (about 24 minutes; 40 minutes
-in all for release 1.3's clean-checkout run). `make handoff` then
-builds the hand-off views into `build/handoff/` (about 13 minutes), as the integration notes
+equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and,
+for release 1.3.1, sign-off's lock, design and bench checks of `rfc_eco2` on the patched copy and
+the change's tests on 1.3's RTL, which must fail (`make eco-bench-start`). On a clean clone with an
+empty HOME it took 10 minutes 57 seconds, beside the release run.
+`make signoff` builds release 1.3 from a clean checkout to the GDS (about 3 minutes on 8 threads),
+runs the clock report, the scan flush, the reset check and the spare report, each with its
+self-test, on the routed layout, and the whole sign-off run of `rfc`; it then makes release 1.3.1
+with the ECO script, runs the change's tests on 1.3's RTL, the fanout self-test and the same
+project checks on the ECO layout, the whole sign-off run of `rfc_eco2`, the slack report through
+the change and the hold report (60 minutes in all for release 1.3.1's clean-checkout run, of which
+16 and 13.5 minutes are the two sign-off runs). `make handoff` then
+builds release 1.3.1's hand-off views into `build/handoff/` (6 minutes in that run), as the integration notes
 describe. Other targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator
 and in the four-state simulator, `make mutant-proof` proves a surviving mutant equivalent,
 `make model` runs the protocol models, `make hold-report` sorts the hold buffers by cause, and
 `make layout-image` and `make sram-table-doc` write the picture above and the per-SRAM clock
-table.
+table, `make eco-image` the picture of the ECO, and `make eco-mutants` runs ECO 2's hand mutants.
 
 The tool-specific part of the build (synthesis, layout, simulation and equivalence tools, with their
 versions and which runs each step) is in `tools/`. The sign-off command `signoff` is needed as
