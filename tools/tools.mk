@@ -1,5 +1,10 @@
 # Tool commands for synthesis, layout and equivalence
 
+# The machine's environment names the flow and the kits' Python; these are its
+# install places, for a shell that starts without that environment.
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
