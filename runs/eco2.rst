@@ -463,6 +463,14 @@ design check refuses; its rfc sign-off (SIGNOFF PASS, 30 passed), ECO, ``eco-ben
 fanout self-test and ECO checks had passed. A second, on commit 49b1e93, was cut off by a machine
 restart before it ended, and nothing of it was kept. The run above is the third.
 
+CI (``.ci/run``) on a clean clone with an empty HOME passed in 10 min 57 s on commit 49b1e93,
+beside a release run. On commit 922022f, started from a shell with no environment but PATH, it
+failed in ``make eco-bench-start`` (``No rule to make target
+'build/eco2/bench_start/models/fakeram7_256x32.v'``), because the bench takes the kit's memory
+models from the flow's install place, which only the machine's environment named. The tool
+include now gives that place and the kits' Python a default, and on commit b6383b9 CI passed
+from the same bare shell in 7 min 33 s, alone on the machine.
+
 Not checked: the antenna check is not applicable, because the kit has no antenna rules, so the
 script's count of zero antenna violations checks nothing either. A refusal and a clear of bit 3 in
 one cycle cannot happen (G4) and has no test. The layout tool's timer gave +64.7 ps of setup and

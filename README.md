@@ -151,7 +151,8 @@ sign-off's size, structure, equiv and rtl checks on the first placed layout (`ma
 equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and,
 for release 1.3.1, sign-off's lock, design and bench checks of `rfc_eco2` on the patched copy and
 the change's tests on 1.3's RTL, which must fail (`make eco-bench-start`). On a clean clone with an
-empty HOME it took 10 minutes 57 seconds, beside the release run.
+empty HOME and no other environment it took 7 minutes 33 seconds on commit b6383b9, alone on the
+machine.
 `make signoff` builds release 1.3 from a clean checkout to the GDS (about 3 minutes on 8 threads),
 runs the clock report, the scan flush, the reset check and the spare report, each with its
 self-test, on the routed layout, and the whole sign-off run of `rfc`; it then makes release 1.3.1
