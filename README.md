@@ -110,8 +110,9 @@ with release 1.2 (commit 74a5eef). The outline stayed as frozen. Coverage and mu
 
 Releases are named by commit, and each is rebuilt by a checkout of its commit and `make signoff`
 (then `make handoff` for its views). Commits after 1.0, 1.1, the 1.2 candidate, 1.2 and 1.3 change
-only documents and records, and those after 1.3.1 also add ECO 2's hand mutants (`make eco-mutants`),
-which no build and no sign-off step uses.
+only documents and records. Those after 1.3.1 also add ECO 2's hand mutants (`make eco-mutants`),
+which no build and no sign-off step uses, and a default for the flow's install place in the tool
+include, which changes nothing where the machine's environment names it.
 Release 1.1 was built from the RTL of 1.0 and the ECO's patches and script, which left main with
 release 1.2 (commit 5202a24 holds them). Release 1.3.1 is built the same way from release 1.3, so
 on main `make signoff` builds release 1.3 from `rtl/` and then release 1.3.1 from it with `eco/`.
