@@ -10,22 +10,17 @@ include tools/sim.mk
 include model/model.mk
 include scripts/scan_flush.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
-.PHONY: ci bench signoff-function eco-function placed-check signoff handoff clean
+.PHONY: ci bench signoff-function placed-check signoff handoff clean
 
 # checks that run on every landing; the two sign-off runs on the placed
 # layout are independent and mostly single-threaded, so they run side by side
-ci: signoff-function eco-function eco-bench-start place check-floorplan check-floorplan-selftest spare-report \
+ci: signoff-function place check-floorplan check-floorplan-selftest spare-report \
     spare-report-selftest equiv
 	$(MAKE) -j2 placed-check early
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-
-# the function checks of release 1.3.1 on the patched copy
-eco-function: eco-sources
-	signoff run signoff/rfc_eco2.toml --only lock,design,bench --out build/signoff/eco2_function
 
 # the netlist checks on the first placed layout, where the spare cells first
 # appear, before any routing
@@ -41,7 +36,6 @@ signoff: gds
 	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) spare-report spare-report-selftest SPARE_REPORT_DEF=$(BUILD_DIR)/final.def
 	$(call signoff_run,rfc)
-	$(MAKE) signoff-eco
 
 # The hash of the layout that a run reads is recorded beside its parasitics,
 # for the hand-off. The run empties its folder first, so the hash is written

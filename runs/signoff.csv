@@ -14,18 +14,3 @@ rfc,setup_slack_ns,0.050877
 rfc,synth_cells,58934
 rfc,timed_endpoints,75554
 rfc,wire_length_um,586712
-rfc_eco2,bench_compressor_pairs_per_cycle,1
-rfc_eco2,bench_fetch_rows_per_cycle,2
-rfc_eco2,cell_area_um2,12532.7
-rfc_eco2,core_area_um2,32507.5
-rfc_eco2,die_area_um2,34116.2
-rfc_eco2,excepted_endpoints,5846
-rfc_eco2,exceptions,18
-rfc_eco2,hold_slack_ns,0.005623
-rfc_eco2,max_delays_ns,1
-rfc_eco2,period_ns,1
-rfc_eco2,power_mw,101.171
-rfc_eco2,setup_slack_ns,0.051236
-rfc_eco2,synth_cells,58739
-rfc_eco2,timed_endpoints,75558
-rfc_eco2,wire_length_um,587068

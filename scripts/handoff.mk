@@ -1,11 +1,10 @@
 # Hand-off views of the routed block for SoC integration
 
-# The layout is release 1.3.1's, the ECO layout, unless HANDOFF_BUILD names
-# another with its own SIGNOFF_DIR and HANDOFF_DIR (release 1.3: build/rfc,
-# build/signoff/rfc).
-HANDOFF_BUILD ?= build/eco2
+# The layout is the one that make signoff builds, unless HANDOFF_BUILD names
+# another with its own SIGNOFF_DIR and HANDOFF_DIR.
+HANDOFF_BUILD ?= build/rfc
 HANDOFF_DIR ?= build/handoff
-SIGNOFF_DIR ?= build/signoff/rfc_eco2
+SIGNOFF_DIR ?= build/signoff/rfc
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift

@@ -306,6 +306,67 @@ package rfc_model_pkg;
     return (address % PAGE_BYTES) + longint'(beats) * BEAT_BYTES > PAGE_BYTES;
   endfunction
 
+  // registers whose writes STATUS.idle guards
+  localparam int REGISTER_STATUS = 'h02;
+  localparam int REGISTER_TILE_BASE = 'h04;
+  localparam int REGISTER_HDR_BASE = 'h08;
+  localparam int STATUS_BASE_REFUSED = 3;
+
+  function automatic bit base_register(int address);
+    /* verilator no_inline_task */
+    return address >= REGISTER_TILE_BASE && address < REGISTER_HDR_BASE + PICTURES;
+  endfunction
+
+  // STATUS.base_refused
+  // A base write while STATUS.idle is 0 leaves the register as it was and sets the flag. Writing
+  // STATUS with bit 3 set clears it, a core reset clears it and a ring reset leaves it. Where the
+  // bench cannot tell idle at the access, or whether a cut-off access was made, the flag may be
+  // either value until the next STATUS read shows it.
+  class base_refused_model;
+    bit value;
+    bit known;
+
+    function new();
+      value = 1'b0;
+      known = 1'b1;
+    endfunction
+
+    function void core_reset();
+      value = 1'b0;
+      known = 1'b1;
+    endfunction
+
+    // idle and made are 1, 0, or -1 where the bench cannot tell
+    function void write(int address, logic [31:0] data, int idle, int made);
+      if (made == 0)
+        return;
+      if (base_register(address) && idle != 1) begin
+        if (idle == 0 && made == 1) begin
+          value = 1'b1;
+          known = 1'b1;
+        end else if (!value) begin
+          known = 1'b0;
+        end
+      end else if (address == REGISTER_STATUS && data[STATUS_BASE_REFUSED]) begin
+        if (made == 1) begin
+          value = 1'b0;
+          known = 1'b1;
+        end else if (value) begin
+          known = 1'b0;
+        end
+      end
+    endfunction
+
+    // a STATUS read against the flag, which it settles where the flag was open
+    function bit agrees(logic [31:0] status);
+      if (!known) begin
+        value = status[STATUS_BASE_REFUSED];
+        known = 1'b1;
+      end
+      return status[STATUS_BASE_REFUSED] == value;
+    endfunction
+  endclass
+
   // one AXI burst as the memory saw it
   class axi_burst;
     address_t address;
