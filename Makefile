@@ -21,6 +21,7 @@ ci: signoff-function place check-floorplan check-floorplan-selftest spare-report
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run signoff/rfc_1066.toml --only lock,design,bench --out build/signoff/function_1066
 
 # the netlist checks on the first placed layout, where the spare cells first
 # appear, before any routing

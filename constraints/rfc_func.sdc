@@ -1,7 +1,17 @@
 # RFC functional mode (times in ps, loads in fF)
 
+# speed grade
+# Both grades share these constraints. CORE_PERIOD_PS is the functional
+# core_clk period of the grade (1000 or 937.5), set by the flow and by each
+# sign-off level, and it also bounds every crossing and asynchronous input.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1000
+}
+
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -64,11 +74,11 @@ set_output_delay {*}$core_outside -max 400 $recon_outputs
 # this mode, so only the layout setting, with test_mode free, has paths to it.
 set_input_delay {*}$core_outside 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside 0 [get_ports scan_out*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 # Layout keeps their hold checks, which are those of shift mode, so that
 # hold repair covers the first and last flop of each chain.
 if {$test_free} {
-  set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 } else {
   set_false_path -hold -from [get_ports scan_in*]
 }
@@ -82,8 +92,8 @@ if {$test_free} {
 if {$test_free} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_in*] -to [get_clocks core_clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports ring_out*]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_in*] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports ring_out*]
   set_false_path -hold -from [get_ports ring_in*] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_ports ring_out*]
 }
@@ -110,13 +120,13 @@ if {$test_free} {
 # they guard are held for the whole four-phase handshake. We bound each
 # crossing to one core cycle so that data settle before the synchronized
 # request, and drop hold because the capturing side samples only held values.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through rfc_reset_sync,
 # so we only bound their wire to the synchronizers and take no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -1,5 +1,15 @@
 # RFC scan shift mode (times in ps, loads in fF)
 
+# speed grade
+# Both grades share these constraints. CORE_PERIOD_PS is the functional
+# core_clk period of the grade (1000 or 937.5), set by the flow and by each
+# sign-off level, and it also bounds every crossing and asynchronous input.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 1000
+}
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 # The tester that drives the functional ports while the chains shift, as a
@@ -50,13 +60,13 @@ set functional_inputs [get_ports -filter "direction == input" {axi_* fetch_* rec
 set functional_outputs [get_ports -filter "direction == output" {axi_* fetch_* recon_* ring_out*}]
 set_input_delay -clock tester_clk 350 $functional_inputs
 set_output_delay -clock tester_clk 0 $functional_outputs
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks tester_clk]
-set_max_delay 1000 -ignore_clock_latency -to [get_clocks tester_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tester_clk]
+set_max_delay $core_period -ignore_clock_latency -to [get_clocks tester_clk]
 set_false_path -hold -from [get_clocks tester_clk]
 set_false_path -hold -to [get_clocks tester_clk]
 
 # asynchronous resets
 # Both resets assert asynchronously and are released through rfc_reset_sync,
 # so we only bound their wire to the synchronizers and take no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -8,6 +8,20 @@ RTL_FILES ?= rtl/rfc_pkg.sv $(filter-out rtl/rfc_pkg.sv,$(sort $(wildcard rtl/*.
 FLOW_SDC ?= constraints/rfc_func.sdc
 LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(FLOW_SDC)
 
+# functional core_clk period of the grade that a layout is closed at, read by
+# the constraints; a build folder is rebuilt from synthesis when it changes
+CORE_PERIOD_PS ?= 1000
+export CORE_PERIOD_PS
+PERIOD_STAMP = $(BUILD_DIR)/core_period_ps
+$(shell mkdir -p $(BUILD_DIR) && (test "$$(cat $(PERIOD_STAMP) 2>/dev/null)" = "$(CORE_PERIOD_PS)" || echo $(CORE_PERIOD_PS) > $(PERIOD_STAMP)))
+
+# Trial of the 1066 MHz grade: the flow of release 1.3 at 937.5 ps through
+# global route, in a build folder of its own
+TRIAL_DIR := build/trial_1066
+.PHONY: trial-1066
+trial-1066:
+	$(MAKE) BUILD_DIR=$(TRIAL_DIR) CORE_PERIOD_PS=937.5 $(TRIAL_DIR)/5_1_grt.def
+
 .PHONY: synth floorplan place cts route final gds clock-report clock-report-selftest hold-report equiv early check-floorplan layout-image
 
 synth: $(BUILD_DIR)/synth.v
@@ -18,7 +32,7 @@ route: $(BUILD_DIR)/5_2_route.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(BUILD_DIR)/synth.v: $(RTL_FILES) $(FLOW_SDC) $(PERIOD_STAMP) tools/synth.tcl
 	mkdir -p $(BUILD_DIR)
 	$(SYNTHESIZE) $@ $(BUILD_DIR) $(DEC_LANES) $(RTL_FILES) > $(BUILD_DIR)/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth.log; false)
 	grep '^synthesis:' $(BUILD_DIR)/synth.log

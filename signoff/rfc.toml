@@ -30,10 +30,12 @@ max = 110.0
 [[mode]]
 name = "func"
 sdc = ["constraints/rfc_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rfc_shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,91 @@
+include = "signoff/rfc_1066.limits.toml"
+design = "design_1066.json"
+
+# the placed layout is checked with -D layout=3_place.def (make placed-check)
+[vars]
+build = "build/rfc"
+layout = "final.def"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/$layout"
+gds = "$build/final.gds"
+
+# pins of release 1.0
+[frozen]
+start = "$build/2_floorplan.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the floorplan places every signal pin from the table of release 1.0's pins (flow/pin_positions.tcl), so that a parent routed to an earlier release keeps its routing; no later step may move a pin or change the outline"
+
+# power on the sign-off workload, 1066 MHz grade
+# Release 1.3's goal of 110 mW at 1.0 GHz, with the share that scales with
+# the clock raised by 1.0667 and each SRAM counted at 3.2 mW instead of 3.0.
+[[goal]]
+figure = "power_mw"
+max = 117.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_func.sdc"]
+vars = { CORE_PERIOD_PS = "937.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rfc_shift.sdc"]
+vars = { CORE_PERIOD_PS = "937.5" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after the first global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# ring to core, four-phase request and the fields it holds
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_request"]
+to = ["u_regs.u_sync_request.stage1"]
+reason = "request of the four-phase ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write", "u_ring_node.ring_address", "u_ring_node.ring_write_data"]
+to = ["u_regs.access_write", "u_regs.access_address", "u_regs.access_data"]
+gated_by = ["u_regs.u_sync_request.q"]
+reason = "request fields, held while the request is high and taken once the synchronized request rises"
+
+# core to ring, acknowledge and the response it holds
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ring_acknowledge"]
+to = ["u_ring_node.u_sync_acknowledge.stage1"]
+reason = "acknowledge of the four-phase ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_read_data", "u_regs.ring_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+gated_by = ["u_ring_node.u_sync_acknowledge.q"]
+reason = "response fields, held while the acknowledge is high and taken once the synchronized acknowledge rises"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous assertion, release through the reset synchronizers u_core_reset, u_ring_reset and u_core_reset_ring"
+
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]", "axi_bresp[0]", "axi_rlast"]
+reason = "the block makes no exclusive accesses, so bit 1 of a response alone tells an error; it counts the beats of its own read bursts instead of reading RLAST (RFC block interface, AXI transfers)"
