@@ -10,6 +10,7 @@ include tools/sim.mk
 include model/model.mk
 include scripts/scan_flush.mk
 include scripts/handoff.mk
+include scripts/endpoint_classes.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 

@@ -209,6 +209,8 @@ def main():
     parser.add_argument("--width", type=int, default=820, help="picture width in pixels")
     parser.add_argument("--mark", help="regular expression of instance names to draw on top, such as an ECO's cells")
     parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
+    parser.add_argument("--unrouted", action="store_true",
+                        help="a layout before detailed routing: the trunk buffers are drawn without wires")
     parser.add_argument("def_file")
     parser.add_argument("image")
     args = parser.parse_args()
@@ -313,8 +315,10 @@ def main():
         for shape in top.shapes(layer).each():
             if shape.property("net") in TRUNK_NETS:
                 trunk.insert(shape.polygon)
-    if trunk.is_empty():
+    if trunk.is_empty() and not args.unrouted:
         fail("no wires on the clock trunk nets")
+    if not trunk.is_empty() and args.unrouted:
+        fail("--unrouted given for a layout with wires on the clock trunk nets")
     trunk = trunk.transformed(to_picture)
     canvas.paint(trunk.sized(SUBPIXEL), TRUNK)
     for name, label in TRUNK_CELLS.items():
