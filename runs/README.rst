@@ -40,6 +40,7 @@ release 1.3                2         58,934  sign-off            +50.9      0   
 ECO 2 script, first tries  2         -       ECO edit, stopped   not timed  -        -         -         -     -        `eco2`_
 ECO 2, 17-run bench        2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
 ECO 2, release 1.3.1       2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
+trial at 937.5 ps          2         59,188  global route        +24.2      0        +8.0      0         -     12,620   `trial_1066`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -91,6 +92,11 @@ held 17 bench runs, and one on commit 49b1e93 was cut off by a machine restart.
 Cells are the synthesis of the patched RTL, area is 1.3's, since no cell was added, and the global
 router printed no overflow for the 48 nets that it routed again.
 
+The trial row takes the rolled-in RTL through global route at 937.5 ps with release 1.3's flow.
+Its WNS and hold are the layout tool's at SS with propagated clocks on the global routes, after
+repair, and the area is that of the standard cells at global route. OpenSTA on placement-estimated
+wires gives +9.3 ps for the same database.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -100,3 +106,4 @@ router printed no overflow for the 48 nets that it routed again.
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
 .. _eco2: eco2.rst
+.. _trial_1066: trial_1066.rst
