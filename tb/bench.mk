@@ -56,3 +56,19 @@ bench-verilator: $(BENCH_DIR)/verilator/Vrfc_tb
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Checks that each run executes, counted from a line-coverage build of the
+# bench; BENCH_RUNS and BENCH_PERIOD_NS as for bench-verilator
+BENCH_CHECKS_DIR := build/bench_checks
+.PHONY: bench-checks
+bench-checks:
+	$(MAKE) $(BENCH_CHECKS_DIR)/verilator/Vrfc_tb BENCH_DIR=$(BENCH_CHECKS_DIR) BENCH_FLAGS=--coverage-line
+	@mkdir -p $(BENCH_CHECKS_DIR)/coverage
+	@for run in $(BENCH_RUNS); do \
+	  name=$${run%%:*}; seed=$${run##*:}; data=$(BENCH_CHECKS_DIR)/coverage/$${name}_$${seed}; \
+	  $(BENCH_CHECKS_DIR)/verilator/Vrfc_tb +test=$$name +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) \
+	    +verilator+coverage+file+$$data.dat > $$data.log 2>&1; \
+	  last=$$(grep -v '^- ' $$data.log | tail -1); \
+	  [ "$$last" = "BENCH PASS" ] || { echo "$$name $$seed: $$last"; exit 1; }; \
+	  echo "$$name $$seed $$(python3 scripts/bench_checks.py $$data.dat $(filter tb/%,$(BENCH_TB)))" || exit 1; \
+	done

@@ -20,6 +20,7 @@ module rfc_tb;
   // The test mode phase runs core_clk at the shift rate. It changes the period only in a low phase,
   // which the pending edge still ends at the old rate, so no phase is cut short.
   localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real RING_PERIOD_NS = 5.0;
   real period_ns = 1.0;
   real core_period_ns /* verilator public_flat_rw */ = 1.0;
   logic core_clk = 1'b0;
@@ -40,13 +41,35 @@ module rfc_tb;
 
   initial begin
     #1.37;
-    forever #2.5 ring_phase = ~ring_phase;
+    forever #(RING_PERIOD_NS / 2.0) ring_phase = ~ring_phase;
   end
 
   assign ring_clk = ring_phase && !ring_clock_held;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // core_clk edge times, for placing work in core cycles against a ring edge
+  longint core_edge_ps /* verilator public_flat_rw */ = 0;
+  longint core_edge_period_ps /* verilator public_flat_rw */ = 1000;
+
+  // Inside a cast $realtime reads as whole ns in Verilator 5.046, so the time goes through a variable.
+  realtime core_edge_time;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    core_edge_period_ps <= longint'(core_edge_time * 1000.0) - core_edge_ps;
+    core_edge_ps <= longint'(core_edge_time * 1000.0);
+  end
+
+  // the value of cycle just after a later time, while the period holds
+  function automatic longint cycle_at(realtime time_ns);
+    return cycle + (longint'(time_ns * 1000.0) - core_edge_ps) / core_edge_period_ps;
+  endfunction
+
+  function automatic bit meets_core_edge(realtime time_ns);
+    return (longint'(time_ns * 1000.0) - core_edge_ps) % core_edge_period_ps == 0;
+  endfunction
 
   // resets
   // Variables that a test sets and another process reads are marked public. Verilator 5.046 drops
@@ -898,6 +921,10 @@ module rfc_tb;
       fail($sformatf("watchdog: run longer than %0d cycles", watchdog_cycles));
       finish_run();
     end
+    // The count starts when work is waiting, because a spell of ring accesses alone lasts a set
+    // time in ns and so more cycles at a shorter period.
+    if (outstanding.size() == 0 && recon_current == null)
+      last_progress_cycle = cycle;
     if ((outstanding.size() > 0 || recon_current != null) && core_rst_n && cycle - last_progress_cycle > 10000) begin
       fail($sformatf("watchdog: no response or row pair taken for 10000 cycles, %0d requests outstanding",
                      outstanding.size()));
@@ -4312,7 +4339,11 @@ module rfc_tb;
     // waits for the data write's B, so the cycle in which idle rises moves by two with each cycle of
     // latency and by one with each cycle that the hold tile is presented later. A base write and a
     // flush, each issued at a fixed ring edge right after a drain write, take idle in the cycle of
-    // their access, so at every such point either both see it or neither.
+    // their access, so at every such point either both see it or neither. The tile is placed in
+    // core cycles against that access, at any core period.
+    static int access_ring_edges = 0;
+    static longint access_lead_cycles = 0;
+
     static task idle_edge();
       row_t rows [TILE_ROWS];
       int resident;
@@ -4328,6 +4359,7 @@ module rfc_tb;
       write_tile(resident, PATTERN_SMOOTH);
       make_tile(PATTERN_NOISY, rows);
       wait_quiet();
+      measure_access_edges();
 
       // smallest latency at which the base write is refused
       low = 1;
@@ -4369,10 +4401,31 @@ module rfc_tb;
                      seen[1], seen[0]));
     endtask
 
+    // ring edges from a probe's reference edge to the start of its last access, with nothing presented
+    static task measure_access_edges();
+      realtime start;
+      @(posedge ring_clk);
+      start = $realtime;
+      #(start + 2 * RING_PERIOD_NS + 0.3 - $realtime);
+      ring_write(REG_CTRL, 32'h1);
+      drain_cycle = cycle;
+      base_write_idle = 1;
+      ring_write(REG_TILE_BASE + 3, base_value(REG_TILE_BASE + 3));
+      base_write_idle = -1;
+      access_ring_edges = int'((u_ring.request_end_time - start) / RING_PERIOD_NS) + 1;
+      drain_cycle = -1;
+      ring_write(REG_CTRL, 32'h0);
+      access_lead_cycles = longint'(access_ring_edges) * longint'(RING_PERIOD_NS * 1000.0) / core_edge_period_ps;
+      note($sformatf("idle edge probes: access %0d ring edges after the reference edge, hold tile %0d core cycles ahead at shift 0",
+                     access_ring_edges, access_lead_cycles));
+    endtask
+
     static task edge_probe(row_t rows [TILE_ROWS], int resident, int hold, int latency, int shift, bit flush,
                            output bit idle_seen);
       tile_write tile;
       realtime start;
+      realtime access_start;
+      longint present_cycle;
       int hits;
       int misses;
       int hits_after;
@@ -4389,14 +4442,24 @@ module rfc_tb;
       u_memory.write_latency_max = latency;
       value = other_value(REG_TILE_BASE + 3);
 
-      // the same tile, shift core cycles after a ring edge, and the drain write two ring cycles later
+      // the same tile, a set number of core cycles before the access, and the drain write two ring
+      // cycles after the reference edge
+      // The tile is counted back from the core edge after the access's ring edge. Unless the ring
+      // period is a whole number of core periods, each ring edge meets core_clk at another phase, and
+      // a tile placed at a set time after the reference edge moves by a cycle against the access.
       @(posedge ring_clk);
-      #0.2;
       start = $realtime;
-      #(shift * period_ns);
+      access_start = start + access_ring_edges * RING_PERIOD_NS;
+      if (meets_core_edge(access_start))
+        fail($sformatf("ring edge at %0.3f ns meets a core_clk edge", access_start));
+      present_cycle = cycle_at(access_start) - access_lead_cycles + shift;
+      while (cycle < present_cycle) begin
+        @(posedge core_clk);
+        #(core_period_ns * 0.3);
+      end
       tile = new_write(hold, rows);
       recon_queue.push_back(tile);
-      #(start + 10.3 - $realtime);
+      #(start + 2 * RING_PERIOD_NS + 0.3 - $realtime);
       if (tile.first_cycle < 0)
         fail($sformatf("first pair of %s not taken before the drain write", tile_name(hold)));
       ring_write(REG_CTRL, 32'h1);
@@ -4406,6 +4469,10 @@ module rfc_tb;
       else
         ring_write(REG_TILE_BASE + 3, value);
       drain_cycle = -1;
+      if (u_ring.request_end_time + RING_PERIOD_NS < access_start - 0.001
+          || u_ring.request_end_time + RING_PERIOD_NS > access_start + 0.001)
+        fail($sformatf("B latency %0d, hold tile %0d cycles later: access started %0.1f ns after the reference edge, planned %0.1f ns",
+                       latency, shift, u_ring.request_end_time + RING_PERIOD_NS - start, access_start - start));
       ring_write(REG_CTRL, 32'h0);
       wait_quiet();
 
@@ -4578,6 +4645,8 @@ module rfc_tb;
       pool_sets(2, 28, 16, 16, 4);
       traffic_fetch_percent = 50;
       traffic_write_percent = 15;
+      // The reset lasts 16 ns at any period, because the access's last byte must come at the 4th
+      // ring edge after the release. That holds for periods up to 1.5 ns.
       low_cycles = int'($ceil(16.0 / period_ns));
       for (int round = 0; round < 4; round++) begin
         hold_busy(tile_key(0, 60, 4 * round + 1), 2000);
@@ -4612,7 +4681,7 @@ module rfc_tb;
             done = 1'b1;
           end
           begin
-            #35.0;
+            #(7 * RING_PERIOD_NS);
             edges = ring_edges_released;
           end
         join_none
