@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/scan_flush.mk
 include scripts/handoff.mk
 include scripts/endpoint_classes.mk
+include scripts/hand_mutants.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 

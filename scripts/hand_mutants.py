@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Hand mutants of ECO 2's RTL change, each run against the patched testbench.
+"""Hand mutants of the base-register guard, each run against the testbench.
 
-Each mutant replaces one line, or a few, of a copy of the patched RTL and builds the bench
-in a folder of its own. Runs go in the given order and stop at the first failed
-run, which kills the mutant. The control mutant "none" changes nothing and must
-pass every run, or the bench itself is broken and nothing is decided. Exit 0
-only when the control passes and every other mutant is killed; a line that is
-not found exactly at its occurrence, a failed build or a missing result is an
-error, never a kill.
+The guard came with release 1.3.1's change (base writes refused while busy,
+STATUS bit 3). Each mutant replaces one line, or a few, of a copy of the RTL
+and builds the bench in a folder of its own. Runs go in the given order and
+stop at the first failed run, which kills the mutant. The control mutant
+"none" changes nothing and must pass every run, or the bench itself is broken
+and nothing is decided. Exit 0 only when the control passes and every other
+mutant is killed; a line that is not found exactly at its occurrence, a failed
+build, a run past its time limit or a missing result is an error, never a kill.
 """
 
 import argparse
@@ -15,6 +16,7 @@ import concurrent.futures
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -77,11 +79,21 @@ def run_mutant(mutant, args):
     log_path = os.path.join(folder, "runs.log")
     with open(log_path, "w") as log:
         for run in args.runs:
-            result = subprocess.run(
-                ["make", "--no-print-directory", "bench-verilator", f"BENCH_DIR={folder}/bench",
-                 f"BENCH_RTL={' '.join(rtl)}", f"BENCH_TB={' '.join(tb)}", f"BENCH_RUNS={run}",
-                 f"BENCH_JOBS={args.jobs}"],
-                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            command = ["make", "--no-print-directory", "bench-verilator", f"BENCH_DIR={folder}/bench",
+                       f"BENCH_RTL={' '.join(rtl)}", f"BENCH_TB={' '.join(tb)}", f"BENCH_RUNS={run}",
+                       f"BENCH_JOBS={args.jobs}"]
+            # The bench's own watchdog should end a hung run. The limit here is a
+            # backstop, and the whole process group goes, so no simulation is left behind.
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       text=True, start_new_session=True)
+            try:
+                output, _ = process.communicate(timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                output, _ = process.communicate()
+                log.write(output)
+                return name, "error", f"run {run} past {args.timeout} s, see {log_path}"
+            result = subprocess.CompletedProcess(command, process.returncode, output)
             log.write(result.stdout)
             lines = result.stdout.splitlines()
             if not os.path.exists(os.path.join(folder, "bench", "verilator", "Vrfc_tb")):
@@ -104,7 +116,7 @@ def run_mutant(mutant, args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--list", required=True, help="mutant list")
-    parser.add_argument("--src", required=True, help="patched copy with rtl/ and tb/")
+    parser.add_argument("--src", required=True, help="copy of the sources with rtl/ and tb/")
     parser.add_argument("--file", default="rtl/rfc_regs.sv", help="file that each mutant changes")
     parser.add_argument("--tb", nargs="+", required=True, help="testbench files under tb/, in order")
     parser.add_argument("--runs", nargs="+", required=True, help="bench runs as name:seed, in order")
@@ -112,6 +124,7 @@ def main():
     parser.add_argument("--report", required=True, help="report file")
     parser.add_argument("--parallel", type=int, default=3, help="mutants at once")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs for each mutant")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for one build and run")
     args = parser.parse_args()
 
     mutants = read_mutants(args.list)
@@ -138,7 +151,7 @@ def main():
     report.append(f"control {'passed' if control == 'control' else 'FAILED (' + control + ')'}; "
                   f"{killed} of {len(others)} killed, {len(survivors)} survived, {len(errors)} errors")
     ok = control == "control" and not errors and not survivors
-    report.append("eco mutants: PASS" if ok else "eco mutants: FAIL")
+    report.append("hand mutants: PASS" if ok else "hand mutants: FAIL")
     with open(args.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report[-2:]))
