@@ -435,3 +435,76 @@ commit a36bb23 passed every item marked so (``runs/eco2.rst``, Release run).
 The reviewer also confirmed from the RTL that the idle flags are registered and that a fill reads
 its base two or more cycles after its request is accepted, so taking idle in the access cycle
 protects every transfer, and that the spare flops are already sinks of the clock tree.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is the 1066 MHz speed grade, one layout closed at 937.5 ps and signed off at levels
+``rfc_1066`` and ``rfc``. The specification's section on it, with the draft limits of ``rfc_1066``,
+was given with the requirements and the release 1.3.1 build to a reviewer who had no part in it,
+working by reading across the whole section. Five faults came back, four serious and one minor,
+numbered F1 to F5. All were accepted and the specification was fixed. F3 was confirmed by running
+the testbench at both periods. The first job of the release rolls ECO 2 into the RTL and testbench,
+sets up level ``rfc_1066`` and lays out a trial at 937.5 ps with no timing change of the RTL, so the
+runs named for F1, F2 and F4 are partly those of that trial and partly still to come with the
+closure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The draft let the hit path take a spare stage, but the testbench already takes a hit at the
+       sixth edge after acceptance (six at most), and the response FIFO's six credits cover a
+       six-cycle loop, so one more stage gives seven cycles and 6/7 x 2 = 1.71 rows per cycle
+       against 2.0.
+     - high
+     - The hit path and the fetch port keep their cycle count and six credits. No stage is added
+       there, and ``runs/trial_1066.rst`` checks each proposed fix against it.
+     - The workload run of the rolled-in testbench at 0.9375 and 1.0 ns (hit latency and
+       ``fetch_rows_per_cycle``), in sign-off's bench check of both levels; the closure's RTL is
+       judged by the same run once the testbench is locked
+   * - F2
+     - The draft kept an input capture branch that release 1.3 tried and dropped (skew 84.9 to
+       119 ps, 5,142 to 5,978 hold buffers), and a tap length cap tried in 1.3 moved the other SRAM
+       taps and left 13.7 ps of insertion margin against the clock report's 15 ps.
+     - medium
+     - The tree is 1.3's as built. Only the SRAM gate on the 209 um tap wire is hung again, every
+       other SRAM tap is kept, and the change is judged against the 15 ps margins.
+     - The clock report, with the slew at every clock pin of the tree, at SS and TT, and its
+       insertion and skew margins, on the closure's layout. The trial's clock report at global
+       route is in ``runs/trial_1066.rst``
+   * - F3
+     - ECO 2's testbench assumed a 1 ns clock. At 0.9375 ns its registers run failed (seed 9, "B
+       latency 57, hold tile 2 cycles later: base write refused"), while 1.3's testbench passed at
+       both periods. Locked as it was, it would fail level ``rfc_1066`` with no way to mend it.
+     - medium
+     - The roll-in is a job of its own. The rolled-in testbench follows the clock period and passes
+       at 0.9375 and 1.0 ns with checks of the same strength, and is locked before any timing change
+       of the RTL. Each level's design description names its period.
+     - The testbench's runs at 0.9375 and 1.0 ns, and once at 0.8 and 1.25 ns, with the failing
+       seed traced (``runs/bench_periods.rst``), and sign-off's bench check of both levels
+   * - F4
+     - The draft named three path classes, but the worst path, the worst SRAM input and the worst
+       clock gate enable all start at ``axi_wready``. It left out the ``axi_arready`` and
+       ``axi_awready`` paths and the decompressor pointer loop (+49 to +57 ps at 1.0 GHz), a
+       recurrence that a stage would halve. A block-wide cut of the SRAM lead would take the tile
+       cache's 8.8 ps input hold at FF below the 5 ps goal.
+     - medium
+     - Register slices on AW, W and AR. The pointer loop is restructured or sized, not staged. The
+       SRAM lead stays 28 ps unless the per-SRAM table after those fixes shows a miss, and is then
+       changed per macro.
+     - The trial's endpoint list by class at 937.5 ps, its per-SRAM table at 937.5 ps and the hold
+       buffers by class (``runs/trial_1066.rst``)
+   * - F5
+     - Release 1.3.1's commit a36bb23 builds only in the machine's environment. CI from a bare
+       shell failed in its ECO testbench, and the tool include's defaults came in b6383b9.
+     - low
+     - The README says how 1.3 and 1.3.1 are rebuilt, from which commit and in which environment.
+     - The README's release table, with the rebuild command tried as written
+       (``runs/trial_1066.rst``, Rebuilding 1.3.1)

@@ -16,6 +16,8 @@ check holds M8, M9, V7 and V8, which carry only power, as they are in 1.3. The p
 pin, the power pins, the outline, the abstract and the ring protocol are those of 1.3, and the
 timing views have the same pins and arcs. The netlist, the GDS and the parasitics change where the
 spares were wired, so every view of the hand-off must be taken anew from the layout of 1.3.1.
+The change is now part of the RTL (RFC block specification, Base registers), so a layout that the
+flow builds afresh holds it in ordinary cells, with no spare in use.
 
 What software sees is a rule that was a request before:
 
@@ -431,10 +433,11 @@ ECO 1's flops did. Sign-off holds it to a metal-only change with:
 The nets_rerouted goal counts the nets whose pins change, from the script, plus about 15% for
 neighbours that the detailed router moves aside (run record of ECO 1, Nets routed again).
 
-Release 1.3.1 is the first such change (``eco/README.rst``). Its sign-off configuration,
-``signoff/rfc_eco2.toml``, keeps the same items without an exception for the spares, adds the
-layers M8, M9, V7 and V8, which carry only power, and sets cells_resized to at most 0 as well. Its
-nets_rerouted goal is 100, twice the 50 nets that the change was counted to rewire.
+Release 1.3.1 was the first such change. Its sign-off level, rfc_eco2, kept the same items
+without an exception for the spares, added the layers M8, M9, V7 and V8, which carry only power,
+and set cells_resized to at most 0 as well. Its nets_rerouted goal was 100, twice the 50 nets that
+the change was counted to rewire. The change has since been rolled into the RTL, and the ECO's
+script, notes and sign-off level stay in the history at commit a36bb23.
 
 ECO 1's script (``eco/eco1.tcl`` in commit 5202a24) holds the general steps that a script that adds
 cells starts from: registers found by their RTL name, a new scan flop on the leaf of the register

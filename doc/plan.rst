@@ -295,8 +295,9 @@ uses the new value. The access ends with status 0 whether the write is taken or 
 ring node and the crossing are those of release 1.3.
 
 Release 1.3.1 is release 1.3 with this change made in metal alone on 1.3's spare cells (ECO 2, see
-Spare cells below). The RTL change stands as a patch in ``eco/`` that make applies to a copy, so
-``rtl/`` still builds release 1.3.
+Spare cells below). At that release the RTL change stood as a patch that make applied to a copy,
+so ``rtl/`` still built release 1.3. The change has since been rolled into ``rtl/``, and the ECO
+stage that held the patch stays in the history at commit a36bb23.
 
 Clocks
 ------
@@ -590,13 +591,14 @@ and resizing step, and the flops from the time that the tree is built. About 1.5
 standard-cell area goes to spares. The run records give the counts of each release.
 
 Release 1.3.1 is the first change made on the spares. It uses 17 gates and the flop of six groups
-near the registers (g070, g071, g077, g080, g089 and g100), and ``eco/README.rst`` gives the logic
-that each one takes. The flop, spare_g077_sdfh_0, holds STATUS.base_refused. It joins scan chain 6
-after u_regs.miss_count[3], the nearest flop of the three chains that were one flop short (Modes
-and scan gives the lengths). The spare keeps its name, because sign-off's frozen check knows cells
-by name. The scan flush, the floorplan check and the spare report must therefore count a spare
-flop whose SI has left its group's tie net as a chain flop and a used spare as used, give the same
-result on release 1.3, and take the chain lengths from the layout that they check.
+near the registers (g070, g071, g077, g080, g089 and g100), and the ECO's notes, kept with the
+ECO stage at commit a36bb23, give the logic that each one takes. The flop, spare_g077_sdfh_0,
+holds STATUS.base_refused. It joins scan chain 6 after u_regs.miss_count[3], the nearest flop of
+the three chains that were one flop short (Modes and scan gives the lengths). The spare keeps its
+name, because sign-off's frozen check knows cells by name. The scan flush, the floorplan check and
+the spare report must therefore count a spare flop whose SI has left its group's tie net as a
+chain flop and a used spare as used, give the same result on release 1.3, and take the chain
+lengths from the layout that they check.
 
 Cell budget
 -----------

@@ -375,20 +375,20 @@ The three runs with new phases are longer (``miss`` 52,479 to 75,564 cycles, ``r
 Base writes refused in release 1.3.1
 ------------------------------------
 
-Release 1.3.1 refuses a write to a base register while STATUS.idle is 0 and records the refusal
-in STATUS bit 3 (RFC block interface, Registers). Its RTL is release 1.3's with ``eco/rtl.patch``
-applied, and its tests stand beside it in ``eco/tb.patch``, because ``tb/`` must stay equal to the
-locked copy. make applies both patches to copies under ``build/eco2/src`` (``make eco-sources``),
-so ``rtl/`` and ``tb/`` still build release 1.3.
+From release 1.3.1 the block refuses a write to a base register while STATUS.idle is 0 and
+records the refusal in STATUS bit 3 (RFC block interface, Registers). Release 1.3.1 was made as a
+metal-only ECO, so its RTL change and these tests stood as patches that make applied to copies,
+and ``rtl/`` and ``tb/`` still built release 1.3. Both have since been rolled in, so ``rtl/`` holds
+the refusal and bit 3, and ``tb/`` holds the tests. The ECO stage, its make targets and its
+sign-off level rfc_eco2 stay in the history at commit a36bb23.
 
 Sign-off's design check allows twelve bench runs, so the six tests of the change run as later
-phases of four locked runs, in the same way as the pair buffer's tests, and ``eco/design.json``
-holds the twelve locked plusargs alone. Sign-off's configuration ``signoff/rfc_eco2.toml`` takes
-its runs from there. Every test of the change can still be run alone by its ``+test`` name.
-``make eco-bench`` runs the twelve locked runs on the patched copy and then each test of the
-change alone. ``make eco-bench-start`` runs the patched testbench on the RTL of release 1.3 with
-the five tests listed in ``ECO_START_RUNS`` of ``eco/eco.mk``, each alone, and it passes only if
-each of them fails.
+phases of four locked runs, in the same way as the pair buffer's tests, and the design
+description holds the twelve locked plusargs alone. Every test of the change can still be run
+alone by its ``+test`` name, for example with ``make bench BENCH_RUNS=base_refused:21``. At
+release 1.3.1, ``make eco-bench-start`` ran the patched testbench on the RTL of release 1.3 with
+five of these tests, each alone, and passed only if each of them failed. That target left main
+with the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +423,11 @@ cannot know idle, as for the base writes of ``ring_reset`` under traffic, or can
 cut-off access was made, the model leaves the bit open and takes it from the next STATUS read,
 which then checks nothing about bit 3.
 
-The bench programs the bases at the start of most tests and between phases. The locked bench does
-so whenever a test asks, sometimes with its own tile writes or fills still running. With the
-locked bench on the patched RTL, ``core_reset`` (seed 5) made 8 base writes that were refused and
-``ring_reset`` (seed 7) made 5, each of the value that the register already held, so both runs
-passed only because no value changed. The patched bench therefore waits in ``program_bases``
+The bench programs the bases at the start of most tests and between phases. Release 1.3's bench
+did so whenever a test asked, sometimes with its own tile writes or fills still running. With that
+bench on the RTL of 1.3.1, ``core_reset`` (seed 5) made 8 base writes that were refused and
+``ring_reset`` (seed 7) made 5, each of the value that the register already held, so
+both runs passed only because no value changed. The bench therefore waits in ``program_bases``
 until its own work has ended, as software must from release 1.3.1 on, and those writes are taken.
 
 .. list-table::
@@ -454,7 +454,7 @@ until its own work has ended, as software must from release 1.3.1 on, and those 
        cleared alone and then all at once.
      - Clear by writing 1, bit 3 beside bits 1 and 2, G4
    * - ``base_core_reset``, seed 22
-     - Four rounds, each with the flag set by a refusal and then a core reset of 16 cycles, with
+     - Four rounds, each with the flag set by a refusal and then a core reset of 16 ns, with
        the memory reset too. In rounds 0 to 2 the reset comes in traffic and work is presented at
        the release. A ring access started before the reset takes its last byte at the 4th ring
        edge after the release, the first at which the core must make it. Rounds 0 and 2 read
@@ -502,19 +502,17 @@ write's B, so with B responses a set number of cycles after their bursts, the cy
 rises moves by two with each cycle of B latency and by one with each core cycle that the tile is
 presented later. The test first searches for the smallest latency at which a base write, issued at
 a fixed ring edge right after a drain write, is refused. At that latency and one below it, with
-the tile presented 0 to 4 core cycles after a fixed ring edge, it issues a base write and, in a
-second pass, a flush at the same point, and both must see the same idle. Note that
-``base_core_reset`` and the sweep place their accesses in time against the ring edges and rely on
-the 1 ns core clock, the default and sign-off's. They have not been run at another
-``+period_ns``.
+the tile presented 0 to 4 core cycles later, it issues a base write and, in a second pass, a
+flush at the same point, and both must see the same idle. The tile is placed in core cycles
+against the access, so the points are the same at any core period (see Clock period).
 
 Results of the change's tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results below come from the patched testbench of commit 165bed3 in Verilator 5.046.
-``make eco-bench`` passes all 18 runs on the patched RTL, the twelve locked runs with their new
-phases and the six tests alone. The twelve runs took 13.8 and 15.4 s together in two runs, with
-other jobs on the machine, the longest ``miss`` (2.7 and 2.9 s). The four runs that carry the
+The results below were taken at release 1.3.1, with the patched testbench of commit 165bed3 in
+Verilator 5.046. ``make eco-bench`` passed all 18 runs on the patched RTL, the twelve locked runs
+with their new phases and the six tests alone. The twelve runs took 13.8 and 15.4 s together in
+two runs, with other jobs on the machine, the longest ``miss`` (2.7 and 2.9 s). The four runs that carry the
 change's phases grow as follows, against the patched testbench of commit bbc32d2, which ran the
 same tests as runs of their own.
 
@@ -550,8 +548,8 @@ resets of steps 0 to 13 fall after the refused write's response has started, as 
 ``backpressure`` six responses and then one are held. ``registers``, ``core_reset``,
 ``ring_reset``, ``backpressure`` and ``base_held_responses`` alone also pass at seeds 30 to 33.
 
-``make eco-bench-start`` fails all five tests of ``ECO_START_RUNS`` on the RTL of release 1.3,
-where base writes are taken while busy and STATUS has no bit 3.
+``make eco-bench-start`` failed all five of its tests on the RTL of release 1.3, where base
+writes are taken while busy and STATUS has no bit 3.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +580,7 @@ where base writes are taken while busy and STATUS has no bit 3.
        refused TILE_BASE2 write taken
    * - ``base_idle``
      - pass
-     - pass, not in ``ECO_START_RUNS``
+     - pass, not one of the five
 
 With the patched testbench on release 1.3's RTL, ``registers``, ``backpressure``, ``core_reset``
 and ``ring_reset`` now fail as well, each first in a phase of the change, while the other eight
@@ -590,18 +588,25 @@ locked runs and ``base_idle`` pass. On release 1.3 ``base_refused`` also shows w
 prevents: the base moved while busy sends the held tile's write elsewhere (``write at 3547a69640
 of 6 beats matches no tile write``).
 
-Sign-off's function checks were run on the patched copy at commit 165bed3 (``signoff run
-signoff/rfc_eco2.toml --only design,bench,coverage,mutants``). The design check passes 14 of 14
-items with 12 runs, and the bench check 16 of 16. Coverage reaches 99.81% of lines (1566 of 1569)
-and 99.43% of branches (697 of 701), as with seventeen runs. The lines and branches not reached
-are the ring node and bank arbiter cases listed under Mutants, so every line and branch of the
-change is reached. The mutant check caught 28 of 30 over all modules, with 2 more proved
+Sign-off's function checks were run at level rfc_eco2 on the patched copy at commit 165bed3
+(``signoff run signoff/rfc_eco2.toml --only design,bench,coverage,mutants``). The design check
+passes 14 of 14 items with 12 runs, and the bench check 16 of 16. Coverage reaches 99.81% of
+lines (1566 of 1569) and 99.43% of branches (697 of 701), as with seventeen runs. The lines and
+branches not reached are the ring node and bank arbiter cases listed under Mutants, so every line
+and branch of the change is reached. The mutant check caught 28 of 30 over all modules, with 2 more proved
 equivalent and 1 set aside, and 19 of 20 in the control logic, against 18 of 20 before. One mutant
 of the draw fell in the change (``u_regs.base_write_taken`` stuck at 0), and it was caught
 (sign-off names ``random`` at seed 10), since no base can be programmed under it. The three
 survivors are those of release 1.3, in ``rfc_axi_rd`` (read descriptor count), ``rfc_axi_wr``
 (W queue room) and ``rfc_comp_lane`` (compressor discard). The change leaves these modules as
 they are, so the proofs under Mutants and Invariant proofs still hold for them.
+
+After the roll-in the mutant check was run at both levels on the RTL of commit 4066539 and the
+testbench of commit b8a157e, which follows the clock period (``signoff run signoff/rfc.toml --only
+mutants`` and the same with ``signoff/rfc_1066.toml``, whose runs take 0.9375 ns). Each caught 28
+of 30 over all modules, with 2 more proved equivalent and 1 set aside, and 19 of 20 in the control
+logic. The draw was the same at both levels, ``u_regs.base_write_taken`` stuck at 0 was caught
+again, and the three survivors were the three above.
 
 The survivor that the tests of commit bbc32d2 left in the control draw held the response FIFO's
 empty flag at 1 (``rfc_rsp_fifo``, the value set after the reset test stuck at 1). The flag feeds
@@ -620,23 +625,54 @@ fails with ``2 responses owed and fetch_rsp_valid 1, expected the last one held`
 reset of step 14 moved ahead of the clear's response, ``ring_reset`` fails with ``step 14: ring
 reset before the response of the clear had started``.
 
-Hand mutants of the change
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand mutants of the base-register guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant check draws its mutants over the whole block, and only one of its draw fell in the
-change, so the changed logic has hand mutants of its own. ``make eco-mutants`` runs the 29 of
-``eco/mutants.txt``, each one or two line edits of the patched ``rfc_regs.sv`` in a copy built
-with the patched testbench, against the change's six tests alone and then the twelve locked runs,
-until one fails. A control copy with no edit must pass all 18 runs. With the testbench of commit
-165bed3 all 29 were killed and the control passed (``runs/eco2.rst``, Hand mutants):
-``base_refused`` killed 27, ``base_clear`` the clear by any STATUS write and ``base_core_reset``
-the flag kept over a core reset. They take in the kinds of the table below, but for the flag
-cleared by a ring reset, which needs an edit of two modules, and the base decode that matches 0x0c
-to 0x0f. ``make eco-mutants-selftest`` shows the runner failing on a line that is not in the RTL
-and on a mutant that only adds a comment. Neither target runs in ``make signoff`` or CI.
+change, so the guard in ``rfc_regs`` has hand mutants of its own. ``make hand-mutants`` runs the
+29 of ``tests/cases/hand_mutants.txt``, each one or two line edits of ``rtl/rfc_regs.sv`` in a
+copy of ``rtl/``, with the bench built in Verilator in a folder of its own under
+``build/hand_mutants``. Each mutant meets the change's six tests alone and then the twelve locked
+runs, until one fails. A control copy with no edit must pass all 18 runs, and the target fails
+unless the control passes and every other mutant is killed. It copies ``rtl/`` and ``tb/`` once
+when it starts, so that every mutant meets the same bench, and writes its verdicts to
+``build/hand_mutants/report.txt``. ``make hand-mutants-selftest`` shows the runner failing on a
+line that is not in the RTL and on a mutant that only adds a comment, while its control passes.
+Neither target runs in ``make signoff`` or CI. The mutants take in the kinds of the table further
+below, but for the flag cleared by a ring reset, which needs an edit of two modules, and the base
+decode that matches 0x0c to 0x0f.
 
-The table is the record of a first set of 22, made by hand in scratch copies that were not kept
-and run with the patched testbench of commit bbc32d2 on its 17 runs, before the tests became
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Run
+     - Control
+     - Killed
+     - Run that killed each mutant first
+   * - Release 1.3.1, ``make eco-mutants`` on the patched copy, testbench of commit 165bed3
+       (run record of ECO 2, Hand mutants)
+     - pass
+     - 29 of 29
+     - ``base_refused`` 27, ``base_clear`` the clear by any STATUS write, ``base_core_reset`` the
+       flag kept over a core reset
+   * - ``make hand-mutants`` on ``rtl/`` and ``tb/`` of commit 4066539
+     - pass
+     - 29 of 29
+     - As at release 1.3.1
+   * - ``make hand-mutants`` on ``rtl/`` of commit 4066539 and ``tb/`` of commit b8a157e, which
+       follows the clock period
+     - pass
+     - 29 of 29
+     - As at release 1.3.1
+
+Each pass ran at the bench's default period of 1.0 ns and took about 12.5 minutes with two
+mutants at a time. The self-test, run on both
+testbenches, reported the control passing all 18 runs, the missing line as an error and the
+comment-only mutant as a survivor, and so failed the runner's run as it must.
+
+The table below is the record of a first set of 22, made by hand in scratch copies that were not
+kept and run with the patched testbench of commit bbc32d2 on its 17 runs, before the tests became
 phases of the locked runs; the unmutated copy passed all 17.
 
 .. list-table::
@@ -676,6 +712,29 @@ first form of the idle edge sweep, which moved only the B latency. Because the h
 for the data write's B, that form stepped the idle edge by two cycles and skipped the cycle where
 the mutants differ. The sweep now also presents the tile 0 to 4 core cycles after a fixed ring
 edge, so every cycle around the edge is probed, and the table's results are from that form.
+
+Clock period
+------------
+
+The bench runs ``core_clk`` at the period that ``+period_ns`` gives, which sign-off takes from
+each level's design description, 0.9375 ns at rfc_1066 and 1.0 ns at rfc. ``ring_clk`` stays at
+5 ns. Work in the core is counted in cycles and ring accesses are placed against ring edges, so
+the checks are the same at either period. Up to release 1.3.1 only 1.0 ns was run, where a ring
+cycle is five whole core cycles and each ring edge meets ``core_clk`` at the same phase.
+
+Release 2.0 changed three places that relied on that. The idle edge sweep of ``base_refused``
+presented its hold tile a set time after a ring edge. At 0.9375 ns a ring cycle is 5.33 core
+cycles, so the base write and the flush of one point could land one cycle apart against the
+tile, and ``registers`` failed at seed 9. The sweep now measures once at which ring edge its
+access starts, counts the tile back from the core edge after it, and checks in every probe that
+the access started there. The progress watchdog counted its 10,000 cycles from the last response
+or row pair even while no work was waiting, and at 0.8 ns the ring accesses alone at the start
+of ``registers`` tripped it. It now counts from the cycle in which work starts waiting.
+``base_core_reset`` holds its reset for 16 ns at any period, as before, so that the first
+access's last byte still comes at the 4th ring edge after the release. Its ring delays are now
+written in ring periods. The 18 runs, the twelve locked ones and the six base tests alone, pass
+at 0.8, 0.9375, 1.0 and 1.25 ns, with the same checks as before (Testbench at both speed grades'
+periods, the run record).
 
 Readings of the specification
 -----------------------------
