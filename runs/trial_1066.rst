@@ -69,6 +69,13 @@ absorb most of the 62.5 ps. The cost shows at the tree and in hold: the tree ste
 worse than 1.3's, and hold repair adds 719 buffers to 1.3's 4,739, which the plan does not allow
 (the count may not grow).
 
+The floorplan check and the spare report, each with its self-test, passed on the trial's placed
+layout (``make check-floorplan spare-report`` and their self-tests with
+``BUILD_DIR=build/trial_1066``): utilization 0.557, 1,381 of 1,381 pins at their table places,
+eight chains of 2,241 and 2,240 flops with 17,926 scan flops (the flag of STATUS bit 3 is now an
+RTL flop), and 102 spare groups of 1,734 cells (1.56% of the standard-cell area, farthest register
+21.8 um), none used.
+
 Endpoints by class
 ------------------
 
@@ -266,7 +273,8 @@ The latest sink hangs from the branch ``clkbuf_2_1__f`` to ``clkbuf_3_2_0`` (BUF
 reports at 377.8 ps and keeps, where 1.3's latest branches were at 341 to 348 ps and were trimmed.
 The tree script is 1.3's, so the difference comes from the new placement under it. Its cause was
 not traced further here. It is the first item of the closure, with the one SRAM gate on the 209 um
-tap (F2), and is judged with the clock report's margins of 15 ps and 5 ps.
+tap (F2), and is judged with the clock report's margins of 15 ps and 5 ps. In the trial the
+longest tree net from a tap to an SRAM gate is 182.0 um (slice 4, bank 0), with two more at 156 um.
 
 SRAM table at 937.5 ps
 ----------------------

@@ -15,7 +15,7 @@ trunk to the root near the sinks' centroid. Grey shows the standard cells' share
 
 ![Release 1.3.1: the spare cells that ECO 2 uses](doc/eco2_layout.png)
 
-Release 1.3.1's layout, drawn from the ECO layout's DEF by `make eco-image`, with the 18 spare cells
+Release 1.3.1's layout, drawn from the ECO layout's DEF by `make eco-image` at commit a36bb23, with the 18 spare cells
 of the change marked. They lie in six groups beside the register block, north of the tile cache
 and east of the header cache memories.
 
@@ -23,17 +23,36 @@ and east of the header cache memories.
 
 Release 1.3.1 (commit a36bb23) is the current release. It is release 1.3 with one change of
 function made in metal alone on 1.3's spare cells (ECO 2): a write to a base register while
-STATUS.idle is 0 is refused and sets STATUS bit 3 (base_refused), where 1.3 took it. Every cell of
-1.3 keeps its place and size, fill and taps included, and the change uses 17 spare gates and one
-spare flop of six groups beside the registers, wired on M1 to M7. The RTL and testbench changes are
-patches in `eco/`, applied by make to a copy, so `rtl/`, `tb/` and the flow still build release 1.3,
-whose layout is the ECO's start. On a clean checkout of it, `make signoff` built 1.3 and 1.3.1 to
-GDS, ran the project's scripts with their self-tests on both layouts, and ended SIGNOFF PASS for
-`rfc` and for `rfc_eco2`, whose frozen table holds 1.3's base layers, clock tree, pins and outline
-and the power-only layers M8, M9, V7 and V8, with no cell added, moved or resized and 52 nets routed
-again (`runs/eco2.rst`). `make handoff` then built release 1.3.1's views and read each back.
+STATUS.idle is 0 is refused and sets STATUS bit 3 (base_refused), where 1.3 took it. On a clean
+checkout of it, `make signoff` ended SIGNOFF PASS for `rfc` and for `rfc_eco2` (`runs/eco2.rst`).
 
-The figures below are release 1.3.1's. Where 1.3's differ, its figure follows in brackets.
+Main holds release 1.3.1's function in its RTL and testbench, where ECO 2's patches now stand, and
+the first job of release 2.0, the 1066 MHz speed grade: level `rfc_1066` with its locked limits,
+constraints that take the grade's period, a testbench that follows the clock period
+(`runs/bench_periods.rst`) and a trial layout at 937.5 ps through global route
+(`runs/trial_1066.rst`). Release 2.0 is neither closed nor signed off. The trial meets 937.5 ps at
+global route with +9.3 ps (OpenSTA, estimated wires) and only 17 endpoints below +20 ps, all behind
+`axi_wready` and `axi_awready`, but its clock tree misses the insertion delay and skew limits
+(413.4 ps and 112.5 ps at global route, where 1.3 had 366.2 ps and 77.5 ps) and it takes 5,458 hold
+buffers against 1.3's 4,739. The closure follows on the locked testbench.
+
+On main, `make signoff` builds the rolled-in RTL at 1.0 GHz in `build/rfc` and signs that layout
+off at level `rfc`. It is not a release, because release 1.3.1 was made in metal on 1.3's layout and
+release 2.0 will be closed at 937.5 ps, and it was not run in this state. `make trial-1066` builds
+the trial.
+
+| Release 2.0 trial, 937.5 ps | Limit | Measured | Run |
+|---|---|---|---|
+| Placed setup, SS, ideal clocks | within 47 ps of the period (plan) | +20.0 ps, TNS 0 | `make trial-1066`, placement report |
+| Setup at global route, SS | 0 ps or better at sign-off | +24.2 ps (layout tool), +9.3 ps (OpenSTA) | `make trial-1066`, `make endpoint-classes` |
+| Endpoints below +20 ps, SS | none, by the closure | 17, all from `axi_wready` and `axi_awready` | `make endpoint-classes` |
+| Hold at global route, SS | 0 ps or better | +8.0 ps (layout tool) | `make trial-1066` |
+| Insertion delay and skew, global route | at most 350 ps and 80 ps | 413.4 ps and 112.5 ps, missed | clock report on the trial |
+| Hold buffers | no more than 1.3's 4,739 | 5,458 (3.68% of area) | cell share report on the trial |
+| Bench at 0.9375 and 1.0 ns | every run passes | see `runs/bench_periods.rst` | sign-off bench check of `rfc_1066` and `rfc` |
+
+The figures below are release 1.3.1's. Where 1.3's differ, its figure follows in brackets. The make
+targets of ECO 2 that they name (`eco-bench`, `eco-paths` and the like) are those of commit a36bb23.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,8 +104,8 @@ hold at SS was traced to a path but not to its change, since 1.1 was not rebuilt
 sign-off, reads the early edge of a gate with two inputs on one net later than the layout tool, and
 such pin groups remain in the netlist; the
 two mutant survivors that were argued are proved by invariant harnesses under stated rules of their
-surroundings, not at the ports (doc/verification.rst). ECO 2's 29 hand mutants (`make eco-mutants`)
-run outside `make signoff` and CI.
+surroundings, not at the ports (doc/verification.rst). ECO 2's 29 hand mutants run on the rolled-in
+RTL as `make hand-mutants`, outside `make signoff` and CI.
 
 ### RTL freeze
 
@@ -110,12 +129,18 @@ with release 1.2 (commit 74a5eef). The outline stayed as frozen. Coverage and mu
 
 Releases are named by commit, and each is rebuilt by a checkout of its commit and `make signoff`
 (then `make handoff` for its views). Commits after 1.0, 1.1, the 1.2 candidate, 1.2 and 1.3 change
-only documents and records. Those after 1.3.1 also add ECO 2's hand mutants (`make eco-mutants`),
-which no build and no sign-off step uses, and a default for the flow's install place in the tool
-include, which changes nothing where the machine's environment names it.
-Release 1.1 was built from the RTL of 1.0 and the ECO's patches and script, which left main with
-release 1.2 (commit 5202a24 holds them). Release 1.3.1 is built the same way from release 1.3, so
-on main `make signoff` builds release 1.3 from `rtl/` and then release 1.3.1 from it with `eco/`.
+only documents and records. Release 1.1 was built from the RTL of 1.0 and the ECO's patches and
+script, and release 1.3.1 the same way from release 1.3, so at their commits `make signoff` builds
+both layouts. Releases 1.3 (a8da473) and 1.3.1 (a36bb23) need the machine's environment, which names
+the flow's install place (`FLOW_HOME`) and the kit's Python (`PYTHON_EXE`). From a bare shell,
+1.3.1 is rebuilt from commit b6383b9, whose tool include gives both defaults and whose other
+changes are ECO 2's hand mutants and documents:
+
+    git clone REPOSITORY rfc && cd rfc && git checkout b6383b9
+    env -i PATH="$PATH" HOME="$(mktemp -d)" make signoff
+
+That command was run as written on a fresh clone. It rebuilt 1.3's DEF (sha256 851b4f24) and 1.3.1's
+(27059770) bit for bit and ended SIGNOFF PASS for `rfc` (`runs/trial_1066.rst`, Rebuilding 1.3.1).
 
 ## Layout of the repository
 
@@ -124,7 +149,6 @@ on main `make signoff` builds release 1.3 from `rtl/` and then release 1.3.1 fro
 | `rtl/` | SystemVerilog of the block, one module per file, top `rfc` |
 | `models/` | Behavioural model of the staging register file macro |
 | `tb/` | Self-checking testbench, reference model, AXI memory and ring master |
-| `eco/` | ECO 2: patches of the RTL and testbench, the metal-only layout script, its make include |
 | `model/` | Murphi models of the ordering rules (`make model`, outside CI) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Floorplan, power grid, scan and placement scripts, in OpenROAD's commands |
@@ -146,27 +170,24 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants),
-synthesis, floorplan and placement with the floorplan check, the spare report and its self-test,
-sign-off's size, structure, equiv and rtl checks on the first placed layout (`make placed-check`),
-equivalence of the placed netlist with the RTL, the early sign-off run on the placed layout, and,
-for release 1.3.1, sign-off's lock, design and bench checks of `rfc_eco2` on the patched copy and
-the change's tests on 1.3's RTL, which must fail (`make eco-bench-start`). On a clean clone with an
-empty HOME and no other environment it took 7 minutes 33 seconds on commit b6383b9, alone on the
-machine.
-`make signoff` builds release 1.3 from a clean checkout to the GDS (about 3 minutes on 8 threads),
-runs the clock report, the scan flush, the reset check and the spare report, each with its
-self-test, on the routed layout, and the whole sign-off run of `rfc`; it then makes release 1.3.1
-with the ECO script, runs the change's tests on 1.3's RTL, the fanout self-test and the same
-project checks on the ECO layout, the whole sign-off run of `rfc_eco2`, the slack report through
-the change and the hold report (60 minutes in all for release 1.3.1's clean-checkout run, of which
-16 and 13.5 minutes are the two sign-off runs). `make handoff` then
-builds release 1.3.1's hand-off views into `build/handoff/` (6 minutes in that run), as the integration notes
-describe. Other targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator
-and in the four-state simulator, `make mutant-proof` proves a surviving mutant equivalent,
+It runs the sign-off command's function checks at level `rfc` (lock, design, bench, coverage,
+mutants) and at level `rfc_1066` (lock, design, bench, with the bench at 0.9375 ns), synthesis,
+floorplan and placement at 1.0 GHz with the floorplan check, the spare report and their
+self-tests, sign-off's size, structure, equiv and rtl checks on the first placed layout
+(`make placed-check`), equivalence of the placed netlist with the RTL and the early sign-off run on
+the placed layout.
+
+`make signoff` builds the layout in `build/rfc` from a clean checkout to the GDS (about 3 minutes on
+8 threads), runs the clock report, the scan flush, the reset check and the spare report, each with
+its self-test, on the routed layout, and the whole sign-off run of `rfc`. `make handoff` then builds
+the hand-off views into `build/handoff/`, as the integration notes describe. `make trial-1066` takes
+the flow at 937.5 ps through global route in `build/trial_1066`, and `make endpoint-classes` lists a
+layout's endpoints below +20 ps by class (with `CORE_PERIOD_PS=937.5` for the fast grade). Other
+targets: `make bench-verilator` and `make bench-sim` run the testbench in Verilator and in the
+four-state simulator (`BENCH_PERIOD_NS` sets the clock period), `make hand-mutants` runs the base
+register guard's hand mutants, `make mutant-proof` proves a surviving mutant equivalent,
 `make model` runs the protocol models, `make hold-report` sorts the hold buffers by cause, and
-`make layout-image` and `make sram-table-doc` write the picture above and the per-SRAM clock
-table, `make eco-image` the picture of the ECO, and `make eco-mutants` runs ECO 2's hand mutants.
+`make layout-image` and `make sram-table-doc` write the picture above and the per-SRAM clock table.
 
 The tool-specific part of the build (synthesis, layout, simulation and equivalence tools, with their
 versions and which runs each step) is in `tools/`. The sign-off command `signoff` is needed as
