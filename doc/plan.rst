@@ -311,7 +311,7 @@ Clocks
      - Sinks
    * - core_clk
      - port at the southwest corner
-     - 1.0 ns in func, 10 ns in shift
+     - 1.0 ns in func (0.9375 ns at the 1066 MHz grade), 10 ns in shift
      - every flop and SRAM clock pin but the ring node
    * - ring_clk
      - port on the west edge
@@ -325,6 +325,39 @@ The only crossing between the clocks is the register ring's four-phase handshake
 the ring node into the core and an acknowledge back, each through a two-flop synchronizer, with the
 address, write data, read data and status held stable while they are sampled. The constraints bound
 the held data with a maximum delay of one core clock period and no hold check.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 2.0 adds a 1066 MHz grade for pipes whose channels run LPDDR5X-8533, whose CK of 1066.7 MHz
+gives core_clk a period of 937.5 ps. One layout is closed at 937.5 ps and signed off twice, at level
+rfc_1066 and at level rfc (1.0 ns). Only the period changes. Port delays stay in ps (500, 350 and
+400 ps on core_clk, 2 ns on ring_clk), so the block's share of each port path shrinks by 62.5 ps,
+and the crossing bound is one period of the grade in both modes. Each SRAM counts 3.2 mW at the fast
+grade, the 3 mW at 1.0 GHz scaled with the clock. The constraints take the period from
+``CORE_PERIOD_PS``, and each level has its own design description, so the testbench, gate
+simulation and power workload run at the level's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - core_clk in func
+     - Crossing bound
+     - Power goal on the workload, TT
+   * - rfc_1066
+     - 0.9375 ns
+     - 0.9375 ns
+     - 117 mW
+   * - rfc
+     - 1.0 ns
+     - 1.0 ns
+     - 110 mW
+
+The hit path and the fetch port keep their cycle count at both grades, because a hit is taken at
+the sixth edge after acceptance and the response FIFO's six credits cover a six-cycle loop. Timing
+fixes for the fast grade therefore go elsewhere: register slices on AW, W and AR, the decompressor's
+pointer loop sized or computed ahead, and cuts where the pipeline has room.
 
 Clock tree
 ~~~~~~~~~~

@@ -488,8 +488,9 @@ Rebuilding 1.3.1
 Releases 1.3 and 1.3.1 are rebuilt from their own commits (F5). The command of the README's
 release table was run as written for commit b6383b9 from a bare shell (``env -i`` with only
 ``PATH`` and an empty ``HOME``, on a fresh clone) while this trial ran. It rebuilt release 1.3's DEF
-(sha256 851b4f24) and the ECO layout (27059770) bit for bit, and sign-off of ``rfc`` ended SIGNOFF
-PASS (29 passed, the lock check not applicable outside the project's folder).
+(sha256 851b4f24) and the ECO layout (27059770) bit for bit, and sign-off ended SIGNOFF PASS for
+``rfc`` and for ``rfc_eco2``, 29 checks passed each, with the lock check not applicable in a clone
+that stands alone. The whole command took 62 minutes 45 seconds beside the trial.
 
 What was not done
 -----------------

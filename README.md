@@ -49,7 +49,9 @@ the trial.
 | Hold at global route, SS | 0 ps or better | +8.0 ps (layout tool) | `make trial-1066` |
 | Insertion delay and skew, global route | at most 350 ps and 80 ps | 413.4 ps and 112.5 ps, missed | clock report on the trial |
 | Hold buffers | no more than 1.3's 4,739 | 5,458 (3.68% of area) | cell share report on the trial |
-| Bench at 0.9375 and 1.0 ns | every run passes | see `runs/bench_periods.rst` | sign-off bench check of `rfc_1066` and `rfc` |
+| Bench at 0.9375 and 1.0 ns | every run passes | 16 of 16 at both levels, 18 runs also at 0.8 and 1.25 ns (`runs/bench_periods.rst`) | sign-off bench check of `rfc_1066` and `rfc` |
+| Throughput at 0.9375 ns | 2.0 rows and 1.0 row pair a cycle | 2.00 and 1.00 | sign-off bench check of `rfc_1066` |
+| Coverage and mutants, rolled-in RTL | 90%; 26 of 30 and 14 of 20 | 99.81% and 99.43%; 28 of 30 and 19 of 20 at both levels | CI's function checks, mutant checks of both levels |
 
 The figures below are release 1.3.1's. Where 1.3's differ, its figure follows in brackets. The make
 targets of ECO 2 that they name (`eco-bench`, `eco-paths` and the like) are those of commit a36bb23.
@@ -140,7 +142,8 @@ changes are ECO 2's hand mutants and documents:
     env -i PATH="$PATH" HOME="$(mktemp -d)" make signoff
 
 That command was run as written on a fresh clone. It rebuilt 1.3's DEF (sha256 851b4f24) and 1.3.1's
-(27059770) bit for bit and ended SIGNOFF PASS for `rfc` (`runs/trial_1066.rst`, Rebuilding 1.3.1).
+(27059770) bit for bit and ended SIGNOFF PASS for `rfc` and `rfc_eco2` in 62 minutes 45 seconds
+(`runs/trial_1066.rst`, Rebuilding 1.3.1).
 
 ## Layout of the repository
 
