@@ -15,15 +15,20 @@ include scripts/hand_mutants.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 
-# checks that run on every landing; the two sign-off runs on the placed
-# layout are independent and mostly single-threaded, so they run side by side
+# checks that run on every landing; the sign-off runs on the placed layout
+# are independent and mostly single-threaded, so they run side by side
 ci: signoff-function place check-floorplan check-floorplan-selftest spare-report \
     spare-report-selftest equiv
-	$(MAKE) -j2 placed-check early
+	$(MAKE) -j3 placed-check early early-1066
 
 signoff-function:
 	signoff run signoff/rfc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 	signoff run signoff/rfc_1066.toml --only lock,design,bench --out build/signoff/function_1066
+
+# the constraints of the 1066 MHz grade on the same placed layout
+.PHONY: early-1066
+early-1066: place
+	signoff run signoff/rfc_1066.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/early_1066
 
 # the netlist checks on the first placed layout, where the spare cells first
 # appear, before any routing

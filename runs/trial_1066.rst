@@ -76,6 +76,12 @@ eight chains of 2,241 and 2,240 flops with 17,926 scan flops (the flag of STATUS
 RTL flop), and 102 spare groups of 1,734 cells (1.56% of the standard-cell area, farthest register
 21.8 um), none used.
 
+The early sign-off run of level ``rfc_1066`` on the trial's placed layout (``signoff run
+signoff/rfc_1066.toml --early build/trial_1066/3_place.def``, 3 minutes 24 seconds) passed lock,
+placement, constrained, exceptions and sdc, with 75,559 timed endpoints, 18 exceptions and a
+longest maximum delay of 0.9375 ns. CI runs the same check on its placed layout at 1.0 GHz
+(``make early-1066``).
+
 Endpoints by class
 ------------------
 
