@@ -177,9 +177,9 @@ It runs the sign-off command's function checks at level `rfc` (lock, design, ben
 mutants) and at level `rfc_1066` (lock, design, bench, with the bench at 0.9375 ns), synthesis,
 floorplan and placement at 1.0 GHz with the floorplan check, the spare report and their
 self-tests, sign-off's size, structure, equiv and rtl checks on the first placed layout
-(`make placed-check`), equivalence of the placed netlist with the RTL and the early sign-off run on
-the placed layout. On a clean clone of commit a16a434 with an empty HOME and no other environment,
-`.ci/run` passed in 8 minutes 53 seconds.
+(`make placed-check`), equivalence of the placed netlist with the RTL and the early sign-off runs
+of both levels on the placed layout. On a clean clone of commit 8ade27e with an empty HOME and no
+other environment, `.ci/run` passed in 9 minutes 13 seconds.
 
 `make signoff` builds the layout in `build/rfc` from a clean checkout to the GDS (about 3 minutes on
 8 threads), runs the clock report, the scan flush, the reset check and the spare report, each with
