@@ -201,6 +201,42 @@ while {[llength $pending]} {
 }
 puts "tap points on the ungated tree: [llength $taps]"
 
+# The wire that a gate adds to a tap net runs from the nearest cell on that
+# net, so that is the length that counts. A gate hung far from every cell of
+# a net loads the net's whole branch: in the trial at 937.5 ps three gates
+# 128 to 158 um out on the nets of one upper branch made it the latest by
+# about 50 ps. Only taps within 60 um are taken, and the nearest tap where
+# none is.
+set sram_tap_reach 60.0
+set net_places {}
+foreach tap $taps {
+  set net [lindex $tap 0]
+  if {[dict exists $net_places $net]} continue
+  set places {}
+  foreach iterm [$net getITerms] {
+    lappend places [center [$iterm getInst]]
+  }
+  dict set net_places $net $places
+}
+proc added_wire {net x y} {
+  set least 1e9
+  foreach place [dict get $::net_places $net] {
+    lassign $place px py
+    set least [expr {min($least, abs($px - $x) + abs($py - $y))}]
+  }
+  return $least
+}
+proc reachable_taps {x y} {
+  set free [lmap tap $::taps {expr {[dict exists $::used_taps [lindex $tap 0]] ? [continue] : $tap}}]
+  set near [lmap tap $free {expr {[added_wire [lindex $tap 0] $x $y] <= $::sram_tap_reach ? $tap : [continue]}}]
+  if {![llength $near]} {
+    set near [lsort -real -index 0 [lmap tap $free {list [added_wire [lindex $tap 0] $x $y] $tap}]]
+    set near [list [lindex $near 0 1]]
+    puts [format "sram tap beyond reach at %.1f %.1f" $x $y]
+  }
+  return $near
+}
+
 # inputs that each SRAM clock pin samples
 proc sampled_inputs {iterm} {
   set inst [$iterm getInst]
@@ -225,10 +261,9 @@ set used_taps {}
 proc best_tap {x y target delay} {
   set best {}
   set best_score 1e9
-  foreach tap $::taps {
-    lassign $tap net pin tap_x tap_y
-    if {[dict exists $::used_taps $net]} continue
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+  foreach tap [reachable_taps $x $y] {
+    lassign $tap net pin
+    set distance [added_wire $net $x $y]
     set arrival [expr {[late_arrival $pin] + $delay + 0.05 * $distance}]
     set score [expr {abs($arrival - $target) + 0.1 * $distance}]
     if {$score < $best_score} {
@@ -280,7 +315,7 @@ proc sram_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 proc tap_distance {tap x y} {
-  expr {abs([lindex $tap 2] - $x) + abs([lindex $tap 3] - $y)}
+  added_wire [lindex $tap 0] $x $y
 }
 proc swap_size {gate size} {
   $gate swapMaster [[ord::get_db] findMaster [lindex $::sizes $size]]
@@ -302,8 +337,8 @@ set used_taps {}
 foreach item $hung {
   lassign $item iterm gate target x y
   set best_score 1e9
-  foreach tap $taps {
-    if {[dict exists $used_taps [lindex $tap 0]]} continue
+  set pick {}
+  foreach tap [reachable_taps $x $y] {
     set distance [tap_distance $tap $x $y]
     set tap_arrival [late_arrival [lindex $tap 1]]
     dict for {size delay} [dict get $own_delay $gate] {
