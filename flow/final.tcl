@@ -7,7 +7,7 @@ source $flow_dir/load_corners.tcl
 source $flow_dir/checks.tcl
 set_thread_count 8
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::rfc_test_free 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
