@@ -36,13 +36,14 @@ placed-check: place
 	signoff run signoff/rfc.toml --only size,structure,equiv,rtl -D layout=3_place.def --out build/signoff/placed
 
 # the whole sign-off from a clean checkout, with the project's own checks on
-# the routed layout
+# the routed layout, at both speed grades on the one layout
 signoff: gds
 	$(MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) clock-report clock-report-selftest
 	$(MAKE) scan-flush scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def
 	$(MAKE) spare-report spare-report-selftest SPARE_REPORT_DEF=$(BUILD_DIR)/final.def
+	$(call signoff_run,rfc_1066)
 	$(call signoff_run,rfc)
 
 # The hash of the layout that a run reads is recorded beside its parasitics,

@@ -9,8 +9,10 @@ FLOW_SDC ?= constraints/rfc_func.sdc
 LAYOUT_ENV = BUILD_DIR=$(BUILD_DIR) SDC_FILE=$(FLOW_SDC)
 
 # functional core_clk period of the grade that a layout is closed at, read by
-# the constraints; a build folder is rebuilt from synthesis when it changes
-CORE_PERIOD_PS ?= 1000
+# the constraints; a build folder is rebuilt from synthesis when it changes.
+# Release 2.0 closes its one layout at the 1066 MHz grade's 937.5 ps and signs
+# it off at both grades.
+CORE_PERIOD_PS ?= 937.5
 export CORE_PERIOD_PS
 PERIOD_STAMP = $(BUILD_DIR)/core_period_ps
 $(shell mkdir -p $(BUILD_DIR) && (test "$$(cat $(PERIOD_STAMP) 2>/dev/null)" = "$(CORE_PERIOD_PS)" || echo $(CORE_PERIOD_PS) > $(PERIOD_STAMP)))
@@ -22,13 +24,14 @@ TRIAL_DIR := build/trial_1066
 trial-1066:
 	$(MAKE) BUILD_DIR=$(TRIAL_DIR) CORE_PERIOD_PS=937.5 $(TRIAL_DIR)/5_1_grt.def
 
-.PHONY: synth floorplan place cts route final gds clock-report clock-report-selftest hold-report equiv early check-floorplan layout-image
+.PHONY: synth floorplan place cts route eco final gds clock-report clock-report-selftest hold-report equiv early check-floorplan layout-image
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.def
 place: $(BUILD_DIR)/3_place.def
 cts: $(BUILD_DIR)/4_cts.def
 route: $(BUILD_DIR)/5_2_route.def
+eco: $(BUILD_DIR)/5_3_eco.def
 final: $(BUILD_DIR)/final.def
 gds: $(BUILD_DIR)/final.gds
 
@@ -62,7 +65,13 @@ $(BUILD_DIR)/5_2_route.def: $(BUILD_DIR)/5_1_grt.def flow/dont_use.tcl flow/deta
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(BUILD_DIR)/detail_route.log 2>&1 || (tail -20 $(BUILD_DIR)/detail_route.log; false)
 	grep 'DRT-0199' $(BUILD_DIR)/detail_route.log | tail -1
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/5_2_route.def flow/final.tcl
+# Violations left on the extracted wires are repaired on the routed layout,
+# and only the nets of the cells that the repair adds or changes are routed again.
+$(BUILD_DIR)/5_3_eco.def: $(BUILD_DIR)/5_2_route.def flow/dont_use.tcl flow/eco.tcl
+	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; false)
+	grep '^eco: ' $(BUILD_DIR)/eco.log
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/5_3_eco.def flow/final.tcl
 	$(LAYOUT_ENV) $(LAYOUT) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; false)
 	grep '^final checks' $(BUILD_DIR)/final.log
 
@@ -90,6 +99,7 @@ CLOCK_REPORT_DEF ?= $(lastword $(wildcard $(BUILD_DIR)/4_cts.def $(BUILD_DIR)/5_
 REPORT_DIR = $(BUILD_DIR)/reports
 clock-report:
 	@test -n "$(CLOCK_REPORT_DEF)" || (echo "no layout with a clock tree in $(BUILD_DIR)"; false)
+	mkdir -p $(REPORT_DIR)
 	DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/clock_tree.txt openroad -exit -no_init scripts/clock_tree_report.tcl \
 	  > $(REPORT_DIR)/clock_tree.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_tree.log; false)
 	DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/cell_shares.txt openroad -exit -no_init scripts/cell_share_report.tcl \
@@ -99,6 +109,14 @@ clock-report:
 	    > $(REPORT_DIR)/sram_table_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/sram_table_$$corner.log; exit 1; }; \
 	done
 	cat $(REPORT_DIR)/clock_tree.txt $(REPORT_DIR)/cell_shares.txt $(REPORT_DIR)/sram_table_slow.txt $(REPORT_DIR)/sram_table_fast.txt
+	@failed=""; \
+	for corner in slow typical; do \
+	  rm -f $(REPORT_DIR)/clock_slew_$$corner.txt; \
+	  CORNER=$$corner DEF_FILE=$(CLOCK_REPORT_DEF) REPORT_FILE=$(REPORT_DIR)/clock_slew_$$corner.txt openroad -exit -no_init scripts/clock_slew_report.tcl \
+	    > $(REPORT_DIR)/clock_slew_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep -H '^clock_pin_slew_ps' $(REPORT_DIR)/clock_slew_$$corner.txt || { tail -20 $(REPORT_DIR)/clock_slew_$$corner.log; failed="$$failed $$corner"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock pin slew failed at:$$failed"; exit 1; fi
 
 # doc/sram_clock_table.rst from the SRAM tables of the last clock-report;
 # LAYOUT_COMMIT names the commit that the layout in BUILD_DIR was built from
@@ -132,13 +150,13 @@ clock-report-selftest:
 	  > $(BROKEN_CLOCK_DIR)/break.log 2>&1 || (tail -20 $(BROKEN_CLOCK_DIR)/break.log; false)
 	@grep '^broken layout' $(BROKEN_CLOCK_DIR)/break.log
 	@failed=""; \
-	for script in clock_tree_report cell_share_report sram_table; do \
+	for script in clock_tree_report cell_share_report sram_table clock_slew_report; do \
 	  if DEF_FILE=$(BROKEN_CLOCK_DIR)/broken.def REPORT_FILE=$(BROKEN_CLOCK_DIR)/$$script.txt \
 	     openroad -exit -no_init scripts/$$script.tcl > $(BROKEN_CLOCK_DIR)/$$script.log 2>&1; then \
 	    echo "$$script passed the broken layout"; failed="$$failed $$script"; \
 	  fi; \
 	done; \
-	for item in insertion_delay_ps skew_ps insertion_margin_ps skew_margin_ps hold_buffer_area_pct slvt_cells_pct sram_slack; do \
+	for item in insertion_delay_ps skew_ps insertion_margin_ps skew_margin_ps hold_buffer_area_pct slvt_cells_pct sram_slack clock_pin_slew_ps; do \
 	  grep -h "^$$item .*FAIL" $(BROKEN_CLOCK_DIR)/*.txt || { echo "$$item did not fail"; failed="$$failed $$item"; }; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock report self-test FAILED:$$failed"; exit 1; fi; \
