@@ -1,7 +1,7 @@
 # Broken copy of a layout, for the clock report self-test: a chain of
 # buffers ahead of one flop's clock pin and another ahead of one SRAM's gate,
-# every third standard cell swapped to SLVT, and spare SLVT buffers named like
-# hold repair's.
+# that gate shrunk to ICGx1, every third standard cell swapped to SLVT, and
+# spare SLVT buffers named like hold repair's.
 # usage: openroad -exit -no_init scripts/clock_report_break.tcl, with
 # DEF_FILE and BROKEN_DEF set
 
@@ -70,6 +70,14 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# weak gate at one SRAM
+# The RTL's ICGx1 drives the macro's clock pin with far more than 60 ps of
+# slew. A swapped cell needs no new wire, so this fails a routed layout too.
+set weak_gate ICGx1_ASAP7_75t_R
+if {![$gate swapMaster [$db findMaster $weak_gate]]} {
+  error "[$gate getName] cannot be swapped to $weak_gate"
+}
+
 # spare buffers that count as hold buffers
 # As many as 12% of the standard-cell area, so that the limit of 10% fails
 # whatever the layout's own hold buffers.
@@ -88,5 +96,5 @@ for {set index 0} {$index < $spares} {incr index} {
   $inst setPlacementStatus PLACED
 }
 
-puts "broken layout: 40 buffers ahead of one flop's clock, 80 ahead of one SRAM's, $swapped cells made SLVT, $spares spare hold buffers"
+puts "broken layout: 40 buffers ahead of one flop's clock, 80 ahead of one SRAM's, its gate made $weak_gate, $swapped cells made SLVT, $spares spare hold buffers"
 write_def $::env(BROKEN_DEF)

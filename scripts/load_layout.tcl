@@ -1,10 +1,10 @@
 # Layout from its DEF, timed at one corner in functional mode
-# env: DEF_FILE, CORNER (slow or fast)
+# env: DEF_FILE, CORNER (slow, typical or fast)
 
 set platform $::env(PLATFORM_DIR)
 set nldm $platform/lib/NLDM
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set tags {slow SS fast FF}
+set tags {slow SS typical TT fast FF}
 if {![dict exists $tags $corner]} {
   error "unknown corner $corner"
 }
