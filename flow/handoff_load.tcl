@@ -1,7 +1,7 @@
 # Routed layout for the hand-off views, with one corner's libraries and parasitics where asked
 # env: DEF_FILE or VERILOG_FILE, and for timing CORNER (SS, TT, FF or a list of them) with SPEF_FILE,
-# one a corner, SEQUENTIAL_LIBERTY_DIR for other copies of the sequential libraries, and
-# HANDOFF_THREADS (4 unless set)
+# one a corner, SEQUENTIAL_LIBERTY_DIR for other copies of the sequential libraries,
+# HANDOFF_THREADS (4 unless set), and CORE_PERIOD_PS for the constraints of the grade
 
 set platform $::env(PLATFORM_DIR)
 set nldm $platform/lib/NLDM
@@ -60,4 +60,18 @@ if {[llength $spef_files] && [llength $spef_files] != [llength $corners]} {
 foreach name $corners spef_file $spef_files {
   if {$spef_file eq ""} continue
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $name] : {}}] $spef_file
+}
+
+# The constraints take the grade's period from CORE_PERIOD_PS and fall back
+# to 1000 ps without it, so the sessions that time func mode check it.
+proc require_core_period {} {
+  if {![info exists ::env(CORE_PERIOD_PS)]} {
+    error "CORE_PERIOD_PS is not set"
+  }
+  set period [get_property [get_clocks core_clk] period]
+  if {abs($period - $::env(CORE_PERIOD_PS)) > 0.001} {
+    error "core_clk has a period of $period ps, not the $::env(CORE_PERIOD_PS) ps of the grade"
+  }
+  puts "core_clk period $period ps"
+  return $period
 }

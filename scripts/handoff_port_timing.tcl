@@ -1,6 +1,6 @@
 # Setup and hold slack at a few ports, of the routed block or of its timing model in a small top
 # usage: openroad -exit -no_init scripts/handoff_port_timing.tcl, with CORNER, SDC_FILE,
-# PORTS and FIGURES_FILE set, and DEF_FILE with SPEF_FILE for the block, or
+# CORE_PERIOD_PS, PORTS and FIGURES_FILE set, and DEF_FILE with SPEF_FILE for the block, or
 # LIBERTY_FILE, LEF_FILE and NETLIST_FILE (for the port list) for the model
 
 set ports $::env(PORTS)
@@ -58,6 +58,15 @@ set ::clock_tree_built 0
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# period of the grade
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set"
+}
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $::env(CORE_PERIOD_PS)) > 0.001} {
+  error "core_clk has a period of $period ps, not the $::env(CORE_PERIOD_PS) ps of the grade"
+}
+
 proc worst_slack {port check} {
   set direction [get_property [get_ports $port] direction]
   set where [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -91,7 +100,7 @@ if {$side eq "model"} {
   set bound $::env(BOUND_PS)
   set close $::env(CLOSE_PS)
   set failed 0
-  puts [format "%-22s %-6s %9s %9s %9s" "port, $::env(CORNER)" check block model difference]
+  puts [format "%-22s %-6s %9s %9s %9s" "port, $::env(CORNER), [format %g $period] ps" check block model difference]
   foreach port $ports {
     foreach check {max min} {
       set block_slack [dict get $block_figures $port $check]
