@@ -4,6 +4,7 @@
     "rtl/rfc_pkg.sv",
     "rtl/rfc.sv",
     "rtl/rfc_axi_rd.sv",
+    "rtl/rfc_axi_slice.sv",
     "rtl/rfc_axi_wr.sv",
     "rtl/rfc_bank_arbiter.sv",
     "rtl/rfc_clock_gate.sv",

@@ -147,6 +147,27 @@ module rfc
   logic [DEC_LANES-1:0] fill_reading_valid;
   tile_t [DEC_LANES-1:0] fill_reading_tile;
 
+  // masters' side of the AXI register slices
+  logic master_awvalid;
+  logic master_awready;
+  logic [ADDR_BITS-1:0] master_awaddr;
+  logic [7:0] master_awlen;
+  logic master_wvalid;
+  logic master_wready;
+  logic [DATA_BITS-1:0] master_wdata;
+  logic [STRB_BITS-1:0] master_wstrb;
+  logic master_wlast;
+  logic master_arvalid;
+  logic master_arready;
+  logic [ADDR_BITS-1:0] master_araddr;
+  logic [7:0] master_arlen;
+  logic [ADDR_BITS+7:0] aw_slice_data;
+  logic [DATA_BITS+STRB_BITS:0] w_slice_data;
+  logic [ADDR_BITS+7:0] ar_slice_data;
+  logic aw_slice_empty;
+  logic w_slice_empty;
+  logic ar_slice_empty;
+
   // core reset
   rfc_reset_sync u_core_reset (
     .clk(core_clk),
@@ -201,8 +222,12 @@ module rfc
   );
 
   // core registers
-  // STATUS.idle needs every unit empty, the decompressor lanes included.
-  assign idle = sched_idle && read_idle && stage_idle && !(|lane_busy);
+  // STATUS.idle needs every unit empty, the decompressor lanes and the AXI slices included. The
+  // write master's B count and the read descriptors already cover what a slice holds, but a beat
+  // or address in a slice is outstanding in its own right, so the drain, the flush and the base
+  // register guard see it here.
+  assign idle = sched_idle && read_idle && stage_idle && !(|lane_busy)
+                && aw_slice_empty && w_slice_empty && ar_slice_empty;
 
   rfc_regs u_regs (
     .clk(core_clk),
@@ -279,10 +304,11 @@ module rfc
     .fill_tile(fill_tile),
     .fill_fields(fill_fields),
     .fill_slot(fill_slot),
-    .axi_arvalid(axi_arvalid),
-    .axi_arready(axi_arready),
-    .axi_araddr(axi_araddr),
-    .axi_arlen(axi_arlen),
+    .axi_arvalid(master_arvalid),
+    .axi_arready(master_arready),
+    .axi_araddr(master_araddr),
+    .axi_arlen(master_arlen),
+    .ar_slice_empty(ar_slice_empty),
     .axi_rvalid(axi_rvalid),
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
@@ -353,15 +379,15 @@ module rfc
     .recon_ready(recon_ready),
     .recon_tile({recon_picture, recon_tile_y, recon_tile_x}),
     .recon_data(recon_data),
-    .axi_awvalid(axi_awvalid),
-    .axi_awready(axi_awready),
-    .axi_awaddr(axi_awaddr),
-    .axi_awlen(axi_awlen),
-    .axi_wvalid(axi_wvalid),
-    .axi_wready(axi_wready),
-    .axi_wdata(axi_wdata),
-    .axi_wstrb(axi_wstrb),
-    .axi_wlast(axi_wlast),
+    .axi_awvalid(master_awvalid),
+    .axi_awready(master_awready),
+    .axi_awaddr(master_awaddr),
+    .axi_awlen(master_awlen),
+    .axi_wvalid(master_wvalid),
+    .axi_wready(master_wready),
+    .axi_wdata(master_wdata),
+    .axi_wstrb(master_wstrb),
+    .axi_wlast(master_wlast),
     .axi_bvalid(axi_bvalid),
     .axi_bready(axi_bready),
     .axi_bresp(axi_bresp),
@@ -384,6 +410,62 @@ module rfc
     .write_error(write_error),
     .tile_event(tile_event)
   );
+
+  // AXI register slices
+  // The ready inputs end at these flops. AW and AR have the same depth, so that a header read
+  // that enters an empty AR path reaches the port no later than a header write issued with it.
+  rfc_axi_slice #(
+    .WIDTH(ADDR_BITS + 8)
+  ) u_aw_slice (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(port_enable),
+    .in_valid(master_awvalid),
+    .in_ready(master_awready),
+    .in_data({master_awaddr, master_awlen}),
+    .out_valid(axi_awvalid),
+    .out_ready(axi_awready),
+    .out_data(aw_slice_data),
+    .empty(aw_slice_empty)
+  );
+
+  assign {axi_awaddr, axi_awlen} = aw_slice_data;
+
+  rfc_axi_slice #(
+    .WIDTH(DATA_BITS + STRB_BITS + 1)
+  ) u_w_slice (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(port_enable),
+    .in_valid(master_wvalid),
+    .in_ready(master_wready),
+    .in_data({master_wdata, master_wstrb, master_wlast}),
+    .out_valid(axi_wvalid),
+    .out_ready(axi_wready),
+    .out_data(w_slice_data),
+    .empty(w_slice_empty)
+  );
+
+  // The payload flops have no reset, so WLAST is held low with WVALID to stay known after reset.
+  assign {axi_wdata, axi_wstrb} = w_slice_data[DATA_BITS+STRB_BITS:1];
+  assign axi_wlast = w_slice_data[0] & axi_wvalid;
+
+  rfc_axi_slice #(
+    .WIDTH(ADDR_BITS + 8)
+  ) u_ar_slice (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .port_enable(port_enable),
+    .in_valid(master_arvalid),
+    .in_ready(master_arready),
+    .in_data({master_araddr, master_arlen}),
+    .out_valid(axi_arvalid),
+    .out_ready(axi_arready),
+    .out_data(ar_slice_data),
+    .empty(ar_slice_empty)
+  );
+
+  assign {axi_araddr, axi_arlen} = ar_slice_data;
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;

@@ -27,6 +27,7 @@ module rfc_axi_rd
   input  logic axi_arready,
   output logic [ADDR_BITS-1:0] axi_araddr,
   output logic [7:0] axi_arlen,
+  input  logic ar_slice_empty,
 
   // AXI read data
   input  logic axi_rvalid,
@@ -368,7 +369,11 @@ module rfc_axi_rd
     end
   end
 
-  assign header_read_start = (issue_state_q == ISSUE_HEADER_HOLD) & ~header_write_hazard & ar_free;
+  // A header read starts only while the AR register and the AR slice are empty, so that it
+  // reaches the port no later than any header write to its group issued from this cycle on. An
+  // older AR held in the slice under a low axi_arready would otherwise hold it back.
+  assign header_read_start = (issue_state_q == ISSUE_HEADER_HOLD) & ~header_write_hazard
+                             & ~arvalid_q & ar_slice_empty;
 
   // next AR of the data reads
   logic [6:0] field_low;
