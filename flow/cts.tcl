@@ -226,8 +226,22 @@ proc added_wire {net x y} {
   }
   return $least
 }
+proc tap_free {net x y} {
+  if {![dict exists $::used_taps $net]} {
+    return 1
+  }
+  set gates [dict get $::used_taps $net]
+  if {[llength $gates] > 1} {
+    return 0
+  }
+  lassign [lindex $gates 0] gate_x gate_y
+  expr {abs($gate_x - $x) + abs($gate_y - $y) <= 5.0}
+}
+proc use_tap {net x y} {
+  dict lappend ::used_taps $net [list $x $y]
+}
 proc reachable_taps {x y} {
-  set free [lmap tap $::taps {expr {[dict exists $::used_taps [lindex $tap 0]] ? [continue] : $tap}}]
+  set free [lmap tap $::taps {expr {[tap_free [lindex $tap 0] $x $y] ? $tap : [continue]}}]
   set near [lmap tap $free {expr {[added_wire [lindex $tap 0] $x $y] <= $::sram_tap_reach ? $tap : [continue]}}]
   if {![llength $near]} {
     set near [lsort -real -index 0 [lmap tap $free {list [added_wire [lindex $tap 0] $x $y] $tap}]]
@@ -253,10 +267,13 @@ proc sampled_inputs {iterm} {
   return $inputs
 }
 
-# A tap net takes one SRAM clock gate at most, because the wire to the gate
-# loads a net of the tree that was balanced without it. Three SRAM clock
-# buffers over 116 um on a net behind one BUFx6f once made its branch the
-# latest in the tree.
+# A tap net takes one SRAM clock gate, because the wire to the gate loads a
+# net of the tree that was balanced without it. Three SRAM clock buffers over
+# 116 um on a net behind one BUFx6f once made its branch the latest in the
+# tree. A second gate within 5 um of the first adds only its pin, so it may
+# share the net. The four gates of the staging register files stand in one
+# corner with few taps near them, and the fit missed there by up to 41 ps
+# while each net took one.
 set used_taps {}
 proc best_tap {x y target delay} {
   set best {}
@@ -297,7 +314,7 @@ foreach iterm $sram_pins gate $sram_gates {
     set x [expr {[um [$box xMax]] + 3.0}]
   }
   lassign [best_tap $x $y $target 45.0] tap_net tap_pin
-  dict set used_taps $tap_net 1
+  use_tap $tap_net $x $y
   [$iterm getNet] setSigType CLOCK
   [$gate findITerm CLK] connect $tap_net
   $gate setLocation [dbu $x] [dbu $y]
@@ -350,7 +367,7 @@ foreach item $hung {
     }
   }
   lassign $pick tap size
-  dict set used_taps [lindex $tap 0] 1
+  use_tap [lindex $tap 0] $x $y
   swap_size $gate $size
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect [lindex $tap 0]
@@ -425,15 +442,25 @@ for {set round 0} {$round < 12} {incr round} {
   if {$pick eq ""} break
   lassign $pick inst size
   dict set tried $inst 1
-  $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes [expr {$size + 1}]]]
-  estimate_parasitics -placement
-  set after [late_arrival $pin]
-  if {$after > $most - 0.5} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes $size]]
+  # Every larger size is tried, since one step up can gain less than the
+  # half picosecond asked while two steps gain several.
+  set best_size $size
+  set best_arrival $most
+  for {set larger [expr {$size + 1}]} {$larger < [llength $trim_sizes]} {incr larger} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes $larger]]
+    estimate_parasitics -placement
+    set after [late_arrival $pin]
+    if {$after < $best_arrival - 0.5} {
+      set best_size $larger
+      set best_arrival $after
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $trim_sizes $best_size]]
+  if {$best_size == $size} {
     puts [format "latest branch: %s kept, %.1f ps" [$inst getName] $most]
   } else {
-    puts [format "latest branch: %s to %s, %s from %.1f to %.1f ps" [$inst getName] [lindex $trim_sizes [expr {$size + 1}]] \
-      [get_full_name $pin] $most $after]
+    puts [format "latest branch: %s to %s, %s from %.1f to %.1f ps" [$inst getName] [lindex $trim_sizes $best_size] \
+      [get_full_name $pin] $most $best_arrival]
   }
 }
 detailed_placement
