@@ -127,20 +127,6 @@ sram-table-doc: scripts/sram_table_doc.py
 	$(PYTHON_EXE) scripts/sram_table_doc.py --slow $(REPORT_DIR)/sram_table_slow.txt --fast $(REPORT_DIR)/sram_table_fast.txt \
 	  --commit $(LAYOUT_COMMIT) --output $(SRAM_TABLE_DOC)
 
-# hold buffers of the latest layout by path class, clock leaves and skew;
-# HOLD_REPORT_SPEF takes sign-off's extracted wires for a routed layout
-HOLD_REPORT_DEF ?= $(CLOCK_REPORT_DEF)
-HOLD_REPORT_CORNER ?= fast
-HOLD_REPORT_SPEF ?=
-hold-report:
-	@test -n "$(HOLD_REPORT_DEF)" || (echo "no layout with a clock tree in $(BUILD_DIR)"; false)
-	DEF_FILE=$(HOLD_REPORT_DEF) CORNER=$(HOLD_REPORT_CORNER) SPEF_FILE=$(HOLD_REPORT_SPEF) \
-	  REPORT_FILE=$(REPORT_DIR)/hold_buffers.txt CHAIN_FILE=$(REPORT_DIR)/hold_chains.tsv \
-	  openroad -exit -no_init -threads 8 scripts/hold_buffer_report.tcl \
-	  > $(REPORT_DIR)/hold_buffers.log 2>&1 || (tail -20 $(REPORT_DIR)/hold_buffers.log; false)
-	sed -n '1,/^Skew seen/p' $(REPORT_DIR)/hold_buffers.txt
-	grep '^hold_' $(REPORT_DIR)/hold_buffers.txt
-
 # passes only if every script of clock-report fails on a broken copy of the layout
 BROKEN_CLOCK_DIR = $(BUILD_DIR)/clock_broken
 clock-report-selftest:

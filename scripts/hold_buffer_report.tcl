@@ -35,49 +35,6 @@ if {![file exists $::env(DEF_FILE)]} {
 read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
 
-# parasitics
-# A SPEF file from sign-off is read as it is. Otherwise routed wires are
-# extracted here, and a layout without wires gets the flow's estimate.
-source $platform/setRC.tcl
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
-if {$spef ne ""} {
-  if {!$routed} {
-    error "$::env(DEF_FILE) has no routed wires for $spef"
-  }
-  if {![file exists $spef]} {
-    error "no parasitics at $spef"
-  }
-  read_spef $spef
-  set wires "extracted wires from $spef"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  close [file tempfile spef_file .spef]
-  write_spef $spef_file
-  read_spef $spef_file
-  file delete $spef_file
-  set wires "extracted wires"
-} else {
-  set_wire_rc -clock -layer M5
-  set wires "estimated wires"
-}
-
-# The layout setting of the functional constraints leaves scan_en and
-# test_mode free, as repair saw them, so the shift paths are timed too.
-set ::rfc_test_free 1
-set ::clock_tree_built 1
-read_sdc constraints/rfc_func.sdc
-if {!$routed} {
-  estimate_parasitics -placement
-}
-report_worst_slack -min -digits 1
-
 # hold buffers
 # Repair names its hold buffers hold<N>. Anything else under that name
 # means the naming has changed and the sort below would be wrong.
@@ -141,6 +98,49 @@ dict for {name inst} $holds {
   dict lappend chains $head $name
 }
 
+# parasitics
+# A SPEF file from sign-off is read as it is. Otherwise routed wires are
+# extracted here, and a layout without wires gets the flow's estimate.
+source $platform/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+if {$spef ne ""} {
+  if {!$routed} {
+    error "$::env(DEF_FILE) has no routed wires for $spef"
+  }
+  if {![file exists $spef]} {
+    error "no parasitics at $spef"
+  }
+  read_spef $spef
+  set wires "extracted wires from $spef"
+} elseif {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  close [file tempfile spef_file .spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
+  set wires "extracted wires"
+} else {
+  set_wire_rc -clock -layer M5
+  set wires "estimated wires"
+}
+
+# The layout setting of the functional constraints leaves scan_en and
+# test_mode free, as repair saw them, so the shift paths are timed too.
+set ::rfc_test_free 1
+set ::clock_tree_built 1
+read_sdc constraints/rfc_func.sdc
+if {!$routed} {
+  estimate_parasitics -placement
+}
+report_worst_slack -min -digits 1
+
 # what each chain feeds
 # Loads of the chain are followed through combinational cells to register
 # and SRAM inputs and output ports, stopping after 2000 cells.
@@ -197,6 +197,27 @@ proc pin_master {pin} {
 }
 proc macro_pin {pin} {
   expr {[pin_master $pin] in $::macros}
+}
+
+# input port groups
+# Reset and test come first, so that ring_rst_n is not taken for a ring port.
+set port_groups {axi_write axi_read fetch reconstruction ring reset_and_test other}
+proc port_group {port} {
+  foreach {group patterns} {
+    reset_and_test {core_rst_n ring_rst_n test_mode scan_en scan_in*}
+    axi_write {axi_aw* axi_w* axi_b*}
+    axi_read {axi_ar* axi_r*}
+    fetch {fetch_*}
+    reconstruction {recon_*}
+    ring {ring_*}
+  } {
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        return $group
+      }
+    }
+  }
+  return other
 }
 
 # units
@@ -309,9 +330,12 @@ proc describe {path_end} {
     set class flop_to_flop_across
   }
 
-  dict create class $class timed 1 heads [lsort -unique $heads] \
+  set group [expr {$class eq "input_to_register" ? [port_group [get_full_name $start_pin]] : ""}]
+
+  dict create class $class group $group timed 1 heads [lsort -unique $heads] \
     slack $slack delay $delay without [expr {$slack - $delay}] margin $margin \
     arrival [get_property [lindex $points end] arrival] \
+    start_arrival [get_property [lindex $points 0] arrival] \
     launch_pins $launch_pins capture_pins $capture_pins skew "" data "" \
     launch_leaf [leaf $launch_pins] capture_leaf [leaf $capture_pins] \
     branches "[branch $launch_pins]-[branch $capture_pins]" \
@@ -381,15 +405,42 @@ dict for {head names} $chains {
         set capture_late [get_property [lindex $capture_pins 0] arrival_max_rise]
         set skew [expr {$capture_late - $launch_early - $credit}]
         set data [expr {$arrival - $launch_early - $delay}]
+      } elseif {$launch_leaf eq "port" && [llength $capture_pins] > 1} {
+        # An input launches at its port's arrival, the clock of the register
+        # that the port budget refers to plus the input delay, so its skew is
+        # how far the capture register lies behind that reference.
+        set capture_late [get_property [lindex $capture_pins 0] arrival_max_rise]
+        set skew [expr {$capture_late - $start_arrival}]
+        set data [expr {$arrival - $start_arrival - $delay}]
       }
     }
   } else {
-    set record [dict create class other timed 0 launch_leaf - capture_leaf - branches untimed]
+    set record [dict create class untimed group "" timed 0 launch_leaf - capture_leaf - branches untimed]
   }
   dict set record buffers [llength $names]
   dict set record area $area
   dict set record fed [endpoints_fed $names]
   lappend records $record
+}
+
+# buffers on no hold check
+# A chain is timed by its worst path, which need not pass every branch, so
+# each buffer's own output is asked for its hold slack as well.
+proc output_pin {name} {
+  foreach iterm [[dict get $::holds $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+set untimed {}
+dict for {name inst} $holds {
+  set pin [output_pin $name]
+  set slack [expr {$pin eq "" ? "" : [get_property $pin slack_min]}]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    lappend untimed $name
+  }
 }
 
 # sums
@@ -405,19 +456,14 @@ proc number {value {digits 1}} {
   }
   format "%.${digits}f" $value
 }
-set class_names {scan_shift flop_to_flop_unit flop_to_flop_across sram_to_flop flop_to_sram input_to_register register_to_output crossing other}
-set sums [dict create]
-foreach class $class_names {
-  dict set sums $class [dict create chains 0 buffers 0 area 0.0 skews {} withouts {} datas {} margins {} fed {} unneeded 0]
-}
-foreach record $records {
-  set class [dict get $record class]
-  set sum [dict get $sums $class]
-  dict incr sum chains
-  dict incr sum buffers [dict get $record buffers]
-  dict set sum area [expr {[dict get $sum area] + [dict get $record area]}]
-  dict lappend sum fed [dict get $record fed]
-  if {[dict get $record timed]} {
+proc sum_records {records} {
+  set sum [dict create chains 0 buffers 0 area 0.0 skews {} withouts {} datas {} margins {} fed {} unneeded 0]
+  foreach record $records {
+    dict incr sum chains
+    dict incr sum buffers [dict get $record buffers]
+    dict set sum area [expr {[dict get $sum area] + [dict get $record area]}]
+    dict lappend sum fed [dict get $record fed]
+    if {![dict get $record timed]} continue
     if {[dict get $record without] >= 0} {
       dict incr sum unneeded [dict get $record buffers]
     }
@@ -428,11 +474,37 @@ foreach record $records {
       }
     }
   }
-  dict set sums $class $sum
+  return $sum
+}
+set class_names {scan_shift flop_to_flop_unit flop_to_flop_across sram_to_flop flop_to_sram input_to_register register_to_output crossing other}
+set members [dict create]
+foreach record $records {
+  dict lappend members [dict get $record class] $record
+  if {[dict get $record class] eq "input_to_register"} {
+    dict lappend members input_to_register.[dict get $record group] $record
+  }
+}
+proc members_of {key} {
+  expr {[dict exists $::members $key] ? [dict get $::members $key] : {}}
+}
+set sums [dict create]
+foreach class $class_names {
+  dict set sums $class [sum_records [members_of $class]]
+}
+foreach group $port_groups {
+  dict set sums input_to_register.$group [sum_records [members_of input_to_register.$group]]
 }
 set counted 0
+set counted_chains 0
 foreach class $class_names {
   incr counted [dict get $sums $class buffers]
+  incr counted_chains [dict get $sums $class chains]
+}
+set grouped 0
+set grouped_chains 0
+foreach group $port_groups {
+  incr grouped [dict get $sums input_to_register.$group buffers]
+  incr grouped_chains [dict get $sums input_to_register.$group chains]
 }
 set chained 0
 dict for {head names} $chains {
@@ -454,23 +526,31 @@ puts $report ""
 # from the launch clock pin without the buffers, margin the capture pin's
 # hold time and fed the endpoints that a chain reaches. Unneeded counts the
 # buffers whose chain would meet hold without them at this corner, so they
-# were put in for the other corner or for the margin of repair.
+# were put in for the other corner or for the margin of repair. The input
+# class is split below its row by the port that starts the path.
+proc class_row {label sum} {
+  set withouts [dict get $sum withouts]
+  format "%-20s %6d %7d %7.1f %5.1f%% %6s %7s %7s %7s %7s %6s %8d" \
+    $label [dict get $sum chains] [dict get $sum buffers] [dict get $sum area] \
+    [expr {100.0 * [dict get $sum buffers] / $::total}] \
+    [number [mean [dict get $sum skews]]] [number [mean [dict get $sum datas]]] [number [mean [dict get $sum margins]]] \
+    [number [mean $withouts]] [number [expr {[llength $withouts] ? [tcl::mathfunc::min {*}$withouts] : ""}]] \
+    [number [mean [dict get $sum fed]]] [dict get $sum unneeded]
+}
 puts $report "By path class"
 puts $report [format "%-20s %6s %7s %7s %6s %6s %7s %7s %7s %7s %6s %8s" \
   Class chains buffers area share skew data margin without worst fed unneeded]
 set ranked [lsort -integer -decreasing -index 1 [lmap class $class_names {list $class [dict get $sums $class buffers]}]]
 foreach item $ranked {
   set class [lindex $item 0]
-  set sum [dict get $sums $class]
-  set withouts [dict get $sum withouts]
-  puts $report [format "%-20s %6d %7d %7.1f %5.1f%% %6s %7s %7s %7s %7s %6s %8d" \
-    $class [dict get $sum chains] [dict get $sum buffers] [dict get $sum area] \
-    [expr {100.0 * [dict get $sum buffers] / $total}] \
-    [number [mean [dict get $sum skews]]] [number [mean [dict get $sum datas]]] [number [mean [dict get $sum margins]]] \
-    [number [mean $withouts]] [number [expr {[llength $withouts] ? [tcl::mathfunc::min {*}$withouts] : ""}]] \
-    [number [mean [dict get $sum fed]]] [dict get $sum unneeded]]
+  puts $report [class_row $class [dict get $sums $class]]
+  if {$class eq "input_to_register"} {
+    foreach group $port_groups {
+      puts $report [class_row "  $group" [dict get $sums input_to_register.$group]]
+    }
+  }
 }
-puts $report [format "%-20s %6d %7d" total [dict size $chains] $counted]
+puts $report [format "%-20s %6d %7d" total $counted_chains $counted]
 puts $report ""
 
 # skew histogram
@@ -483,7 +563,7 @@ for {set index 0} {$index < [llength $bins] - 1} {incr index} {
   set count 0
   set buffers 0
   foreach record $records {
-    if {![dict get $record timed] || [dict get $record skew] eq ""} continue
+    if {![dict get $record timed] || [dict get $record skew] eq "" || [dict get $record launch_leaf] eq "port"} continue
     set skew [dict get $record skew]
     if {$skew >= $low && $skew < $high} {
       incr count
@@ -559,11 +639,11 @@ puts $report ""
 # every chain, for a closer look
 if {[info exists ::env(CHAIN_FILE)]} {
   set channel [open $::env(CHAIN_FILE) w]
-  puts $channel [join {class buffers slack without skew launch_leaf capture_leaf branches start end} \t]
+  puts $channel [join {class group buffers slack without skew launch_leaf capture_leaf branches start end} \t]
   foreach record $records {
     if {![dict get $record timed]} continue
     set row {}
-    foreach key {class buffers slack without skew launch_leaf capture_leaf branches start end} {
+    foreach key {class group buffers slack without skew launch_leaf capture_leaf branches start end} {
       set value [dict get $record $key]
       lappend row [expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}]
     }
@@ -572,19 +652,43 @@ if {[info exists ::env(CHAIN_FILE)]} {
   close $channel
 }
 
-# totals, one line a class
-foreach item $ranked {
-  set class [lindex $item 0]
-  set sum [dict get $sums $class]
-  puts $report [format "hold_class %-20s buffers %5d  area %6.1f  chains %5d  skew %6s  without %6s" \
-    $class [dict get $sum buffers] [dict get $sum area] [dict get $sum chains] \
-    [number [mean [dict get $sum skews]]] [number [mean [dict get $sum withouts]]]]
+# totals, one line a class and input port group, in a fixed order
+foreach key [concat $class_names [lmap group $port_groups {string cat input_to_register. $group}]] {
+  set sum [dict get $sums $key]
+  puts $report [format "hold_class %-34s %5d %5d  area %6.1f  skew %6s  data %6s  without %6s  unneeded %5d" \
+    $key [dict get $sum chains] [dict get $sum buffers] [dict get $sum area] \
+    [number [mean [dict get $sum skews]]] [number [mean [dict get $sum datas]]] \
+    [number [mean [dict get $sum withouts]]] [dict get $sum unneeded]]
 }
-set verdict [expr {$counted == $total && $chained == $total ? "pass" : "FAIL"}]
-puts $report [format "hold_buffers_total %d  classified %d  in chains %d  %s" $total $counted $chained $verdict]
+
+# checks
+# Every buffer sits in one chain and every chain in one class, so the sums
+# can only miss buffers through a fault of this script. They are checked
+# all the same, and a buffer on no path with a hold check fails the report.
+set faults {}
+if {[llength $untimed]} {
+  lappend faults "hold buffers on no path with a hold check: [llength $untimed], such as [lrange [lsort -dictionary $untimed] 0 4]"
+}
+if {$chained != $total} {
+  lappend faults "chains hold $chained of the $total hold buffers"
+}
+if {$counted != $total} {
+  lappend faults "class totals of $counted buffers do not add up to the $total hold buffers"
+}
+if {$counted_chains != [dict size $chains]} {
+  lappend faults "class totals of $counted_chains chains do not add up to the [dict size $chains] chains"
+}
+if {$grouped != [dict get $sums input_to_register buffers] || $grouped_chains != [dict get $sums input_to_register chains]} {
+  lappend faults "port groups of $grouped buffers in $grouped_chains chains do not add up to the input class's\
+    [dict get $sums input_to_register buffers] in [dict get $sums input_to_register chains]"
+}
+set verdict [expr {[llength $faults] ? "FAIL" : "pass"}]
+puts $report [format "hold_buffers_untimed %d" [llength $untimed]]
+puts $report [format "hold_buffers_total %d  classified %d  in chains %d  input groups %d  %s" \
+  $total $counted $chained $grouped $verdict]
 close $report
 puts [read [set channel [open $::env(REPORT_FILE)]]]
 close $channel
-if {$verdict ne "pass"} {
-  error "hold buffer counts do not add up, see $::env(REPORT_FILE)"
+if {[llength $faults]} {
+  error "hold report of $::env(DEF_FILE) failed: [join $faults {; }]"
 }
