@@ -84,7 +84,11 @@ puts [format "sink centroid %.1f %.1f over %d sinks" $root_x $root_y $sinks]
 # whose own root buffer the tree builder sets near the centroid. On M6 and
 # M7 at double width a span of 100 um costs a few ps of wire, less than one
 # more buffer would.
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# The trunk and root buffers are SLVT. Every sink's insertion passes through
+# these three, so they shift all arrivals alike and leave skew and the port
+# budgets, which count from the mean arrival, as they are: 28 ps less
+# insertion on the sliced RTL's placement, for three cells.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 set pin_box [[lindex [[lindex [$clock_net getBTerms] 0] getBPins] 0] getBBox]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set core [$block getCoreArea]
@@ -156,7 +160,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 50 -max_slew 40
 
 # tree below the root
-clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -max_skew 50 -max_slew 40
 detailed_placement
 

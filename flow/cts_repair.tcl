@@ -52,7 +52,7 @@ repair_design -slew_margin 20 -cap_margin 10
 # in release 1.2 that no sign-off corner or mode needed. The SRAM inputs
 # bring their own 50 ps hold in their views.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 0
+repair_hold 0
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

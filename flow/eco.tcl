@@ -48,7 +48,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   # locked for it and placed again afterwards.
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

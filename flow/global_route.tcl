@@ -38,7 +38,7 @@ repair_timing -setup -setup_margin 2
 # were estimated, which the reading order above now avoids.
 set data_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* scan_in*}]
 set_input_delay {*}[at_mean_arrival core_clk] -min -4 $data_inputs
-repair_timing -hold -hold_margin 5
+repair_hold 5
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $data_inputs
 detailed_placement
 global_route -start_incremental
