@@ -40,14 +40,28 @@ placed-check: place
 
 # the whole sign-off from a clean checkout, with the project's own checks on
 # the routed layout, at both speed grades on the one layout
+# A project check that fails does not stop the rest: every check and both
+# sign-off runs are made, the failed checks are listed at the end, and the
+# target then fails. signoff/pending lists the misses that are known.
+OWN_CHECKS = "check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/final.def" clock-report clock-report-selftest \
+  "hold-report HOLD_REPORT_DEF=$(BUILD_DIR)/final.def" "hold-report-selftest HOLD_REPORT_DEF=$(BUILD_DIR)/final.def" \
+  "scan-flush DFT_DEF=$(BUILD_DIR)/final.def" "scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def" \
+  "xcheck DFT_DEF=$(BUILD_DIR)/final.def" "xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def" \
+  "spare-report SPARE_REPORT_DEF=$(BUILD_DIR)/final.def" "spare-report-selftest SPARE_REPORT_DEF=$(BUILD_DIR)/final.def"
 signoff: gds
-	$(MAKE) check-floorplan FLOORPLAN_CHECK_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) clock-report clock-report-selftest
-	$(MAKE) scan-flush scan-flush-selftest DFT_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) xcheck xcheck-selftest DFT_DEF=$(BUILD_DIR)/final.def
-	$(MAKE) spare-report spare-report-selftest SPARE_REPORT_DEF=$(BUILD_DIR)/final.def
-	$(call signoff_run,rfc_1066)
-	$(call signoff_run,rfc)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	for level in rfc_1066 rfc; do \
+	  $(MAKE) signoff-level LEVEL=$$level || failed="$$failed signoff:$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every project check and both sign-off levels passed"
+
+.PHONY: signoff-level
+signoff-level:
+	$(call signoff_run,$(LEVEL))
 
 # The hash of the layout that a run reads is recorded beside its parasitics,
 # for the hand-off. The run empties its folder first, so the hash is written
