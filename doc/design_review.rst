@@ -508,3 +508,74 @@ closure.
      - The README says how 1.3 and 1.3.1 are rebuilt, from which commit and in which environment.
      - The README's release table, with the rebuild command tried as written
        (``runs/trial_1066.rst``, Rebuilding 1.3.1)
+
+The runs named for F1, F2 and F4 were made on the closure's layout (``runs/release_2_0.rst``). F1:
+the locked testbench's workload run on the sliced RTL gives 2.00 rows a cycle and the hit at the
+sixth edge at both levels. F2: the clock report on the routed layout keeps 30.6 ps and 22.4 ps in
+hand, the SRAM gate of 1.3's 209 um tap now hangs within 60 um of its tap net's cells, and the slew
+check at every clock pin fails at 60 ps (65.8 ps at TT on one gated tree of the response FIFO,
+70.9 ps at SS), which ``signoff/pending`` lists. F4: the routed layout's endpoint classes and
+per-SRAM table at 937.5 ps and the hold report by class beside 1.3's.
+
+Review of the release 2.0 closure
+---------------------------------
+
+The plan's paragraphs on the trial at 937.5 ps and the closure order were given with the
+requirements, the rest of the plan and the project as it stood (RTL, testbench, flow and the
+trial's record) to a reviewer who had no part in them, working by reading. Four faults came back,
+two high and two medium, numbered C1 to C4. All were accepted and the plan was fixed. The runs are
+those of release 2.0 (``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A header read started when the read master's AR register was free and its group had no
+       header write pending. With an AR slice, a fill's last single-beat AR can wait in the slice
+       under a low ARREADY while the next fill's header read passes its check and queues behind
+       it. A header AW to a neighbour in that group then reaches the port first, and the read's
+       ARVALID comes between that AW and its B.
+     - high
+     - A header read starts only with the AR register and the AR slice empty, and AW has the same
+       depth as AR, so no later header write to the group reaches the port first.
+     - ``make header-order`` (6 of 6 runs, 36 of 36 rounds reach the case) and
+       ``make header-order-mutant`` (both mutants fail every run), in CI; the locked testbench at
+       both levels
+   * - C2
+     - A slice of one entry with a registered ready passes a beat every second cycle, and a tile
+       of the workload needs five W beats in its eight cycles; the AR slice would space a raw
+       fill's single-beat reads two cycles apart.
+     - high
+     - Every slice has a main and a skid entry and passes one beat a cycle while ready stays high.
+     - The workload run at 0.9375 and 1.0 ns (1.00 row pairs a cycle), ``make slice-bench`` (one
+       beat a cycle over every stretch) and ``make slice-mutants`` (``single_entry`` killed)
+   * - C3
+     - The reset synchronizer lowers the block's reset two edges after core_rst_n falls. A slice
+       after the masters' port_enable gate could keep axi_wvalid or axi_arvalid high at the first
+       edges of a core reset.
+     - medium
+     - Each slice's output valid is gated by port_enable, and WLAST is held low with WVALID.
+     - The locked runs ``core_reset`` and ``base_core_reset`` (a copy without the gate fails both at
+       both periods), ``make slice-mutants`` (``valid_ungated`` killed), sign-off's gatesim check and
+       ``make xcheck`` on the routed netlist
+   * - C4
+     - The plan judged the tree before hold repair against the limits less their margins, which
+       would have rejected 1.3's own tree (366.2 and 77.5 ps at global route), and expected the
+       slices to shrink the input hold class.
+     - medium
+     - The tree is judged at global route against 1.3 at the same stage and script, the margins
+       apply to the routed layout, and the tree's recovery brings the hold buffers back.
+     - Clock report on the tree, global-route and routed layouts beside 1.3's (355.6, 355.5 and
+       319.4 ps insertion, 65.8, 65.8 and 57.6 ps skew), and ``make hold-report-compare``
+       (4,163 buffers against 1.3's 4,739, by class)
+
+The reviewer also checked and found sound that STATUS.idle, the drain and the base refusal already
+counted what a slice would hold, that the memory model accepts W before AW, the power estimate with
+the slices, the cell ceiling, CI time, and that the hit path, the fetch port and shift mode's
+port_enable are untouched.

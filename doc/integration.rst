@@ -5,6 +5,88 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 2.0 and the 1066 MHz grade
+----------------------------------
+
+Release 2.0 is one layout in two speed grades. The 1066 MHz grade runs core_clk at 937.5 ps and is
+signed off at level ``rfc_1066``; the 1.0 GHz grade runs it at 1.0 ns and is signed off at level
+``rfc``, as every earlier release. Both grades share the GDS, the abstract, the netlists, the pins,
+the outline and the power grid, so the block drops into 1.3's slot at either grade. Only the
+constraints differ, and with them the timing views, since a view carries the period through the
+constraints it is written from.
+
+The AXI AW, W and AR channels now pass a register slice each, so a write address, a write beat and
+a read address reach the port one cycle later than in 1.3, and axi_awready, axi_wready and
+axi_arready are captured in flops at the block's edge. Each slice passes one beat a cycle while
+ready stays high. The ports' behaviour is otherwise as the interface document gives it.
+
+The port delays stay in ps at both grades, because the neighbours' logic and wires do not speed
+up with the clock, so the block's own share of each core_clk port path is 62.5 ps smaller at the
+fast grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside the block
+     - Block's share at 937.5 ps
+     - Block's share at 1.0 ns
+   * - AXI inputs and outputs
+     - 500 ps
+     - 437.5 ps
+     - 500 ps
+   * - Fetch inputs and outputs
+     - 350 ps
+     - 587.5 ps
+     - 650 ps
+   * - Reconstruction inputs and outputs
+     - 400 ps
+     - 537.5 ps
+     - 600 ps
+   * - Ring, on ring_clk at 5 ns
+     - 2 ns
+     - 3 ns
+     - 3 ns
+
+The 30 ps of setup uncertainty comes out of each share at both grades. The whole sign-off runs of
+release 2.0 (``runs/release_2_0.rst``) give these figures of the one layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1066 MHz grade
+     - 1.0 GHz grade
+   * - Worst setup, func SS (``axi_bvalid`` to the write master's B count)
+     - +43.7 ps
+     - +106.2 ps
+   * - Worst hold, both modes, SS / TT / FF
+     - +6.9 / +5.9 / +5.5 ps
+     - +6.9 / +5.9 / +5.5 ps
+   * - Power on the workload, TT
+     - 111.0 mW
+     - 104.3 mW
+   * - Static IR drop, worse rail (3.2 and 3 mW per SRAM)
+     - 1.79%
+     - 1.69%
+   * - Insertion delay and skew, SS, every flop and SRAM clock pin
+     - 319.4 ps and 57.6 ps
+     - the same
+   * - Mean clock arrival at the port registers, SS / TT / FF
+     - 276.9 / 214.2 / 180.8 ps
+     - the same
+   * - Port register skew, SS
+     - 18.7 ps (at most 46.9)
+     - 18.7 ps (at most 50)
+
+A parent that closes its own paths to the block at 937.5 ps takes the 1066 views; the 1.0 GHz
+views are those of the same layout at 1.0 ns. ``make handoff`` writes the shared views into
+``build/handoff/`` and each grade's Liberty, SPEF and constraints into ``build/handoff/1066/`` and
+``build/handoff/1000/``, with the libraries named ``rfc_1066_SS`` and so on. It fails when either
+grade's sign-off folder is missing or was made from another layout, or when a grade's period differs
+from its level's configuration. The SRAM clock table is taken at 937.5 ps; at 1.0 ns each setup
+figure in it is 62.5 ps larger.
+
 Release 1.3.1
 -------------
 
@@ -113,7 +195,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the routed layout in ``build/rfc`` and the parasitics of the
-last sign-off run in ``build/signoff/rfc``, so ``make signoff`` must run first, and
+sign-off runs of both levels in ``build/signoff/rfc_1066`` and ``build/signoff/rfc``, so ``make signoff`` must run first, and
 ``make sram-table-doc`` if the SRAM clock table document is to match that layout. The target starts
 from an empty ``build/handoff/`` and fails when an input is missing or empty, when the parasitics
 come from another layout (``make signoff`` records the sha256 of the DEF that each sign-off run

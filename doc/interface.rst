@@ -254,6 +254,14 @@ Reads are issued in order and AXI returns them in order. ``axi_rready`` may fall
 decompressor lanes' buffers are full. Writes are issued in order, each W burst follows its AW
 order, and B responses are counted in order. ``axi_bready`` is high outside reset.
 
+From release 2.0 the AW, W and AR channels each pass a register slice at the port. A beat or an
+address is presented one cycle after the block's logic issues it, ``axi_awready``, ``axi_wready``
+and ``axi_arready`` go straight to flops, and one beat a cycle passes while the ready input stays
+high. The slices hold at most two entries a channel. A beat or address held in one counts as
+outstanding, so STATUS.idle stays 0 while any slice holds one. A header read is presented only
+after every earlier read address has been taken, so it never comes between a header write to its
+group and that write's B response.
+
 A response of SLVERR or DECERR sets STATUS.read_error or STATUS.write_error. The block makes no
 exclusive accesses, so EXOKAY does not occur and bit 1 of ``axi_rresp`` and ``axi_bresp`` alone
 tells an error; bit 0 is not read. Burst lengths are the block's own, so it counts the beats of
@@ -380,7 +388,8 @@ writes and answer with status 2.
    * - 0x02
      - STATUS
      - RO, W1C
-     - Bit 0 idle (read only). Bit 1 read_error, bit 2 write_error and bit 3 base_refused, each
+     - Bit 0 idle (read only; 0 while a transfer waits in the AXI register slices, from release
+       2.0). Bit 1 read_error, bit 2 write_error and bit 3 base_refused, each
        cleared by writing 1. Bit 3 is set by a refused base write (below) and reads as 0 in
        release 1.3 and earlier.
    * - 0x04 to 0x07

@@ -359,6 +359,21 @@ the sixth edge after acceptance and the response FIFO's six credits cover a six-
 fixes for the fast grade therefore go elsewhere: register slices on AW, W and AR, the decompressor's
 pointer loop sized or computed ahead, and cuts where the pipeline has room.
 
+Release 2.0 took the first of these alone. Each of the three channels passes a register slice of a
+main entry and a skid entry between its master and its port, so the ready inputs end at flops and
+one beat a cycle passes while ready stays high, one cycle later than before. The slices' output
+valids are gated by port_enable like the masters' own, their entries count towards STATUS.idle,
+and a header read starts only with the AR register and the AR slice empty, so that no later header
+write to its group reaches the port first (AW has the same depth as AR). The pointer loop and the
+address adders kept more than +20 ps on the routed layout and were left as they are.
+
+The tree step of 1.3 missed at 937.5 ps because the fit of the SRAM clock gates took early taps
+high in the tree, up to 158 um away, whose wires loaded whole branches. Release 2.0 hangs a gate
+only from a tap net with a cell within 60 um, lets a second gate within 5 um share a net, tries
+every larger size in the trim of the latest branch, and makes the trunk and root buffers SLVT,
+which moves every arrival alike. Hold repair may take the HB delay cells, which give more delay per
+cell than BUFx2. The record of the release (``runs/release_2_0.rst``) gives the figures.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -394,7 +409,8 @@ balances gated and free branches only coarsely.
      - SRAM lead, placement of short paths, margins as in Hold repair below
    * - SLVT cells
      - 32% at most
-     - LVT for flops and clock buffers, SLVT only by repair on critical paths
+     - LVT for flops and the tree's buffers below the root, SLVT for the three trunk and root
+       buffers (release 2.0) and by repair on critical paths
 
 The insertion budget counts the port's BUFx4 driver (26 to 45 ps at SS) and the 5% late derate. The
 clock wire estimate is set to M5, whose resistance per micron is about a third of the platform's

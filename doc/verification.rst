@@ -736,6 +736,35 @@ written in ring periods. The 18 runs, the twelve locked ones and the six base te
 at 0.8, 0.9375, 1.0 and 1.25 ns, with the same checks as before (Testbench at both speed grades'
 periods, the run record).
 
+AXI register slices
+-------------------
+
+Release 2.0 adds a register slice on each of the AXI AW, W and AR channels and judges the RTL
+change by the bench locked at commit b8a157e, which does not change. Two tests outside ``tb/``
+cover what the locked bench cannot see.
+
+``tests/axi_slice`` runs the slice alone at widths 1, 48 and 289 against a reference queue. Both
+sides drive random valid and ready, and port_enable and reset come from the block's own reset
+synchronizer, asserted and released at random points of a cycle in mid-transfer. Every cycle it
+checks order, no lost or repeated beat, a held beat and its payload, the port_enable gate, the
+empty flag and ready against the number of beats held, and, with the inputs changed in mid-cycle,
+that no output follows an input within the cycle. Stretches of steady ready must pass exactly one
+beat a cycle. Each kind of check has a least count per run, so a bench that reaches too few fails.
+``make slice-bench`` runs six seeds, and ``make slice-mutants`` runs seven mutants (a dropped beat,
+payload changed while held, ready taken from the port's ready, a single entry, an ungated valid, an
+entry kept over reset, empty taken from the skid entry), each killed, with the control passing.
+
+``tests/header_order`` builds the block with the locked bench's memory model and ring master and
+a gate on ARREADY between them, which holds a fill's last single-beat slot read in the AR slice
+while a neighbour tile's header write is issued and the next fill's header read of that group is
+due (Design review, Review of the release 2.0 closure, C1). At the ports it checks that no read of
+a header group is presented between a header AW to that group and its B, that every header beat is
+no older than the newest write answered before the read, and that every fetch response is right.
+Each round must reach the case, or the run fails. ``make header-order`` runs three seeds at 1.0 and
+0.9375 ns, and ``make header-order-mutant`` requires both mutants that take the AR slice out of the
+header read check to fail every run with the order message. With the old check, the locked bench's
+18 runs and 160 more seeds pass, so only this test finds the fault. Both tests run in CI.
+
 Readings of the specification
 -----------------------------
 

@@ -41,6 +41,7 @@ ECO 2 script, first tries  2         -       ECO edit, stopped   not timed  -   
 ECO 2, 17-run bench        2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
 ECO 2, release 1.3.1       2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
 trial at 937.5 ps          2         59,188  global route        +24.2      0        +8.0      0         -     12,620   `trial_1066`_
+release 2.0, 937.5 ps      2         60,995  sign-off            +43.7      0        +5.5      2 edges   0     12,917   `release_2_0`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -97,6 +98,10 @@ Its WNS and hold are the layout tool's at SS with propagated clocks on the globa
 repair, and the area is that of the standard cells at global route. OpenSTA on placement-estimated
 wires gives +9.3 ps for the same database.
 
+The release 2.0 row is the sliced RTL closed at 937.5 ps with the tree and hold changes of its
+record, timed by sign-off at level ``rfc_1066``; at level ``rfc`` the same layout has +106.2 ps.
+Global route left 2 gcell edges short, which detailed routing cleared.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -107,3 +112,4 @@ wires gives +9.3 ps for the same database.
 .. _release_1_3: release_1_3.rst
 .. _eco2: eco2.rst
 .. _trial_1066: trial_1066.rst
+.. _release_2_0: release_2_0.rst
