@@ -448,7 +448,9 @@ Resets
 core_rst_n resets the AXI interface as well as the core, so the memory fabric's port must be reset
 with it. To reset the core alone while the fabric runs, software sets CTRL.drain, waits for
 STATUS.idle and only then asserts core_rst_n. Every register then returns to zero, and the base
-registers must be written again before traffic resumes.
+registers must be written again before traffic resumes. recon_valid and fetch_req_valid stay low
+from the fall of core_rst_n until the bases have been written again (RFC block interface, Clocks,
+resets and modes).
 
 Memory
 ------

@@ -137,7 +137,8 @@ Fetch
 A request names a tile, a frame row r and an order. In frame order the response carries rows r and
 r+1, in field order rows r and r+2, which are field rows of the same parity. When the second row
 would lie outside the tile (r = 15 in frame order, r = 14 or 15 in field order), bits 319:160 are
-zero. Motion compensation fetches the next tile with a request of its own.
+zero. A frame-order request needs both fields, also for r = 15, and counts in HIT_COUNT only when
+both are valid. Motion compensation fetches the next tile with a request of its own.
 
 Responses return in request order, one per accepted request. ``fetch_rsp_ready`` may fall at any
 time without loss. A request that hits in the tile cache, with no other request ahead of it and no
@@ -147,7 +148,8 @@ rows a cycle. A request that misses waits for its tile to be read and decompress
 it are looked up meanwhile, and their misses start fills, but their responses wait in order.
 
 ``fetch_req_ready`` is low while the request queue (8 requests) is full, while the drain bit is
-set, and while the core is in reset.
+set, and while the core is in reset. ``fetch_req_valid`` may fall, and the request change, while
+``fetch_req_ready`` is low.
 
 A tile that was never written has header length 0 in memory (memory is taken to be zero at
 start). Its rows read as 512 in every sample.
@@ -156,8 +158,9 @@ Reconstruction and compression
 ------------------------------
 
 Row pairs arrive in order, eight per tile, pairs 0 to 7. Once ``recon_valid`` is high it stays high,
-with its data and address unchanged, until the pair is accepted. The tile address is taken from the
-first pair, and later pairs' address inputs are ignored. After a core reset the next pair is pair 0.
+with its data and address unchanged, until the pair is accepted or ``core_rst_n`` falls. The tile
+address is taken from the first pair, and later pairs' address inputs are ignored. After a core
+reset the next pair is pair 0.
 ``recon_ready`` is low while the core is in reset, and at the first pair of a tile while the drain
 bit is set. Otherwise a pair is taken whenever the two-entry pair buffer ahead of the compressor has
 room. The buffer fills, and ``recon_ready`` falls, while a compressor lane or its staging memory is
@@ -195,7 +198,7 @@ Each tile has a slot of 320 bytes (10 beats) at::
 
 Bit b of a field sub-tile lies in field beat b / 256, bit b mod 256. Field beat k of the top field
 is memory beat 2k of the slot and field beat k of the bottom field is memory beat 2k+1. A field uses
-n = ceil(L / 256) beats, 1 to 5.
+n = ceil(L / 256) beats, 0 to 5. A field of length 0 has no beat, and no data is read for it.
 
 Each tile has a 64-bit header entry at::
 
@@ -366,7 +369,8 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses 0x00 to 0xff. Unlisted addresses read as zero, ignore
-writes and answer with status 2.
+writes and answer with status 2. Bits that the table does not list read as zero and ignore writes.
+A write to a register marked RO (ID and the three counts) changes nothing and ends with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -383,8 +387,9 @@ writes and answer with status 2.
    * - 0x01
      - CTRL
      - RW
-     - Bit 0 drain. Bit 1 flush, reads as 0: writing 1 while drain and STATUS.idle are 1 invalidates
-       every tile cache line and header cache group, otherwise it is ignored.
+     - Bit 0 drain. Bit 1 flush, reads as 0. Writing 1 to it while drain (as it stood before the
+       write) and STATUS.idle are 1 invalidates every tile cache line and header cache group, and
+       otherwise it is ignored.
    * - 0x02
      - STATUS
      - RO, W1C
@@ -485,8 +490,10 @@ low, every valid and ready output of the AXI, fetch and reconstruction ports is 
 state is reset within 4 ``core_clk`` edges of the fall, and ``core_rst_n`` must stay low for at
 least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
 ``core_rst_n`` rises, and its ports show this by raising their ready outputs. A first row pair
-waiting from the release is taken at the same edge, into the pair buffer, and enters the
-compressor after the two cycles of its rewrite grant. The AXI interface is reset with it, so the memory side must be reset too. To reset the core
+waiting from the release is taken at the same edge, with every base register at zero, into the
+pair buffer, and enters the compressor after the two cycles of its rewrite grant. A source must
+not hold a row pair or a fetch request over a core reset unless it is meant for bases of zero. The
+AXI interface is reset with the core, so the memory side must be reset too. To reset the core
 while the memory fabric runs, software first sets the drain bit and waits for STATUS.idle.
 
 A core reset alone empties the tile cache and the header cache, clears every register and ends any
@@ -500,7 +507,8 @@ access that the core has done.
 
 A ring reset alone sets ``ring_out`` to idle, drops any access in progress without a response and
 leaves the core registers as they are. It takes effect within 4 ``ring_clk`` edges, and a response
-already being sent may be cut short. The node accepts requests again from the 6th ``ring_clk``
+already being sent may be cut short. A write cut off this way may or may not have been made, and
+one whose response had begun has been made. The node accepts requests again from the 6th ``ring_clk``
 edge after ``ring_rst_n`` rises.
 
 STATUS.base_refused resets to 0 on a core reset, like every core register, and keeps its value over
