@@ -1872,7 +1872,8 @@ module rfc_tb;
     // Back-to-back tiles on the reconstruction port for the compressor figure. Every residual is
     // -3 to +3, so no row packs to more than 64 bits and the stream compresses about 2.6:1, just
     // above the 2.5:1 that the rate needs. The pair buffer hides each tile's rewrite grant, so the
-    // port must take a pair in every cycle.
+    // port must take a pair in every cycle. Each write is answered 24 cycles after its last beat,
+    // the write response latency that the rate is specified for.
     static task tile_stream();
       tile_write tiles [$];
       row_t rows [TILE_ROWS];
@@ -1881,6 +1882,8 @@ module rfc_tb;
       real ratio;
       count = 32;
       quick_memory();
+      u_memory.write_latency_min = 24;
+      u_memory.write_latency_max = 24;
       recon_gap_percent = 0;
 
       // tiles that no request reads, in a tile row of their own
