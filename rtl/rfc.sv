@@ -2,8 +2,7 @@
 module rfc
   import rfc_pkg::*;
 #(
-  parameter int DEC_LANES = 2,
-  parameter logic [1:0] NODE_ID = 2'd0
+  parameter int DEC_LANES = 2
 ) (
   // clocks and resets
   input  logic core_clk,
@@ -72,7 +71,8 @@ module rfc
 
   // west, register ring
   input  logic [RING_BITS-1:0] ring_in,
-  output logic [RING_BITS-1:0] ring_out
+  output logic [RING_BITS-1:0] ring_out,
+  input  logic [1:0] ring_node_id = 2'd0
 );
 
   // clocks and resets
@@ -80,6 +80,7 @@ module rfc
   logic port_enable;
   logic ring_node_clk;
   logic ring_reset_n;
+  logic ring_port_enable;
   logic core_reset_n_ring;
 
   // ring crossing
@@ -96,6 +97,7 @@ module rfc
   logic [PICTURES-1:0][BASE_BITS-1:0] hdr_base;
   logic drain;
   logic flush;
+  logic [PICTURES-1:0] base_change;
   logic idle;
   logic sched_idle;
   logic read_idle;
@@ -191,7 +193,7 @@ module rfc
     .rst_n_in(ring_rst_n),
     .test_mode(test_mode),
     .rst_n(ring_reset_n),
-    .port_enable()
+    .port_enable(ring_port_enable)
   );
 
   // core reset as seen from the ring
@@ -204,11 +206,11 @@ module rfc
   );
 
   // register ring node
-  rfc_ring_node #(
-    .NODE_ID(NODE_ID)
-  ) u_ring_node (
+  rfc_ring_node u_ring_node (
     .clk(ring_node_clk),
     .rst_n(ring_reset_n),
+    .port_enable(ring_port_enable),
+    .node_id(ring_node_id),
     .core_in_reset(!core_reset_n_ring),
     .ring_in(ring_in),
     .ring_out(ring_out),
@@ -243,6 +245,7 @@ module rfc
     .hdr_base(hdr_base),
     .drain(drain),
     .flush(flush),
+    .base_change(base_change),
     .idle(idle),
     .read_error(read_error),
     .write_error(write_error),
@@ -286,6 +289,7 @@ module rfc
     .rewrite_grant(rewrite_grant),
     .drain(drain),
     .flush(flush),
+    .base_change(base_change),
     .idle(sched_idle),
     .hit_event(hit_event),
     .miss_event(miss_event)
@@ -317,6 +321,7 @@ module rfc
     .tile_base(tile_base),
     .hdr_base(hdr_base),
     .flush(flush),
+    .base_change(base_change),
     .write_table_valid(write_table_valid),
     .write_table_tile(write_table_tile),
     .write_table_header_pending(write_table_header_pending),

@@ -40,6 +40,7 @@ module rfc_axi_rd
   input  logic [PICTURES-1:0][BASE_BITS-1:0] tile_base,
   input  logic [PICTURES-1:0][BASE_BITS-1:0] hdr_base,
   input  logic flush,
+  input  logic [PICTURES-1:0] base_change,
 
   // write path state
   input  logic [WRITE_TABLE_DEPTH-1:0] write_table_valid,
@@ -244,6 +245,7 @@ module rfc_axi_rd
     .rst_n(rst_n),
     .scan_en(scan_en),
     .flush(flush),
+    .base_change(base_change),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup_tile(fill_tile_q),

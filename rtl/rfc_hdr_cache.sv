@@ -12,6 +12,7 @@ module rfc_hdr_cache
   input  logic rst_n,
   input  logic scan_en,
   input  logic flush,
+  input  logic [PICTURES-1:0] base_change,
 
   // lookup, result two cycles after acceptance
   input  logic lookup_valid,
@@ -187,6 +188,13 @@ module rfc_hdr_cache
     if (!rst_n || flush) begin
       group_valid_q <= '0;
     end else begin
+      for (int g = 0; g < HEADER_GROUPS; g++) begin
+        for (int p = 0; p < PICTURES; p++) begin
+          if (base_change[p] && group_tag_q[g][HEADER_GROUP_TAG_BITS-1 -: PICTURE_BITS] == PICTURE_BITS'(p)) begin
+            group_valid_q[g] <= 1'b0;
+          end
+        end
+      end
       if (install_begin) begin
         group_valid_q[install_index_q] <= 1'b0;
       end

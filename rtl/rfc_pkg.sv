@@ -52,7 +52,7 @@ package rfc_pkg;
   localparam int HEADER_GROUP_TAG_BITS = PICTURE_BITS + 5 + 2;
 
   // write path tracking
-  localparam int WRITE_TABLE_DEPTH = 8;
+  localparam int WRITE_TABLE_DEPTH = 16;
 
   // register ring
   localparam int RING_BITS = 8;

@@ -25,6 +25,7 @@ module rfc_regs
   output logic [PICTURES-1:0][BASE_BITS-1:0] hdr_base,
   output logic drain,
   output logic flush,
+  output logic [PICTURES-1:0] base_change,
 
   // status and counters
   input  logic idle,
@@ -175,6 +176,17 @@ module rfc_regs
                       (access_address[REG_ADDR_BITS-1:2] == ADDRESS_TILE_BASE[REG_ADDR_BITS-1:2] ||
                        access_address[REG_ADDR_BITS-1:2] == ADDRESS_HDR_BASE[REG_ADDR_BITS-1:2]);
   assign base_write_taken = base_write && idle;
+
+  // A taken write that changes a picture's base drops what the caches hold of
+  // that picture, in the same edge, so that a request taken with the write
+  // already looks up the new slots. Other pictures stay cached.
+  always_comb begin
+    for (int p = 0; p < PICTURES; p++) begin
+      base_change[p] = base_write_taken &&
+                       ((access_address == ADDRESS_TILE_BASE + 8'(p) && access_data != tile_base[p]) ||
+                        (access_address == ADDRESS_HDR_BASE + 8'(p) && access_data != hdr_base[p]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

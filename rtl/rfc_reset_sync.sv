@@ -1,4 +1,4 @@
-// Reset synchronizer with clock-aligned assertion and release
+// Reset synchronizer: asynchronous assertion, release after four edges
 module rfc_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -19,11 +19,17 @@ module rfc_reset_sync (
     end
   end
 
-  // The asynchronous assertion is retimed here as well, because an assertion
-  // close to an edge could otherwise reset only part of a synchronous-reset
-  // register group.
-  always_ff @(posedge clk) begin
-    align_stage <= {align_stage[0], release_stage[1]};
+  // The second pair is cleared at once as well, so that the synchronous-reset
+  // flops see reset from power-up even while the clock has not yet run. An
+  // assertion close to an edge may then reset part of a register group one
+  // cycle early, which port_enable hides, since it falls at once and gates the
+  // domain's outputs.
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      align_stage <= 2'b00;
+    end else begin
+      align_stage <= {align_stage[0], release_stage[1]};
+    end
   end
 
   // outputs, held inactive in test mode

@@ -1,18 +1,19 @@
 // Register ring node
 //
 // The node forwards ring bytes with one cycle of delay and tracks packet
-// boundaries on its input. A request packet for this node is replaced by idle
+// boundaries on its input. A request packet whose node field equals node_id,
+// which the parent ties to the pipe's number, is replaced by idle
 // bytes and turned into a four-phase handshake with the core registers, and the
 // response packet goes out once acknowledge has fallen again. A core reset seen
 // during an access, or a core held in reset at its start, ends the access with
 // status 1 and zero read data.
 module rfc_ring_node
   import rfc_pkg::*;
-#(
-  parameter logic [1:0] NODE_ID = 2'd0
-) (
+(
   input  logic clk,
   input  logic rst_n,
+  input  logic port_enable,
+  input  logic [1:0] node_id,
   input  logic core_in_reset,
 
   // ring
@@ -43,6 +44,8 @@ module rfc_ring_node
   } node_state_t;
 
   node_state_t state;
+  logic request_q;
+  logic [RING_BITS-1:0] ring_out_q;
   logic [2:0] in_position;
   logic [2:0] out_position;
   logic error_flag;
@@ -66,7 +69,7 @@ module rfc_ring_node
 
   // packet boundaries on the input
   assign packet_start = (in_position == 3'd0) && ring_in[7];
-  assign own_request = packet_start && !ring_in[6] && (ring_in[4:3] == NODE_ID);
+  assign own_request = packet_start && !ring_in[6] && (ring_in[4:3] == node_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +105,7 @@ module rfc_ring_node
   // The core samples the fields once after its synchronized request.
   fields_held_while_requested: assert property (
     @(posedge clk) disable iff (!rst_n)
-    ring_request |-> $stable(ring_write) && $stable(ring_address) && $stable(ring_write_data)
+    request_q |-> $stable(ring_write) && $stable(ring_address) && $stable(ring_write_data)
   );
 
   // core reset flag
@@ -123,7 +126,7 @@ module rfc_ring_node
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= NODE_IDLE;
-      ring_request <= 1'b0;
+      request_q <= 1'b0;
       out_position <= 3'd0;
     end else begin
       case (state)
@@ -143,14 +146,14 @@ module rfc_ring_node
           if (core_in_reset) begin
             state <= NODE_RELEASE;
           end else if (!acknowledge_sync) begin
-            ring_request <= 1'b1;
+            request_q <= 1'b1;
             state <= NODE_REQUEST;
           end
         end
 
         NODE_REQUEST: begin
           if (core_error || acknowledge_sync) begin
-            ring_request <= 1'b0;
+            request_q <= 1'b0;
             state <= NODE_RELEASE;
           end
         end
@@ -200,7 +203,7 @@ module rfc_ring_node
 
   always_comb begin
     case (out_position)
-      3'd0: response_byte = {1'b1, 1'b1, ring_write, NODE_ID, response_status};
+      3'd0: response_byte = {1'b1, 1'b1, ring_write, node_id, response_status};
       3'd1: response_byte = ring_address;
       3'd2: response_byte = byte_data[7:0];
       3'd3: response_byte = byte_data[15:8];
@@ -212,14 +215,20 @@ module rfc_ring_node
   // ring output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ring_out <= IDLE_BYTE;
+      ring_out_q <= IDLE_BYTE;
     end else if (state == NODE_RESPOND) begin
-      ring_out <= response_byte;
+      ring_out_q <= response_byte;
     end else if (state == NODE_IDLE && !own_request) begin
-      ring_out <= ring_in;
+      ring_out_q <= ring_in;
     end else begin
-      ring_out <= IDLE_BYTE;
+      ring_out_q <= IDLE_BYTE;
     end
   end
+
+  // The flops hold their power-up state until the first edge of a clock
+  // that may start long after power-up, so the request to the core and the
+  // ring output stay idle until the reset has been clocked through.
+  assign ring_request = request_q & port_enable;
+  assign ring_out = port_enable ? ring_out_q : IDLE_BYTE;
 
 endmodule

@@ -52,6 +52,7 @@ module rfc_sched
   // registers
   input  logic drain,
   input  logic flush,
+  input  logic [PICTURES-1:0] base_change,
   output logic idle,
   output logic hit_event,
   output logic miss_event
@@ -139,6 +140,7 @@ module rfc_sched
     .rewrite_valid(rewrite_decide),
     .rewrite_tile(rewrite_tile),
     .flush(flush),
+    .base_change(base_change),
     .update_pending(update_pending),
     .rewrite_pending(rewrite_pending),
     .filling_any(filling_any)

@@ -37,6 +37,7 @@ module rfc_tags
   input  tile_t rewrite_tile,
 
   input  logic flush,
+  input  logic [PICTURES-1:0] base_change,
   output logic update_pending,
   output logic rewrite_pending,
   output logic filling_any
@@ -290,10 +291,26 @@ module rfc_tags
     end
   end
 
+  // lines of a picture whose base changed
+  logic [CACHE_SETS-1:0][CACHE_WAYS-1:0] line_dropped;
+
+  always_comb begin
+    for (int s = 0; s < CACHE_SETS; s++) begin
+      for (int w = 0; w < CACHE_WAYS; w++) begin
+        line_dropped[s][w] = 1'b0;
+        for (int p = 0; p < PICTURES; p++) begin
+          if (base_change[p] && line_tag[s][w][TAG_BITS-1 -: PICTURE_BITS] == PICTURE_BITS'(p)) begin
+            line_dropped[s][w] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < CACHE_SETS; s++) begin
       for (int w = 0; w < CACHE_WAYS; w++) begin
-        if (!rst_n || flush) begin
+        if (!rst_n || flush || line_dropped[s][w]) begin
           line_stale[s][w] <= 1'b1;
           line_filling[s][w] <= '0;
           line_valid[s][w] <= '0;
