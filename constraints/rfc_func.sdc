@@ -92,15 +92,17 @@ if {$test_free} {
 if {$test_free} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
   set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_in*] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {ring_in* ring_node_id*}] -to [get_clocks core_clk]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_ports ring_out*]
-  set_false_path -hold -from [get_ports ring_in*] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_ports {ring_in* ring_node_id*}] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_ports ring_out*]
 }
 
 # west, register ring
-set_input_delay {*}$ring_outside -min 0 [get_ports ring_in*]
-set_input_delay {*}$ring_outside -max 2000 [get_ports ring_in*]
+# The node number is tied by the parent. It gets the ring input budget, which
+# any tie meets.
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in* ring_node_id*}]
+set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in* ring_node_id*}]
 set_output_delay {*}$ring_outside -min 0 [get_ports ring_out*]
 set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out*]
 # In the layout setting the ring ports also carry shift mode's reference,
@@ -109,9 +111,9 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports ring_out*]
 # that meets a register on core_clk, or the reverse, is a pairing of the two
 # settings of the clock mux that no mode has, so it is no path.
 if {$test_free} {
-  set_input_delay {*}$core_outside 0 -add_delay [get_ports ring_in*]
+  set_input_delay {*}$core_outside 0 -add_delay [get_ports {ring_in* ring_node_id*}]
   set_output_delay {*}$core_outside 0 -add_delay [get_ports ring_out*]
-  set_false_path -from [get_clocks ring_clk] -through [get_ports ring_in*] -to [get_clocks core_clk]
+  set_false_path -from [get_clocks ring_clk] -through [get_ports {ring_in* ring_node_id*}] -to [get_clocks core_clk]
   set_false_path -from [get_clocks core_clk] -through [get_ports ring_out*] -to [get_clocks ring_clk]
 }
 
@@ -126,7 +128,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # asynchronous resets
-# Both resets assert asynchronously and are released through rfc_reset_sync,
-# so we only bound their wire to the synchronizers and take no hold check.
+# Both resets assert asynchronously, at all four flops of rfc_reset_sync, and
+# are released through it. We bound their paths, through the synchronizers'
+# clear to the flops that they reset, to one cycle and take no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -56,7 +56,7 @@ set_output_delay {*}$core_outside -max 5000 [get_ports scan_out*]
 # tester_clk, so the bounds reach exactly their paths. The virtual clock has
 # no latency, so the inputs start at the 350 ps insertion delay limit, which
 # keeps their bound no looser than from core_clk's arrival at a register.
-set functional_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* ring_in*}]
+set functional_inputs [get_ports -filter "direction == input" {axi_* fetch_* recon_* ring_in* ring_node_id*}]
 set functional_outputs [get_ports -filter "direction == output" {axi_* fetch_* recon_* ring_out*}]
 set_input_delay -clock tester_clk 350 $functional_inputs
 set_output_delay -clock tester_clk 0 $functional_outputs
@@ -66,7 +66,8 @@ set_false_path -hold -from [get_clocks tester_clk]
 set_false_path -hold -to [get_clocks tester_clk]
 
 # asynchronous resets
-# Both resets assert asynchronously and are released through rfc_reset_sync,
-# so we only bound their wire to the synchronizers and take no hold check.
+# Both resets assert asynchronously, at all four flops of rfc_reset_sync, and
+# are released through it. We bound their paths, through the synchronizers'
+# clear to the flops that they reset, to one cycle and take no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -56,9 +56,10 @@ reason = "flops become scan flops after the floorplan and are stitched into eigh
 # ring to core, four-phase request and the fields it holds
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.ring_request"]
+from = ["u_ring_node.request_q"]
 to = ["u_regs.u_sync_request.stage1"]
-reason = "request of the four-phase ring handshake"
+gated_by = ["u_ring_reset.release_stage", "u_ring_reset.align_stage"]
+reason = "request of the four-phase ring handshake, held low by the ring reset synchronizer's port enable until the node's reset has been clocked through"
 
 [[crossing]]
 scheme = "qualified"
