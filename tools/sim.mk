@@ -26,7 +26,7 @@ bench-sim: $(BENCH_DIR)/sim/files.f
 # Reset X-check of the placed netlist, four-state, with the kit's cell models
 
 XCHECK_MODELS = $(BENCH_KIT_CELLS) $(BENCH_SRAM_MODELS) $(BENCH_REGFILE_MODEL)
-XCHECK_HOLD_FLOP := u_ring_node.ring_out[0]$$_DFF_P_
+XCHECK_HOLD_FLOP := u_ring_node.ring_out_q[0]$$_DFF_P_
 XCHECK_RUN = poppy sim -f $(DFT_DIR)/xcheck/$(1).f --top reset_xcheck_tb -nospecify --seed 1 \
                --threads 1 --cache $(DFT_DIR)/xcheck/cache > $(DFT_DIR)/xcheck/$(1).log 2>&1
 
@@ -36,7 +36,15 @@ XCHECK_RUN = poppy sim -f $(DFT_DIR)/xcheck/$(1).f --top reset_xcheck_tb -nospec
 $(DFT_DIR)/reset_broken/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl scripts/netlist.mk scripts/reset_break.tcl
 	$(call write_netlist,NETLIST_EDIT=scripts/reset_break.tcl HOLD_FLOP='$(XCHECK_HOLD_FLOP)')
 
-$(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/%/rfc.v $(XCHECK_MODELS) tb/reset_xcheck.sv tools/sim.mk
+# The X-check bench connects the ports by name (.*) and has no signal for the
+# node number pins, so its copy of the netlist gives them the RTL's default.
+$(DFT_DIR)/xcheck/%_dut.v: $(DFT_DIR)/%/rfc.v
+	mkdir -p $(@D)
+	sed 's/^ *input \[1:0\] ring_node_id;$$/  input [1:0] ring_node_id = 2'"'"'b00;/' $< > $@.tmp
+	grep -q "input \[1:0\] ring_node_id = 2'b00;" $@.tmp
+	mv $@.tmp $@
+
+$(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/xcheck/%_dut.v $(XCHECK_MODELS) tb/reset_xcheck.sv tools/sim.mk
 	mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/1ps tb/reset_xcheck.sv $< $(XCHECK_MODELS) > $@
 
