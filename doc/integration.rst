@@ -324,13 +324,16 @@ the south end of the east and west edges, in um.
        address from 77.2 to 108.6
    * - West
      - M4
-     - 37
+     - 39
      - 0.72 to 150.34
      - scan_in spread over the edge, scan_en at 81.9, ring_*, both resets, ring_clk and test_mode
-       from 143.0 to 149.0, scan_out from 133.6 to 147.7
+       from 138.5 to 148.5, scan_out from 140.7 to 144.6
 
 The three inputs that the block does not read (axi_bresp[0], axi_rresp[0] and axi_rlast) sit at the
 ends of the north edge, at 0.72, 202.90 and 203.04 um, away from their channels.
+
+ring_node_id[0] and ring_node_id[1], added in release 2.1, sit on the west edge at 138.54 and
+138.68 um, just below ring_rst_n. Every other pin is where release 1.0 placed it.
 
 Power
 -----
@@ -378,7 +381,9 @@ Every SRAM clock pin is driven by a clock gate of its own inside the block, so t
 clock edge in a cycle in which their port is not enabled, except in shift mode.
 
 ring_clk is asynchronous to core_clk, reaches the ring node's port registers at 102.5 ps on average
-at SS in release 1.3 (sign-off's clocks check), and may be stopped while the ring is idle.
+at SS in release 1.3 (sign-off's clocks check), and may be stopped while the ring is idle. It may
+start after core_rst_n rises, if ring_rst_n has been low since power-up. ring_rst_n may then rise
+before or after ring_clk starts.
 
 Timing at the ports
 -------------------
@@ -465,8 +470,8 @@ in two bursts, so the fabric never sees a burst across a 4 KB boundary.
 Ring
 ----
 
-Each of the four decode pipes has its own node number, set by the parameter NODE_ID at
-instantiation. The ring master must wait for a response before it sends the next request.
+Each of the four decode pipes has its own node number, which the parent sets by tying the block's
+two ring_node_id pins to that number (0 to 3), so that one hard block serves all four pipes. The ring master must wait for a response before it sends the next request.
 
 Metal-only changes
 ------------------

@@ -118,6 +118,11 @@ Ports
      - out
      - 8
      - Register ring output, on ``ring_clk``.
+   * - ``ring_node_id``
+     - in
+     - 2
+     - Node number on the register ring, static, tied by the parent to its pipe's number (0 to 3).
+       The RTL takes 0 when it is left unconnected, the netlist does not.
 
 The AXI4 port has no ID, size, burst, lock, cache, protection or QoS signals. Their AXI4 defaults
 apply: ID 0, size 32 bytes, INCR bursts, normal access. Every burst is of full 32-byte beats at a
@@ -165,7 +170,7 @@ reset the next pair is pair 0.
 bit is set. Otherwise a pair is taken whenever the two-entry pair buffer ahead of the compressor has
 room. The buffer fills, and ``recon_ready`` falls, while a compressor lane or its staging memory is
 full, and while a first pair at its head waits for the tile's rewrite grant. The grant comes two
-cycles after the first pair is taken, later while the write table is full (eight tiles between
+cycles after the first pair is taken, later while the write table is full (sixteen tiles between
 rewrite grant and header write response) or a fill of the same tile waits to start. In a stream of
 tiles whose rows pack to 64 bits or less, one pair is taken every cycle.
 
@@ -435,6 +440,11 @@ bases and then reads STATUS, where bit 3 at 1 means that a write was refused. Fo
 of TILE_BASE2 while a fill runs leaves TILE_BASE2 at its old value, a later read of STATUS has
 bit 3 set, and a write of 0x8 to STATUS clears it.
 
+A taken write that changes TILE_BASE or HDR_BASE of a picture invalidates every tile of that
+picture in the tile cache and the header cache, at the same edge as the register changes. The next
+request for such a tile reads its header and slot at the new bases. Tiles of other pictures, and
+of a picture whose base is written with its current value, stay cached.
+
 Register ring
 -------------
 
@@ -455,7 +465,7 @@ The ring carries one byte per ``ring_clk`` cycle. Byte 0x00 is idle. A packet is
        response, the written data in a write response. Ignored in a read request.
 
 The node passes every byte to ``ring_out`` one ``ring_clk`` cycle later, except a request packet
-whose node field equals the node's number (parameter NODE_ID, 0 here). It replaces those six bytes
+whose node field equals ``ring_node_id``. It replaces those six bytes
 with idle bytes, makes the access, and then sends the response packet, with the response bit set,
 the request's write, node and address fields, and a status. The ring carries one transaction at a
 time, so the ring master sends nothing more until the response has passed. Bytes that reach the
@@ -487,8 +497,8 @@ Clocks, resets and modes
 
 Each domain has its own active-low reset, with asynchronous assertion. While ``core_rst_n`` is
 low, every valid and ready output of the AXI, fetch and reconstruction ports is low. The core's
-state is reset within 4 ``core_clk`` edges of the fall, and ``core_rst_n`` must stay low for at
-least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
+state is reset at the first or second ``core_clk`` edge after the fall, and ``core_rst_n`` must
+stay low for at least 5 cycles. The core accepts transfers again from the 5th or 6th rising edge after
 ``core_rst_n`` rises, and its ports show this by raising their ready outputs. A first row pair
 waiting from the release is taken at the same edge, with every base register at zero, into the
 pair buffer, and enters the compressor after the two cycles of its rewrite grant. A source must
@@ -506,10 +516,16 @@ serves no ring request for 24 ``core_clk`` cycles, so that the node never report
 access that the core has done.
 
 A ring reset alone sets ``ring_out`` to idle, drops any access in progress without a response and
-leaves the core registers as they are. It takes effect within 4 ``ring_clk`` edges, and a response
-already being sent may be cut short. A write cut off this way may or may not have been made, and
+leaves the core registers as they are. ``ring_out`` turns idle and the node's request to the core
+falls as soon as ``ring_rst_n`` falls, the node's state is reset at the first or second ``ring_clk``
+edge, and a response already being sent may be cut short. A write cut off this way may or may not have been made, and
 one whose response had begun has been made. The node accepts requests again from the 6th ``ring_clk``
 edge after ``ring_rst_n`` rises.
+
+Both resets must be low from power-up. Each reset synchronizer clears at once, with or without its
+clock, so the node's request and ``ring_out`` stay idle until ``ring_clk`` has run and the node's
+own reset has been clocked in, even when ``ring_clk`` starts long after ``core_rst_n`` rises.
+``ring_rst_n`` may rise before or after ``ring_clk`` starts.
 
 STATUS.base_refused resets to 0 on a core reset, like every core register, and keeps its value over
 a ring reset alone. A ring reset that cuts off the response of a refused base write leaves bit 3

@@ -156,11 +156,14 @@ one pair a cycle (the bench's incompressible run measures it). The lanes then ho
 pair buffer fills, and ``recon_ready`` falls. Nothing is lost.
 
 The rate also needs the write table to keep up. A tile holds its entry from its rewrite grant to
-the B response of its header write, which follows the data B response (rule 6), so one entry is
-held for about 16 cycles plus two write response latencies. At one tile every eight cycles, eight
-entries sustain the rate while the memory answers a write within about 24 cycles of its last beat.
-Slower memory lowers the rate in proportion, which a deeper write table would recover at the cost of
-one tile comparator per entry in the fill gate.
+the B response of its header write, which follows the data B response (rule 6). In a stream that is
+about 14 cycles to compress the tile, about 14 more until its last data beat leaves behind the
+earlier tiles' beats and through the AW and W slices, 2 cycles to the header issue and about 4
+through the slices again, so one entry is held for about 35 cycles plus two write response
+latencies. At one tile every eight cycles, sixteen entries cover 128 cycles and sustain the rate
+while the memory answers a write within about 40 cycles of its last beat (the compressor rate test
+measures 1.000 row pairs a cycle up to 40 cycles, 0.986 at 44 and 0.958 at 48). Each entry costs
+one tile comparator in the fill gate.
 
 The pair buffer holds two row pairs between the port and the lanes, so that the rewrite grant of a
 tile (Ordering, rule 4) is taken while the previous tile's last pairs are still being compressed.
@@ -287,6 +290,13 @@ base_refused. A STATUS write with data bit 3 at 1 clears it, and the core reset 
 other registers. The flag is a core register, so a ring reset leaves it as it is. One ring access
 makes one register access, so a refusal and a clear never meet in one cycle, and the priority
 that the RTL gives the refusal never comes into play.
+
+A taken write that changes a picture's TILE_BASE or HDR_BASE also clears the valid bits of that
+picture's tile cache lines and header cache groups, at the same edge as the register (rfc_regs
+drives a change pulse for each picture into rfc_tags and rfc_hdr_cache). The picture is the top of
+both tags, so each line compares two bits. Lines filled from the old slots would otherwise keep
+answering. A request accepted at that edge is looked up in the next cycle, against the cleared
+lines. A write of a base's current value changes nothing and keeps the picture cached.
 
 Idle is taken in the cycle of the access, the cycle in which a write of CTRL.flush looks at it.
 That is enough because idle is registered and a fill reads its bases two or more cycles after its
@@ -459,13 +469,16 @@ Resets
 ------
 
 Each domain has its own active-low reset, core_rst_n and ring_rst_n. Functional flops use
-synchronous resets, because ASAP7's scan flops have no reset pin. rfc_reset_sync has two flops with
-asynchronous clear, so that assertion is seen at once, and then two plain flops, so that the reset
-reaching the synchronous-reset flops is aligned to the clock on assertion as well as on release. A
-reset that fell at an arbitrary time could otherwise reach some flops of a request just before an
-edge and others just after. Its port enable output falls at once and gates every valid and ready
-output of the core's ports, so that no port accepts a transfer while the logic behind it is in
-reset. test_mode holds both outputs inactive, and the reset synchronizers stay off the scan chains.
+synchronous resets, because ASAP7's scan flops have no reset pin. rfc_reset_sync is a chain of four
+flops, every one with asynchronous clear, so the reset reaches the synchronous-reset flops at once,
+also before the domain's clock has ever run, and is released after the fourth edge. ring_clk may
+start long after power-up, and a synchronizer stage without clear would feed the ring node its
+power-up value until the clock had run two edges. An assertion close to an edge may reset some
+flops of a group one edge before the others. The port enable output falls at once and gates every
+valid and ready output of the core's ports, and the ring node's request to the core and its
+ring_out, so that no port accepts a transfer or shows anything but idle while the logic behind it is
+in reset or has not yet been clocked into reset. test_mode holds both outputs inactive, and the
+reset synchronizers stay off the scan chains.
 
 core_rst_n is also the reset of the AXI interface, as AXI resets both ends of an interface together.
 To reset the core while the memory fabric runs, software sets the drain bit and waits for idle.
@@ -474,6 +487,9 @@ A core reset alone ends a ring access with status 1. The ring node keeps an erro
 core_rst_n through a reset synchronizer of its own in the ring domain and cleared when an access
 starts. The core acts on a request only after it has seen the request low since its reset, so that
 a write held across a short core reset is not done twice.
+
+The node number is the input ring_node_id, compared with the node field of each request and put into
+each response, so that the parent gives each of the four hard blocks its own number.
 
 Modes and scan
 --------------
