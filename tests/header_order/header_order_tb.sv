@@ -1,4 +1,5 @@
-// Header read against header write order, with ARREADY held on a field fill's last slot read
+// Header read against header write order, with ARREADY held on a field fill's last slot read, and
+// with the write table holding header writes under slow write responses
 `timescale 1ns/1ps
 
 module header_order_tb;
@@ -6,6 +7,7 @@ module header_order_tb;
   import rfc_model_pkg::*;
 
   localparam int ROUNDS = 6;
+  localparam int TABLE_ROUNDS = 4;
   localparam int WAIT_LIMIT = 3000;
   localparam int MAX_MESSAGES = 40;
 
@@ -337,6 +339,8 @@ module header_order_tb;
   tile_write recon_current;
   tile_write writes_open [$];
   int recon_pair = 0;
+  int tiles_written = 0;
+  bit fast_write_response = 1'b0;
 
   function automatic tile_write write_tile(int key, tile_image image);
     tile_write tile;
@@ -349,8 +353,10 @@ module header_order_tb;
 
   always @(posedge core_clk) begin
     if (recon_valid && recon_ready) begin
-      if (recon_pair == 0)
+      if (recon_pair == 0) begin
         writes_open.push_back(recon_current);
+        tiles_written++;
+      end
       recon_pair++;
       if (recon_pair == SUBTILE_ROWS) begin
         recon_current = null;
@@ -515,8 +521,12 @@ module header_order_tb;
           if (group == watched_group && watched_write == null) begin
             watched_write = aw_current;
             write_in_hold = hold;
-            read_pending_at_write = watched_request != null && watched_request.accepted >= 0
-                                    && watched_request.answered < 0 && watched_read_presented < 0;
+            // The null check stands alone because the simulator evaluated the handle on the right
+            // of && even when it was null.
+            read_pending_at_write = 1'b0;
+            if (watched_request != null)
+              read_pending_at_write = watched_request.accepted >= 0 && watched_request.answered < 0
+                                      && watched_read_presented < 0;
           end
         end
       end
@@ -761,6 +771,135 @@ module header_order_tb;
     watched_request = null;
   endtask
 
+  // the last header write of a tile, or null
+  function automatic header_write last_header_write(int key);
+    header_write found;
+    found = null;
+    foreach (header_writes[i])
+      if (header_writes[i].key == key)
+        found = header_writes[i];
+    return found;
+  endfunction
+
+  // one round of the write table case
+  // A burst of tiles, each in its own header group, is written under a slow B. Tile P takes an
+  // entry with bit 2 clear, and Q, four tiles later, takes the entry four above it. Once Q's header
+  // AW is out, X of Q's group is fetched, so its fill waits on Q's header write while P's B frees
+  // P's entry. Entries are counted from reset, one for each tile written.
+  task automatic run_table_round(int round, int table_round, int write_latency);
+    int tile_y;
+    int lead;
+    int count;
+    int entry_p;
+    int key_p;
+    int key_q;
+    int key_x;
+    int keys [$];
+    int offsets [$];
+    row_t rows [TILE_ROWS];
+    tile_image image;
+    fetch_request request_x;
+    header_write write_p;
+    header_write write_q;
+    longint start;
+    int others;
+
+    round_index = round;
+    for (int j = 0; j < 8; j++)
+      if (((tiles_written + j) & 4) == 0)
+        offsets.push_back(j);
+    lead = offsets[random_range(0, offsets.size() - 1)];
+    count = lead + 5 + random_range(0, 1);
+    entry_p = (tiles_written + lead) % WRITE_TABLE_DEPTH;
+    tile_y = 40 + 2 * table_round;
+    for (int i = 0; i < count; i++)
+      keys.push_back(tile_key(tile_y, 4 * i + random_range(0, 3)));
+    key_p = keys[lead];
+    key_q = keys[lead + 4];
+    key_x = (key_q & ~3) | ((key_q + 1 + random_range(0, 2)) & 3);
+
+    // old contents, placed in memory
+    foreach (keys[i]) begin
+      make_tile(pattern_t'(random_range(0, PATTERN_COUNT - 1)), rows);
+      image = new(rows);
+      preload_tile(keys[i], image);
+    end
+    make_tile(pattern_t'(random_range(0, PATTERN_COUNT - 1)), rows);
+    image = new(rows);
+    preload_tile(key_x, image);
+
+    u_memory.read_latency_min = random_range(1, 4);
+    u_memory.read_latency_max = u_memory.read_latency_min + random_range(0, 6);
+    u_memory.write_latency_min = write_latency;
+    u_memory.write_latency_max = write_latency;
+
+    // the burst, then X once Q's header AW is out
+    clear_reach();
+    watched_group = group_of(key_q);
+    watched_request = null;
+    foreach (keys[i]) begin
+      make_tile(pattern_t'(random_range(0, PATTERN_COUNT - 1)), rows);
+      image = new(rows);
+      images[keys[i]] = image;
+      void'(write_tile(keys[i], image));
+    end
+
+    start = cycle;
+    while (watched_write == null) begin
+      @(negedge core_clk);
+      if (cycle - start > WAIT_LIMIT) begin
+        fail($sformatf("no header write of %s within %0d cycles", tile_name(key_q), WAIT_LIMIT));
+        finish_run();
+      end
+    end
+    request_x = fetch(key_x, random_range(0, 15), 1'(random32()));
+    wait_quiet("write table burst");
+
+    // the rewritten tiles and X again
+    u_memory.write_latency_min = 2;
+    u_memory.write_latency_max = 2;
+    void'(fetch(key_q, random_range(0, 15), 1'(random32())));
+    void'(fetch(key_p, random_range(0, 15), 1'(random32())));
+    void'(fetch(key_x, random_range(0, 15), 1'(random32())));
+    wait_quiet("fetches after the burst");
+
+    // what the round reached
+    write_p = last_header_write(key_p);
+    write_q = watched_write;
+    if (write_p == null) begin
+      fail($sformatf("reach: no header write of %s", tile_name(key_p)));
+    end else begin
+      $display("REACH round %0d: %0d tiles written at a write latency of %0d; P %s entry %0d header AW issued %0d, B %0d; Q %s entry %0d header AW issued %0d, B %0d; X %s accepted %0d, header read presented %0d",
+               round, count, write_latency, tile_name(key_p), entry_p, write_p.issued, write_p.answered,
+               tile_name(key_q), (entry_p + 4) % WRITE_TABLE_DEPTH, write_q.issued, write_q.answered,
+               tile_name(key_x), request_x.accepted, watched_read_presented);
+      if (write_q.issued >= write_p.answered)
+        fail($sformatf("reach: the header AW of %s was issued in cycle %0d, not before the header B of %s in cycle %0d",
+                       tile_name(key_q), write_q.issued, tile_name(key_p), write_p.answered));
+      if (write_q.answered < write_p.answered + 8)
+        fail($sformatf("reach: the header B of %s in cycle %0d came less than 8 cycles after that of %s in cycle %0d",
+                       tile_name(key_q), write_q.answered, tile_name(key_p), write_p.answered));
+      if (request_x.accepted < 0 || request_x.accepted + 16 > write_p.answered)
+        fail($sformatf("reach: the fetch of %s was accepted in cycle %0d, not 16 cycles before the header B of %s in cycle %0d",
+                       tile_name(key_x), request_x.accepted, tile_name(key_p), write_p.answered));
+      if (watched_read_presented <= write_p.answered)
+        fail($sformatf("reach: the header read of group %h was presented in cycle %0d, not after the header B of %s",
+                       watched_group, watched_read_presented, tile_name(key_p)));
+      others = 0;
+      foreach (header_writes[i])
+        if (header_writes[i] != write_q && header_writes[i].group == watched_group
+            && header_writes[i].issued < write_p.answered
+            && (header_writes[i].answered < 0 || header_writes[i].answered >= write_p.answered))
+          others++;
+      if (others != 0)
+        fail($sformatf("reach: %0d other header writes of group %h waited at the header B of %s",
+                       others, watched_group, tile_name(key_p)));
+    end
+    if (request_x.answered < 0)
+      fail($sformatf("reach: the fetch of %s was not answered", tile_name(key_x)));
+    watched_group = '1;
+  endtask
+
   initial begin
     int seed;
     pattern_t patterns [4] = '{PATTERN_NOISY, PATTERN_SMOOTH, PATTERN_RANDOM, PATTERN_EXACT_LIMIT};
@@ -771,6 +910,8 @@ module header_order_tb;
       hold_disabled = 1'b1;
     if ($test$plusargs("scramble_header"))
       scramble_header = 1'b1;
+    if ($test$plusargs("fast_write_response"))
+      fast_write_response = 1'b1;
     u_memory.ready_percent = 100;
     u_memory.read_gap_percent = 0;
     u_memory.snapshot_percent = 0;
@@ -789,6 +930,8 @@ module header_order_tb;
 
     for (int round = 0; round < ROUNDS; round++)
       run_round(round, random_range(0, 3), 12 + random_range(0, 24), patterns[round % 4]);
+    for (int round = 0; round < TABLE_ROUNDS; round++)
+      run_table_round(ROUNDS + round, round, fast_write_response ? 2 : 160 + random_range(0, 60));
     round_index = -1;
     finish_run();
   end

@@ -26,14 +26,15 @@ $(HEADER_ORDER_DIR)/models/%.v: $(HEADER_ORDER_PLATFORM_VERILOG)/%.v
 	grep -q 'mem\[addr_in\] <= wd_in;' $@.tmp
 	mv $@.tmp $@
 
-# build of one RTL folder: $(1) RTL folder, $(2) build folder
+# build of one RTL folder: $(1) RTL folder, $(2) build folder, $(3) jobs
+# The runs are short, so the C++ is compiled at -O1, and at -O0 for the code run only once.
 define header_order_build
 rtl_rest=$$(ls $(1)/*.sv | grep -v '/rfc_pkg\.sv$$' | LC_ALL=C sort); \
 mkdir -p $(2) && verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -j $(HEADER_ORDER_JOBS) --top-module header_order_tb -Mdir $(2)/verilator \
+  -j $(3) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module header_order_tb -Mdir $(2)/verilator \
   $(1)/rfc_pkg.sv tb/rfc_model_pkg.sv $$rtl_rest $(HEADER_ORDER_MODELS) $(HEADER_ORDER_TB) \
   > $(2)/verilator.log 2>&1 \
-  || { tail -30 $(2)/verilator.log; exit 1; }
+  || { echo "build of $(1) failed, see $(2)/verilator.log"; tail -30 $(2)/verilator.log; exit 1; }
 endef
 
 # every period and seed on one build in folder $(1), with a line for each run and its first
@@ -62,15 +63,17 @@ endef
 # The build is redone on every call, because HEADER_ORDER_RTL may name another folder than the
 # last build's.
 header-order: $(HEADER_ORDER_MODELS)
-	@$(call header_order_build,$(HEADER_ORDER_RTL),$(HEADER_ORDER_DIR)/control)
+	@$(call header_order_build,$(HEADER_ORDER_RTL),$(HEADER_ORDER_DIR)/control,$(HEADER_ORDER_JOBS))
 	@$(call header_order_runs,$(HEADER_ORDER_DIR)/control); \
 	echo "header order: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # The control must pass, a run with the hold off must fail on its reach checks, a run with
-# inverted header beats must fail on the entries, and each patch must apply to the copy and fail
-# a run there with the order message. Control and mutants are judged on one copy of the RTL, taken
-# when the target starts, so that an edit made in the tree during the pass changes no verdict.
+# inverted header beats must fail on the entries, a run with fast write responses must fail on the
+# write table reach checks, and each patch must apply to the copy and fail a run there with the
+# order message. Control and mutants are judged on one copy of the RTL, taken when the target
+# starts, so that an edit made in the tree during the pass changes no verdict. All builds run at
+# once and share the build jobs, because a single build keeps only about three of them busy.
 HEADER_ORDER_MESSAGE := read presented in cycle [0-9]* while a header write to it waited for B
 HEADER_ORDER_SOURCES := $(HEADER_ORDER_DIR)/sources/rtl
 
@@ -79,7 +82,25 @@ header-order-mutant: $(HEADER_ORDER_MODELS)
 	rm -rf $(HEADER_ORDER_DIR)/sources
 	mkdir -p $(HEADER_ORDER_DIR)/sources
 	cp -r $(HEADER_ORDER_RTL) $(HEADER_ORDER_SOURCES)
-	@$(call header_order_build,$(HEADER_ORDER_SOURCES),$(HEADER_ORDER_DIR)/control)
+	@builds="$(HEADER_ORDER_SOURCES):$(HEADER_ORDER_DIR)/control"; \
+	for patch in $(HEADER_ORDER_MUTANTS); do \
+	  name=$$(basename $$patch .patch); dir=$(HEADER_ORDER_DIR)/mutant_$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(HEADER_ORDER_SOURCES) $$dir/rtl; \
+	  if ! patch -p1 -d $$dir --batch --forward -s < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "mutant $$name: patch does not apply"; cat $$dir/patch.log; exit 1; \
+	  fi; \
+	  builds="$$builds $$dir/rtl:$$dir"; \
+	done; \
+	count=$$(echo $$builds | wc -w); jobs=$$(( $(HEADER_ORDER_JOBS) / count )); [ $$jobs -ge 1 ] || jobs=1; \
+	echo "header order: $$count builds at $$jobs jobs each"; \
+	pids=""; \
+	for build in $$builds; do \
+	  source=$${build%%:*}; target=$${build#*:}; \
+	  ( $(call header_order_build,$$source,$$target,$$jobs) ) & pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	[ $$failed -eq 0 ]
 	@$(call header_order_runs,$(HEADER_ORDER_DIR)/control); \
 	echo "control: $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -89,6 +110,13 @@ header-order-mutant: $(HEADER_ORDER_MODELS)
 	  echo "header order: a run with the hold off did not fail on its reach checks, see $$log"; exit 1; \
 	fi; \
 	echo "reach self-test: a run with the hold off fails"; grep -m 1 'CHECK FAIL .*reach:' $$log
+	@log=$(HEADER_ORDER_DIR)/control/logs/fast_write_response.log; \
+	timeout $(HEADER_ORDER_TIMEOUT) $(HEADER_ORDER_DIR)/control/verilator/Vheader_order_tb +seed=1 +fast_write_response > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -1)" = "HEADER ORDER PASS" ] || ! grep -q 'CHECK FAIL .*reach: the header AW of .* not before the header B' $$log; then \
+	  echo "header order: a run with fast write responses did not fail on the write table reach checks, see $$log"; exit 1; \
+	fi; \
+	echo "table reach self-test: a run with fast write responses fails"; \
+	grep -m 1 'CHECK FAIL .*reach: the header AW of .* not before the header B' $$log
 	@log=$(HEADER_ORDER_DIR)/control/logs/scramble_header.log; \
 	timeout $(HEADER_ORDER_TIMEOUT) $(HEADER_ORDER_DIR)/control/verilator/Vheader_order_tb +seed=1 +scramble_header \
 	  > $$log 2>&1; \
@@ -99,11 +127,6 @@ header-order-mutant: $(HEADER_ORDER_MODELS)
 	@survived=0; \
 	for patch in $(HEADER_ORDER_MUTANTS); do \
 	  name=$$(basename $$patch .patch); dir=$(HEADER_ORDER_DIR)/mutant_$$name; \
-	  rm -rf $$dir; mkdir -p $$dir; cp -r $(HEADER_ORDER_SOURCES) $$dir/rtl; \
-	  if ! patch -p1 -d $$dir --batch --forward -s < $$patch > $$dir/patch.log 2>&1; then \
-	    echo "mutant $$name: patch does not apply"; cat $$dir/patch.log; exit 1; \
-	  fi; \
-	  $(call header_order_build,$$dir/rtl,$$dir) || exit 1; \
 	  $(call header_order_runs,$$dir); \
 	  if [ $$failed -gt 0 ] && grep -q -h "$(HEADER_ORDER_MESSAGE)" $$dir/logs/*.log; then \
 	    echo "mutant $$name: killed in $$failed runs"; cat $$dir/logs/*.log | grep -m 1 "$(HEADER_ORDER_MESSAGE)"; \
