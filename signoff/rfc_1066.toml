@@ -34,6 +34,12 @@ name = "shift"
 sdc = ["constraints/rfc_shift.sdc"]
 vars = { CORE_PERIOD_PS = "937.5" }
 
+# west, node number tied by the parent, held to the ring input budget
+[[timing.port]]
+name = "ring_node_id*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
@@ -57,6 +63,12 @@ from = ["u_ring_node.request_q"]
 to = ["u_regs.u_sync_request.stage1"]
 gated_by = ["u_ring_reset.release_stage", "u_ring_reset.align_stage"]
 reason = "request of the four-phase ring handshake, held low by the ring reset synchronizer's port enable until the node's reset has been clocked through"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.align_stage[1]", "u_ring_reset.release_stage[1]"]
+to = ["u_regs.u_sync_request.stage1"]
+reason = "port enable of the ring reset synchronizer, ANDed with the ring request ahead of the core's request synchronizer; it falls at once with ring_rst_n and rises only after the node's reset has been clocked through, while the request register is low"
 
 [[crossing]]
 scheme = "qualified"
