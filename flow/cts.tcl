@@ -181,9 +181,17 @@ proc late_arrival {pin} {
 # of slew at SS, and with a BUFx12f behind it 85 ps; an ICGx8DC alone takes
 # 40 to 48 ps.
 set sram_lead 28.0
-set sram_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# Tree levels lie about 40 ps apart, and the five LVT sizes span about 20 ps,
+# so the fit also takes the RVT and SLVT gates, which reach about 15 ps
+# earlier.
+set sram_gate_sizes {}
+foreach vt {L R SL} {
+  foreach size {ICGx4 ICGx5 ICGx4DC ICGx6p67DC ICGx8DC} {
+    lappend sram_gate_sizes ${size}_ASAP7_75t_$vt
+  }
+}
 foreach gate $sram_gates {
-  $gate swapMaster [[ord::get_db] findMaster [lindex $sram_gate_sizes end]]
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 }
 estimate_parasitics -placement
 
@@ -210,17 +218,31 @@ puts "tap points on the ungated tree: [llength $taps]"
 # a net loads the net's whole branch: in the trial at 937.5 ps three gates
 # 128 to 158 um out on the nets of one upper branch made it the latest by
 # about 50 ps. Only taps within 60 um are taken, and the nearest tap where
-# none is.
+# none is. The slew at the gate's clock pin follows the whole net, so a tap
+# net must also have its driver within 70 um: a register file gate on a net
+# that ran 92 um from its driver took 92 ps of slew at SS.
 set sram_tap_reach 60.0
+set sram_tap_span 70.0
 set net_places {}
+set net_drivers {}
 foreach tap $taps {
   set net [lindex $tap 0]
   if {[dict exists $net_places $net]} continue
   set places {}
   foreach iterm [$net getITerms] {
     lappend places [center [$iterm getInst]]
+    if {[$iterm isOutputSignal]} {
+      dict set net_drivers $net [center [$iterm getInst]]
+    }
   }
   dict set net_places $net $places
+}
+proc driver_distance {net x y} {
+  if {![dict exists $::net_drivers $net]} {
+    return 0.0
+  }
+  lassign [dict get $::net_drivers $net] px py
+  expr {abs($px - $x) + abs($py - $y)}
 }
 proc added_wire {net x y} {
   set least 1e9
@@ -246,7 +268,8 @@ proc use_tap {net x y} {
 }
 proc reachable_taps {x y} {
   set free [lmap tap $::taps {expr {[tap_free [lindex $tap 0] $x $y] ? $tap : [continue]}}]
-  set near [lmap tap $free {expr {[added_wire [lindex $tap 0] $x $y] <= $::sram_tap_reach ? $tap : [continue]}}]
+  set near [lmap tap $free {expr {[added_wire [lindex $tap 0] $x $y] <= $::sram_tap_reach
+                                  && [driver_distance [lindex $tap 0] $x $y] <= $::sram_tap_span ? $tap : [continue]}}]
   if {![llength $near]} {
     set near [lsort -real -index 0 [lmap tap $free {list [added_wire [lindex $tap 0] $x $y] $tap}]]
     set near [list [lindex $near 0 1]]
@@ -330,7 +353,8 @@ detailed_placement
 
 # Fitting: the delay of each gate size is measured in place, and every
 # SRAM then takes the tap and size that come nearest its target. A last
-# round trims sizes where the pick still misses by over 3 ps.
+# round trims sizes where the pick still misses by over 3 ps, one step along
+# the gate's own measured delays.
 set sizes $sram_gate_sizes
 proc sram_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -383,11 +407,16 @@ for {set round 0} {$round < 2} {incr round} {
   foreach item $hung {
     lassign $item iterm gate target
     set error [expr {[late_arrival [sram_pin $iterm]] - $target}]
-    set size [lsearch $sizes [[$gate getMaster] getName]]
-    if {$error > 3.0 && $size < [llength $sizes] - 1} {
-      swap_size $gate [incr size]
-    } elseif {$error < -3.0 && $size > 0} {
-      swap_size $gate [incr size -1]
+    set pairs {}
+    dict for {size delay} [dict get $own_delay $gate] {
+      lappend pairs [list $size $delay]
+    }
+    set order [lmap pair [lsort -real -decreasing -index 1 $pairs] {lindex $pair 0}]
+    set step [lsearch $order [lsearch $sizes [[$gate getMaster] getName]]]
+    if {$error > 3.0 && $step < [llength $order] - 1} {
+      swap_size $gate [lindex $order [incr step]]
+    } elseif {$error < -3.0 && $step > 0} {
+      swap_size $gate [lindex $order [incr step -1]]
     }
   }
 }
