@@ -17,12 +17,15 @@ include tests/header_order/order.mk
 include tests/axi_slice/slice.mk
 include tests/compressor_rate/rate.mk
 include tests/base_change/base_change.mk
+include tests/ring_powerup/powerup.mk
+include tests/node_number/node.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 
 # checks that run on every landing; the sign-off runs on the placed layout
 # are independent and mostly single-threaded, so they run side by side
-ci: signoff-function slice-bench slice-mutants header-order header-order-mutant compressor-rate base-change place check-floorplan check-floorplan-selftest \
+ci: signoff-function slice-bench slice-mutants header-order header-order-mutant compressor-rate base-change \
+    ring-powerup ring-powerup-selftest node-number node-number-netlist place check-floorplan check-floorplan-selftest \
     spare-report spare-report-selftest equiv
 	$(MAKE) -j3 placed-check early early-1066
 
