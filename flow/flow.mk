@@ -159,26 +159,28 @@ check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(FLOORPLAN_CHECK_DEF) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # passes only if the floorplan check fails on a copy of the placed layout
-# with recon_data[0] moved by one M5 track (0.144 um) along its edge, chain 7
-# two spare flops longer and one spare flop off its tie net on no chain
+# with recon_data[0] of the pin table and ring_node_id[0], placed after it,
+# each moved by one track (0.144 um) along its edge, chain 7 two spare flops
+# longer and one spare flop off its tie net on no chain
 BROKEN_PIN_DIR = $(BUILD_DIR)/pin_broken
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: $(BUILD_DIR)/3_place.def
 	mkdir -p $(BROKEN_PIN_DIR)
-	awk '/^ *- recon_data\[0\] \+ NET/ {pin = 1} \
-	  pin && /\+ FIXED \(/ {$$4 = $$4 + 144; pin = 0; moved++} {print} \
-	  END {if (moved != 1) exit 1}' $< > $(BROKEN_PIN_DIR)/3_place.def
+	awk '/^ *- recon_data\[0\] \+ NET/ {pin = 1} /^ *- ring_node_id\[0\] \+ NET/ {pin = 2} \
+	  pin == 1 && /\+ FIXED \(/ {$$4 = $$4 + 144; pin = 0; moved++} \
+	  pin == 2 && /\+ FIXED \(/ {$$5 = $$5 - 144; pin = 0; moved++} {print} \
+	  END {if (moved != 2) exit 1}' $< > $(BROKEN_PIN_DIR)/3_place.def
 	@if FLOORPLAN_BREAK=1 BUILD_DIR=$(BUILD_DIR) PLACED_DEF=$(BROKEN_PIN_DIR)/3_place.def \
 	   openroad -exit -no_init scripts/check_floorplan.tcl > $(BROKEN_PIN_DIR)/check.log 2>&1; then \
 	  echo "floorplan check passed the damaged layout"; exit 1; \
 	fi
 	@grep '^damaged copy' $(BROKEN_PIN_DIR)/check.log
 	@failed=""; \
-	for finding in 'port recon_data\[0\] is ' 'chains differ by more than one flop: ' '1 scan flops are on no chain'; do \
+	for finding in 'port recon_data\[0\] is ' 'port ring_node_id\[0\] is ' 'chains differ by more than one flop: ' '1 scan flops are on no chain'; do \
 	  grep "^FAIL $$finding" $(BROKEN_PIN_DIR)/check.log || failed="$$failed '$$finding'"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "floorplan check self-test FAILED, not found:$$failed"; tail -5 $(BROKEN_PIN_DIR)/check.log; exit 1; fi; \
-	echo "floorplan check self-test passed: the damaged layout fails on all three findings"
+	echo "floorplan check self-test passed: the damaged layout fails on all four findings"
 
 # spare cells by group, kind, place and unit, and the used ones with the nets
 # they drive; fails on a movable spare, a used spare on another group's tie

@@ -185,16 +185,18 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# pins of release 1.0
+# pins of release 1.0 and those added since
 # Every signal pin must have exactly the name, layer, shape and place of the
-# pin table that the floorplan placed it from, and be fixed there.
+# pin table that the floorplan placed it from, or of a pin that the floorplan's
+# pin script places after the table, and be fixed there.
 set table_file [file dirname [info script]]/../flow/pin_positions.tcl
+set added_file [file dirname [info script]]/../flow/pins.tcl
+set pin_line {^place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$}
 set table {}
 set channel [open $table_file]
 while {[gets $channel line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} continue
-  if {![regexp {^place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\} -pin_size \{(\S+) (\S+)\}$} \
-        $line match name layer x y width height]} {
+  if {![regexp $pin_line $line match name layer x y width height]} {
     close $channel
     error "pin table: cannot read the line '$line'"
   }
@@ -204,6 +206,21 @@ close $channel
 if {[dict size $table] < 1000} {
   fail "pin table $table_file holds [dict size $table] pins"
 }
+set added 0
+set channel [open $added_file]
+while {[gets $channel line] >= 0} {
+  if {![string match place_pin* $line]} continue
+  if {![regexp $pin_line $line match name layer x y width height]} {
+    close $channel
+    error "pin script: cannot read the line '$line'"
+  }
+  if {[dict exists $table $name]} {
+    fail "pin script places $name again, which the pin table holds"
+  }
+  dict set table $name [list $layer $x $y $width $height]
+  incr added
+}
+close $channel
 set seen {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -242,7 +259,7 @@ foreach name [dict keys $table] {
     fail "pin table port $name is not in the layout"
   }
 }
-puts "pins: [dict size $seen] of [dict size $table] in the pin table checked"
+puts "pins: [dict size $seen] of [dict size $table] checked, $added of them placed after the pin table"
 
 # eight scan chains, balanced to one flop, none ending on a synchronizer's first stage
 proc first_sync_stage {inst} {
