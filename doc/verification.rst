@@ -765,6 +765,58 @@ Each round must reach the case, or the run fails. ``make header-order`` runs thr
 header read check to fail every run with the order message. With the old check, the locked bench's
 18 runs and 160 more seeds pass, so only this test finds the fault. Both tests run in CI.
 
+Tests beside the locked bench
+-----------------------------
+
+The bench locked at commit b8a157e, as changed since (its tile stream now answers each write 24
+cycles after its last beat), does not see four faults that release 2.0 had. Each has a directed
+test of its own under ``tests/``, which fails on release 2.0's RTL (commit 1e36c13) and passes on
+the current one. All run in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Test
+     - Case and checks
+     - Release 2.0 against now
+   * - ``make compressor-rate``
+     - 120 tiles back to back with residuals within -3 to +3 (2.58:1), AWREADY and WREADY high,
+       every B exactly N cycles after the burst's last W beat, N = 0, 12, 16, 20 and 24, at 1.0 and
+       0.9375 ns. ``recon_ready`` must stay high from the first pair to the last, and every slot,
+       header and fetched row must match the model. Self-tests: a stalled AWREADY, a flipped slot
+       bit and a spread B latency must fail. Two patches of ``rfc_stage`` must be killed.
+     - 2.0: 0.972, 0.920, 0.792 and 0.757 row pairs a cycle at 12, 16, 20 and 24, 8 of 10 runs
+       fail. Now 1.000 at every N (and, outside the target, up to 40; 0.986 at 44).
+   * - ``make base-change``
+     - The documented base change (drain, idle, new TILE_BASE and HDR_BASE, STATUS, drain off) on a
+       picture with a cached tile (case A) and a cached header group (case C), and on another
+       picture's cached tile (case B), three seeds at both periods. A and C must read the header
+       group at the new HDR_BASE, B must hit.
+     - 2.0 fails A and C in 24 of 24 rounds (no read, old rows). Now 6 of 6 runs pass.
+   * - ``make ring-powerup``
+     - 40 random start states of every flop and memory word of ``rfc`` (the simulator's random
+       two-state start) in each of three orders of clocks and resets, ``ring_clk`` starting after
+       ``core_rst_n`` rises. ``ring_out`` must be idle and the request into the core registers
+       low until the master's first packet, no access may be made that the master did not send,
+       the registers must read their reset values, and no assertion may fail. The self-test
+       sends an unannounced CTRL write, which must fail.
+     - 2.0 fails 119 of 120 runs (ring output not idle in 119, a request seen by the core in 59,
+       the node's assertion in 30, an access nobody sent in 3). Now 120 of 120 pass.
+   * - ``make node-number``, ``make node-number-netlist``
+     - Four blocks on one ring, instantiated without parameters and tied to node numbers 2, 0, 3
+       and 1 in ring order, on the RTL and on the synthesized netlist. Each block must answer
+       exactly the requests for its own number, with that number in the response, and leave the
+       other blocks' registers alone. The control ties two blocks to one number and must fail.
+     - 2.0 has no ``ring_node_id`` and does not build. Its netlist, run from a copy of the bench
+       without the connection, answered every node-0 request at the first block and left 18 of 24
+       requests unanswered. Now 3 seeds pass on both.
+
+``tests/header_order`` also has four write table rounds in each run, in which a tile's header write
+waits for a slow B while the entry four places away is freed and a fill of that tile's header group
+is due. They kill a sign-off mutant that cleared the pending flag of the wrong entry once the table
+grew to 16 entries (``make header-order-mutant``, 24 order faults in 24 rounds).
+
 Readings of the specification
 -----------------------------
 
