@@ -54,6 +54,7 @@ module scan_flush_tb;
   logic [319:0] recon_data = '0;
 
   logic [7:0] ring_in = '0;
+  logic [1:0] ring_node_id = 2'd0;
   logic [7:0] ring_out;
 
   rfc dut (.*);
