@@ -1,31 +1,31 @@
 name,figure,value
 rfc,bench_compressor_pairs_per_cycle,1
 rfc,bench_fetch_rows_per_cycle,2
-rfc,cell_area_um2,12916.6
+rfc,cell_area_um2,13446.1
 rfc,core_area_um2,32507.5
 rfc,die_area_um2,34116.2
-rfc,excepted_endpoints,5724
+rfc,excepted_endpoints,5786
 rfc,exceptions,18
-rfc,hold_slack_ns,0.005492
+rfc,hold_slack_ns,0.005515
 rfc,max_delays_ns,1
 rfc,period_ns,1
-rfc,power_mw,104.346
-rfc,setup_slack_ns,0.106208
-rfc,synth_cells,60995
-rfc,timed_endpoints,78661
-rfc,wire_length_um,591994
+rfc,power_mw,103.582
+rfc,setup_slack_ns,0.081098
+rfc,synth_cells,65943
+rfc,timed_endpoints,80229
+rfc,wire_length_um,622994
 rfc_1066,bench_compressor_pairs_per_cycle,1
 rfc_1066,bench_fetch_rows_per_cycle,2
-rfc_1066,cell_area_um2,12916.6
+rfc_1066,cell_area_um2,13446.1
 rfc_1066,core_area_um2,32507.5
 rfc_1066,die_area_um2,34116.2
-rfc_1066,excepted_endpoints,5724
+rfc_1066,excepted_endpoints,5786
 rfc_1066,exceptions,18
-rfc_1066,hold_slack_ns,0.005492
+rfc_1066,hold_slack_ns,0.005515
 rfc_1066,max_delays_ns,0.9375
 rfc_1066,period_ns,0.9375
-rfc_1066,power_mw,110.988
-rfc_1066,setup_slack_ns,0.043708
-rfc_1066,synth_cells,60995
-rfc_1066,timed_endpoints,78661
-rfc_1066,wire_length_um,591994
+rfc_1066,power_mw,110.68
+rfc_1066,setup_slack_ns,0.018598
+rfc_1066,synth_cells,65943
+rfc_1066,timed_endpoints,80229
+rfc_1066,wire_length_um,622994
