@@ -5,6 +5,18 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new layout with release 2.0's outline, grades, port budgets and pins, and two input
+pins more, ring_node_id[1:0] on the west edge (Pins). The parent ties them to the pipe's node number
+on the register ring (Ring), so that the same GDS, netlist and abstract serve all four pipes. A
+netlist simulation must drive them too, because the netlist gives an open input no value. The
+other changes of function are inside the block: the compressor keeps its rate with slower write
+responses, the ring node stays idle until ring_clk has clocked its reset in (Clock), and a base
+change drops the picture's cached tiles (RFC block interface, Registers). The hand-off views are
+built as for release 2.0, from the whole sign-off runs of release 2.1 (``runs/release_2_1.rst``).
+
 Release 2.0 and the 1066 MHz grade
 ----------------------------------
 

@@ -42,6 +42,10 @@ ECO 2, 17-run bench        2         58,739  sign-off            +51.2      0   
 ECO 2, release 1.3.1       2         58,739  sign-off            +51.2      0        +5.6      not shown 0     12,533   `eco2`_
 trial at 937.5 ps          2         59,188  global route        +24.2      0        +8.0      0         -     12,620   `trial_1066`_
 release 2.0, 937.5 ps      2         60,995  sign-off            +43.7      0        +5.5      2 edges   0     12,917   `release_2_0`_
+2.1 RTL, 2.0's tree step   2         65,943  sign-off, part      +21.1      0        +8.2      2 edges   0     13,480   `release_2_1`_
+SRAM gates out to 90 um    2         65,943  GDS, clock report   not timed  -        -         4 edges   0     -        `release_2_1`_
+three thresholds, 60 um    2         65,943  GDS, clock report   not timed  -        -         3 edges   0     -        `release_2_1`_
+release 2.1, 937.5 ps      2         65,943  sign-off            +18.6      0        +5.5      6 edges   0     13,446   `release_2_1`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -102,6 +106,14 @@ The release 2.0 row is the sliced RTL closed at 937.5 ps with the tree and hold 
 record, timed by sign-off at level ``rfc_1066``; at level ``rfc`` the same layout has +106.2 ps.
 Global route left 2 gcell edges short, which detailed routing cleared.
 
+The rows of release 2.1 start from the RTL with the four mended faults. The first is that RTL with
+release 2.0's flow, timed by a whole sign-off run at level ``rfc_1066`` that failed the sdc,
+crossing and record checks on the new port and figures; its clock report missed the skew (82.9 ps).
+The next two changed the SRAM gate fit and were judged by the clock report alone (skew 64.3 and
+62.2 ps, clock pin slew 107.3 and 91.9 ps at SS). The last row is release 2.1 (commit 3fe243f's
+flow), with the tap net's driver held within 70 um, timed at level ``rfc_1066``; at level ``rfc``
+it has +81.1 ps. Every detailed route of these rows ended with 0 markers.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -113,3 +125,4 @@ Global route left 2 gcell edges short, which detailed routing cleared.
 .. _eco2: eco2.rst
 .. _trial_1066: trial_1066.rst
 .. _release_2_0: release_2_0.rst
+.. _release_2_1: release_2_1.rst
