@@ -34,7 +34,10 @@ invalidates that picture's tiles in the tile cache and the header cache. The tes
 locked one, whose tile stream answers each write 24 cycles after its last beat.
 
 The whole sign-off runs end SIGNOFF OPEN at `rfc_1066` and at `rfc`, not SIGNOFF PASS: every check
-passes but gatesim. The locked bench leaves `ring_node_id` open, which the RTL takes as node 0 and a
+passes but gatesim. On a clean checkout with an empty HOME, `make signoff` rebuilt the layout bit for
+bit, ended SIGNOFF OPEN at both levels and then failed on the one project check that misses, the
+clock report's slew check at every clock pin; `make handoff` then passed (`runs/release_2_1.rst`,
+Release run). The locked bench leaves `ring_node_id` open, which the RTL takes as node 0 and a
 netlist cannot, so every gate-level run of the locked bench fails at its first ring access. The item
 stands in `signoff/pending` (`rfc*:gatesim:*`), and `make node-number-netlist` runs the synthesized
 netlist with the pins tied (`runs/release_2_1.rst`, Sign-off).
@@ -93,12 +96,13 @@ deeper write table's pending flags, which the header order test kills.
 
 ### RTL freeze
 
-The RTL was frozen at commit 2b26924. It changed after the freeze twice, each time for a reason
-from a report or a change request: the seventh whole sign-off run missed the compressor's rate
-(0.81 row pairs a cycle), and commit 67195fe added the pair buffer ahead of the compressor and the
-early rewrite grant, after a review of the changed plan (doc/design_review.rst, P1 to P11) and new
-runs of the protocol models; and ECO 1 (release 1.1), made first on the layout, came into the RTL
-with release 1.2 (commit 74a5eef). The outline stayed as frozen. Coverage and mutants run in CI.
+The RTL was frozen at commit 2b26924. Each later change had a reason from a report or a change
+request: the seventh whole sign-off run missed the compressor's rate (0.81 row pairs a cycle), and
+commit 67195fe added the pair buffer ahead of the compressor and the early rewrite grant, after a
+review of the changed plan (doc/design_review.rst, P1 to P11) and new runs of the protocol models;
+ECO 1 (release 1.1), made first on the layout, came into the RTL with release 1.2 (commit 74a5eef);
+ECO 2 (release 1.3.1) came into it later, the register slices of release 2.0 with commit d6398e2,
+and the mends of four faults of release 2.0 with commit 85d8cc0 (`runs/release_2_1.rst`). The outline stayed as frozen. Coverage and mutants run in CI.
 
 ## Releases
 
@@ -111,7 +115,7 @@ with release 1.2 (commit 74a5eef). The outline stayed as frozen. Coverage and mu
 | 1.3 | a8da473 | SRAM clocks gated by their enables, gates sized at the macro pins, latest tree branches trimmed, hold repair with the budgets read on wires and no margin at the tree step, power goal, spare step robust to the placement seed | `make signoff` on a clean checkout, SIGNOFF PASS (30 passed), then `make handoff`, `runs/release_1_3.rst`, Release run |
 | 1.3.1 | a36bb23 | ECO 2 on the routed layout of 1.3, in metal only on its spares: base register writes refused while busy, STATUS bit 3; the project's checks count a used spare flop on a chain and a used spare as used | `make signoff` on a clean checkout, SIGNOFF PASS for `rfc` and `rfc_eco2`, then `make handoff` of 1.3.1's views, `runs/eco2.rst`, Release run |
 | 2.0 | 1e36c13 | the 1066 MHz grade: register slices on AXI AW, W and AR, SRAM gate taps within 60 um, SLVT trunk and root, HB delay cells for hold, routed ECO stage; one layout signed off at `rfc_1066` and `rfc` | `make signoff` on a clean checkout with an empty HOME, SIGNOFF PASS at both levels, the clock pin slew check failed as listed; then `make handoff` of both grades, `runs/release_2_0.rst`, Release run |
-| 2.1 | 59b9252 | four faults of 2.0 mended: write table of 16, reset synchronizers cleared at once and the ring node gated until its reset is in, node number pins `ring_node_id`, caches dropped on a base change; SRAM gates in three thresholds with near tap nets; a new layout signed off at `rfc_1066` and `rfc` | whole sign-off runs with `--record` at both levels, SIGNOFF OPEN with gatesim open as listed, then `make handoff` of both grades, `runs/release_2_1.rst` |
+| 2.1 | 59b9252 | four faults of 2.0 mended: write table of 16, reset synchronizers cleared at once and the ring node gated until its reset is in, node number pins `ring_node_id`, caches dropped on a base change; SRAM gates in three thresholds with near tap nets; a new layout signed off at `rfc_1066` and `rfc` | `make signoff` on a clean checkout with an empty HOME, SIGNOFF OPEN at both levels with gatesim open and the clock pin slew check failed as listed; then `make handoff` of both grades, `runs/release_2_1.rst`, Release run |
 
 Releases are named by commit, and each is rebuilt by a checkout of its commit and `make signoff`
 (then `make handoff` for its views). Commits after 1.0, 1.1, the 1.2 candidate, 1.2, 1.3, 2.0 and
@@ -151,6 +155,7 @@ That command was run as written on a fresh clone. It rebuilt 1.3's DEF (sha256 8
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items |
 | `doc/` | Specification, interface, floorplan, verification, design review, integration notes |
 | `runs/` | Table and records of the runs that decided something |
+| `tests/` | Directed tests beside the locked testbench, each with its make include and README: AXI slice, header order, compressor rate, base change, ring power-up, node number |
 | `tests/cases/` | Mutants of the RTL, as patches, for the mutant proof |
 
 ## Building and testing
