@@ -53,7 +53,8 @@ The faults
        A and C), 6 of 6 runs pass now, and a tile of another picture still hits (case B).
 
 The locked bench passes its 12 runs at 1.0 and 0.9375 ns in Verilator, with 1.00 row pairs and 2.00
-rows a cycle in the workload run at both periods. Sign-off's mutant draw found one new survivor on
+rows a cycle in the workload run at both periods. ECO 2's 29 hand mutants of the base register guard
+(``make hand-mutants``, 1.0 ns, outside CI) are all killed on the new RTL, with the control passing. Sign-off's mutant draw found one new survivor on
 the deeper table (the header-pending flag of entry e^4 freed in place of e); the header order test
 gained write table rounds that kill it (``make header-order-mutant``, 24 order faults in 24
 rounds). Synthesis at 937.5 ps gives 65,967 cells (2.0: 60,995), most of the growth in the

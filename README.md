@@ -89,8 +89,8 @@ the slew check at every clock pin fails at 60 ps, at TT on four clock gate pins 
 1 and at SS also on SRAM pins behind the smaller gates that the SRAM gate fit now takes; the hold
 buffer count of 3,474 is under 2.0's 4,163 but above release 1.3's goal of 3,100. All three stand
 in `signoff/pending`. The testbench was not run in the four-state simulator at 0.9375 ns, and ECO
-2's 29 hand mutants run at 1.0 ns, as `make hand-mutants`, outside `make signoff` and CI, and were
-not run on this release. Sign-off's mutant draw leaves four survivors on the locked bench: release
+2's 29 hand mutants run at 1.0 ns, as `make hand-mutants`, outside `make signoff` and CI (all 29
+killed on this release's RTL, control passing). Sign-off's mutant draw leaves four survivors on the locked bench: release
 2.0's three, two of them proved by invariant harnesses (doc/verification.rst), and one in the
 deeper write table's pending flags, which the header order test kills.
 
