@@ -154,9 +154,9 @@ specification, and the RTL follows it.
        tile every eight cycles only while a write is answered within about 24 cycles of its last
        beat. At 40 cycles the stream runs at 0.67 pairs a cycle.
      - medium
-     - Stated in the specification as a condition of the rate, with the table depth as the way to
-       recover it. The requirements give no write latency, so the depth stays at eight.
-     - ``workload`` (write latency of one cycle), open for slower memory
+     - Sixteen entries, which keep the rate up to about 40 cycles (specification, Pipelines).
+     - ``workload``, with writes answered 24 cycles after their last beat, and the compressor rate
+       test
    * - P2
      - A fill of T ordered by the last lookup before the wait, if it became visible to the grant
        only later, would let the grant through, and a frame response would mix old and new rows.

@@ -72,7 +72,7 @@ Only reads of tile 0 fail, and the other tile reads without errors.
      - 2 row pairs
    * - Write table
      - 2 tiles, never full
-     - 8 entries
+     - 16 entries
 
 No real pair of tiles shares both a tag set and a header group, so the model
 merges the two collisions into one pair of tiles. Each response is checked
@@ -160,7 +160,7 @@ is what the tag bypass of the design does.
      - any row pair, either field
    * - Write table
      - 2 tiles, never full
-     - 8 entries
+     - 16 entries
 
 The credits are cut from 6 to 4 together with the pipe, which keeps the FIFO
 able to stall at any time without loss. A request may name a tile of another

@@ -176,7 +176,7 @@ Runs
        two in frame order and some behind hits while ``fetch_rsp_ready`` falls. STATUS.read_error
        must be set, the header error monitor must see the errored beat serve one fill, and the
        next fill of the group must read the header again, after a flush in one round and a core
-       reset in another. Last, eight rounds that fill the write table (``full_write_table``,
+       reset in another. Last, sixteen rounds that fill the write table (``full_write_table``,
        below).
      - Tile and header cache organization, write table, idle, bank arbitration, raw fallback,
        header read errors
@@ -235,13 +235,14 @@ Runs
        lose a cycle in both lane orders.
      - Two fills on one bank
    * - ``full_write_table``, last case of ``+test=corner_cases +seed=12``
-     - Eight rounds of nine compressible tiles sent back to back, with every B response 150
-       cycles after its W burst, so that eight tiles fill the write table and the ninth waits
-       with two pairs in the pair buffer. The first tile is fetched once the ninth tile's first
-       pair is taken. The first tile's header AW must come while the ninth tile waits, and the
-       ninth tile's third pair must be taken after the first tile's header B. The memory image,
-       ordering and version checks hold as in every run. Nine tiles a round move the first entry
-       by one, so every write table entry is the oldest in one round.
+     - Sixteen rounds of seventeen compressible tiles sent back to back, with every B response
+       150 cycles after its W burst, so that sixteen tiles fill the write table and the
+       seventeenth waits with two pairs in the pair buffer. The first tile is fetched once the
+       seventeenth tile's first pair is taken. The first tile's header AW must come while the
+       seventeenth tile waits, and the seventeenth tile's third pair must be taken after the first
+       tile's header B. The memory image, ordering and version checks hold as in every run.
+       Seventeen tiles a round move the first entry by one, so every write table entry is the
+       oldest in one round.
      - Full write table, rule 4
    * - ``ring_test_mode``, second phase of ``+test=ring_reset +seed=7``
      - ``ring_clk`` is held low, ``core_clk`` is slowed to a 10 ns period in a low phase, and
