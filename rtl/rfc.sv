@@ -197,7 +197,11 @@ module rfc
   );
 
   // core reset as seen from the ring
-  rfc_reset_sync u_core_reset_ring (
+  // The node reads this as data (core_in_reset) and is reset by ring_rst_n
+  // alone, so the assertion is clocked into the ring domain as well.
+  rfc_reset_sync #(
+    .CLEAR_ALIGN(1'b0)
+  ) u_core_reset_ring (
     .clk(ring_node_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),

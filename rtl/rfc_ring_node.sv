@@ -50,6 +50,7 @@ module rfc_ring_node
   logic [2:0] out_position;
   logic error_flag;
   logic acknowledge_sync;
+  logic acknowledge_low;
   logic packet_start;
   logic own_request;
   logic core_error;
@@ -182,11 +183,21 @@ module rfc_ring_node
 
   // response fields
   // Read data and status are held by the core while acknowledge is high. A
-  // core reset clears acknowledge together with the read data, and its
-  // synchronizer raises core_in_reset no later than the synchronized
-  // acknowledge falls. Waiting for acknowledge low therefore lets the status
-  // account for a reset that cleared the data we took.
-  assign respond_start = (state == NODE_RELEASE) && !acknowledge_sync;
+  // core reset clears acknowledge together with the read data, at the first or
+  // second core_clk edge after the fall, while core_in_reset comes through a
+  // synchronizer of its own. The two falls can reach their first stages at the
+  // same ring_clk edge, and metastability can then put core_in_reset one edge
+  // behind. We wait one more edge after acknowledge has fallen, so that the
+  // status accounts for a reset that cleared the data we took.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge_low <= 1'b0;
+    end else begin
+      acknowledge_low <= !acknowledge_sync;
+    end
+  end
+
+  assign respond_start = (state == NODE_RELEASE) && !acknowledge_sync && acknowledge_low;
 
   always_ff @(posedge clk) begin
     if (state == NODE_REQUEST && acknowledge_sync && !core_error) begin
