@@ -95,7 +95,7 @@ reason = "response fields, held while the acknowledge is high and taken once the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-reason = "asynchronous assertion, release through the reset synchronizers u_core_reset, u_ring_reset and u_core_reset_ring"
+reason = "asynchronous assertion, release through the reset synchronizers u_core_reset, u_ring_reset and u_core_reset_ring; the ring node reads the core reset as data, so u_core_reset_ring clocks the assertion through its second pair as well, and the node answers one ring_clk edge after the synchronized acknowledge falls (tests/ring_core_reset)"
 
 # inputs that the block does not read
 [[allow]]

@@ -58,6 +58,7 @@ module reset_xcheck_tb;
 
   logic [7:0] ring_in = '0;
   logic [7:0] ring_out;
+  logic [1:0] ring_node_id = 2'd0;
 
   rfc dut (.*);
 

@@ -182,7 +182,8 @@ module rfc_tb;
     .recon_tile_y(recon_tile_y),
     .recon_data(recon_data),
     .ring_in(ring_in),
-    .ring_out(ring_out)
+    .ring_out(ring_out),
+    .ring_node_id(2'd0)
   );
 
   rfc_axi_mem u_memory (
@@ -3039,15 +3040,15 @@ module rfc_tb;
     endtask
 
     // Header writes of tiles four apart in the write table overlap, and a neighbour's header
-    // read must wait for the later one. Five tiles a round move the first entry by five, so eight
-    // rounds start at every entry.
+    // read must wait for the later one. Five tiles a round move the first entry by five, so
+    // WRITE_TABLE_DEPTH rounds start at every entry.
     static task overlapping_headers();
       int keys [5];
       int neighbour;
       quick_memory();
       u_memory.write_latency_min = 200;
       u_memory.write_latency_max = 200;
-      for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < WRITE_TABLE_DEPTH; round++) begin
         for (int j = 0; j < 5; j++) begin
           keys[j] = tile_key(1, 90 + 5 * round + j, 4 * (30 + j));
           write_tile(keys[j], PATTERN_SMOOTH);
@@ -3229,10 +3230,10 @@ module rfc_tb;
       check_counts();
     endtask
 
-    // Eight tiles whose B responses are held fill the write table, and a ninth waits for an entry,
-    // so every header write of the eight is issued while the table is full. A fetch of the oldest
-    // tile must wait for its header B. Nine tiles a round move the first entry by one, so each
-    // entry is the oldest in one of the eight rounds.
+    // WRITE_TABLE_DEPTH tiles whose B responses are held fill the write table, and one more waits
+    // for an entry, so every header write of the others is issued while the table is full. A fetch
+    // of the oldest tile must wait for its header B. One tile more than the table a round moves the
+    // first entry by one, so each entry is the oldest in one of the rounds.
     static task full_write_table();
       tile_write tiles [WRITE_TABLE_DEPTH + 1];
       write_expect oldest;
@@ -3249,7 +3250,7 @@ module rfc_tb;
         wait_first_pair(tiles[last]);
         fetch(tiles[0].key, random_range(0, 15), 1'(random32()));
 
-        // the ninth tile's third pair against the first tile's header B
+        // the last tile's third pair against the first tile's header B
         start = cycle;
         while (tiles[last].pair_cycle[2] < 0 && cycle - start < 3000)
           @(negedge core_clk);
@@ -3660,7 +3661,7 @@ module rfc_tb;
           wait_quiet();
         end
 
-        // eight tile writes held before their B fill the write table
+        // tile writes held before their B fill the write table
         if (offsets[round] < 0) begin
           u_memory.write_latency_min = 3000;
           u_memory.write_latency_max = 3000;
