@@ -36,15 +36,7 @@ XCHECK_RUN = poppy sim -f $(DFT_DIR)/xcheck/$(1).f --top reset_xcheck_tb -nospec
 $(DFT_DIR)/reset_broken/rfc.v: $(DFT_DEF) scripts/write_netlist.tcl scripts/netlist.mk scripts/reset_break.tcl
 	$(call write_netlist,NETLIST_EDIT=scripts/reset_break.tcl HOLD_FLOP='$(XCHECK_HOLD_FLOP)')
 
-# The X-check bench connects the ports by name (.*) and has no signal for the
-# node number pins, so its copy of the netlist gives them the RTL's default.
-$(DFT_DIR)/xcheck/%_dut.v: $(DFT_DIR)/%/rfc.v
-	mkdir -p $(@D)
-	sed 's/^ *input \[1:0\] ring_node_id;$$/  input [1:0] ring_node_id = 2'"'"'b00;/' $< > $@.tmp
-	grep -q "input \[1:0\] ring_node_id = 2'b00;" $@.tmp
-	mv $@.tmp $@
-
-$(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/xcheck/%_dut.v $(XCHECK_MODELS) tb/reset_xcheck.sv tools/sim.mk
+$(DFT_DIR)/xcheck/%.f: $(DFT_DIR)/%/rfc.v $(XCHECK_MODELS) tb/reset_xcheck.sv tools/sim.mk
 	mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/1ps tb/reset_xcheck.sv $< $(XCHECK_MODELS) > $@
 
