@@ -219,10 +219,12 @@ puts "tap points on the ungated tree: [llength $taps]"
 # 128 to 158 um out on the nets of one upper branch made it the latest by
 # about 50 ps. Only taps within 60 um are taken, and the nearest tap where
 # none is. The slew at the gate's clock pin follows the whole net, so a tap
-# net must also have its driver within 70 um: a register file gate on a net
-# that ran 92 um from its driver took 92 ps of slew at SS.
+# net must also have its driver within 50 um. Release 2.1 allowed 70 um, and
+# two tile cache gates 65 and 69 um out on one leaf net took 78 ps of routed
+# slew at SS, and two read gates of that net 73 and 71 ps. The estimate here
+# showed 32 ps for them, so the bound is on distance, not on estimated slew.
 set sram_tap_reach 60.0
-set sram_tap_span 70.0
+set sram_tap_span 50.0
 set net_places {}
 set net_drivers {}
 foreach tap $taps {
@@ -365,7 +367,16 @@ proc tap_distance {tap x y} {
 proc swap_size {gate size} {
   $gate swapMaster [[ord::get_db] findMaster [lindex $::sizes $size]]
 }
+# A size is taken only where its slew at the macro's clock pin stays within
+# 70 ps on estimated wires, which routed at about 0.8 of the estimate in
+# release 2.1 (the gate stands 3 to 5 um from the pin). There the weak sizes
+# (ICGx4 and ICGx5 in RVT, ICGx4DC in LVT) gave 62 to 77 ps at SS.
+set sram_pin_slew 70.0
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
 set own_delay {}
+set own_slew {}
 for {set size 0} {$size < [llength $sizes]} {incr size} {
   foreach item $hung {
     swap_size [lindex $item 1] $size
@@ -375,7 +386,18 @@ for {set size 0} {$size < [llength $sizes]} {incr size} {
     lassign $item iterm gate target x y tap_pin
     set tap [lsearch -inline -index 1 $taps $tap_pin]
     dict set own_delay $gate $size [expr {[late_arrival [sram_pin $iterm]] - [late_arrival $tap_pin] - 0.05 * [tap_distance $tap $x $y]}]
+    dict set own_slew $gate $size [pin_slew [sram_pin $iterm]]
   }
+}
+foreach item $hung {
+  set gate [lindex $item 1]
+  set kept [dict filter [dict get $own_delay $gate] script {size delay} {
+    expr {[dict get $own_slew $gate $size] <= $sram_pin_slew}
+  }]
+  if {![dict size $kept]} {
+    error "no clock gate size within $sram_pin_slew ps of slew at [get_full_name [sram_pin [lindex $item 0]]]"
+  }
+  dict set own_delay $gate $kept
 }
 set next {}
 set used_taps {}
@@ -425,8 +447,8 @@ estimate_parasitics -placement
 foreach item $hung {
   lassign $item iterm gate target
   set pin [sram_pin $iterm]
-  puts [format "sram clock %-58s %-22s target %6.1f arrival %6.1f gate clock %6.1f" [get_full_name $pin] [[$gate getMaster] getName] $target [late_arrival $pin] \
-    [late_arrival [get_pins "[$gate getName]/CLK"]]]
+  puts [format "sram clock %-58s %-22s target %6.1f arrival %6.1f gate clock %6.1f slew %5.1f" [get_full_name $pin] [[$gate getMaster] getName] $target [late_arrival $pin] \
+    [late_arrival [get_pins "[$gate getName]/CLK"]] [pin_slew $pin]]
 }
 set_dont_touch [lmap item $hung {[lindex $item 1] getName}]
 
