@@ -522,9 +522,11 @@ edge, and a response already being sent may be cut short. A write cut off this w
 one whose response had begun has been made. The node accepts requests again from the 6th ``ring_clk``
 edge after ``ring_rst_n`` rises.
 
-Both resets must be low from power-up. Each reset synchronizer clears at once, with or without its
-clock, so the node's request and ``ring_out`` stay idle until ``ring_clk`` has run and the node's
-own reset has been clocked in, even when ``ring_clk`` starts long after ``core_rst_n`` rises.
+Both resets must be low from power-up. The reset synchronizers of the core and of the ring node
+clear at once, with or without their clocks, so the node's request and ``ring_out`` stay idle until
+``ring_clk`` has run and the node's own reset has been clocked in, even when ``ring_clk`` starts
+long after ``core_rst_n`` rises. The node's view of the core reset is clocked, and follows a fall of
+``core_rst_n`` at the second or third rising ``ring_clk`` edge.
 ``ring_rst_n`` may rise before or after ``ring_clk`` starts.
 
 STATUS.base_refused resets to 0 on a core reset, like every core register, and keeps its value over

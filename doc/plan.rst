@@ -470,11 +470,12 @@ Resets
 
 Each domain has its own active-low reset, core_rst_n and ring_rst_n. Functional flops use
 synchronous resets, because ASAP7's scan flops have no reset pin. rfc_reset_sync is a chain of four
-flops, every one with asynchronous clear, so the reset reaches the synchronous-reset flops at once,
-also before the domain's clock has ever run, and is released after the fourth edge. ring_clk may
-start long after power-up, and a synchronizer stage without clear would feed the ring node its
-power-up value until the clock had run two edges. An assertion close to an edge may reset some
-flops of a group one edge before the others. The port enable output falls at once and gates every
+flops, released after the fourth edge. In the two resets of the domains (u_core_reset,
+u_ring_reset) every flop has an asynchronous clear, so the reset reaches the synchronous-reset flops
+at once, also before the domain's clock has ever run. ring_clk may start long after power-up, and a
+synchronizer stage without clear would feed the ring node its power-up value until the clock had
+run two edges. An assertion close to an edge may reset some flops of a group one edge before the
+others, which is harmless in logic that the same reset clears. The port enable output falls at once and gates every
 valid and ready output of the core's ports, and the ring node's request to the core and its
 ring_out, so that no port accepts a transfer or shows anything but idle while the logic behind it is
 in reset or has not yet been clocked into reset. test_mode holds both outputs inactive, and the
@@ -484,9 +485,19 @@ core_rst_n is also the reset of the AXI interface, as AXI resets both ends of an
 To reset the core while the memory fabric runs, software sets the drain bit and waits for idle.
 
 A core reset alone ends a ring access with status 1. The ring node keeps an error flag, set by
-core_rst_n through a reset synchronizer of its own in the ring domain and cleared when an access
-starts. The core acts on a request only after it has seen the request low since its reset, so that
-a write held across a short core reset is not done twice.
+core_rst_n through a reset synchronizer of its own in the ring domain (u_core_reset_ring) and
+cleared when an access starts. That synchronizer's output is not a reset. The node reads it as
+data in its state, its request and the flag, which only ring_rst_n resets, so its second pair has no
+clear (CLEAR_ALIGN = 0) and the fall of core_rst_n reaches the node through two ring_clk flops like
+any other asynchronous signal. A clear there let the fall reach the state register's bits at
+different times within one edge, so that an access could end in the idle state with no response.
+
+The core clears its acknowledge and read data at the first or second core_clk edge after the fall,
+so the synchronized acknowledge can fall at the same ring_clk edge as the node's view of the reset
+rises, or one edge earlier where that view's first stage resolves late. The node therefore sends
+its response one ring_clk edge after the synchronized acknowledge has fallen, and by then sees the
+reset that cleared the data it took. The core acts on a request only after it has seen the request
+low since its reset, so that a write held across a short core reset is not done twice.
 
 The node number is the input ring_node_id, compared with the node field of each request and put into
 each response, so that the parent gives each of the four hard blocks its own number.
