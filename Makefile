@@ -19,14 +19,15 @@ include tests/compressor_rate/rate.mk
 include tests/base_change/base_change.mk
 include tests/ring_powerup/powerup.mk
 include tests/node_number/node.mk
+include tests/ring_core_reset/core_reset.mk
 
 .PHONY: ci bench signoff-function placed-check signoff handoff clean
 
 # checks that run on every landing; the sign-off runs on the placed layout
 # are independent and mostly single-threaded, so they run side by side
 ci: signoff-function slice-bench slice-mutants header-order header-order-mutant compressor-rate base-change \
-    ring-powerup ring-powerup-selftest node-number node-number-netlist place check-floorplan check-floorplan-selftest \
-    spare-report spare-report-selftest equiv
+    ring-powerup ring-powerup-selftest ring-core-reset ring-core-reset-selftest node-number node-number-netlist \
+    place check-floorplan check-floorplan-selftest spare-report spare-report-selftest equiv
 	$(MAKE) -j3 placed-check early early-1066
 
 signoff-function:
