@@ -25,7 +25,7 @@ EQUIVALENCE = tools/equiv.sh
 # the tools that the checks on every landing need
 .PHONY: tools-check
 tools-check:
-	@for tool in signoff gatesyn laypnr eqcheck verilator openroad; do \
+	@for tool in signoff gatesyn laypnr eqcheck poppy verilator openroad yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
