@@ -14,7 +14,7 @@ RING_CORE_RESET_SETUP ?= 10
 RING_CORE_RESET_HOLD ?= 5
 RING_CORE_RESET_JOBS ?= 8
 RING_CORE_RESET_TIMEOUT ?= 300
-RING_CORE_RESET_RELEASE ?= dc94bd2
+RING_CORE_RESET_CLEARED ?= tests/ring_core_reset/mutants/align_cleared.patch
 RING_CORE_RESET_MUTANT ?= tests/ring_core_reset/mutants/respond_without_wait.patch
 
 # The kit's cells and memories are read as black boxes, so that the whole of rfc elaborates.
@@ -106,19 +106,18 @@ ring-core-reset: $(RING_CORE_RESET_SOURCES)
 	echo "ring core reset: $$(echo $$names | wc -w) runs, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ -n "$$names" ]
 
-# The self-test needs the checks to fail on two bad inputs. Release 2.1's RTL, whose reset
-# synchronizers clear all four flops at once, must fail cases A and B at 20 ps with an access
-# left without a response. On the RTL under test, one trial of case A whose response the master
+# The self-test needs the checks to fail on two bad inputs. The RTL under test with the core
+# reset's ring synchronizer clearing all four flops at once, as in release 2.1, must fail cases
+# A and B at 20 ps with an access left without a response. On the RTL under test, one trial of case A whose response the master
 # is made to miss (+drop_response) must fail on the count of responses, while the same trial
 # without the plusarg passes.
 RING_CORE_RESET_NO_RESPONSE := CHECK FAIL case [AB] offset .* access: no response within 16 ring cycles
 RING_CORE_RESET_ONE_TRIAL := +offset_from=0 +offset_to=0
 
-ring-core-reset-selftest: $(RING_CORE_RESET_SOURCES)
+ring-core-reset-selftest: $(RING_CORE_RESET_SOURCES) $(RING_CORE_RESET_CLEARED)
 	@release=$(RING_CORE_RESET_DIR)/release; \
-	rm -rf $$release; mkdir -p $$release/logs; \
-	git archive $(RING_CORE_RESET_RELEASE) rtl | tar -x -C $$release; \
-	[ -f $$release/rtl/rfc_pkg.sv ] || { echo "ring core reset self-test: no RTL at commit $(RING_CORE_RESET_RELEASE)"; exit 1; }; \
+	$(call ring_core_reset_copy,$$release,$(RING_CORE_RESET_RTL)); \
+	patch -s -d $$release -p1 < $(RING_CORE_RESET_CLEARED) || { echo "ring core reset self-test: $(RING_CORE_RESET_CLEARED) does not apply"; exit 1; }; \
 	$(call ring_core_reset_netlist,$$release); \
 	$(call ring_core_reset_start,$$release,20,A,1,20ps_A_1,) \
 	$(call ring_core_reset_start,$$release,20,B,1,20ps_B_1,) \
@@ -132,10 +131,10 @@ ring-core-reset-selftest: $(RING_CORE_RESET_SOURCES)
 	for test_case in A B; do \
 	  log=$$release/logs/20ps_$${test_case}_1.log; \
 	  $(call ring_core_reset_verdict,$$log); \
-	  echo "release $(RING_CORE_RESET_RELEASE), 20 ps, $$(grep -m 1 '^SUMMARY' $$log | sed 's/^SUMMARY //')"; \
+	  echo "cleared synchronizer, 20 ps, $$(grep -m 1 '^SUMMARY' $$log | sed 's/^SUMMARY //')"; \
 	  if [ "$$verdict" = pass ] || ! grep -q "$(RING_CORE_RESET_NO_RESPONSE)" $$log; then \
 	    failed=$$((failed + 1)); \
-	    echo "ring core reset self-test: case $$test_case did not fail on release $(RING_CORE_RESET_RELEASE) with an access left unanswered"; \
+	    echo "ring core reset self-test: case $$test_case did not fail with the cleared synchronizer and an access left unanswered"; \
 	  else \
 	    grep -m 1 "$(RING_CORE_RESET_NO_RESPONSE)" $$log | cut -c 1-160 | sed 's/^/  /'; \
 	  fi; \
