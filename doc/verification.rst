@@ -813,6 +813,24 @@ the current one. All run in CI.
        without the connection, answered every node-0 request at the first block and left 18 of 24
        requests unanswered. Now 3 seeds pass on both.
 
+Release 2.1's ring node lost an access when ``core_rst_n`` fell close to a ``ring_clk`` edge, a
+fault that only shows with gate delays. ``make ring-core-reset`` (``tests/ring_core_reset``) makes a
+netlist of generic gates of the ring side from ``rfc.sv`` (the node, the three reset synchronizers
+and the inverter between them), gives every gate one delay and every flop a window in which a
+change of its input settles at random, and simulates it at 7, 20 and 35 ps a gate with a model of
+the core's handshake. Cases A and B sweep the fall of ``core_rst_n`` in 2 ps steps across the edge
+while the node waits for the acknowledge and across the edge at which it raises its request. Case C
+reads ID and sweeps the fall across the whole handshake. Every access must get one response, A and
+B with status 1, C with status 1 whenever the core reset came before the acknowledge fell, never
+status 0 with cleared data, and a later access must end with status 0. On release 2.1's RTL (commit
+dc94bd2) every one of the 18 runs fails, with accesses left unanswered or answered with status 0,
+and on the current RTL all pass. ``make ring-core-reset-selftest`` runs the current RTL with the
+ring's core reset synchronizer cleared at once, which must fail cases A and B, and a trial whose
+response the master misses. The mutant that drops the node's wait of one edge after the
+acknowledge falls is killed only at 7 ps, by one trial in each of two runs (``make
+ring-core-reset-mutant``, outside CI), so that wait is only weakly covered. The figures and limits
+of the model are in the test's README.
+
 ``tests/header_order`` also has four write table rounds in each run, in which a tile's header write
 waits for a slow B while the entry four places away is freed and a fill of that tile's header group
 is due. They kill a sign-off mutant that cleared the pending flag of the wrong entry once the table
