@@ -5,6 +5,18 @@ These notes are for the team that places the RFC block in the decode pipe. The p
 behaviour are specified in the RFC block interface document, and the block's plan in the RFC block
 specification.
 
+Release 2.2
+-----------
+
+Release 2.2 is a new layout with release 2.1's outline, grades, port budgets and pins. The change
+of function is inside the ring node: its view of the core reset is clocked into ``ring_clk`` again,
+so a core reset during a ring access always ends the access with status 1, and the node sends each
+response one ``ring_clk`` cycle after the core's acknowledge has fallen, well within the 16 cycles
+that the interface allows (Ring). The SRAM clock gates drive their pins with less slew, and the
+routed ECO stage takes out the hold buffers that the extracted wires do not need. A netlist simulation
+must drive ``ring_node_id``, as for release 2.1. The hand-off views are built as before, from the
+whole sign-off runs of release 2.2 (``runs/release_2_2.rst``).
+
 Release 2.1
 -----------
 
@@ -484,6 +496,8 @@ Ring
 
 Each of the four decode pipes has its own node number, which the parent sets by tying the block's
 two ring_node_id pins to that number (0 to 3), so that one hard block serves all four pipes. The ring master must wait for a response before it sends the next request.
+A core reset that falls during an access ends it with status 1, whenever it falls against
+ring_clk, so the master always gets its response and the ring never waits for a ring reset.
 
 Metal-only changes
 ------------------
