@@ -46,6 +46,8 @@ release 2.0, 937.5 ps      2         60,995  sign-off            +43.7      0   
 SRAM gates out to 90 um    2         65,943  GDS, clock report   not timed  -        -         4 edges   0     -        `release_2_1`_
 three thresholds, 60 um    2         65,943  GDS, clock report   not timed  -        -         3 edges   0     -        `release_2_1`_
 release 2.1, 937.5 ps      2         65,943  sign-off            +18.6      0        +5.5      6 edges   0     13,446   `release_2_1`_
+2.2 RTL, first route       2         64,643  sign-off            +69.4      0        +7.1      1 edge    0     13,354   `release_2_2`_
+release 2.2, 937.5 ps      2         64,643  sign-off            +69.4      0        +7.1      1 edge    0     13,318   `release_2_2`_
 ========================== ========= ======= =================== ========== ======== ========= ========= ===== ======== ====================
 
 The first route's WNS is the worst of all modes, and its hold miss was in
@@ -114,6 +116,14 @@ The next two changed the SRAM gate fit and were judged by the clock report alone
 flow), with the tap net's driver held within 70 um, timed at level ``rfc_1066``; at level ``rfc``
 it has +81.1 ps. Every detailed route of these rows ended with 0 markers.
 
+The rows of release 2.2 start from the RTL whose ring node takes the core reset through a clocked
+synchronizer (commit 793a5b0) and the tree step with SRAM gate sizes bounded by slew and tap nets
+within 50 um of their drivers. The first is the routed layout before the ECO stage removed hold
+buffers, timed by a whole sign-off run at level ``rfc_1066`` (3,609 hold buffers). The last is
+release 2.2 (commit 38a5e46's flow), whose ECO stage took out 622 of them, timed at both levels; at
+level ``rfc`` it has +131.9 ps. Global route left 1 gcell edge short, which detailed routing
+cleared.
+
 .. _first_placement: first_placement.rst
 .. _clock_tree: clock_tree.rst
 .. _first_route: first_route.rst
@@ -126,3 +136,4 @@ it has +81.1 ps. Every detailed route of these rows ended with 0 markers.
 .. _trial_1066: trial_1066.rst
 .. _release_2_0: release_2_0.rst
 .. _release_2_1: release_2_1.rst
+.. _release_2_2: release_2_2.rst
