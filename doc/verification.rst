@@ -206,13 +206,14 @@ Runs
      - Fill against a compressor write of the same tile, rule 5
    * - ``reset_at_grant``, second phase of ``+test=core_reset +seed=5``
      - Eleven core resets, with the memory reset too, while a rewrite of a picture 0 tile has
-       just begun. Two come while eight tile writes held before their B fill the write table, so
-       that the first pair waits in the pair buffer (two pairs must be taken and no more). The
-       others come 0 to 6 cycles after the edge that took the first pair, before and after the
-       grant. No AW to the tile's slot or header group may appear between its first pair and the
-       reset, and memory must still hold the old contents. A fetch of the tile and the next tile
-       (in some rounds the same tile) are presented from the first edge after release. The fetch
-       must return the old contents exactly, and the next tile must be written whole and read back.
+       just begun. Two come while sixteen tile writes (``WRITE_TABLE_DEPTH``) held before their B
+       fill the write table, so that the first pair waits in the pair buffer (two pairs must be
+       taken and no more). The others come 0 to 6 cycles after the edge that took the first pair,
+       before and after the grant. No AW to the tile's slot or header group may appear between its
+       first pair and the reset, and memory must still hold the old contents. A fetch of the tile
+       and the next tile (in some rounds the same tile) are presented from the first edge after
+       release. The fetch must return the old contents exactly, and the next tile must be written
+       whole and read back.
      - Core reset between port acceptance and grant, and between grant and the first written word
    * - ``incompressible``, second phase of ``+test=backpressure +seed=4``
      - Sixteen tiles whose every residual needs ten bits, so that every row packs to 176 bits and
